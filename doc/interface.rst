@@ -1,0 +1,377 @@
+Print-defect scoring unit: interface
+=====================================
+
+This is what is seen at the ports and in the registers of ``pqi``. The
+function behind them is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+Every input meets a flip-flop next to its pin with no logic in between, and
+every output comes from a flip-flop, with two exceptions. An incoming ready
+(``rec_tready``, ``axil_bready``, ``axil_rready``) also drives the load enable
+of the output register that it qualifies. Every outgoing ready and valid is
+the AND of its register and its domain's synchronized reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.08 GHz
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - west
+     - AXI4-Lite clock, ``clk`` divided by two, rising with ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - AXI4-Lite reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - bypasses the reset synchronizers, enables every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``axil_clk``
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``axil_clk``
+     - north
+     - scan chain outputs
+   * - ``cam_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - camera pixel valid; the camera never waits
+   * - ``cam_sof``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first pixel of a frame
+   * - ``cam_sol``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first pixel of a line
+   * - ``cam_data``
+     - in
+     - 36
+     - ``clk``
+     - west
+     - X (35:24), Y (23:12), Z (11:0), unsigned
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - reference pixel valid
+   * - ``ref_ready``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - reference pixel taken when both are high
+   * - ``ref_sof``, ``ref_sol``
+     - in
+     - 1 each
+     - ``clk``
+     - east
+     - as for the camera
+   * - ``ref_data``
+     - in
+     - 36
+     - ``clk``
+     - east
+     - as ``cam_data``
+   * - ``rec_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - AXI4-Stream valid
+   * - ``rec_tready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - AXI4-Stream ready
+   * - ``rec_tdata``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - record beat
+   * - ``rec_tlast``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - high on the second beat of a record
+   * - ``axil_aw*``
+     - 
+     - valid, ready, addr (12)
+     - ``axil_clk``
+     - north
+     - write address
+   * - ``axil_w*``
+     - 
+     - valid, ready, data (32), strb (4)
+     - ``axil_clk``
+     - north
+     - write data
+   * - ``axil_b*``
+     - 
+     - valid, ready, resp (2)
+     - ``axil_clk``
+     - north
+     - write response
+   * - ``axil_ar*``
+     - 
+     - valid, ready, addr (12)
+     - ``axil_clk``
+     - north
+     - read address
+   * - ``axil_r*``
+     - 
+     - valid, ready, data (32), resp (2)
+     - ``axil_clk``
+     - north
+     - read data
+
+Reference stream
+^^^^^^^^^^^^^^^^
+
+A reference pixel is taken at each ``clk`` edge where ``ref_valid`` and
+``ref_ready`` are high. ``ref_ready`` depends only on the block's FIFO, never
+on ``ref_valid``. The decompressor is expected to run ahead of the camera;
+the FIFO holds eight pixels.
+
+Record stream
+^^^^^^^^^^^^^
+
+AXI4-Stream rules hold: once ``rec_tvalid`` is high, it and ``rec_tdata`` and
+``rec_tlast`` hold until ``rec_tready`` is high at an edge. Records are two
+beats; ``rec_tkeep`` and ``rec_tuser`` are not used.
+
+AXI4-Lite slave
+^^^^^^^^^^^^^^^
+
+The slave takes one write and one read at a time. It accepts the write
+address and the write data in any order, each at most once, and performs the
+write once it holds both. It then holds ``axil_bvalid`` until ``axil_bready``.
+A read address is accepted when no read is outstanding, and ``axil_rvalid``
+is held until ``axil_rready``. Address bits 1:0 are ignored. ``axil_wstrb``
+selects the bytes written in read-write registers; write-only command
+registers act on the bytes that are strobed.
+
+Responses are OKAY (``00``) or SLVERR (``10``):
+
+* a read of an address that is not in the map returns 0 with SLVERR,
+* a write to an address that is not in the map, or to a read-only register,
+  is ignored with SLVERR,
+* a write to a staging register while STATUS.PENDING is set is ignored with
+  SLVERR.
+
+A write takes at least three ``axil_clk`` cycles from the address and data
+handshakes to the next write's, so two command pulses of one kind are always
+at least one ``axil_clk`` cycle apart.
+
+Register map
+------------
+
+All registers are 32 bits. Staging registers (S) take effect only through a
+commit. Reset values are those after ``axil_rst_n`` for staging registers and
+after ``rst_n`` for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+     - reset
+     - function
+   * - 0x000
+     - ID
+     - RO
+     - 31:0
+     - 0x5051_4901
+     - block identifier and revision
+   * - 0x004
+     - CTRL
+     - WO
+     - 0 COMMIT
+     - 0
+     - writing 1 requests a commit; reads 0
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0 PENDING, 1 APPLIED
+     - 0
+     - PENDING: a commit is requested and not yet complete. APPLIED: set
+       when a commit completes; writing 1 clears it
+   * - 0x00C
+     - ACTIVE_WIDTH
+     - S
+     - 12:0
+     - 4096
+     - pixels per line, even, 16 to 4,096; other values are stored as
+       written and give undefined line-length counts
+   * - 0x010
+     - THRESH_LOW
+     - S
+     - 15:0
+     - 0xFFFF
+     - a pixel at or above it is weak
+   * - 0x014
+     - THRESH_HIGH
+     - S
+     - 15:0
+     - 0xFFFF
+     - a pixel at or above it is strong
+   * - 0x018
+     - WEIGHTS
+     - S
+     - 7:0 L, 15:8 RG, 23:16 BY
+     - 0
+     - score weights, unsigned
+   * - 0x040 + 4 (5 ch + k)
+     - KERNEL[ch][k]
+     - S
+     - 11:0
+     - 1024 for k = 0, else 0
+     - coefficient *k* (0 centre to 4) of channel *ch* (0 L, 1 RG, 2 BY),
+       signed, in units of 1/1,024; 0x040 to 0x078
+   * - 0x100
+     - REF_MISSING
+     - RO
+     - 31:0
+     - 0
+     - camera pixels scored without a reference
+   * - 0x104
+     - LINE_LENGTH
+     - RO
+     - 31:0
+     - 0
+     - lines longer or shorter than the active width
+   * - 0x108
+     - RUN_OVERFLOW
+     - RO
+     - 31:0
+     - 0
+     - runs dropped because their row held 256 runs
+   * - 0x10C
+     - BLOB_OVERFLOW
+     - RO
+     - 31:0
+     - 0
+     - runs dropped because no label was free
+   * - 0x110
+     - FIFO_OVERFLOW
+     - RO
+     - 31:0
+     - 0
+     - strong blobs dropped because the record FIFO was full
+   * - 0x114
+     - RECORDS
+     - RO
+     - 31:0
+     - 0
+     - records written to the record FIFO
+   * - 0x118
+     - FRAMES
+     - RO
+     - 31:0
+     - 0
+     - frame starts taken from the camera
+   * - 0x180
+     - COUNTER_CLEAR
+     - WO
+     - 6:0
+     - 0
+     - writing 1 to bit *i* clears the counter at 0x100 + 4 *i*; reads 0
+
+The reset values of the settings give an identity kernel, zero weights and
+thresholds that no pixel reaches, so a block that has not been set up
+reports nothing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a counter clear and a counted event in the same ``clk`` cycle
+     - the counter reads 1 afterwards
+   * - a write and a read of one register performed at the same
+       ``axil_clk`` edge
+     - the read returns the value from before the write
+   * - write address and write data arrive in different cycles, in either
+       order
+     - the write is performed once both are held; the order is free
+   * - a commit request while one is pending
+     - ignored, with OKAY; the pending commit completes once
+   * - a commit request in the same cycle as an accepted ``cam_sof``
+     - the request takes effect at the following frame start (the request
+       reaches the ``clk`` domain one to two ``clk`` cycles after its
+       ``axil_clk`` edge)
+   * - a staging write while STATUS.PENDING is set
+     - ignored, SLVERR; the committed set is unchanged
+   * - STATUS.APPLIED cleared in the cycle that a commit completes
+     - APPLIED reads 1 afterwards; the completion wins
+   * - ``axil_rst_n`` while a commit is pending and not yet taken
+     - the request is cancelled; PENDING reads 0
+   * - ``axil_rst_n`` after a commit was taken and before it completed
+     - the commit completes with the settings taken; PENDING clears and
+       APPLIED is set then
+   * - ``rst_n`` during a commit
+     - the request, APPLIED and the active settings return to reset values
+   * - two blobs close in one cycle's reach of the record FIFO
+     - records are written one every four cycles; the order is free
+   * - a strong blob closes while the record FIFO is full
+     - the record is dropped and FIFO_OVERFLOW counts it
+   * - a camera pixel and its reference arrive in the same cycle
+     - they are paired; the reference FIFO passes a pixel through in its
+       own latency
+   * - ``cam_sof`` while the previous frame's blobs are open
+     - they close after the new frame's first row has been scored
+   * - ``rec_tready`` high for one cycle, then low
+     - exactly one beat is taken

@@ -1,0 +1,617 @@
+Print-defect scoring unit: specification
+=========================================
+
+The print-defect scoring unit (``pqi``) compares one 4,096-column segment of
+a web-press camera with the expected image and reports each visible defect as
+a 128-bit blob record. It takes one camera pixel per core cycle. A chip
+carries twelve copies side by side, one per segment, so the outline, the pin
+sides and the port budgets are set by the neighbours. The block is hardened
+flat in ASAP7 at 1.08 GHz, in two outlines: ``pqi`` and ``pqi_rev2``, which
+has its east edge moved west.
+
+Ports, the register map and every case where two requests meet are given in
+the interface description (doc/interface.rst). This document gives the
+function, the pipeline, the memories, the clocking and the floorplan, with
+the sizes and margins derived.
+
+Operation
+---------
+
+Two aligned streams enter, both calibrated XYZ at 12 bits per component:
+the scanned sheet from the camera front end (``cam_``, valid only) and the
+expected image from the reference decompressor (``ref_``, valid and ready).
+For each camera pixel the block
+
+1. subtracts the reference pixel and applies a fixed opponent-colour
+   transform, giving 13-bit luminance (L), red-green (RG) and blue-yellow
+   (BY) differences,
+2. filters each channel with a separable, symmetric 9-tap contrast-sensitivity
+   kernel, vertically over nine rows and then horizontally over nine columns,
+3. forms a weighted sum of squares of the three filtered channels, the pixel
+   score, and compares it with a low and a high threshold,
+4. joins pixels at or above the low threshold into runs and runs into blobs
+   (8-connected across rows), accumulating area, bounding box and summed score,
+5. sends a 128-bit record for each blob that closes and holds at least one
+   pixel at or above the high threshold.
+
+The web moves at 305 m/min and the camera has 1,200 dpi, which gives a line
+rate of 240 kHz. At 1.08 GHz that is 4,500 core cycles per line for 4,096
+pixels, so the camera is idle for at least 404 cycles of every line.
+
+The settings (kernel, weights, thresholds, active width) are written over a
+32-bit AXI4-Lite port into staging registers and take effect at the next
+frame start after software sets the commit bit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk``
+     - 0.926 ns (1.08 GHz)
+     - pin ``clk``
+     - the whole pixel pipeline, blob extractor, record output, counters,
+       active settings
+   * - ``axil_clk``
+     - 1.852 ns (540 MHz)
+     - pin ``axil_clk``, the chip's divide-by-two of ``clk``
+     - AXI4-Lite slave and staging registers
+
+``axil_clk`` rises with every other rising edge of ``clk``. The constraints
+define it as a clock generated from ``clk`` with a division of two, so every
+path between the two domains is a synchronous, timed path and no
+synchronizer is used. The chip balances the two pins; the allowed skew is in
+the integration notes. In the ``shift`` mode both pins carry the 100 MHz
+scan clock.
+
+A signal that crosses from ``axil_clk`` to ``clk`` is held for two ``clk``
+cycles. Every such pulse (a counter clear, a commit request, a status clear)
+is turned into a single ``clk`` pulse by its rising edge. This needs at least
+one ``axil_clk`` cycle between two pulses of one kind, which the AXI4-Lite
+slave guarantees because a write takes at least three ``axil_clk`` cycles.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axil_rst_n`` the ``axil_clk``
+domain. Both are active low and asynchronous at the pins. Each passes through
+a two-flop synchronizer in its own domain that synchronizes both assertion
+and release, so every register, clock-gate enable and port gate sees a
+reset that changes only after a clock edge. All other registers have a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+In ``test_mode`` the synchronizer is bypassed and the pin drives the
+domain's reset directly, so that scan can control it.
+
+Every outgoing ready and valid (``ref_ready``, ``rec_tvalid``,
+``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready``,
+``axil_rvalid``) is the AND of its register and the domain's synchronized
+reset. In the cycle after the synchronizer asserts, the port therefore shows
+no handshake, and the next edge resets the logic behind it. A handshake at an
+edge before that is taken by logic that is not yet in reset.
+
+A clock gate whose registers have a reset value has the domain's reset ORed
+into its enable, so the gated registers see the reset edge.
+
+.. list-table:: Reset lengths and effects
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - resets
+     - what the other domain sees
+   * - ``rst_n`` alone
+     - 6 ``clk`` cycles (3 ``axil_clk`` cycles)
+     - pixel pipeline, line-buffer row flags, blob tables, record FIFO,
+       counters, commit request and status, active settings (to their reset
+       values), frame and epoch counters
+     - AXI4-Lite stays responsive. Counters read 0, STATUS reads 0. Staging
+       registers keep their values.
+   * - ``axil_rst_n`` alone
+     - 6 ``axil_clk`` cycles (12 ``clk`` cycles)
+     - AXI4-Lite slave state, staging registers (to their reset values)
+     - The pipeline runs on with its active settings and counters keep
+       counting. A commit request that is pending and not yet taken is
+       cancelled. A commit already taken completes with the settings it took.
+
+The minimum lengths cover the two synchronizer stages, one edge that resets
+the logic and the slower clock of the pair, with margin. Both resets may be
+asserted together, in any order and at any time; each then behaves as above.
+
+While ``rst_n`` is low, ``ref_ready`` is low and camera pixels are dropped
+without being counted. After ``rst_n`` is released, both input streams are
+ignored until their next frame start (``cam_sof``, ``ref_sof``), so a reset in
+mid-frame never pairs a camera pixel with the wrong reference pixel.
+Reference pixels before the first ``ref_sof`` are accepted and discarded.
+
+Pixel positions
+---------------
+
+The camera stream is tracked by a frame index, a row and a column:
+
+* A pixel with ``cam_sof`` starts a new frame: row 0, column 0, frame index
+  one higher (the first frame after reset has index 0). ``cam_sof`` implies
+  ``cam_sol``.
+* A pixel with ``cam_sol`` (and not ``cam_sof``) starts the next row at
+  column 0.
+* Any other pixel is the next column of the current row.
+
+Rows count up to 65,535 and then stay there. The frame index is 8 bits and
+wraps. The reference stream is tracked alike from ``ref_sof`` and ``ref_sol``.
+
+A line is expected to hold exactly the active width of pixels (register
+ACTIVE_WIDTH, even, 16 to 4,096). When a line ends (at the next ``cam_sol``)
+with another length, the line-length counter counts it once:
+
+* Pixels beyond the active width are dropped. The rest of the line is
+  processed normally.
+* A short line is processed as far as it goes. At its end every stored row
+  of the line buffer is marked unwritten, and the short line itself is not
+  stored, so the vertical window restarts with the next line.
+
+``cam_valid`` may be low for any number of cycles, inside a line or between
+lines.
+
+Input stage (``u_input``)
+-------------------------
+
+The reference FIFO holds 8 pixels with their positions. ``ref_ready`` is
+registered and is high when the FIFO has room for the pixels that may
+arrive before the register updates. For each camera pixel inside a frame, the
+FIFO head is compared with the camera pixel's position:
+
+* equal: the head is popped and used,
+* behind the camera (an earlier frame, or the same frame and an earlier row
+  or column): the head is popped and dropped, and the camera pixel has no
+  reference,
+* ahead, or the FIFO is empty: nothing is popped, and the camera pixel has no
+  reference.
+
+Frame indices are compared modulo 4: a difference of 1 means ahead, 3
+means behind and 2 is taken as behind. A camera pixel with no reference
+counts once in REF_MISSING and is scored as a zero difference. A reference
+pixel that arrives late is therefore dropped, and the reference catches up
+during the camera's idle cycles.
+
+The differences are formed per component, each 13-bit signed:
+:math:`dX = X_{cam} - X_{ref}`, and likewise for Y and Z, with X in bits 35:24,
+Y in 23:12 and Z in 11:0 of the data word. The opponent transform is fixed,
+in units of 1/256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - dX
+     - dY
+     - dZ
+   * - L
+     - 71
+     - 184
+     - -27
+   * - RG
+     - -115
+     - 74
+     - -20
+   * - BY
+     - 22
+     - -151
+     - 128
+
+Each channel is ``sat13((a*dX + b*dY + c*dZ + 128) >>> 8)``, where ``>>>`` is
+an arithmetic shift and ``sat13`` limits to -4,096 to 4,095. The
+coefficients are those of the usual opponent space for colour difference
+metrics, rounded to 1/256.
+
+Line buffer (``u_linebuf``)
+---------------------------
+
+The line buffer stores the last eight rows of the three channels (39 bits a
+column). Slot *k* (0 to 7) holds row *r-1-k* while row *r* arrives. Each slot
+is split into an even and an odd bank by column parity, which gives 16
+single-port macros of 2,048 x 39; the word address is the column divided by
+two.
+
+At each column the bank of that parity reads all eight slots. The read data
+is registered at the macro pins. The bank then writes back the shifted word
+in its first free cycle after the read data is registered: the new row into
+slot 0, and the read register of slot *k* into slot *k+1*. Because
+consecutive columns alternate banks, one bank is read at most every other
+cycle, so the write lands two or three cycles after the read and the read
+register holds its word until then. No macro reads and writes in one
+cycle; an assertion in the wrapper checks this.
+
+Each slot carries, for its whole row, a written flag, the row number, the
+frame index and the settings epoch. At the end of each complete line the
+flags shift with the rows. After reset every slot is unwritten.
+
+The vertical window for row *r* has taps *t0* (row *r*, the current input)
+to *t8* (row *r-8*, slot 7). Its centre is *t4*, row *r-4* (slot 3). A tap
+is used only if its row is written and belongs to the same frame as the
+centre; otherwise it reads as zero difference. The window produces output
+only when the centre slot is written. So the first four rows of a frame are
+scored with zero taps above them, and the last four rows of a frame are
+scored while the first four lines of the next frame arrive, with zero taps
+below them. Rows written before a frame start are never mixed with the new
+frame's rows, and power-up contents never reach a score.
+
+Vertical filter (``u_vfilter``)
+-------------------------------
+
+Each channel has its own kernel of five coefficients *c0* (centre) to *c4*,
+12-bit signed, in units of 1/1,024. The same kernel serves the vertical and
+the horizontal filter of that channel. With *t0* to *t8* the masked taps,
+
+.. math::
+
+   S_V = c_0 t_4 + \sum_{k=1}^{4} c_k (t_{4-k} + t_{4+k})
+
+and ``V = sat15((S_V + 512) >>> 10)``, limited to -16,384 to 16,383. The
+folded sums are 14 bits, the products 26 bits and the sum 29 bits.
+
+Horizontal filter (``u_hfilter``)
+---------------------------------
+
+The horizontal window holds the last nine vertical outputs of each channel,
+in stream order, with their row. Its centre is the fifth. A tap is used only
+if it lies in the same row as the centre; otherwise it reads as zero. So the
+columns beyond both ends of a row read as zero, and the last four columns of
+a row leave the window as the next row's first four pixels arrive.
+
+.. math::
+
+   S_H = c_0 v_0 + \sum_{k=1}^{4} c_k (v_{-k} + v_{+k})
+
+and ``H = sat15((S_H + 512) >>> 10)``. The folded sums are 16 bits, the
+products 28 bits and the sum 31 bits.
+
+Score (``u_score``)
+-------------------
+
+.. math::
+
+   s = \min\left(\left\lfloor \frac{w_L H_L^2 + w_{RG} H_{RG}^2 + w_{BY} H_{BY}^2}{4096} \right\rfloor, 65535\right)
+
+with 8-bit unsigned weights. The squares are at most :math:`2^{28}` and the
+weighted sum fits 38 bits. A pixel is *weak* if ``s >= THRESH_LOW`` and
+*strong* if ``s >= THRESH_HIGH``. The stage passes on the score, both flags,
+and the pixel's column, row and frame index.
+
+Blobs (``u_blob``)
+------------------
+
+A *run* is a maximal stretch of consecutive columns of one row whose pixels
+are all weak. Its features are start and end column, area (end - start + 1),
+summed score and a strong flag (any strong pixel). A run in row *r* and a
+run in row *r-1* of the same frame are *connected* if their column ranges,
+each widened by one column on both sides, overlap (8-connectivity):
+``prev.start <= cur.end + 1`` and ``prev.end >= cur.start - 1``. Where row
+*r-1* of the frame was not scored (after a short line), no run of row *r* is
+connected to an earlier row. A *blob* is
+a set of runs joined by connection. Its features are
+
+* area: sum of the runs' areas, saturating at :math:`2^{24}-1`,
+* bounding box: least and greatest column, first and last row,
+* score: sum of the runs' scores, saturating at :math:`2^{32}-1`,
+* strong: any run strong,
+* frame index: that of its rows.
+
+A blob *closes* when a row of its frame has passed with no run connected to
+it, or when the first row of the next frame has passed. A closed blob is
+reported only if it is strong.
+
+Implementation. Each open blob has a label (0 to 127) and an entry in the
+feature table, two 128 x 64 macros side by side read and written as one
+128-bit word. Each row's runs are written to a run list (256 x 32: start,
+end, label, strong) that is read back, in column order, while the next row
+arrives. The two run lists alternate by row.
+
+1. Labelling runs in the pixel stream. While a run is being built, the
+   previous row's runs are read from the run list ahead of the pixels. The
+   first previous run connected to the current run gives the current run its
+   label, the root of that run's label. Every further connected previous run
+   whose root differs is *merged*: an alias table of 128 labels maps every
+   label to its root, and on a merge every entry that names the absorbed root
+   is set to the surviving root in one cycle. A run with no connection is
+   given a free label when it ends.
+2. Updating the feature table. At its end a run is written to the run list
+   and queued for the feature table. The table is single-port; reads go in
+   even slots and writes in odd slots. A read is presented at edge *n*, its
+   data registered at *n+1*, merged with the run (32-bit add, bounding-box
+   minimum and maximum, strong OR) and registered at *n+2*, and the write is
+   presented at the macro pins for edge *n+3*, between the reads at *n+2* and
+   *n+4*. When the read at *n+2* is for the same label, the merge uses the
+   value registered at *n+2* instead of the stale macro data. A new label's
+   entry is written from the run alone.
+3. Folding. A merge touches only the alias table. The absorbed root's entry is
+   folded into the surviving root later, in table slots that no run needs:
+   one read of the absorbed entry, then one read-merge-write of the
+   survivor. A blob closes only after every entry merged into it has been
+   folded.
+4. Closing. When a row has passed labelling, every open root that no run of
+   that row reached becomes a close candidate. A close reads the entry in a
+   free table slot. A strong blob's record then waits for a write slot of
+   the record FIFO (one record every four cycles). If the FIFO is full, the
+   record is dropped and counted in FIFO_OVERFLOW. The label is then free.
+5. Label reuse. A label absorbed by a merge during row *r* stays reserved
+   until row *r+1* has passed labelling, because the run lists of rows *r-1*
+   and *r* still hold it, and until its entry has been folded. Reserved
+   labels count against the 128.
+
+Runs reach the table at most one every two cycles within a row, plus one
+extra at a row boundary. A queue of four runs between the run builder and
+the table absorbs that, and runs take the table before folds and closes, so
+the queue cannot overflow; an assertion checks it. Folds and closes use the
+slots that runs leave, at least 404 cycles of every 4,500-cycle line at full
+width.
+
+Losses, each counted (interface, counters):
+
+* RUN_OVERFLOW: a row already holds 256 runs. A further run of that row is
+  dropped whole, with no label, no merge and no run-list entry.
+* BLOB_OVERFLOW: a run needs a new label and none is free. The run is
+  dropped whole.
+* FIFO_OVERFLOW: a strong blob closes while the record FIFO is full.
+
+Handled without loss: at most 256 runs per row, at most 128 labels open or
+reserved, and per row at most the runs plus two table slots per merge plus
+one per close fitting into the row's cycles with the free slots of the next
+row. A frame that starts closes every blob of the previous frame after its
+first row has passed.
+
+Record output (``u_recout``)
+----------------------------
+
+The record FIFO is one single-port 128 x 64 macro holding 64 records of two
+words. In each four-cycle frame it can write one record (two words) and read
+one record (two words). The output stage holds the two beats at the pins
+and sends them on the AXI4-Stream port, beat 0 first with ``rec_tlast`` low
+and beat 1 with ``rec_tlast`` high. ``rec_tready`` drives the load enable of
+the output register directly, so no beat is repeated or lost.
+
+.. list-table:: Record layout
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 11:0
+     - least column
+   * - 0
+     - 23:12
+     - greatest column
+   * - 0
+     - 39:24
+     - first row
+   * - 0
+     - 55:40
+     - last row
+   * - 0
+     - 63:56
+     - frame index
+   * - 1
+     - 31:0
+     - summed score
+   * - 1
+     - 55:32
+     - area in pixels
+   * - 1
+     - 63:56
+     - zero
+
+The order of records is not specified: records of blobs that close after the
+same row, or close while earlier records wait, may leave in any order.
+
+Settings and commit
+-------------------
+
+Software writes the kernel, weights, thresholds and active width into
+staging registers (``axil_clk`` domain) and then writes CTRL.COMMIT. The
+request is held in the ``clk`` domain (STATUS.PENDING). At the next
+accepted ``cam_sof`` with a request pending and no earlier load in flight,
+all staging registers are copied in one cycle into the active bank
+(``clk`` domain) and the settings epoch (one bit) toggles. The new frame's
+rows carry the new epoch through the line buffer and the pipeline. The
+input stage uses the new active width from that frame on. The vertical
+filter, the horizontal filter and the score stage each hold their own copy
+of the settings they use and reload it from the active bank when the first
+pixel of a new epoch reaches them. When the score stage has reloaded, the
+request clears and STATUS.APPLIED is set.
+
+So every pixel of a frame is scored with one consistent set of settings,
+even though the vertical filter reaches a frame's first centre row about four
+lines after the frame started. Writes to staging registers while
+STATUS.PENDING is set are refused with SLVERR, so the set that is copied is
+the one that was committed.
+
+Counters
+--------
+
+Every loss is counted in a 32-bit counter in the ``clk`` domain, which
+saturates at :math:`2^{32}-1`. Units send one-cycle event pulses from
+registers, because a counter in ``u_csr`` may lie about 700 um from its
+source. A counter clear and an event in the same ``clk`` cycle leave the
+counter at 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - use
+   * - line buffer
+     - ``fakeram7_2048x39``
+     - 16
+     - 8 slots x 2 banks, one column of L, RG and BY a word
+   * - run lists
+     - ``fakeram7_256x32``
+     - 2
+     - one per row parity: start (11:0), end (23:12), label (30:24), strong
+       (31)
+   * - feature table
+     - ``fakeram7_128x64``
+     - 2
+     - one 128-bit entry per label
+   * - record FIFO
+     - ``fakeram7_128x64``
+     - 1
+     - 64 records of two words
+
+Each macro stands behind a wrapper. The macros' timing views are typical
+only, so every figure that rests on them is an estimate, with a 10% derate at
+the other corners. The read delay is 218 ps and the setup 50 ps at
+typical, so a read registered at the macro pins has about 600 ps of the
+926 ps cycle to spare.
+
+With ``KERNEL_TAPS = 7`` the same scheme uses 6 slots, 12 line-buffer
+macros and a 4-coefficient kernel.
+
+Pipeline summary
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - widths out
+     - pipeline registers
+   * - port registers, position tracking, reference FIFO
+     - 36 + 36 bits with positions
+     - 2
+   * - difference and opponent transform
+     - 3 x 13
+     - 3
+   * - line-buffer read, register at macro pins
+     - 9 taps x 39
+     - 2
+   * - vertical fold, multiply (2 stages), adder tree, round
+     - 3 x 15
+     - 6
+   * - horizontal window, fold, multiply, tree, round
+     - 3 x 15
+     - 6
+   * - squares, weights, sum, threshold
+     - 16 + 2 flags
+     - 6
+   * - run builder, labelling
+     - runs
+     - 2
+
+Multipliers get two pipeline stages and every adder tree one stage per two
+levels.
+
+Floorplan
+---------
+
+The outline is 3.6 times as tall as wide, at 43% starting utilization over
+the synthesized cell area plus 55,977 um2 of macros. With about 6,800 um2
+of cells the core is about 201 x 725 um. The 16 line-buffer macros
+(20.3 x 166.6 um) stand upright in four columns of four, 666 um tall, flush
+with the north core edge. Their pins all lie on one long edge (M4), and each
+macro is oriented so that its pins face its channel:
+
+.. code-block:: text
+
+                north: AXI4-Lite, resets, scan (clear of the east strip)
+     +------+---------+------+----------+------+---------+------+--------+
+     |  A1  | channel |  A2  |  centre  |  B1  | channel |  B2  |  east  |
+     | 4 LB |    A    | 4 LB | filters, | 4 LB |    B    | 4 LB | strip, |
+     |  ->  |  slots  |  <-  | scoring, |  ->  |  slots  |  <-  |  ref   |
+  W  |      |  0..3   |      |   CSR    |      |  4..7   |      |  input | E
+     +------+---------+------+----------+------+---------+------+--------+
+     | south band: run lists, feature table, record FIFO, blob extractor |
+     +-------------------------------------------------------------------+
+                south: record stream
+
+Channel A serves slots 0 to 3 of both banks and channel B slots 4 to 7.
+Column A1 is flush with the west core edge, and the camera pins are routed
+over it on M6. The south band, about 55 um tall, holds the five small macros
+and the blob extractor, with the record FIFO nearest the record pins.
+
+The second outline moves the east edge west by the strip that takes starting
+utilization from 43% to 48%, about 21 um. No macro, no north or south pin and
+no fixed cell depends on that strip. The reference pins move with the edge
+at the same heights.
+
+Pins: camera stream and both clocks on the west edge at mid-height,
+reference stream on the east edge at the camera pins' heights, record stream
+on the south edge, AXI4-Lite, resets, test and scan on the north edge.
+Signals use M1 to M7; M8 and M9 belong to the chip grid.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
+pins. The chip's M8 straps cross the M7 straps, one VDD and one VSS strap
+every 40 um of height, and those crossings are the IR-drop sources. Macros
+join the grid through M5 straps over their M4 pins. The static drop limit is
+3% per rail, with 1.5 mW per line-buffer macro and 0.5 mW per other macro.
+
+Clock tree and scan
+-------------------
+
+The clock enters at mid-height on the west edge. The macros' clock pins join
+the register tree. The constraints set a 60 ps clock-path transition limit in
+every mode, and the tree is built and repaired with the slow library, because
+a tree sized at typical reaches about 90 ps at SS. The spread of the port
+registers around the mean clock arrival is budgeted at SS against 5% of the
+period (46 ps).
+
+Clock gates (ICG cells behind a wrapper, test enable on ``test_mode``) cover
+the settings copies, the AXI4-Lite register banks, the horizontal window and
+the line-buffer read registers.
+
+Every flip-flop but the reset synchronizers' is a scan flip-flop, in sixteen
+chains. Each chain stays in one clock domain; each domain gets its share of
+the sixteen chains by its flip-flop count, and the chains of a domain are
+balanced to within one flip-flop. Chains are stitched by location after
+global placement.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - cycles per line
+     - 4,500
+     - 1.08 GHz / 240 kHz
+   * - idle cycles per full line
+     - 404
+     - 4,500 - 4,096
+   * - table slots per run
+     - 2
+     - one read, one write, single port
+   * - close rate
+     - one per 4 cycles
+     - two FIFO words per record, single port
+   * - 128 closes on one row
+     - 512 cycles
+     - 128 x 4
+   * - merge loop
+     - one cycle, about 550 ps at SS
+     - 32-bit add and forwarding mux
+   * - ``rec_tready`` inside the block
+     - about 436 ps
+     - 926 - 460 - 30
+   * - camera and reference inputs inside the block
+     - about 566 ps
+     - 926 - 330 - 30
+   * - AXI4-Lite inside the block
+     - about 802 ps
+     - 1,852 - 1,020 - 30
+   * - port register spread
+     - 46 ps
+     - 5% of 926 ps
