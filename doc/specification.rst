@@ -172,7 +172,11 @@ FIFO head is compared with the camera pixel's position:
   reference.
 
 Frame indices are compared modulo 4: a difference of 1 means ahead, 3
-means behind and 2 is taken as behind. A camera pixel with no reference
+means behind and 2 is taken as behind. In every cycle, with or without a
+camera pixel, a FIFO head at or behind the position of the last camera pixel
+is popped and dropped, so a reference that fell behind catches up during the
+camera's idle cycles. Pixels beyond the active width are not compared and
+never count as missing. A camera pixel with no reference
 counts once in REF_MISSING and is scored as a zero difference. A reference
 pixel that arrives late is therefore dropped, and the reference catches up
 during the camera's idle cycles.
@@ -490,9 +494,9 @@ Pipeline summary
    * - difference and opponent transform
      - 3 x 13
      - 3
-   * - line-buffer read, register at macro pins
+   * - line-buffer read, register at macro pins, tap mask
      - 9 taps x 39
-     - 2
+     - 3
    * - vertical fold, multiply (2 stages), adder tree, round
      - 3 x 15
      - 6

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading and by
+working concrete cases through it. Each fault below changed the plan, and the
+specification now holds the fix. The last column names the testbench run
+(``+test=NAME``), assertion or flow check that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Line buffer: with ``cam_valid`` low for one cycle, a fixed write-back
+       three cycles after the read lands on the next read of the same bank.
+     - high
+     - The write-back takes the bank's first free cycle after the read data is
+       registered, and the read register holds the word until then.
+     - ``gaps``; the no-read-and-write assertion in the line-buffer macro
+       wrapper
+   * - Record FIFO: 128 closes one every other cycle need 256 writes in 256
+       cycles of a single-port macro, so a third are dropped although the
+       collector never stalled.
+     - high
+     - A close waits for a free FIFO write slot (one record every four
+       cycles); an overflow is counted only when the FIFO is full.
+     - ``close128``
+   * - Shadow copy: a frame start between two kernel writes loads a mixed set,
+       and a copy at ``cam_sof`` scores the last rows of a frame with the next
+       frame's settings.
+     - high
+     - Staging registers, a commit bit and a status bit; the settings epoch
+       travels with the pixels and each stage reloads when it changes.
+     - ``commit``
+   * - Stale rows: after reset the first centre rows see power-up contents of
+       the unwritten slots.
+     - high
+     - Each slot carries a written flag; unwritten slots read as zero.
+     - ``frames`` (clean frame after reset); gate-level runs from all ones
+   * - A register behind a clock gate that opens only on a write never sees
+       the synchronous reset.
+     - high
+     - The domain's reset is ORed into the enable of every gate whose
+       registers have a reset value.
+     - ``resets`` (every register read in the first cycle after each reset);
+       gate-level runs from all ones
+   * - A port completes a handshake in the cycle after its reset is
+       asserted.
+     - high
+     - Every outgoing ready and valid is ANDed with the domain's synchronized
+       reset after its register.
+     - ``resets`` (each reset in every cycle of a handshake) with the port
+       protocol checkers
+   * - A registered copy of an incoming ready repeats or loses a beat.
+     - high
+     - The incoming ready drives the load enable of the output register.
+     - ``gaps`` (ready toggled 0, 1, 1) with the protocol checkers
+   * - Label reuse: a label freed by a merge is given to a new run while the
+       run list still holds it, so a run under the old blob joins the new one.
+     - medium
+     - A merged label stays reserved until the row that holds it has been read
+       as the previous row.
+     - ``blobs`` (the three-run pattern) against the model
+   * - A clock tree sized at typical reaches about 90 ps at SS against the
+       60 ps limit.
+     - high
+     - The SDC sets a 60 ps clock-path transition limit; the tree is built and
+       repaired with the slow library.
+     - clock-pin slew script at every corner and mode; sign-off ``clocks`` and
+       ``electrical``
+   * - Scan: one chain for a small domain beside fifteen long ones misses the
+       balance by 94 flip-flops.
+     - medium
+     - Each domain gets its share of the sixteen chains, balanced within one
+       flip-flop per domain.
+     - floorplan and scan check on the stitched placement
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A frame's last four rows are never a window centre, because the next
+       frame's first lines read all stored rows as unwritten.
+     - high
+     - Taps are masked by the centre row's frame, so a frame's last rows are
+       scored during the next frame's first lines; the settings epoch travels
+       with the centre row.
+     - ``frames`` (defect only in row 98 of a 100-row frame)
+   * - Nothing realigns the reference after a late pixel or a core reset.
+     - high
+     - Both streams are tracked by frame, row and column; a reference pixel
+       behind the camera is dropped, one ahead is held, a missing one is
+       scored as zero difference; after reset both resume at a frame start.
+     - ``refalign``
+   * - An asynchronous reset assertion changes port gates and register inputs
+       at an arbitrary point of the cycle.
+     - high
+     - Both assertion and release pass through the two-flop synchronizer.
+     - ``resets``; sign-off ``crossings``
+   * - Runs that merge need four table slots each, so a queue of about 63 runs
+       builds up, and queue losses are not counted.
+     - high
+     - A merge updates only the alias table; merged entries are folded later
+       in free slots; runs take the table first, so the four-entry queue
+       cannot overflow (asserted).
+     - ``blobs`` (runs at odd columns, then at even columns joining pairs);
+       the queue assertion
+   * - One frame can be scored with an old kernel and new thresholds.
+     - high
+     - The commit is taken at a frame start and copied in one cycle into the
+       active bank; staging writes are refused while pending; the epoch
+       travels with the pixels; status is set after the last stage reloads.
+     - ``commit``
+   * - After a short line, unwritten or shifted columns reach the score.
+     - high
+     - A short line marks every stored row unwritten and is not stored
+       itself.
+     - ``shortline``
