@@ -358,7 +358,8 @@ Losses, each counted (interface, counters):
 * RUN_OVERFLOW: a row already holds 256 runs. A further run of that row is
   dropped whole, with no label, no merge and no run-list entry.
 * BLOB_OVERFLOW: a run needs a new label and none is free. The run is
-  dropped whole.
+  dropped whole, but it still takes its place among the row's 256 run-list
+  entries, as an entry that no later run can connect to.
 * FIFO_OVERFLOW: a strong blob closes while the record FIFO is full.
 
 Handled without loss: at most 256 runs per row, at most 128 labels open or
@@ -508,7 +509,7 @@ Pipeline summary
      - 6
    * - run builder, labelling
      - runs
-     - 2
+     - 5
 
 Multipliers get two pipeline stages and every adder tree one stage per two
 levels.
