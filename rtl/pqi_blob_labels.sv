@@ -378,11 +378,11 @@ module pqi_blob_labels
   assign close_request = close_have_q & ~fold_any_q & ~fold_have_q;
 
   // A pending label is settled by one of the two runs named above
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ev_valid && ev_join && ev_join_pending && !now_match)
     || (done_valid && done_bank == ev_join_bank && done_index == {6'd0, ev_join_index}));
 
   // A merge always absorbs an open root
-  assert property (@(posedge clk) disable iff (!rst_n) !merge || open_q[root]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !merge || open_q[root]);
 
 endmodule

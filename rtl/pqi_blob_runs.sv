@@ -548,8 +548,8 @@ module pqi_blob_runs
   end
 
   // At most one event per pixel
-  assert property (@(posedge clk) disable iff (!rst_n) !(boundary && fresh_two));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fresh_two && hold_valid_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(boundary && fresh_two));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fresh_two && hold_valid_q));
 
   // The queue holds every previous run that the pixel can touch: when more
   // runs wait in the list, the queue tail must end to the right of the pixel.
@@ -558,7 +558,7 @@ module pqi_blob_runs
 
   assign tail_at = 2'(queue_count_q - 3'd1);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(px_valid_q && px_in_run_q && (read_wait_q || read_index_q < list_count_q))
     || (queue_count_q != 0 && ((queue_known_q[tail_at] && queue_drop_q[tail_at])
          || {1'b0, queue_last_q[tail_at]} + 1'b1 > {1'b0, px_col_q})));

@@ -344,6 +344,6 @@ module pqi_blob_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_pop || queue_count_q < 3'(RUNS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !queue_push || queue_pop || queue_count_q < 3'(RUNS));
 
 endmodule

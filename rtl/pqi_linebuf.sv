@@ -236,7 +236,7 @@ module pqi_linebuf
   end
 
   // Input contract
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_sof) || in_sol);
-  assert property (@(posedge clk) disable iff (!rst_n) !in_line_end || (in_valid && in_sol));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && in_sof) || in_sol);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !in_line_end || (in_valid && in_sol));
 
 endmodule

@@ -158,6 +158,6 @@ module pqi_recout (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !accept || count_q < (POINTER_W+1)'(RECORDS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept || count_q < (POINTER_W+1)'(RECORDS));
 
 endmodule

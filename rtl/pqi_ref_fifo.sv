@@ -44,7 +44,7 @@ module pqi_ref_fifo #(
   assign head = entries[read_pointer];
 
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n) !push || pop || count < COUNT_W'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || count != '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || pop || count < COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || count != '0);
 
 endmodule

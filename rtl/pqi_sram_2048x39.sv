@@ -20,6 +20,6 @@ module pqi_sram_2048x39 (
 
   // The macro is single port, so a write in a read cycle would be taken as
   // the write alone and the read data would be lost.
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_en && write_en));
 
 endmodule

@@ -19,6 +19,6 @@ module pqi_sram_256x32 (
   );
 
   // One port only: a write in a read cycle would lose the read
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_en && write_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_en && write_en));
 
 endmodule

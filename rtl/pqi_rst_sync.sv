@@ -1,0 +1,22 @@
+// Two-flop reset synchronizer, bypassed in test mode
+module pqi_rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  // Both edges of the reset go through the flops, so they have no asynchronous
+  // clear. Every register behind them resets synchronously.
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
+  end
+
+  // Scan drives the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+endmodule
