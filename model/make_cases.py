@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases to tests/cases/ (one file per run)."""
+
+import argparse
+import dataclasses
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import pqi_model as pm  # noqa: E402
+from cases import (Case, Settings, span, WEAK, STRONG, IDENTITY, SMOOTH, SLVERR,  # noqa: E402
+                   READ_NONZERO, READ_RECEIVED, READ_ANY, TREADY_HIGH, TREADY_PATTERN,
+                   TREADY_RANDOM, TREADY_LOW, CTL_MARK, CTL_PROBE, CTL_SIMUL, CTL_WAITIDLE, rng_for)
+
+COMMAND = "python3 model/make_cases.py"
+CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+BRIGHT = (1100, 1000, 900)
+PEAKED = ((700, 120, 40, 10, -6),) * 3
+
+
+def blob_settings(width, kernel=IDENTITY, low=100, high=400, weights=(16, 16, 16)):
+    return Settings(width=width, thresh_low=low, thresh_high=high, weights=weights, kernel=kernel)
+
+
+def rect(rows, col0, col1, delta=STRONG):
+    return {r: [span(col0, col1, delta)] for r in rows}
+
+
+def merge_rows(*maps):
+    out = {}
+    for m in maps:
+        for r, spans in m.items():
+            out.setdefault(r, []).extend(spans)
+    return out
+
+
+# Runs
+
+def workload():
+    c = Case("workload")
+    c.figure = True
+    settings = Settings(width=4096, thresh_low=100, thresh_high=300, weights=(40, 24, 16),
+                        kernel=SMOOTH)
+    c.commit(settings)
+    c.applied()
+    stall = {r: dict(stall_pct=10) for r in range(16)}
+    defects = merge_rows(
+        rect(range(1, 4), 300, 339, (400, 300, 200)),
+        rect(range(2, 3), 1200, 1499, (900, 900, 900)),
+        rect(range(3, 5), 2050, 2053, (1200, 200, -400)),
+        rect(range(1, 3), 3000, 3005, (180, 180, 180)),
+        rect(range(4, 6), 4090, 4095, (-700, -600, -500)),
+    )
+    c.frame(9, width=4096, defects=defects, idle=404, noise=3, ref_opts=stall)
+    c.finish(rows=7, width=4096, idle=404)
+    c.expect_records_min = 4
+    return c
+
+
+def gaps():
+    c = Case("gaps")
+    width = 20
+    c.tready = (TREADY_PATTERN, 0)
+    c.commit(blob_settings(width, kernel=SMOOTH, low=60, high=250, weights=(24, 16, 16)))
+    c.applied()
+    idles = [0, 1, 2, 3, 5, 8, 13, 20, 0, 40, 1, 0, 30]
+    lengths = [1, 2, 3, 1, 7, 1, 15, 4]
+    line = 0
+    for f in range(5):
+        rows = 10
+        gap_map = {}
+        for r in range(rows):
+            gap_pos = 1 + line % (width - 1)
+            comb = 3 if line % 5 == 4 else 0
+            gap_map[r] = ((gap_pos, lengths[line % len(lengths)]), comb)
+            line += 1
+        defects = merge_rows(
+            rect(range(1 + f % 3, 3 + f % 3), 2 + f, 5 + f, STRONG),
+            rect(range(5, 7), 12, 16 + f % 3, (800, 700, 600)),
+            rect([8], 0, 1, (1500, 1500, 1500)) if f % 2 else {},
+        )
+        ref_opts = {r: dict(stall_pct=30) for r in range(rows)}
+        base = line
+        c.frame(rows, width=width, defects=defects, gaps=gap_map, ref_opts=ref_opts,
+                idle=lambda r, base=base: idles[(base + r) % len(idles)])
+    c.finish()
+    c.expect_records_min = 8
+    return c
+
+
+def blobs():
+    c = Case("blobs")
+    width = 32
+    c.commit(blob_settings(width))
+    c.applied()
+    idle = 70
+
+    # Merges, U shapes, diagonal contact and a near miss
+    a = merge_rows(
+        rect(range(1, 5), 2, 3), rect(range(1, 5), 8, 9, WEAK), rect([5], 2, 9, WEAK),
+        rect([1], 14, 20, WEAK), rect(range(2, 5), 14, 15, WEAK), rect(range(2, 5), 19, 20),
+        rect([7], 24, 25), rect([8], 26, 27),
+        rect([7], 2, 3), rect([8], 5, 6),
+        rect(range(9, 11), 10, 14, WEAK),
+        rect(range(9, 11), 18, 24, WEAK), rect([10], 21, 21, (400, 400, 400)),
+        rect(range(1, 3), 30, 31), rect(range(9, 11), 0, 0),
+        # A V whose arms meet at the bottom, merging two older blobs
+        rect([12], 16, 17), rect([12], 25, 26), rect([13], 18, 19), rect([13], 23, 24),
+        rect([14], 20, 22),
+    )
+    c.frame(16, width=width, defects=a, idle=idle)
+
+    # Label reuse: the label absorbed by a merge must not serve a new run in the same row
+    b = {}
+    for base_row, base_col in ((2, 0), (7, 0), (12, 4)):
+        b = merge_rows(b, {
+            base_row: [span(base_col + 0, base_col + 3), span(base_col + 8, base_col + 11)],
+            base_row + 1: [span(base_col + 0, base_col + 1), span(base_col + 3, base_col + 9),
+                           span(base_col + 20, base_col + 22)],
+            base_row + 2: [span(base_col + 0, base_col + 1)],
+        })
+    c.frame(17, width=width, defects=b, idle=idle)
+
+    # Runs on every other pixel: under one run, then alone, then merging diagonally
+    comb = {
+        2: [span(0, 31, WEAK), span(7, 7)],
+        3: [span(0, 30, STRONG, step=2)],
+        6: [span(0, 30, STRONG, step=2)],
+        7: [span(1, 31, WEAK, step=2)],
+        10: [span(1, 31, WEAK, step=2)],
+    }
+    c.frame(14, width=width, defects=comb, idle=idle)
+
+    # Merges and back-to-back updates of one label (feature-table forwarding)
+    d = merge_rows(
+        {2: [span(0, 1), span(4, 5, WEAK), span(8, 9, WEAK)]},
+        {3: [span(1, 8, WEAK)]},
+        {4: [span(0, 2, WEAK), span(4, 6, WEAK)]},
+        {5: [span(0, 6, WEAK, step=2)]},
+        {2: [span(16, 17, WEAK), span(20, 21, WEAK), span(24, 25), span(28, 29, WEAK)]},
+        {3: [span(16, 29, WEAK)]},
+        {4: [span(16, 16, WEAK), span(18, 18, WEAK), span(20, 20, WEAK)]},
+        {8: [span(0, 0), span(2, 2, WEAK), span(4, 4, WEAK)]},
+        {9: [span(1, 1, WEAK), span(3, 3, WEAK), span(5, 5, WEAK)]},
+        {10: [span(0, 5, WEAK)]},
+    )
+    c.frame(14, width=width, defects=d, idle=idle)
+    c.finish(idle=idle)
+    c.expect_records_min = 20
+    return c
+
+
+def close128():
+    c = Case("close128")
+    width = 256
+    c.label_limit = 128
+    c.commit(blob_settings(width))
+    c.applied()
+    idle = 300
+    c.frame(12, width=width, defects={4: [span(0, 254, STRONG, step=2)]}, idle=idle)
+    c.frame(12, width=width, defects={11: [span(1, 255, STRONG, step=2)]}, idle=idle)
+    # Labels freed in a scattered order, then taken again by new blobs that merge in pairs
+    c.frame(12, width=width, idle=idle, defects={
+        2: [span(0, 254, STRONG, step=2)],
+        3: [span(0, 254, WEAK, step=6)],
+        5: [span(0, 237, STRONG, step=3)],
+        6: [span(1, 2, WEAK)] + [span(6 * k + 1, 6 * k + 2, WEAK) for k in range(1, 40)],
+    })
+    c.finish(idle=idle)
+    c.expect_records_min = 256
+    return c
+
+
+def commit():
+    c = Case("commit")
+    first = Settings(width=24, thresh_low=80, thresh_high=300, weights=(16, 16, 16), kernel=SMOOTH)
+    a = dataclasses.replace(first, width=16)
+    b = dataclasses.replace(a, thresh_low=100, thresh_high=250, weights=(24, 12, 8))
+
+    # A wider frame first, so the memory past column 16 holds known rows
+    c.commit(first)
+    c.applied()
+    c.frame(9, width=24, defects=rect(range(2, 4), 8, 11, BRIGHT))
+    c.commit(a)
+    c.applied()
+    c.frame(9, width=16, defects=rect(range(2, 4), 3, 6, BRIGHT))
+
+    # Frame start at every offset of an update sequence
+    amb = 0
+    current = a
+    for i, offset in enumerate(range(0, 64)):
+        new = b if current is a else a
+        amb += 1
+        c.amb_count = amb
+        c.ctl_waits_for_cam()
+        c.ctl_marker += 1
+        c.ctl_ops.append(dict(op=CTL_MARK, marker=c.ctl_marker))
+        c.delay(8)
+        c.cam_ops.append(("wait", c.ctl_marker))
+        c.cam_events.append(pm.Unknown())
+        c.idle(offset)
+        c.program(new)
+        c.write(pm.REG_CTRL, 1, amb=amb)
+        c.commit_state = "pending"
+        c.cam_events.append(pm.Commit(Settings.from_registers(c.staging), amb=amb))
+        # A staging write while the commit is pending is refused and changes nothing
+        c.write(pm.REG_THRESH_LOW, 0x1234, resp=SLVERR)
+        if i % 4 == 1:
+            c.write(pm.REG_CTRL, 1)
+        c.read(pm.REG_THRESH_LOW, new.thresh_low)
+        c.read(pm.REG_STATUS, 1, 1)
+        c.frame(8, width=16, defects=rect(range(2, 4), 2 + i % 8, 5 + i % 8, BRIGHT), amb=amb)
+        c.applied()
+        c.frame(8, width=16, defects=rect(range(1, 2), 9 - i % 6, 12 - i % 6, BRIGHT))
+        current = new
+        # APPLIED must stay clear when no commit is pending
+        c.ctl_waits_for_cam()
+        c.read(pm.REG_STATUS, 0, 3)
+
+    # Settings change between frames, including the width
+    c.commit(dataclasses.replace(first, thresh_low=90))
+    c.applied()
+    c.frame(9, width=24, defects=rect(range(3, 5), 17, 22, BRIGHT))
+    c.commit(dataclasses.replace(b, width=20))
+    c.write(pm.REG_CTRL, 1)
+    c.read(pm.REG_STATUS, 1, 3)
+    c.applied()
+    c.frame(9, width=20, defects=rect(range(6, 8), 0, 3, BRIGHT))
+
+    # Byte strobes, masked bits, both write orders and slow response ready
+    c.write(pm.REG_WEIGHTS, 0xAABBCCDD, strb=0b0010)
+    c.write(pm.REG_THRESH_HIGH, 0x12345678, strb=0b0001, aw_delay=3)
+    c.write(pm.REG_THRESH_LOW, 0xFFFF0050, w_delay=3, b_delay=4)
+    c.write(pm.REG_ACTIVE_WIDTH, 0xFFFFFFFF, strb=0b1100)
+    c.write(pm.REG_KERNEL + 4, 0xFFFFF0C8, aw_delay=1, w_delay=2)
+    for addr in (pm.REG_WEIGHTS, pm.REG_THRESH_HIGH, pm.REG_THRESH_LOW, pm.REG_ACTIVE_WIDTH,
+                 pm.REG_KERNEL + 4):
+        c.read(addr, c.staging[addr], r_delay=3)
+    c.write(pm.REG_ACTIVE_WIDTH, 0x0000FFFF, strb=0b0011)
+    c.read(pm.REG_ACTIVE_WIDTH, 0x1FFF)
+    c.ctl_ops.append(dict(op=CTL_SIMUL, addr=pm.REG_THRESH_HIGH, new=0x0123,
+                          old=c.staging[pm.REG_THRESH_HIGH]))
+    c.staging[pm.REG_THRESH_HIGH] = 0x0123
+    c.write(pm.REG_CTRL, 0, strb=0xF)
+    c.write(pm.REG_CTRL, 1, strb=0xE)
+    c.read(pm.REG_STATUS, 0, 3)
+    final = dataclasses.replace(b, width=20, kernel=IDENTITY)
+    c.commit(final)
+    c.applied()
+    c.frame(9, width=20, defects=rect(range(2, 3), 10, 12))
+    c.finish(width=20)
+    c.expect_records_min = 10
+    return c
+
+
+def resets():
+    c = Case("resets")
+    width = 16
+    # Every staging register away from its reset value, so every reset shows
+    settings = blob_settings(width, kernel=SMOOTH)
+    c.read_all_registers()
+    for addr in (0x01C, 0x03C, 0x07C, 0x0FC, 0x11C, 0x17C, 0x184, 0xFFC):
+        c.read(addr, 0, resp=SLVERR)
+    for addr in (pm.REG_ID, pm.counter_address("RECORDS"), 0x0FC, 0x184):
+        c.write(addr, 0xFFFFFFFF, resp=SLVERR)
+    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.write(pm.REG_STATUS, 0)
+    c.commit(settings)
+    c.applied()
+    c.frame(10, defects=rect(range(1, 3), 3, 6, BRIGHT))
+
+    # Core reset alone, mid-line, at the minimum length; one record is out before it
+    c.start_frame()
+    d = merge_rows(rect([1, 2], 8, 10, BRIGHT), rect([9], 2, 4, BRIGHT))
+    for r in range(11):
+        c.line(r, width, sof=(r == 0), defects=d.get(r, ()))
+    c.core_reset(length=6, delay=7)
+    for r in range(10, 14):
+        c.line(r, width, defects=[span(1, 14, BRIGHT)])
+    # An access in the first cycle after the reset, then every register
+    c.read(pm.REG_STATUS, 0)
+    c.read_all_registers()
+    # A block that has not been set up reports nothing, however large the difference
+    c.cam_waits_for_ctl()
+    c.frame(8, defects={r: [span(0, width - 1, (2048, 0, 4095), absolute=True)] for r in range(2, 6)})
+    # The commit must not reach the frame start of the frame above
+    c.ctl_waits_for_cam()
+    c.commit()
+    c.applied()
+    c.frame(10, defects=rect(range(2, 4), 9, 12, BRIGHT))
+
+    # AXI4-Lite reset alone, mid-frame: the pipeline runs on with its settings
+    c.start_frame()
+    for r in range(10):
+        c.line(r, width, sof=(r == 0), defects=rect([6, 7], 4, 7, BRIGHT).get(r, ()))
+        if r == 3:
+            c.ctl_waits_for_cam()
+            c.axil_reset(12)
+            c.read(pm.REG_STATUS, 0, 1)
+            c.read_all_registers(core_fresh=False)
+    c.commit(settings)
+    c.applied()
+    c.frame(10, defects=rect(range(3, 5), 1, 2, BRIGHT))
+
+    # AXI4-Lite reset after the frame start took a commit and before it completed
+    other = dataclasses.replace(settings, thresh_high=200, weights=(40, 8, 8))
+    c.commit(other)
+    c.start_frame()
+    for r in range(10):
+        c.line(r, width, sof=(r == 0), defects=rect([4, 5], 3, 7, BRIGHT).get(r, ()))
+        if r == 0:
+            c.ctl_waits_for_cam()
+            c.axil_reset(12)
+            for addr, value in sorted(c.staging.items()):
+                c.read(addr, value)
+    c.poll(pm.REG_STATUS, 2, 3)
+    c.write(pm.REG_STATUS, 2)
+    c.commit_state = None
+    c.commit(settings)
+    c.applied()
+    c.frame(10, defects=rect(range(3, 5), 9, 12, BRIGHT))
+
+    # Both resets together, in either order
+    c.start_frame()
+    for r in range(8):
+        c.line(r, width, sof=(r == 0))
+        if r == 4:
+            c.ctl_waits_for_cam()
+            c.arm_reset(core_len=6, axil_len=12, core_delay=0, axil_delay=3)
+            c.wait_resets()
+            c.cam_events.append(pm.CoreReset())
+            c.commit_state = None
+    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.read_all_registers()
+    c.commit(settings)
+    c.applied()
+    c.start_frame()
+    for r in range(8):
+        c.line(r, width, sof=(r == 0), defects=rect([1, 2], 5, 6, BRIGHT).get(r, ()))
+        if r == 5:
+            c.ctl_waits_for_cam()
+            c.arm_reset(core_len=8, axil_len=12, core_delay=5, axil_delay=0)
+            c.wait_resets()
+            c.cam_events.append(pm.CoreReset())
+            c.commit_state = None
+    c.read(pm.REG_STATUS, 0)
+    c.read_all_registers()
+
+    # AXI4-Lite reset in every cycle of a write and of a read
+    for k in range(10):
+        c.arm_reset(axil_len=12, axil_delay=k)
+        c.write(pm.REG_THRESH_LOW, 0x00AA, check=False, b_delay=k % 3)
+        c.wait_resets()
+        c.read(pm.REG_THRESH_LOW, 0xFFFF)
+    for k in range(8):
+        c.arm_reset(axil_len=12, axil_delay=k)
+        c.read(pm.REG_ID, pm.ID_VALUE, check=False, r_delay=k % 3)
+        c.wait_resets()
+        c.read(pm.REG_ID, pm.ID_VALUE)
+    # A commit cut by the AXI4-Lite reset is cancelled if it got through
+    for k in range(8):
+        c.arm_reset(axil_len=12, axil_delay=k)
+        c.write(pm.REG_CTRL, 1, check=False)
+        c.wait_resets()
+        c.read(pm.REG_STATUS, 0, 1)
+    # The core reset leaves the AXI4-Lite slave responsive
+    for k in range(8):
+        c.arm_reset(core_len=6, core_delay=k)
+        c.read(pm.counter_address("FRAMES"), mode=READ_ANY)
+        c.wait_resets()
+        c.arm_reset(core_len=6, core_delay=k)
+        c.write(pm.REG_CTRL, 1)
+        c.wait_resets()
+    # A clean core reset clears any request that survived the ones above
+    c.arm_reset(core_len=6)
+    c.wait_resets()
+    c.cam_events.append(pm.CoreReset())
+    c.read(pm.REG_STATUS, 0)
+
+    # Core reset in every cycle of a record transfer
+    c.program(settings)
+    for k in range(6):
+        c.set_tready(TREADY_LOW)
+        c.commit()
+        c.applied()
+        c.start_frame()
+        c.optional_fseq.add(c.frame_seq)
+        for r in range(12):
+            c.line(r, width, sof=(r == 0), defects=rect([1, 2], 6, 9, BRIGHT).get(r, ()))
+        c.ctl_ops.append(dict(op=CTL_PROBE, pattern=0b0110_1010 >> (k % 2), length=8,
+                              offset=k, core_len=6))
+        c.cam_events.append(pm.CoreReset())
+        c.commit_state = None
+        c.set_tready(TREADY_HIGH)
+    c.commit()
+    c.applied()
+    c.frame(10, defects=rect(range(2, 4), 10, 13, BRIGHT))
+    c.finish()
+    c.expect_records_min = 6
+    return c
+
+
+def overflow():
+    c = Case("overflow")
+    wide = 600
+    c.check_budget = True
+    c.commit(blob_settings(wide))
+    c.applied()
+    idle = 700
+
+    # More than 256 runs in one row, all joined to one blob
+    c.frame(8, width=wide, idle=idle, defects={
+        2: [span(0, wide - 1, WEAK), span(5, 5)],
+        3: [span(0, wide - 1, STRONG, step=2)],
+        4: [span(0, wide - 1, WEAK)],
+    })
+
+    # More than 128 open blobs in one row
+    c.frame(10, width=wide, idle=idle, defects={3: [span(0, 398, STRONG, step=2)]})
+    blob_fseq = c.frame_seq
+
+    # A full record FIFO: 100 records while the stream does not take any
+    c.ctl_waits_for_cam()
+    c.set_tready(TREADY_LOW)
+    c.cam_waits_for_ctl(hold_ref=False)
+    c.frame(10, width=wide, idle=idle, defects={3: [span(0, 396, STRONG, step=4)]})
+    fifo_fseq = c.frame_seq
+    c.frame(6, width=wide, idle=idle)
+    c.ctl_waits_for_cam()
+    c.set_tready(TREADY_HIGH)
+    c.optional_fseq.update([blob_fseq, fifo_fseq])
+    c.label_limit = 1000
+    c.frame(8, width=wide, idle=idle)
+    c.ctl_waits_for_cam()
+    c.ctl_ops.append(dict(op=CTL_WAITIDLE, cycles=1500))
+    c.read(pm.counter_address("RUN_OVERFLOW"), 44)
+    c.read(pm.counter_address("BLOB_OVERFLOW"), mode=READ_NONZERO)
+    c.read(pm.counter_address("FIFO_OVERFLOW"), mode=READ_NONZERO)
+    c.read(pm.counter_address("RECORDS"), mode=READ_RECEIVED)
+
+    # Counter clear: a write without the byte strobe clears nothing
+    c.write(pm.REG_COUNTER_CLEAR, 0x7F, strb=0b1110)
+    c.read(pm.counter_address("RUN_OVERFLOW"), 44)
+    c.write(pm.REG_COUNTER_CLEAR, 0x7F)
+    for name in pm.COUNTER_NAMES:
+        c.read(pm.counter_address(name), 0)
+    c.commit(blob_settings(16))
+    c.applied()
+
+    # Reference pixels missing inside a line, a whole line, and a frame's last rows
+    c.frame(10, width=16, defects=rect(range(2, 4), 4, 7),
+            ref_opts={2: dict(skip_col=5, skip_len=3), 5: dict(skip_col=1, skip_len=15),
+                      6: dict(skip_col=15, skip_len=1)})
+    c.start_frame()
+    for r in range(10):
+        c.line(r, 16, sof=(r == 0), ref=(r < 8))
+
+    # Lines too long and too short
+    c.frame(10, width=16, long_lines={2: 3, 7: 1}, short_lines={4: 9}, idle=30,
+            defects=rect(range(1, 3), 10, 12))
+    c.finish(width=16)
+    c.counter_modes = {"RECORDS": READ_RECEIVED}
+    c.expect_records_min = 2
+    return c
+
+
+def frames():
+    c = Case("frames")
+    width = 16
+    c.commit(blob_settings(width, kernel=PEAKED, low=80, high=300))
+    c.applied()
+    # A clean frame after reset reports nothing
+    c.frame(10)
+    # A defect only in row 98 of a 100-row frame
+    c.frame(100, defects=rect([98], 6, 8, BRIGHT))
+    # Defects in the first and last rows, frames back to back
+    last_idle = lambda r: 0 if r == 9 else 20
+    c.frame(10, defects=merge_rows(rect([0], 1, 3, BRIGHT), rect([9], 10, 13, BRIGHT)),
+            idle=last_idle)
+    c.frame(10, defects=merge_rows(rect([0], 10, 13, BRIGHT), rect([9], 0, 2, BRIGHT)),
+            idle=last_idle)
+    c.frame(10, defects=rect([0, 1], 0, 2, BRIGHT))
+    # Two-row frames through the frame index wrap
+    for f in range(262):
+        d = rect([1], 4, 6, BRIGHT) if f in (100, 256, 257) else {}
+        c.frame(2, defects=d, idle=6)
+    c.finish()
+    c.expect_records_min = 7
+    return c
+
+
+def refalign():
+    c = Case("refalign")
+    width = 32
+    c.commit(blob_settings(width))
+    c.applied()
+    # The reference arrives in the same cycle as the camera pixel
+    c.frame(8, defects=rect(range(2, 4), 5, 9),
+            ref_opts={r: dict(sync=True) for r in range(8)})
+    # Core reset mid-line, with the reference running ahead
+    c.start_frame()
+    for r in range(10):
+        c.line(r, width, sof=(r == 0), defects=rect([1], 20, 23).get(r, ()))
+        if r == 6:
+            c.core_reset(delay=11)
+    c.commit()
+    c.applied()
+    # A late pixel under a defect is scored as zero difference
+    opts = {
+        2: dict(hold=True, hold_col=10, hold_cam_col=10, hold_delay=3),
+        5: dict(hold=True, hold_col=20, hold_cam_col=22, hold_delay=1),
+        7: dict(skip_col=12, skip_len=4),
+    }
+    gaps = {2: ((11, 60), 0), 5: ((23, 60), 0)}
+    d = merge_rows(rect([2], 10, 10, (2000, 2000, 2000)), rect([5], 19, 23), rect([7], 12, 15))
+    c.frame(10, defects=d, ref_opts=opts, gaps=gaps)
+    # The reference frame is two rows shorter than the camera frame
+    c.start_frame()
+    for r in range(10):
+        c.line(r, width, sof=(r == 0), ref=(r < 8), defects=rect([8], 3, 6).get(r, ()))
+    c.frame(8, defects=rect([1], 3, 6))
+    c.finish()
+    c.expect_records_min = 4
+    return c
+
+
+def shortline():
+    c = Case("shortline")
+    width = 32
+    c.commit(blob_settings(width))
+    c.applied()
+    # Fill the line buffer with strong differences, then reset mid-frame
+    c.frame(10, defects={r: [span(0, width - 1)] for r in range(10)})
+    c.start_frame()
+    for r in range(9):
+        c.line(r, width, sof=(r == 0), defects=[span(0, width - 1)])
+        if r == 6:
+            c.core_reset(delay=5)
+    c.commit()
+    c.applied()
+    # A short first line after reset, then full clean lines
+    c.frame(10, short_lines={0: 12})
+    # Short lines inside a frame: the rows around them are cut off
+    c.frame(14, defects=merge_rows(rect(range(3, 7), 4, 8), rect(range(10, 12), 20, 25)),
+            short_lines={8: 10})
+    # Too-long lines: the extra pixels are dropped, defects there included
+    c.frame(10, long_lines={3: 6, 4: 2}, idle=30,
+            defects=merge_rows(rect([3], 32, 37), rect([4], 28, 33)))
+    # A short last line ends at the next frame start; a one-pixel line
+    c.frame(10, short_lines={9: 5, 5: 1}, defects=rect([2], 2, 5))
+    c.frame(8, defects=rect([1], 26, 29))
+    c.finish()
+    c.expect_records_min = 5
+    return c
+
+
+def random_case(seed):
+    rng = rng_for("random", seed)
+    c = Case(f"random_{seed}", seed=seed)
+    c.tready = (TREADY_RANDOM, 160)
+    kernels = []
+    for f in range(5):
+        if rng.random() < 0.5:
+            k = tuple(tuple(rng.randint(-2048, 2047) for _ in range(5)) for _ in range(3))
+        else:
+            k = tuple(tuple([rng.randint(200, 600)] + [rng.randint(-150, 250) for _ in range(4)])
+                      for _ in range(3))
+        kernels.append(k)
+    width = rng.randrange(16, 66, 2)
+    for f in range(5):
+        weights = tuple(rng.randint(0, 255) for _ in range(3))
+        settings = Settings(width=width, thresh_low=0xFFFF, thresh_high=0xFFFF,
+                            weights=weights, kernel=kernels[f])
+        rows = rng.randint(8, 14)
+        defects = {}
+        for r in range(rows):
+            spans = []
+            for _ in range(rng.randint(0, 2)):
+                c0 = rng.randrange(0, width)
+                c1 = min(width - 1, c0 + rng.randint(0, 6))
+                delta = tuple(rng.randint(-1500, 1500) for _ in range(3))
+                spans.append(span(c0, c1, delta, step=rng.choice([1, 1, 1, 2, 3])))
+            if spans:
+                defects[r] = spans
+        noise = rng.randint(2, 7)
+        idle = lambda r, rng=rng, width=width: rng.choice([2 * width + 20, 2 * width + 40, 3 * width])
+        gap_map = {r: ((rng.randrange(1, width), rng.randint(1, 9)), rng.choice([0, 0, 0, 2, 5]))
+                   for r in range(rows) if rng.random() < 0.5}
+        ref_opts = {r: dict(stall_pct=rng.choice([0, 20, 50])) for r in range(rows)}
+        mode = (lambda r, rng=rng: 1 if rng.random() < 0.1 else 0)
+        plan = dict(rows=rows, width=width, defects=defects, noise=noise, gaps=gap_map,
+                    ref_opts=ref_opts, idle=[idle(r) for r in range(rows)],
+                    mode=[mode(r) for r in range(rows)])
+        # Thresholds from the model's own scores of this frame: a few percent weak
+        low, high = pick_thresholds(c.ref_seed, settings, plan, rng)
+        settings = dataclasses.replace(settings, thresh_low=low, thresh_high=high)
+        c.commit(settings)
+        c.applied()
+        c.frame(rows, width=width, defects=defects, noise=noise, gaps=gap_map, ref_opts=ref_opts,
+                idle=lambda r, p=plan: p["idle"][r], mode=lambda r, p=plan: p["mode"][r])
+    c.finish(width=c.width, idle=3 * c.width)
+    c.expect_records_min = 3
+    return c
+
+
+def pick_thresholds(seed, settings, plan, rng):
+    probe = Case("probe")
+    probe.ref_seed = seed
+    probe.cam_events.append(pm.Commit(dataclasses.replace(settings, thresh_low=0, thresh_high=0)))
+    probe.frame_seq = 0
+    probe.frame(plan["rows"], width=plan["width"], defects=plan["defects"], noise=plan["noise"],
+                mode=lambda r: plan["mode"][r])
+    probe.frame(6, width=plan["width"])
+    model = pm.Model(seed)
+    model.run(probe.cam_events, [op[1] for op in probe.ref_ops if op[0] == "line"])
+    scores = sorted(model.all_scores)
+    if not scores:
+        return 0xFFFF, 0xFFFF
+    low = scores[int(len(scores) * rng.uniform(0.80, 0.93))]
+    high = scores[int(len(scores) * rng.uniform(0.95, 0.995))]
+    low = max(low, 1)
+    return min(low, 0xFFFF), min(max(high, low), 0xFFFF)
+
+
+RUNS = {
+    "workload": workload,
+    "gaps": gaps,
+    "blobs": blobs,
+    "close128": close128,
+    "commit": commit,
+    "resets": resets,
+    "overflow": overflow,
+    "frames": frames,
+    "refalign": refalign,
+    "shortline": shortline,
+    "random_1": lambda: random_case(1),
+    "random_2": lambda: random_case(2),
+}
+
+
+def write_case(name, words, directory):
+    path = os.path.join(directory, f"{name}.hex")
+    with open(path, "w") as f:
+        f.write(f"// generated by {COMMAND}\n")
+        for w in words:
+            f.write(f"{w:032x}\n")
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in the output folder instead of writing")
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    stale = []
+    for name in names:
+        case = RUNS[name]()
+        words = case.build()
+        s = case.summary
+        print(f"{name:10s} lines {s['lines']:4d}  cycles ~{s['cycles']:7d}  records {s['records']:4d} "
+              f"({s['mandatory']} mandatory)  counters "
+              + " ".join(f"{k}={v}" for k, v in s["counters"].items()))
+        if args.check:
+            path = os.path.join(args.out, f"{name}.hex")
+            text = f"// generated by {COMMAND}\n" + "".join(f"{w:032x}\n" for w in words)
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(name)
+        else:
+            os.makedirs(args.out, exist_ok=True)
+            write_case(name, words, args.out)
+    if stale:
+        print("out of date: " + " ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
