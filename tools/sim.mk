@@ -1,0 +1,49 @@
+# Testbench runs in the simulator (poppy)
+
+POPPY ?= poppy
+FLOW_HOME ?= /opt/orfs/flow
+SIM_DIR := build/sim
+
+# The clock gate wrapper instantiates a kit cell, whose model comes from the platform
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_FILES = rtl/pqi_pkg.sv $(filter-out rtl/pqi_pkg.sv,$(sort $(wildcard rtl/pqi*.sv))) \
+  $(sort $(wildcard tb/macros/*.sv)) tb/axil_checker.sv tb/axis_checker.sv tb/ref_checker.sv tb/pqi_tb.sv
+SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/cache
+
+# Runs as the sign-off bench lists them; random_N stands for +test=random +seed=N
+SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 random_2
+RUN ?= $(SIM_RUNS)
+FOURSTATE_RUN ?= gaps
+sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=0.926
+
+.PHONY: fourstate
+
+$(SIM_DIR)/files.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A run passes when the simulator exits cleanly and the last line is BENCH PASS
+sim: $(SIM_DIR)/files.f
+	@failed=""; \
+	for run in $(RUN); do \
+	  case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(POPPY) sim -f $(SIM_DIR)/files.f $(SIM_FLAGS) $$args +period_ns=0.926 > $(SIM_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then \
+	    printf '%-10s pass  %6.1f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-10s FAIL  %6.1f s  (%s)\n' $$run $$seconds $(SIM_DIR)/$$run.log; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Four states from power-up: no control output may be unknown once reset has acted
+fourstate: $(SIM_DIR)/files.f
+	$(POPPY) sim -f $(SIM_DIR)/files.f $(SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
+	  > $(SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
+	@test "$$(tail -n 1 $(SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
+	@echo "fourstate: $(FOURSTATE_RUN) passed with no unknown control output"
