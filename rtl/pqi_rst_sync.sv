@@ -16,7 +16,14 @@ module pqi_rst_sync (
     stage2 <= stage1;
   end
 
-  // Scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan drives the reset straight from the pin. The bypass is written as two
+  // kept terms, because synthesis otherwise folds it into one gate with a
+  // redundant term through which the pin reaches the logic in functional mode.
+  (* keep *) logic pin_path;
+  (* keep *) logic sync_path;
+
+  assign pin_path = test_mode & rst_n_in;
+  assign sync_path = ~test_mode & stage2;
+  assign rst_n_out = pin_path | sync_path;
 
 endmodule
