@@ -231,7 +231,10 @@ cycle; an assertion in the wrapper checks this.
 
 Each slot carries, for its whole row, a written flag, the row number, the
 frame index and the settings epoch. At the end of each complete line the
-flags shift with the rows. After reset every slot is unwritten.
+flags shift with the rows. After reset every slot is unwritten. A frame start
+that takes a commit with a new active width also marks every slot
+unwritten, because the stored rows do not cover the new width; the last four
+rows of the frame before it are then not scored.
 
 The vertical window for row *r* has taps *t0* (row *r*, the current input)
 to *t8* (row *r-8*, slot 7). Its centre is *t4*, row *r-4* (slot 3). A tap

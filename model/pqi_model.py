@@ -695,6 +695,9 @@ class Model:
             if commit.amb and self.amb_choice == "old" and commit.amb not in self.deferred:
                 self.deferred.add(commit.amb)
             else:
+                # A new active width empties the line buffer
+                if commit.settings.width != self.active.width:
+                    self.linebuf.reset()
                 self.active = commit.settings
                 self.pending = None
         self.frame_settings = self.active

@@ -74,6 +74,7 @@ module pqi
   logic [SCORE_W-1:0]      cfg_thresh_low;
   logic [SCORE_W-1:0]      cfg_thresh_high;
   logic                    commit_ready;
+  logic                    commit_resize;
   logic                    commit_take;
   logic                    cfg_loaded;
   logic [COUNTERS-1:0]     events;
@@ -105,6 +106,7 @@ module pqi
     .ref_data         (ref_data),
     .cfg_active_width (cfg_active_width),
     .commit_ready     (commit_ready),
+    .commit_resize    (commit_resize),
     .commit_take      (commit_take),
     .in_valid         (in_valid),
     .in_sol           (in_sol),
@@ -332,6 +334,7 @@ module pqi
     .cfg_thresh_low   (cfg_thresh_low),
     .cfg_thresh_high  (cfg_thresh_high),
     .commit_ready     (commit_ready),
+    .commit_resize    (commit_resize),
     .commit_take      (commit_take),
     .cfg_loaded       (cfg_loaded),
     .events           (events)

@@ -39,6 +39,7 @@ module pqi_csr
   output logic [SCORE_W-1:0]               cfg_thresh_low,
   output logic [SCORE_W-1:0]               cfg_thresh_high,
   output logic                             commit_ready,
+  output logic                             commit_resize,
   input  logic                             commit_take,
   input  logic                             cfg_loaded,
   input  logic [COUNTERS-1:0]              events
@@ -289,6 +290,12 @@ module pqi_csr
   end
 
   assign pending = commit_ready | commit_taken;
+
+  // Staging is locked while a commit is pending, so this compare holds from
+  // the request until the take
+  always_ff @(posedge clk) begin
+    commit_resize <= stage_active_width != cfg_active_width;
+  end
 
   // Active bank
   logic active_clk;

@@ -20,6 +20,7 @@ module pqi_input
   input  logic [35:0]         ref_data,
   input  logic [WIDTH_W-1:0]  cfg_active_width,
   input  logic                commit_ready,
+  input  logic                commit_resize,
   output logic                commit_take,
   output logic                in_valid,
   output logic                in_sol,
@@ -274,7 +275,8 @@ module pqi_input
   end
 
   always_ff @(posedge clk) begin
-    line_short_3 <= ended_length_2 < LENGTH_W'(cfg_active_width);
+    // A frame start that takes a new width also empties the line buffer
+    line_short_3 <= ended_length_2 < LENGTH_W'(cfg_active_width) || (commit_take && commit_resize);
     sof_3 <= sof_2;
     sol_3 <= sol_2;
     col_3 <= cam_col[COL_W-1:0];
