@@ -1,3 +1,4 @@
+# A floorplan that breaks the rules: a macro in the east strip, one on its side, pins on the wrong edges, a plain flop and no scan chains
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

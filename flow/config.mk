@@ -1,0 +1,53 @@
+# pqi, flat block in ASAP7
+
+export DESIGN_NAME     = pqi
+export PLATFORM        = asap7
+export OUTLINE        ?= pqi
+export DESIGN_NICKNAME = $(OUTLINE)
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pqi/synth/pqi.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/pqi_func.sdc
+
+# Slow corner, LVT first with SLVT beside it. RVT stays loaded for the
+# clock-gate cell that the RTL instantiates, and repair must not use it.
+# The platform sets its own list after this file, so ours overrides it.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# Memories
+MACROS = fakeram7_2048x39 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Threads
+export NUM_CORES = 8
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pins.tcl
+
+# Routing layers, M8 and M9 belong to the chip
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H           = M6
+export IO_PLACER_V           = M5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# The channels are far from full: a global route of the placed block leaves
+# no overflow at this density, and a lower one only lengthens the wires.
+export PLACE_DENSITY ?= 0.60

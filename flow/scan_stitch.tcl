@@ -1,0 +1,289 @@
+# Scan chains stitched by location, and a buffer tree for scan_en
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set chain_count 16
+set scan_fanout 24
+set leaf_buffer BUFx4_ASAP7_75t_L
+set trunk_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The clock port behind a clock pin, through buffers, inverters and gates
+set ::clock_roots [dict create]
+proc clock_root {net} {
+  set start [$net getName]
+  if {[dict exists $::clock_roots $start]} {
+    return [dict get $::clock_roots $start]
+  }
+  set root ""
+  for {set step 0} {$step < 64 && $root eq ""} {incr step} {
+    foreach bterm [$net getBTerms] {
+      set root [$bterm getName]
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  dict set ::clock_roots $start $root
+  return $root
+}
+
+# Removes a cell whose outputs load nothing, and then the ties or buffers
+# that fed only it
+proc prune {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      $iterm disconnect
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [driver_of $net]
+    if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      prune [$driver getInst]
+    }
+  }
+}
+
+# Scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "scan stitch: [$inst getName] has no clock port behind it"
+  }
+  dict lappend domains $root $inst
+}
+set total 0
+dict for {domain flops} $domains {
+  incr total [llength $flops]
+}
+
+# Each domain takes its share of the chains, at least one
+set counts [dict create]
+set given 0
+set largest ""
+dict for {domain flops} $domains {
+  set count [expr {max(1, round(double($chain_count) * [llength $flops] / $total))}]
+  dict set counts $domain $count
+  incr given $count
+  if {$largest eq "" || [llength $flops] > [llength [dict get $domains $largest]]} {
+    set largest $domain
+  }
+}
+dict incr counts $largest [expr {$chain_count - $given}]
+
+# Each domain is cut by x into slices of equal count (within one flop).
+# A slice runs down its west half and back up its east half, so that both
+# ends of the chain lie near the north edge, where the scan pins are.
+set chains {}
+dict for {domain flops} $domains {
+  set placed [lmap inst $flops {list $inst {*}[centre $inst]}]
+  set placed [lsort -integer -index 1 $placed]
+  set count [dict get $counts $domain]
+  set size [expr {[llength $placed] / $count}]
+  set extra [expr {[llength $placed] % $count}]
+  set first 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set length [expr {$size + ($chain < $extra ? 1 : 0)}]
+    set slice [lrange $placed $first [expr {$first + $length - 1}]]
+    incr first $length
+    set half [expr {($length + 1) / 2}]
+    set down [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 2 [lrange $slice $half end]]
+    set order [concat $down $up]
+    set x [expr {([lindex $order 0 1] + [lindex $order end 1]) / 2}]
+    lappend chains [list $x $domain [lmap item $order {lindex $item 0}]]
+  }
+}
+set chains [lsort -integer -index 0 $chains]
+
+# Stitch, west to east as scan_in[0] to scan_in[15]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-10s %6s  %s" chain domain flops "first / last"]
+set index 0
+foreach chain $chains {
+  lassign $chain x domain order
+
+  set scan_in [$block findBTerm scan_in\[$index\]]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_in\[$index\]]
+    $scan_in connect $net
+  }
+  set previous ""
+  foreach inst $order {
+    if {$previous ne ""} {
+      set net [net_of [$previous findITerm QN] [$previous getName]_qn]
+    }
+    [$inst findITerm SI] connect $net
+    set previous $inst
+  }
+
+  # The port takes a buffer from the last flop in place of its tie
+  set scan_out [$block findBTerm scan_out\[$index\]]
+  set port_net [$scan_out getNet]
+  set driver [driver_of $port_net]
+  if {$driver ne ""} {
+    set old [$driver getInst]
+    $driver disconnect
+    prune $old
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_out_buffer_$index]
+  [$buffer findITerm A] connect [net_of [$previous findITerm QN] [$previous getName]_qn]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[centre $previous]
+  $buffer setPlacementStatus PLACED
+
+  puts $report [format "%-6d %-10s %6d  %s / %s" $index $domain [llength $order] \
+    [[lindex $order 0] getName] [$previous getName]]
+  incr index
+}
+close $report
+
+# Scan pins over the open stretch of the north edge nearest each chain
+set spans [[odb::dbStringProperty_find $block north_spans] getValue]
+set index 0
+foreach chain $chains {
+  set x [expr {double([lindex $chain 0]) / $dbu}]
+  set best ""
+  foreach {low high} $spans {
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0.0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $low $high]
+    }
+  }
+  set_io_pin_constraint -pin_names [get_ports [list scan_in\[$index\] scan_out\[$index\]]] \
+    -region top:[lindex $best 1]-[lindex $best 2]
+  incr index
+}
+
+# scan_en tree: sinks are split across the longer side of their box, in
+# proportion to the buffers that each side gets, until a group fits one
+# buffer; then the buffers are grouped the same way.
+proc split_groups {sinks groups} {
+  if {$groups <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set low_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $sorted]) * $low_groups / $groups)}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_groups] \
+    [split_groups [lrange $sorted $cut end] [expr {$groups - $low_groups}]]]
+}
+
+set scan_net [[$block findBTerm scan_en] getNet]
+set sinks {}
+foreach iterm [$scan_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
+  }
+}
+set tree_cells {}
+set tree_nets {}
+set level 0
+set master [$db findMaster $leaf_buffer]
+while {[llength $sinks] > $scan_fanout} {
+  set next {}
+  set group_index 0
+  set groups [expr {([llength $sinks] + $scan_fanout - 1) / $scan_fanout}]
+  foreach group [split_groups $sinks $groups] {
+    set name scan_en_buffer_${level}_$group_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block scan_en_${level}_$group_index]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] connect $net
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    lappend tree_cells $name
+    lappend tree_nets [$net getName]
+    incr group_index
+  }
+  puts "scan stitch: scan_en level $level, [llength $next] buffers for [llength $sinks] sinks"
+  set sinks $next
+  set master [$db findMaster $trunk_buffer]
+  incr level
+}
+foreach sink $sinks {
+  [lindex $sink 0] connect $scan_net
+}
+
+# Later repair would take the tree apart
+set_dont_touch [get_cells $tree_cells]
+set_dont_touch [get_nets $tree_nets]
+
+dict for {domain count} $counts {
+  puts "scan stitch: $domain has [llength [dict get $domains $domain]] flops in $count chains"
+}
+puts "scan stitch: [llength $chains] chains, see scan_chains.rpt"

@@ -1,0 +1,569 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed pqi DEF."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+START_UTILIZATION = 0.43
+REV2_UTILIZATION = 0.48
+ASPECT = 3.6
+CHAIN_COUNT = 16
+SIGNAL_TOP_LAYER = 7
+
+LINE_BUFFER = "fakeram7_2048x39"
+CLOCK_PORTS = ("clk", "axil_clk")
+SYNCHRONIZER = re.compile(r"^u_rst_(core|axil)\.")
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+WEST = re.compile(r"^(cam_.*|clk|axil_clk)$")
+EAST = re.compile(r"^ref_.*$")
+SOUTH = re.compile(r"^rec_.*$")
+NORTH = re.compile(r"^(axil_(?!clk$).*|rst_n|test_mode|scan_.*)$")
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'} {name}: {detail}")
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.kind = ""
+        self.width = 0.0
+        self.height = 0.0
+        self.pins = {}
+        self.pin_boxes = []
+
+
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        master = None
+        pin = None
+        site = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and master is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and site is not None:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
+                    master = Master(words[1])
+                    masters[master.name] = master
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    master.kind = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    master.width = float(words[1])
+                    master.height = float(words[3])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    master.pins[pin] = ""
+                elif words[0] == "DIRECTION" and pin is not None:
+                    master.pins[pin] = words[1]
+                elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                    del master.pins[pin]
+                    pin = None
+                elif words[0] == "RECT" and pin is not None and pin in master.pins:
+                    master.pin_boxes.append([float(value) for value in words[1:5]])
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                    master = None
+    return masters, sites
+
+
+class Design:
+    def __init__(self):
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.special_layers = set()
+
+
+def read_def(path):
+    design = Design()
+    section = None
+    statement = []
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    design.units = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(value) / design.units for value in re.findall(r"-?\d+", line)]
+                    design.die = numbers[:4]
+                elif words[0] == "ROW":
+                    x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+                    design.rows.append([x / design.units, y / design.units,
+                                        (x + count * step) / design.units, words[2]])
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement.extend(words)
+            if words[-1] != ";":
+                continue
+            take_statement(design, section, statement)
+            statement = []
+    return design
+
+
+def take_statement(design, section, words):
+    units = design.units
+    if section == "COMPONENTS" and words[0] == "-":
+        status = None
+        location = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                status = word
+                location = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
+        design.components[words[1]] = (words[2], status, location)
+    elif section == "PINS" and words[0] == "-":
+        layer = None
+        location = None
+        status = None
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                layer = words[index + 1]
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                status = word
+                location = (float(words[index + 2]) / units, float(words[index + 3]) / units)
+        design.pins[words[1]] = (layer, status, location)
+    elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
+        numbers = [float(value) / units for value in words if re.fullmatch(r"-?\d+", value)]
+        design.blockages.append(numbers[:4])
+    elif section == "NETS" and words[0] == "-":
+        connections = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        design.nets[words[1]] = connections
+    elif section == "SPECIALNETS":
+        for index, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+                design.special_layers.add(words[index + 1])
+
+
+def oriented_box(master, location):
+    x, y, orient = location
+    if orient in ("N", "S", "FN", "FS"):
+        return [x, y, x + master.width, y + master.height]
+    return [x, y, x + master.height, y + master.width]
+
+
+def pin_side(master, orient):
+    """Side of the macro that its signal pins face once placed."""
+    centre = sum((box[0] + box[2]) / 2 for box in master.pin_boxes) / len(master.pin_boxes)
+    side = "west" if centre < master.width / 2 else "east"
+    if orient in ("FN", "S"):
+        side = "east" if side == "west" else "west"
+    return side
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def layer_number(name):
+    found = re.fullmatch(r"M(\d+)", name or "")
+    return int(found.group(1)) if found else 0
+
+
+def read_make_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            found = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[?:]?=\s*(.*)$", line)
+            if found:
+                settings[found.group(1)] = found.group(2).strip()
+    return settings
+
+
+def netlist_area(path, masters):
+    area = 0.0
+    macro_area = 0.0
+    with open(path) as netlist:
+        for line in netlist:
+            found = re.match(r"^\s*(\w+)\s+\S+\s*\($", line)
+            if found and found.group(1) in masters:
+                master = masters[found.group(1)]
+                if master.kind.startswith("BLOCK"):
+                    macro_area += master.width * master.height
+                else:
+                    area += master.width * master.height
+    return area, macro_area
+
+
+def check_outline(report, design, masters, core, strip, outline, netlist):
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    base_width = width + strip if outline == "pqi_rev2" else width
+    aspect = height / base_width
+    report.item("outline aspect", abs(aspect / ASPECT - 1) < 0.02,
+                f"core {width:.3f} x {height:.3f} um, base width {base_width:.3f} um, "
+                f"height over width {aspect:.3f} (want {ASPECT})")
+
+    fixed_area = 0.0
+    cell_area = 0.0
+    for name, (master_name, status, location) in design.components.items():
+        master = masters[master_name]
+        if master.kind.startswith("BLOCK"):
+            fixed_area += master.width * master.height
+        else:
+            cell_area += master.width * master.height
+    placed = (fixed_area + cell_area) / (width * height)
+    report.item("placed utilization", placed < 0.60,
+                f"{100 * placed:.1f}% of the core (cells {cell_area:.0f} um2, macros {fixed_area:.0f} um2)")
+
+    if netlist:
+        synth_cells, synth_macros = netlist_area(netlist, masters)
+        want = REV2_UTILIZATION if outline == "pqi_rev2" else START_UTILIZATION
+        start = (synth_cells + synth_macros) / (width * height)
+        report.item("starting utilization", abs(start - want) < 0.005,
+                    f"{100 * start:.2f}% of the core from the synthesized netlist "
+                    f"({synth_cells:.0f} um2 of cells, {synth_macros:.0f} um2 of macros), want {100 * want:.0f}%")
+
+
+def check_macros(report, design, masters, core, strip_lx):
+    macros = []
+    cells = []
+    for name, (master_name, status, location) in design.components.items():
+        master = masters[master_name]
+        if location is None:
+            continue
+        box = oriented_box(master, location)
+        if master.kind.startswith("BLOCK"):
+            macros.append((name, master, location, box))
+        elif "WELLTAP" not in master.kind and "ENDCAP" not in master.kind:
+            cells.append((name, box))
+
+    inside = [name for name, master, location, box in macros
+              if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3]
+    report.item("macros inside the core", not inside, ", ".join(inside) or f"{len(macros)} macros")
+
+    upright = [name for name, master, location, box in macros if location[2] not in ("N", "FN", "S", "FS")]
+    report.item("macros upright", not upright,
+                ", ".join(upright) or "every macro keeps its M4 pins horizontal under the M5 straps")
+
+    in_strip = [name for name, master, location, box in macros if box[2] > strip_lx + 1e-3]
+    report.item("no macro in the east strip", not in_strip, ", ".join(in_strip) or f"east strip from x = {strip_lx:.3f} um")
+
+    fixed = [name for name, (master_name, status, location) in design.components.items()
+             if status in ("FIXED", "FIRM") and not masters[master_name].kind.startswith("BLOCK")
+             and "WELLTAP" not in masters[master_name].kind and "ENDCAP" not in masters[master_name].kind
+             and location is not None and oriented_box(masters[master_name], location)[2] > strip_lx + 1e-3]
+    report.item("no fixed cell in the east strip", not fixed, ", ".join(fixed[:5]) or "taps and end caps aside")
+
+    # Pins face open core: a 2 um probe beyond the pin edge meets no macro
+    # and stays inside the core
+    facing = []
+    for name, master, location, box in macros:
+        side = pin_side(master, location[2])
+        probe = [box[2], box[1], box[2] + 2.0, box[3]] if side == "east" else [box[0] - 2.0, box[1], box[0], box[3]]
+        blocked = probe[0] < core[0] - 1e-3 or probe[2] > core[2] + 1e-3
+        blocked = blocked or any(overlaps(probe, other[3]) for other in macros if other[0] != name)
+        if blocked:
+            facing.append(name)
+    report.item("macro pins face the channels", not facing, ", ".join(facing) or "every pin edge faces open core")
+
+    keep_outs = []
+    for name, master, location, box in macros:
+        side = pin_side(master, location[2])
+        edge = box[2] if side == "east" else box[0]
+        found = any(abs((blockage[0] if side == "east" else blockage[2]) - edge) < 1e-3
+                    and blockage[2] - blockage[0] >= 1.0 and blockage[1] <= box[1] + 1e-3 and blockage[3] >= box[3] - 1e-3
+                    for blockage in design.blockages)
+        if not found:
+            keep_outs.append(name)
+    report.item("pin-side keep-outs", not keep_outs, ", ".join(keep_outs) or "a placement blockage along every pin edge")
+
+    obstacles = [box for name, master, location, box in macros] + design.blockages
+    intruders = []
+    for name, box in cells:
+        shrunk = [box[0] + 1e-3, box[1] + 1e-3, box[2] - 1e-3, box[3] - 1e-3]
+        if any(overlaps(shrunk, obstacle) for obstacle in obstacles):
+            intruders.append(name)
+    report.item("keep-outs respected", not intruders,
+                ", ".join(intruders[:5]) or "no cell on a macro or in a keep-out")
+
+    # Line buffer: four columns of four under the north edge, A1 on the west edge
+    line_buffer = [(name, master, location, box) for name, master, location, box in macros if master.name == LINE_BUFFER]
+    columns = {}
+    for entry in line_buffer:
+        columns.setdefault(round(entry[3][0], 2), []).append(entry)
+    shape = sorted(len(column) for column in columns.values())
+    report.item("line buffer in four columns of four", shape == [4, 4, 4, 4], f"columns of {shape}")
+    if shape == [4, 4, 4, 4]:
+        ordered = [columns[x] for x in sorted(columns)]
+        tops = [max(entry[3][3] for entry in column) for column in ordered]
+        report.item("line buffer under the north edge", all(core[3] - top < 0.05 for top in tops),
+                    "column tops " + ", ".join(f"{top:.3f}" for top in tops) + f" against {core[3]:.3f} um")
+        report.item("column A1 on the west edge", abs(ordered[0][0][3][0] - core[0]) < 1e-3,
+                    f"A1 at x = {ordered[0][0][3][0]:.3f} um, core from {core[0]:.3f} um")
+        want = ["east", "west", "east", "west"]
+        sides = [sorted({pin_side(entry[1], entry[2][2]) for entry in column}) for column in ordered]
+        report.item("column pins face A and B", sides == [[side] for side in want],
+                    f"A1, A2, B1, B2 pins face {sides}")
+
+
+def check_pins(report, design, core, strip_lx):
+    die = design.die
+    placed = [name for name, (layer, status, location) in design.pins.items() if location is None]
+    report.item("every pin placed", not placed, ", ".join(placed[:5]) or f"{len(design.pins)} pins")
+
+    def side(location):
+        x, y = location
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return min(distances, key=distances.get)
+
+    wrong = []
+    for name, (layer, status, location) in design.pins.items():
+        if location is None:
+            continue
+        for pattern, want in ((WEST, "west"), (EAST, "east"), (SOUTH, "south"), (NORTH, "north")):
+            if pattern.match(name) and side(location) != want:
+                wrong.append(f"{name} on the {side(location)}")
+    report.item("pin sides", not wrong, ", ".join(wrong[:5]) or "camera and clocks west, reference east, records south, bus and test north")
+
+    middle = (core[1] + core[3]) / 2
+    band = 0.05 * (core[3] - core[1])
+    far = [name for name, (layer, status, location) in design.pins.items()
+           if location and WEST.match(name) and abs(location[1] - middle) > band]
+    report.item("west pins at mid-height", not far, ", ".join(far[:5]) or f"within {band:.1f} um of {middle:.1f} um")
+
+    unmatched = []
+    for name, (layer, status, location) in design.pins.items():
+        if not location or not name.startswith("cam_"):
+            continue
+        partner = design.pins.get("ref_" + name[4:])
+        if partner is None or partner[2] is None or abs(partner[2][1] - location[1]) > 1e-3:
+            unmatched.append(name)
+    report.item("reference pins at the camera heights", not unmatched, ", ".join(unmatched[:5]) or "every ref_ pin level with its cam_ pin")
+
+    in_strip = [name for name, (layer, status, location) in design.pins.items()
+                if location and (NORTH.match(name) or SOUTH.match(name)) and location[0] > strip_lx - 1e-3]
+    report.item("north and south pins clear of the east strip", not in_strip, ", ".join(in_strip[:5]) or f"all west of {strip_lx:.3f} um")
+
+
+def check_layers(report, design, settings, flow_dir):
+    too_high = {}
+    for key in ("MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
+        if key in settings and layer_number(settings[key]) > SIGNAL_TOP_LAYER:
+            too_high[key] = settings[key]
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        with open(path) as script:
+            for number, line in enumerate(script, 1):
+                code = line.split("#")[0]
+                if re.search(r"\bM(8|9)\b", code):
+                    too_high[f"{os.path.basename(path)}:{number}"] = code.strip()
+    pins = {layer for layer, status, location in design.pins.values() if layer}
+    for layer in pins | design.special_layers:
+        if layer_number(layer) > SIGNAL_TOP_LAYER:
+            too_high[f"layout {layer}"] = layer
+    report.item("routing layers M1 to M7", not too_high,
+                ", ".join(f"{key} {value}" for key, value in too_high.items()) or
+                f"settings top {settings.get('MAX_ROUTING_LAYER')}, pins on {sorted(pins)}, grid on {sorted(design.special_layers)}")
+
+
+def check_scan(report, design, masters):
+    pins_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            pins_of[(instance, pin)] = net
+
+    def master_of(instance):
+        return masters[design.components[instance][0]]
+
+    def driver(net):
+        for instance, pin in design.nets.get(net, []):
+            if instance != "PIN" and master_of(instance).pins.get(pin) == "OUTPUT":
+                return instance, pin
+        return None
+
+    roots = {}
+
+    def clock_root(net):
+        start = net
+        for _ in range(64):
+            if net in roots:
+                break
+            ports = [pin for instance, pin in design.nets.get(net, []) if instance == "PIN"]
+            if ports:
+                roots[start] = ports[0]
+                return ports[0]
+            source = driver(net)
+            if source is None:
+                break
+            name = master_of(source[0]).name
+            if name.startswith("ICG"):
+                net = pins_of.get((source[0], "CLK"))
+            elif REPEATER.match(name):
+                net = pins_of.get((source[0], "A"))
+            else:
+                break
+        roots[start] = roots.get(net, "")
+        return roots[start]
+
+    flops = {name for name, (master, status, location) in design.components.items() if master.startswith("SDF")}
+    plain = [name for name, (master, status, location) in design.components.items()
+             if master.startswith(("DFF", "ASYNC")) and not SYNCHRONIZER.match(name)]
+    report.item("every flop but the synchronizers is a scan flop", not plain,
+                ", ".join(plain[:5]) or f"{len(flops)} scan flops")
+
+    def next_flops(net, seen):
+        found = []
+        for instance, pin in design.nets.get(net, []):
+            if instance == "PIN" or (instance, pin) in seen:
+                continue
+            seen.add((instance, pin))
+            name = master_of(instance).name
+            if pin == "SI" and instance in flops:
+                found.append(instance)
+            elif master_of(instance).pins.get(pin) == "INPUT" and REPEATER.match(name):
+                found.extend(next_flops(pins_of.get((instance, "Y")), seen))
+        return found
+
+    def reaches_port(net, port, depth=0):
+        if net is None or depth > 8:
+            return False
+        for instance, pin in design.nets.get(net, []):
+            if instance == "PIN" and pin == port:
+                return True
+            if instance != "PIN" and master_of(instance).pins.get(pin) == "INPUT" \
+                    and REPEATER.match(master_of(instance).name):
+                if reaches_port(pins_of.get((instance, "Y")), port, depth + 1):
+                    return True
+        return False
+
+    chains = []
+    broken = []
+    on_chain = set()
+    for index in range(CHAIN_COUNT):
+        scan_in = f"scan_in[{index}]"
+        scan_out = f"scan_out[{index}]"
+        net = pins_of.get(("PIN", scan_in))
+        chain = []
+        seen = set()
+        while net is not None:
+            following = next_flops(net, seen)
+            if len(following) != 1 or following[0] in on_chain:
+                break
+            flop = following[0]
+            chain.append(flop)
+            on_chain.add(flop)
+            net = pins_of.get((flop, "QN"))
+        if not chain or not reaches_port(pins_of.get((chain[-1], "QN")), scan_out):
+            broken.append(scan_in)
+        chains.append(chain)
+    report.item("sixteen chains from scan_in to scan_out", not broken,
+                ", ".join(broken) or f"{sum(len(chain) for chain in chains)} flops on {CHAIN_COUNT} chains")
+
+    left_out = flops - on_chain
+    report.item("every scan flop on a chain", not left_out, ", ".join(sorted(left_out)[:5]) or "none left out")
+
+    synchronizers = [flop for chain in chains for flop in chain if SYNCHRONIZER.match(flop)]
+    ends = [chain[-1] for chain in chains if chain and SYNCHRONIZER.match(chain[-1]) and "stage1" in chain[-1]]
+    report.item("synchronizers off the chains", not synchronizers and not ends,
+                ", ".join(synchronizers + ends) or "no chain holds or ends on a synchronizer")
+
+    domains = []
+    mixed = []
+    for index, chain in enumerate(chains):
+        if not chain:
+            domains.append("")
+            continue
+        found = {clock_root(pins_of.get((flop, "CLK"))) for flop in chain}
+        if len(found) != 1:
+            mixed.append(f"chain {index} has {sorted(found)}")
+        domains.append(sorted(found)[0] if found else "")
+    report.item("each chain in one clock domain", not mixed, "; ".join(mixed) or ", ".join(
+        f"{index}:{domain}" for index, domain in enumerate(domains)))
+
+    totals = {}
+    for flop in flops:
+        domain = clock_root(pins_of.get((flop, "CLK")))
+        totals[domain] = totals.get(domain, 0) + 1
+    for domain, count in sorted(totals.items()):
+        lengths = [len(chain) for chain, owner in zip(chains, domains) if owner == domain]
+        share = CHAIN_COUNT * count / max(1, len(flops))
+        fair = len(lengths) == 1 if share < 1 else abs(len(lengths) - share) < 1
+        balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
+        spread = f"{min(lengths)} to {max(lengths)}" if lengths else "no"
+        report.item(f"chains of {domain}", fair and balanced,
+                    f"{count} flops, {len(lengths)} chains of {spread} flops, share {share:.2f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--outline", default="pqi", choices=("pqi", "pqi_rev2"))
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
+    lefs += sorted(glob.glob(os.path.join(platform, "fakeram7_*.lef"))) + arguments.lef
+    masters, sites = read_lef(lefs)
+    design = read_def(arguments.def_file)
+    settings = read_make_settings(arguments.config)
+
+    fixed_boxes = [oriented_box(masters[master], location)
+                   for master, status, location in design.components.values()
+                   if location and masters[master].kind.startswith("BLOCK")]
+    rows = design.rows
+    core = [min([row[0] for row in rows] + [box[0] for box in fixed_boxes]),
+            min([row[1] for row in rows] + [box[1] for box in fixed_boxes]),
+            max([row[2] for row in rows] + [box[2] for box in fixed_boxes]),
+            max([row[1] + sites[row[3]][1] for row in rows] + [box[3] for box in fixed_boxes])]
+    if arguments.outline == "pqi_rev2":
+        strip = (core[2] - core[0]) * (REV2_UTILIZATION / START_UTILIZATION - 1)
+        strip_lx = core[2]
+    else:
+        strip = (core[2] - core[0]) * (1 - START_UTILIZATION / REV2_UTILIZATION)
+        strip_lx = core[2] - strip
+    print(f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um, east strip {strip:.3f} um")
+
+    report = Report()
+    check_outline(report, design, masters, core, strip, arguments.outline, arguments.netlist)
+    check_macros(report, design, masters, core, strip_lx)
+    check_pins(report, design, core, strip_lx)
+    check_layers(report, design, settings, os.path.dirname(os.path.abspath(arguments.config)))
+    check_scan(report, design, masters)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
