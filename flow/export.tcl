@@ -12,6 +12,11 @@ foreach report [glob -nocomplain $::env(REPORTS_DIR)/scan_chains.rpt] {
 }
 
 if {[string match 3_* $::env(EXPORT_STAGE)]} {
+  # Both supplies in one piece, every cell legal
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  check_placement -verbose
+
   estimate_parasitics -placement
   set channel [open $folder/timing.rpt w]
   puts $channel "wns [sta::worst_slack_cmd max]"
