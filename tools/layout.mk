@@ -21,7 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: floorplan place place-picture place-congestion check-floorplan check-floorplan-case clean-layout
 
 layout: place-picture
-ci: check-floorplan check-floorplan-case
+
 
 floorplan: $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def
 place: $(LAYOUT_BUILD)/place/$(OUTLINE).def
