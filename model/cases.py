@@ -22,7 +22,10 @@ REF_END, REF_LINE, REF_IDLE, REF_WAIT = 0x00, 0x11, 0x12, 0x14
 CTL_END = 0x00
 CTL_WRITE, CTL_READ, CTL_POLL, CTL_WAITCAM, CTL_MARK, CTL_DELAY = 0x21, 0x22, 0x23, 0x24, 0x25, 0x26
 CTL_RESET, CTL_TREADY, CTL_WAITREC, CTL_WAITRST, CTL_PROBE, CTL_WAITIDLE = 0x27, 0x28, 0x29, 0x2A, 0x2B, 0x2C
-CTL_SIMUL, CTL_FIGURE = 0x2D, 0x2E
+CTL_SIMUL, CTL_FIGURE, CTL_TESTMODE, CTL_COMMAND, CTL_SWEEPEND = 0x2D, 0x2E, 0x2F, 0x30, 0x31
+
+# Test-mode steps
+TEST_ENTER, TEST_CORE_PULSE, TEST_AXIL_PULSE, TEST_LEAVE = 0, 1, 2, 3
 
 READ_EXACT, READ_NONZERO, READ_RECEIVED, READ_ANY = 0, 1, 2, 3
 
@@ -79,6 +82,7 @@ class Case:
         self.tready = (TREADY_HIGH, 0)
         self.optional_fseq = set()
         self.label_limit = 120
+        self.frame_label_limits = {}
         self.check_budget = True
         self.counter_modes = {}
         self.expect_records_min = 0
@@ -106,6 +110,12 @@ class Case:
             self.ref_ops.append(("line", rl))
         self.line_id += 1
         return cl
+
+    def ref_line(self, row, length, col0=0, **ref_opts):
+        """A reference line with no camera line beside it."""
+        rl = RefLine(frame_seq=self.frame_seq, row=row, col0=col0, length=length,
+                     cam_line=self.line_id - 1, **ref_opts)
+        self.ref_ops.append(("line", rl))
 
     def start_frame(self):
         self.frame_seq = (self.frame_seq + 1) & 0xFF
@@ -198,10 +208,15 @@ class Case:
         return 0xFFF
 
     def read(self, addr, expect=0, mask=pm.MASK32, resp=OKAY, mode=READ_EXACT, check=True,
-             r_delay=0, ar_delay=0):
+             r_delay=0, ar_delay=0, then=None, restart=False):
+        """With `then`, a sweep read: `expect` up to some offset and `then` after it."""
         self.ctl_ops.append(dict(op=CTL_READ, addr=addr, expect=expect & pm.MASK32,
                                  mask=mask, resp=resp, mode=mode, check=check, r_delay=r_delay,
-                                 ar_delay=ar_delay))
+                                 ar_delay=ar_delay, step=then is not None,
+                                 then=0 if then is None else then, restart=restart))
+
+    def sweep_end(self, commands=False):
+        self.ctl_ops.append(dict(op=CTL_SWEEPEND, commands=commands))
 
     def poll(self, addr, value, mask, tries=20000):
         self.ctl_ops.append(dict(op=CTL_POLL, addr=addr, value=value, mask=mask, tries=tries))
@@ -309,7 +324,8 @@ class Case:
             raise pm.ModelError(f"{self.name}: {res['open_blobs']} blobs are still open at the end")
         if self.check_budget:
             for note in res["rows"]:
-                if note["labels"] > self.label_limit:
+                fseq = res["frames"][note["frame_key"]]["frame_seq"]
+                if note["labels"] > self.frame_label_limits.get(fseq, self.label_limit):
                     raise pm.ModelError(f"{self.name}: row {note['row']} of line {note['line']} "
                                         f"may need {note['labels']} labels")
                 if note["slots"] > note["cycles"]:
@@ -451,7 +467,17 @@ class Case:
         if code == CTL_READ:
             return pack((code, 120, 8), (op["addr"], 108, 12), (op["expect"], 76, 32),
                         (op["mask"], 44, 32), (op["resp"], 42, 2), (op["r_delay"], 38, 4),
-                        (op["mode"], 36, 2), (int(op["check"]), 35, 1), (op["ar_delay"], 31, 4))
+                        (op["mode"], 36, 2), (int(op["check"]), 35, 1), (op["ar_delay"], 31, 4),
+                        (int(op.get("step", False)), 30, 1), (op.get("then", 0), 14, 16),
+                        (int(op.get("restart", False)), 13, 1))
+        if code == CTL_TESTMODE:
+            return pack((code, 120, 8), (op["step"], 0, 2))
+        if code == CTL_COMMAND:
+            return pack((code, 120, 8), (op["addr"], 108, 12), (op["data"], 76, 32),
+                        (op["core_delay"], 60, 16), (op["core_len"], 44, 16),
+                        (op["write_delay"], 28, 16), (int(op["commit"]), 26, 1))
+        if code == CTL_SWEEPEND:
+            return pack((code, 120, 8), (int(op["commands"]), 0, 1))
         if code == CTL_POLL:
             return pack((code, 120, 8), (op["addr"], 108, 12), (op["value"], 76, 32),
                         (op["mask"], 44, 32), (op["tries"], 28, 16))

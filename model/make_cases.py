@@ -11,7 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pqi_model as pm  # noqa: E402
 from cases import (Case, Settings, span, WEAK, STRONG, IDENTITY, SMOOTH, SLVERR,  # noqa: E402
                    READ_NONZERO, READ_RECEIVED, READ_ANY, TREADY_HIGH, TREADY_PATTERN,
-                   TREADY_RANDOM, TREADY_LOW, CTL_MARK, CTL_PROBE, CTL_SIMUL, CTL_WAITIDLE, rng_for)
+                   TREADY_RANDOM, TREADY_LOW, CTL_MARK, CTL_PROBE, CTL_SIMUL, CTL_WAITIDLE,
+                   CTL_TESTMODE, CTL_COMMAND, TEST_ENTER, TEST_CORE_PULSE, TEST_AXIL_PULSE,
+                   TEST_LEAVE, rng_for)
 
 COMMAND = "python3 model/make_cases.py"
 CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -148,6 +150,17 @@ def blobs():
         {10: [span(0, 5, WEAK)]},
     )
     c.frame(14, width=width, defects=d, idle=idle)
+
+    # A run that ends in the last column of a frame's last row is reported only
+    # when the next frame's first scored row starts. Camera gaps in the first
+    # columns of the line that scores that row leave bubbles between the two rows.
+    c.frame(6, width=width, defects=merge_rows(rect([5], 26, 31), rect([4], 0, 3)), idle=idle)
+    c.frame(6, width=width, defects=merge_rows(rect([0], 28, 31), rect([0, 1], 0, 1)), idle=idle,
+            gaps={r: ((pos, 5), 0) for r, pos in ((3, 2), (4, 4), (5, 6))})
+    # Frame F has four rows and the next one starts with a short line: F's row 0
+    # is followed by the next frame's row 1, which must not connect to it
+    c.frame(4, width=width, defects=rect([0], 4, 9), idle=idle)
+    c.frame(8, width=width, defects=rect([1], 6, 12), short_lines={0: 12}, idle=idle)
     c.finish(idle=idle)
     c.expect_records_min = 20
     return c
@@ -169,6 +182,31 @@ def close128():
         5: [span(0, 237, STRONG, step=3)],
         6: [span(1, 2, WEAK)] + [span(6 * k + 1, 6 * k + 2, WEAK) for k in range(1, 40)],
     })
+
+    # 128 blobs on the odd columns, each even column of the next row joins two:
+    # 127 merges in 254 cycles leave one blob
+    c.frame(8, width=width, idle=idle, defects={
+        2: [span(1, 255, STRONG, step=2)],
+        3: [span(2, 254, WEAK, step=2)],
+    })
+
+    # Two new labels in consecutive cycles at a row boundary (the last column of
+    # one row and the first of the next) while every label from 24 up is busy:
+    # the second takes the highest free label, which lies below 24. Labels 0, 5
+    # and 17 close in the idle time before row 4, which the model counts as
+    # still busy, so this frame is allowed 130.
+    wide = 260
+    c.ctl_waits_for_cam()
+    c.commit(blob_settings(wide))
+    c.applied()
+    kept = [span(col, col, STRONG) for col in range(2, 256, 2) if col not in (10, 34)]
+    c.frame(8, width=wide, idle=idle, defects={
+        2: [span(0, 254, STRONG, step=2)],
+        3: list(kept),
+        4: kept + [span(wide - 1, wide - 1, STRONG)],
+        5: [span(0, 0, STRONG)] + kept + [span(wide - 1, wide - 1, STRONG)],
+    })
+    c.frame_label_limits[c.frame_seq] = 130
     c.finish(idle=idle)
     c.expect_records_min = 256
     return c
@@ -219,6 +257,23 @@ def commit():
         # APPLIED must stay clear when no commit is pending
         c.ctl_waits_for_cam()
         c.read(pm.REG_STATUS, 0, 3)
+
+    # STATUS.APPLIED cleared as the commit completes: the completion wins, so
+    # APPLIED reads 1 while the clear comes first or meets it, and 0 after
+    for offset in range(8, 40):
+        c.commit()
+        c.start_frame()
+        for r in range(8):
+            if r == 4:
+                c.ctl_waits_for_cam()
+                c.delay(offset)
+                c.write(pm.REG_STATUS, 2)
+            c.line(r, 16, sof=(r == 0))
+        c.ctl_waits_for_cam()
+        c.read(pm.REG_STATUS, 2, mask=3, then=0, restart=(offset == 8))
+        c.write(pm.REG_STATUS, 2)
+        c.commit_state = None
+    c.sweep_end()
 
     # Settings change between frames, including the width
     c.commit(dataclasses.replace(first, thresh_low=90))
@@ -283,9 +338,13 @@ def resets():
     # An access in the first cycle after the reset, then every register
     c.read(pm.REG_STATUS, 0)
     c.read_all_registers()
-    # A block that has not been set up reports nothing, however large the difference
+    # A block that has not been set up reports nothing, however large the difference.
+    # The lines are full width, so they are scored, and the camera pixel drives BY
+    # to where any BY weight of 32 or more saturates the score at 65535, which is
+    # the only score that reaches the reset thresholds.
     c.cam_waits_for_ctl()
-    c.frame(8, defects={r: [span(0, width - 1, (2048, 0, 4095), absolute=True)] for r in range(2, 6)})
+    c.frame(7, width=4096, defects={r: [span(0, 4095, (4095, 0, 4095), absolute=True)]
+                                    for r in range(7)})
     # The commit must not reach the frame start of the frame above
     c.ctl_waits_for_cam()
     c.commit()
@@ -349,6 +408,14 @@ def resets():
     c.read(pm.REG_STATUS, 0)
     c.read_all_registers()
 
+    # Every staging register differs from its reset value in each byte, then the
+    # shortest AXI4-Lite reset, and every one must read its reset value at once
+    for addr in sorted(c.staging):
+        c.write(addr, 0x5A5A5A if addr == pm.REG_WEIGHTS else 0x0A5A)
+    c.axil_reset(12)
+    for addr, value in sorted(c.staging.items()):
+        c.read(addr, value)
+
     # AXI4-Lite reset in every cycle of a write and of a read
     for k in range(10):
         c.arm_reset(axil_len=12, axil_delay=k)
@@ -380,6 +447,23 @@ def resets():
     c.cam_events.append(pm.CoreReset())
     c.read(pm.REG_STATUS, 0)
 
+    # Commands performed as rst_n is released, at every clk offset. A commit
+    # performed at or after the first edge with rst_n high must be pending
+    # afterwards, and one performed before it is lost with the reset. The clears
+    # find nothing to clear after a core reset, so they are only run through.
+    for addr, data in ((pm.REG_CTRL, 1), (pm.REG_COUNTER_CLEAR, 0x7F), (pm.REG_STATUS, 2)):
+        for core_delay in range(8):
+            for write_delay in (0, 1):
+                c.ctl_ops.append(dict(op=CTL_COMMAND, addr=addr, data=data, core_delay=core_delay,
+                                      core_len=6, write_delay=write_delay,
+                                      commit=addr == pm.REG_CTRL))
+        if addr == pm.REG_CTRL:
+            c.sweep_end(commands=True)
+    c.cam_events.append(pm.CoreReset())
+    c.read(pm.REG_STATUS, 0)
+    for name in pm.COUNTER_NAMES:
+        c.read(pm.counter_address(name), 0)
+
     # Core reset in every cycle of a record transfer
     c.program(settings)
     for k in range(6):
@@ -398,6 +482,29 @@ def resets():
     c.commit()
     c.applied()
     c.frame(10, defects=rect(range(2, 4), 10, 13, BRIGHT))
+
+    # Test mode bypasses both synchronizers: a reset of one edge acts at once.
+    # Every clock gate is open in test mode, so the section ends with both resets.
+    c.ctl_waits_for_cam()
+    c.read(pm.counter_address("FRAMES"), mode=READ_NONZERO)
+    c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_ENTER))
+    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.read(pm.counter_address("FRAMES"), mode=READ_NONZERO)
+    c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_CORE_PULSE))
+    c.cam_events.append(pm.CoreReset())
+    c.commit_state = None
+    c.width = 4096
+    for name in pm.COUNTER_NAMES:
+        c.read(pm.counter_address(name), 0)
+    c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_AXIL_PULSE))
+    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_LEAVE))
+    c.arm_reset(core_len=6, axil_len=12)
+    c.wait_resets()
+    c.cam_events.append(pm.CoreReset())
+    c.read_all_registers()
+    c.commit(settings)
+    c.applied()
     c.finish()
     c.expect_records_min = 6
     return c
@@ -461,6 +568,26 @@ def overflow():
     # Lines too long and too short
     c.frame(10, width=16, long_lines={2: 3, 7: 1}, short_lines={4: 9}, idle=30,
             defects=rect(range(1, 3), 10, 12))
+
+    # A counter clear and a REF_MISSING event in the same cycle leave the counter
+    # at 1. We do not know the cycle in which the clear reaches the core, so the
+    # missing pixel moves one cycle at a time across it: the counter reads 0 while
+    # the event comes first and 1 from the shared cycle on.
+    c.start_frame()
+    for offset in range(16):
+        c.ctl_waits_for_cam()
+        c.ctl_marker += 1
+        c.ctl_ops.append(dict(op=CTL_MARK, marker=c.ctl_marker))
+        c.cam_ops.append(("wait", c.ctl_marker))
+        c.cam_events.append(pm.Unknown())
+        c.idle(offset)
+        c.delay(12)
+        c.write(pm.REG_COUNTER_CLEAR, 1 << pm.COUNTER_NAMES.index("REF_MISSING"))
+        c.line(offset, 16, sof=(offset == 0), skip_col=3, skip_len=1)
+        c.ctl_waits_for_cam()
+        c.read(pm.counter_address("REF_MISSING"), 0, then=1, restart=(offset == 0))
+        c.write(pm.REG_COUNTER_CLEAR, 1 << pm.COUNTER_NAMES.index("REF_MISSING"))
+    c.sweep_end()
     c.finish(width=16)
     c.counter_modes = {"RECORDS": READ_RECEIVED}
     c.expect_records_min = 2
@@ -522,6 +649,17 @@ def refalign():
     for r in range(10):
         c.line(r, width, sof=(r == 0), ref=(r < 8), defects=rect([8], 3, 6).get(r, ()))
     c.frame(8, defects=rect([1], 3, 6))
+
+    # The reference frame is two rows longer. Its extra rows are behind the next
+    # camera frame, so that frame's first row has no reference and the idle
+    # time after it drops what is left.
+    c.start_frame()
+    for r in range(10):
+        c.line(r, width, sof=(r == 0), defects=rect([3], 10, 13).get(r, ()))
+    for r in (10, 11):
+        c.ref_line(r, width)
+    c.frame(8, defects=merge_rows(rect([0], 20, 25), rect([2], 3, 6)),
+            idle=lambda r: 200 if r == 0 else 20)
     c.finish()
     c.expect_records_min = 4
     return c

@@ -443,7 +443,9 @@ class BlobExtractor:
         open_prev = {self.find(b) for b in open_prev}
         self.pending = sorted(open_prev - cont)
 
-        labels = len(open_prev) + closing_now + new_labels + merges + self.merges_prev
+        # A root absorbed in this row is one of open_prev already, and stays
+        # reserved through the next row
+        labels = len(open_prev) + closing_now + new_labels + self.merges_prev
         slots = 2 * len(runs) + 2 * merges + closing_now
         self.model.note_row(frame_key, row, line, labels, slots, cycles)
         self.merges_prev = merges
