@@ -1,0 +1,144 @@
+# Project checks beside the sign-off run: scan shift, clock slew and skew, SLVT share
+
+OPENROAD ?= openroad
+CHECK_DIR ?= build/checks
+
+# The layout under check; the placed one serves before routing
+# (make checks CHECK_DEF=build/pqi/place/pqi.def)
+CHECK_DEF ?= build/pqi/final/pqi.def
+CHECK_NETLIST ?= $(wildcard $(basename $(CHECK_DEF)).v)
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_SDC_func ?= constraints/pqi_func.sdc
+CHECK_SDC_shift ?= constraints/pqi_shift.sdc
+CHECK_CORNERS ?= SS TT FF
+SLEW_MODES ?= func shift
+SKEW_MODES ?= func
+CHECK_JOBS ?= 4
+
+SLEW_SESSIONS := $(foreach mode,$(SLEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+SKEW_SESSIONS := $(foreach mode,$(SKEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+SLEW_RUNS := $(addprefix clock-slew-,$(SLEW_SESSIONS))
+SKEW_RUNS := $(addprefix clock-skew-,$(SKEW_SESSIONS))
+
+.PHONY: checks scan-shift clock-slew clock-skew vt-share checks-selftest $(SLEW_RUNS) $(SKEW_RUNS)
+
+signoff: checks
+
+# Every check runs, and the target fails if any of them does. Only this
+# target asks for the layout to be brought up to date first.
+checks: $(CHECK_DEF)
+	@$(MAKE) --no-print-directory -k scan-shift clock-slew clock-skew vt-share
+
+scan-shift:
+	python3 scripts/scan_shift.py $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),--def $(CHECK_DEF)) \
+	  --work $(CHECK_DIR)/scan_shift --jobs $(CHECK_JOBS)
+
+vt-share:
+	python3 scripts/vt_share.py --def $(CHECK_DEF)
+
+# One timing session for each mode and corner. A session leaves its exit
+# status beside its log, and the summary decides, so that every session runs.
+#   $(call timing_session,SCRIPT,MODE,CORNER)
+define timing_session
+@mkdir -p $(CHECK_DIR)/$(1)
+@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+  CHECK_REPORT=$(CHECK_DIR)/$(1)/$(2)_$(3).tsv \
+  $(OPENROAD) -no_init -no_splash -exit scripts/$(1).tcl > $(CHECK_DIR)/$(1)/$(2)_$(3).log 2>&1; \
+  echo $$? > $(CHECK_DIR)/$(1)/$(2)_$(3).status
+endef
+
+# Prints each session's report; a session passes only with exit 0 and its PASS line
+#   $(call timing_summary,SCRIPT,RUNS,ALWAYS_SHOW)
+define timing_summary
+@failed=0; \
+for run in $(2); do \
+  log=$(CHECK_DIR)/$(1)/$$run.log; \
+  if [ "$$(cat $(CHECK_DIR)/$(1)/$$run.status)" = 0 ] && grep -q '^PASS ' $$log; then \
+    if [ -n "$(3)" ]; then sed -n '/^clock /,$$p' $$log; else grep '^PASS ' $$log; fi; \
+  elif grep -q '^FAIL ' $$log; then \
+    sed -n '/^clock /,$$p' $$log; failed=1; \
+  else \
+    tail -n 5 $$log; echo "FAIL $(1) $$run: the session stopped, see $$log"; failed=1; \
+  fi; \
+done; \
+exit $$failed
+endef
+
+$(SLEW_RUNS): clock-slew-%:
+	$(call timing_session,clock_slew,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(SKEW_RUNS): clock-skew-%:
+	$(call timing_session,clock_skew,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+clock-slew: $(SLEW_RUNS)
+	$(call timing_summary,clock_slew,$(SLEW_SESSIONS),)
+
+clock-skew: $(SKEW_RUNS)
+	$(call timing_summary,clock_skew,$(SKEW_SESSIONS),all)
+
+# Self-test: each check is given a bad input and must fail on it. The bad
+# netlists start from the flow's netlist, or from one written from the DEF.
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+SELFTEST_NETLIST = $(or $(CHECK_NETLIST),$(SELFTEST_DIR)/netlist/pqi.v)
+
+# $(call expect_failure,NAME,COMMAND,PATTERN): the command must exit non-zero
+# and print the pattern, which shows that it failed for the planted fault
+define expect_failure
+@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+  echo "selftest $(1): passed a bad input"; echo 1 >> $(SELFTEST_DIR)/missed; \
+elif grep -q -e '$(3)' $(SELFTEST_DIR)/$(1).log; then \
+  echo "selftest $(1): fails as it should"; grep -m 3 -e '$(3)' $(SELFTEST_DIR)/$(1).log | sed 's/^/  /'; \
+else \
+  echo "selftest $(1): failed, but not on the planted fault"; tail -n 5 $(SELFTEST_DIR)/$(1).log; echo 1 >> $(SELFTEST_DIR)/missed; \
+fi
+endef
+
+checks-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	@mkdir -p $(SELFTEST_DIR)
+	$(if $(CHECK_NETLIST),,python3 scripts/scan_shift.py --def $(CHECK_DEF) --work $(SELFTEST_DIR)/netlist --netlist-only)
+
+	@# A chain link cut: one scan input tied low
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/cut_link.v
+	@! cmp -s $(SELFTEST_NETLIST) $(SELFTEST_DIR)/cut_link.v
+	$(call expect_failure,scan_cut_link,python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/cut_link.v \
+	  --work $(SELFTEST_DIR)/scan_cut_link --jobs $(CHECK_JOBS),wiring tied to)
+
+	@# Wiring intact, but one flop loses scan_en and captures its functional input
+	@sed "0,/\.SE(scan_en[^)]*)/s//.SE(1'b0)/" $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/scan_enable_cut.v
+	@! cmp -s $(SELFTEST_NETLIST) $(SELFTEST_DIR)/scan_enable_cut.v
+	$(call expect_failure,scan_enable_cut,python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/scan_enable_cut.v \
+	  --work $(SELFTEST_DIR)/scan_enable_cut --jobs $(CHECK_JOBS),pattern)
+
+	@# A 20 ps clock-path limit
+	@printf '%s\n' 'source $(abspath $(CHECK_SDC_func))' 'set_max_transition -clock_path 20 [all_clocks]' \
+	  > $(SELFTEST_DIR)/limit_20ps.sdc
+	$(call expect_failure,clock_slew_20ps,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_SDC=$(SELFTEST_DIR)/limit_20ps.sdc CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_slew_20ps.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl,^  [a-z]* *[0-9.]* *20.0  )
+
+	@# An SDC with no clock-path limit cannot be checked
+	@printf '%s\n' 'create_clock -name clk -period 926 [get_ports clk]' > $(SELFTEST_DIR)/no_limit.sdc
+	$(call expect_failure,clock_slew_no_limit,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_SDC=$(SELFTEST_DIR)/no_limit.sdc CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_slew_no_limit.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl,sets no clock-path transition limit)
+
+	@# The register behind ref_ready moved to the far corner of the core. Its
+	@# parasitics are estimated afresh, since a SPEF would hide the move.
+	@sed '/^ *- u_input\.ref_ready_q/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 2700 45900 )/' $(CHECK_DEF) \
+	  > $(SELFTEST_DIR)/moved_register.def
+	@! cmp -s $(CHECK_DEF) $(SELFTEST_DIR)/moved_register.def
+	$(call expect_failure,clock_skew_moved_register,env CHECK_DEF=$(SELFTEST_DIR)/moved_register.def CHECK_SPEF= \
+	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_skew_moved.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl,ref_ready_q[^ ]*/CLK$$)
+
+	@# Both filters swapped from LVT to SLVT
+	@sed '/^ *- u_[hv]filter/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(SELFTEST_DIR)/slvt.def
+	$(call expect_failure,vt_share_slvt,python3 scripts/vt_share.py --def $(SELFTEST_DIR)/slvt.def,FAIL SLVT share: [0-9.]*% of cells)
+
+	@# A DEF cut short cannot be read
+	@sed '/^END COMPONENTS/,$$d' $(CHECK_DEF) > $(SELFTEST_DIR)/truncated.def
+	$(call expect_failure,vt_share_truncated,python3 scripts/vt_share.py --def $(SELFTEST_DIR)/truncated.def,FAIL SLVT share)
+
+	@if [ -f $(SELFTEST_DIR)/missed ]; then echo "checks-selftest: $$(wc -l < $(SELFTEST_DIR)/missed) bad inputs passed or failed for another reason"; exit 1; fi
+	@echo "checks-selftest: every bad input was caught"
