@@ -51,3 +51,25 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # The channels are far from full: a global route of the placed block leaves
 # no overflow at this density, and a lower one only lengthens the wires.
 export PLACE_DENSITY ?= 0.60
+
+# Corners. Setup is repaired at SS and hold at FF. The macros have a
+# typical view only, so the same view is read at both, with the derate
+# that the constraints put on it.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/pqi_func.sdc
+
+# Timing repair after the tree and at global route (ps)
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 20
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

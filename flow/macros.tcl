@@ -185,9 +185,13 @@ set column_b1 [expr {$column_b2 - $channel - $line_width}]
 
 # Channel A takes slots 0 to 3 from north to south, channel B slots 4 to 7
 # from south to north, so that slot 3 writes into slot 4 along the bottom row.
-set y $core_uy
+# Stacked macros are kept two M4 pitches apart. Their obstructions are
+# wide metal, which wants 72 nm of space on M4, and snapping alone left
+# gaps of 8 nm.
+set stack_gap [expr {2.0 * [[$tech findLayer M4] getPitch] / $dbu}]
+set y [expr {$core_uy + $stack_gap}]
 for {set row 0} {$row < $slots_per_column} {incr row} {
-  set y [on_tracks $line_master [expr {$y - $line_height}] down]
+  set y [on_tracks $line_master [expr {$y - $line_height - $stack_gap}] down]
   set slot_a $row
   set slot_b [expr {$slots - 1 - $row}]
   place [dict get $line_buffer 0 $slot_a] $column_a1 $y [facing $line_master east]

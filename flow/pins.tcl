@@ -145,3 +145,31 @@ foreach inst [$block getInsts] {
 }
 set_io_pin_constraint -pin_names {rec_*} -region bottom:$record_lx-$record_ux
 puts [format "pins: records over %.3f to %.3f um" $record_lx $record_ux]
+
+# The second outline takes its north and south pins from the base outline's
+# placed DEF, so that they sit exactly where the base has them. The pin
+# placer alone put some of them elsewhere.
+if {$::env(OUTLINE) eq "pqi_rev2"} {
+  set channel [open $::env(BASE_PINS_DEF)]
+  set text [read $channel]
+  close $channel
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set die_uy [$die yMax]
+  set copied 0
+  foreach entry [split $pins ";"] {
+    if {![regexp {^\s*-\s+(\S+).*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
+        $entry -> name layer x1 y1 x2 y2 x y]} {
+      continue
+    }
+    set y_dbu [expr {round(double($y) / $def_units * $dbu)}]
+    if {abs($y_dbu - [$die yMin]) > $dbu && abs($die_uy - $y_dbu) > $dbu} {
+      continue
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x) / $def_units}] [expr {double($y) / $def_units}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $def_units}] [expr {double($y2 - $y1) / $def_units}]]
+    incr copied
+  }
+  puts "pins: $copied north and south pins copied from $::env(BASE_PINS_DEF)"
+}

@@ -45,3 +45,84 @@ without macros.
      - 0
      - n/a
      - 10,284
+   * - :doc:`003-clock-tree`, macros on the nearest leaf
+     - on 8a8a41b
+     - clock tree
+     - -0.025
+     - -0.045
+     - +0.015
+     - n/a
+     - n/a
+     - not kept
+   * - :doc:`003-clock-tree`, macro buffer chains
+     - on 8a8a41b
+     - global route
+     - +0.024
+     - 0
+     - +0.015
+     - 0
+     - n/a
+     - not kept
+   * - :doc:`004-macro-spacing`, 8 nm between macros
+     - on 8a8a41b
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 60
+     - not kept
+   * - :doc:`004-macro-spacing`, 56 nm between macros
+     - on 8a8a41b
+     - detailed route
+     - +0.024
+     - 0
+     - +0.014
+     - 0
+     - 12
+     - 11,222
+   * - :doc:`005-first-signoff`
+     - on 8a8a41b
+     - GDS, whole sign-off run
+     - +0.065
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 11,190
+   * - :doc:`006-grid-and-scan-enable`, M7 at 5.4 um
+     - on f4bc947
+     - GDS, whole sign-off run
+     - +0.039
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 11,138
+   * - :doc:`006-grid-and-scan-enable`, ``pqi_rev2``
+     - on f4bc947
+     - GDS, sign-off timing checks
+     - +0.056
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,799
+   * - :doc:`007-final-signoff`, split at stitching
+     - on f4bc947
+     - GDS, sign-off stopped
+     - +0.029 (flow)
+     - 0
+     - +0.014 (flow)
+     - 0
+     - 0
+     - not kept
+   * - :doc:`007-final-signoff`
+     - on f4bc947
+     - GDS, whole sign-off run
+     - +0.039
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 11,138

@@ -1,4 +1,4 @@
-include = "signoff/pqi.limits.toml"
+include = ["signoff/pqi.limits.toml", "signoff/pqi.power.toml"]
 design = "design.json"
 
 # axil_clk is clk divided by two, with its edges on clk's
@@ -44,3 +44,24 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# AXI4-Lite bits that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (Print-defect scoring unit: interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "no writable register has bits above 23 (WEIGHTS is the widest), so the top byte and its strobe are never stored (Print-defect scoring unit: interface, section Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both responses is always 0 (Print-defect scoring unit: interface, section AXI4-Lite slave)"
+
+# Tap masks
+[[retimed]]
+registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
+reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"

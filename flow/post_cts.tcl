@@ -1,0 +1,144 @@
+# After the tree: macros on the register tree, port budgets from the tree, repair
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A tree net reaches its clock port through buffers alone, so no clock
+# gate or inverter lies on the way
+proc tree_root {net} {
+  for {set step 0} {$step < 32} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Port budgets count from the mean arrival at the registers, which the
+# constraints find only once the tree stands
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree nets of the macros' clocks, with the driver's arrival and the place
+# of every load
+set roots [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
+set tree [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set root [tree_root $net]
+  if {$root ni $roots} {
+    continue
+  }
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend places [centre_of [$iterm getBBox]]
+    }
+  }
+  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  dict lappend tree $root [list $net $arrival $places]
+}
+
+# Mean late arrival at the registers of each clock, at SS
+set targets [dict create]
+foreach root $roots {
+  set arrivals [lmap pin [all_registers -rise_clock $root -edge_triggered -clock_pins] \
+    {get_property $pin arrival_max_rise}]
+  dict set targets $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Each macro gets buffers of its own, fed from a tree net whose arrival
+# brings the macro near the registers' mean. The first buffer sits at that
+# net's load nearest the macro, so the tree net carries no long branch, and
+# one more is added for every 40 um of the way to the pin. The leaves near
+# a line-buffer macro are mostly behind read gates, and the nearest free
+# leaf can lie 150 um away.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set stage_delay 50.0
+set stage_length 40.0
+set cost_per_um 0.1
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry pin root
+  lassign [centre_of [$pin getBBox]] x y
+  set target [dict get $targets $root]
+  set best ""
+  foreach candidate [dict get $tree $root] {
+    lassign $candidate net arrival places
+    foreach place $places {
+      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
+      set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
+      set cost [expr {abs($arrival + $stages * $stage_delay - $target) + $cost_per_um * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $place $distance $arrival $stages]
+      }
+    }
+  }
+  lassign $best cost net place distance arrival stages
+
+  lassign $place start_x start_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_${index}_$stage]
+    set output [odb::dbNet_create $block macro_clock_${index}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($start_x + ($x - $start_x) * $stage / double($stages))}] \
+      [expr {round($start_y + ($y - $start_y) * $stage / double($stages))}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $pin connect $net
+  puts [format "post cts: %s from %s over %d buffers and %.1f um, driver at %.1f ps for %.1f ps" \
+    [[$pin getInst] getName] [[lindex $best 1] getName] $stages $distance $arrival $target]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $::macro_clock_pins {
+  set pin [lindex $entry 0]
+  set name "[[$pin getInst] getName]/clk"
+  puts [format "post cts: %s arrives at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+}
+
+puts "post cts: before repair"
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+puts "post cts: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

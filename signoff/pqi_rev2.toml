@@ -1,0 +1,68 @@
+# The second outline: the base outline's entries, with its own layout and power sources
+include = ["signoff/pqi_rev2.limits.toml", "signoff/pqi_rev2.power.toml"]
+design = "design.json"
+
+# axil_clk is clk divided by two, with its edges on clk's
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/pqi/synth/pqi.v"
+def = "build/pqi_rev2/final/pqi_rev2.def"
+gds = "build/pqi_rev2/final/pqi_rev2.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pqi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pqi_shift.sdc"]
+
+# Macros: the kit's views, with our own simulation models
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer"
+
+# AXI4-Lite bits that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (Print-defect scoring unit: interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "no writable register has bits above 23 (WEIGHTS is the widest), so the top byte and its strobe are never stored (Print-defect scoring unit: interface, section Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both responses is always 0 (Print-defect scoring unit: interface, section AXI4-Lite slave)"
+
+# Tap masks
+[[retimed]]
+registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
+reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"
