@@ -9,16 +9,34 @@ LAYOUT_BUILD ?= build/$(OUTLINE)
 LAYOUT_NETLIST ?= build/pqi/synth/pqi.v
 LAYOUT_WORK = $(abspath $(LAYOUT_BUILD))/orfs
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(OUTLINE)/base
-LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk $(wildcard flow/*.tcl) $(wildcard constraints/*.sdc) tools/layout.mk
+CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
+ROUTE_INPUTS = flow/global_route.tcl
+FINAL_INPUTS = flow/final_picture.tcl
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk \
+  $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(wildcard flow/*.tcl)) \
+  $(wildcard constraints/*.sdc) tools/layout.mk
+
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# The port registers must stay within 46 ps of the mean arrival, so the
+# whole tree is held to 30 ps. The buffer list comes from flow/config.mk.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 30
+
+# After detailed routing, laypnr's own repair_routed_timing mends setup and
+# hold on extracted wires, rerouting what it changes
+LAYOUT_POST_ROUTE = $(abspath tools/post_route.tcl)
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(LAYOUT_WORK) \
   OUTLINE=$(OUTLINE) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
-  OPENROAD_EXE=$(LAYPNR)
+  OPENROAD_EXE=$(LAYPNR) \
+  BASE_PINS_DEF=$(abspath build/pqi/place/pqi.def) \
+  CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(LAYOUT_POST_ROUTE)
 
-.PHONY: floorplan place place-picture place-congestion check-floorplan check-floorplan-case clean-layout
+.PHONY: floorplan place place-picture place-congestion cts grt route final gds final-picture \
+  power-sources check-power-sources check-floorplan check-floorplan-case clean-layout
 
 layout: place-picture
 
@@ -34,7 +52,9 @@ $(LAYOUT_BUILD)/floorplan/inputs.sha256: FORCE | $(LAYOUT_NETLIST)
 # and its first step only reads the netlist. The constraints source their
 # parts from their own folder, so the flow gets a file that sources them in
 # place.
-$(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha256
+# The second outline copies its north and south pins from the base placement
+$(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha256 \
+  $(if $(filter pqi_rev2,$(OUTLINE)),build/pqi/place/pqi.def)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -64,6 +84,81 @@ place-congestion: $(LAYOUT_BUILD)/place/$(OUTLINE).def
 	  EXPORT_DIR=$(abspath $(LAYOUT_BUILD)/place) > $(LAYOUT_BUILD)/place/congestion.log 2>&1
 	@grep -h -A12 'Final congestion report' $(LAYOUT_BUILD)/place/congestion.log
 	@grep -h -E 'Tightest|worst slack|tns' $(LAYOUT_BUILD)/place/congestion.log
+
+# Clock tree, with hold repaired in mission mode and then in scan shift
+cts: $(LAYOUT_BUILD)/cts/$(OUTLINE).def
+
+$(LAYOUT_BUILD)/cts/inputs.sha256: FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_CTS_ARGS))
+
+$(LAYOUT_BUILD)/cts/$(OUTLINE).def: $(LAYOUT_BUILD)/place/$(OUTLINE).def $(LAYOUT_BUILD)/cts/inputs.sha256
+	mkdir -p $(@D)
+	echo "source $(abspath constraints/pqi_shift.sdc)" > $(LAYOUT_RESULTS)/shift.sdc
+	$(LAYOUT_FLOW) do-4_1_cts > $(@D)/flow.log 2>&1
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold >> $(@D)/flow.log 2>&1
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=4_export \
+	  EXPORT_STAGE=4_cts EXPORT_DIR=$(abspath $(@D)) >> $(@D)/flow.log 2>&1
+	@grep -h -E '^(cts|post cts|shift hold):' $(@D)/flow.log
+	@cat $(@D)/timing.rpt
+
+# Global route with repair. It stops on overflow, so that a layout is
+# judged here before any detailed routing.
+grt: $(LAYOUT_BUILD)/grt/timing.rpt
+
+$(LAYOUT_BUILD)/route/inputs.sha256: FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS) $(LAYOUT_POST_ROUTE),)
+
+$(LAYOUT_BUILD)/grt/timing.rpt: $(LAYOUT_BUILD)/cts/$(OUTLINE).def $(LAYOUT_BUILD)/route/inputs.sha256
+	mkdir -p $(@D)
+	$(LAYOUT_FLOW) do-5_1_grt > $(@D)/flow.log 2>&1
+	cp $(LAYOUT_WORK)/reports/asap7/$(OUTLINE)/base/5_1_grt_paths.rpt $(@D)/paths.rpt
+	@grep -h -A12 'Final congestion report' $(@D)/flow.log | tail -13
+	@grep -h '^global route:' $(@D)/flow.log | tee $@
+
+# Detailed routing and fill
+route: $(LAYOUT_BUILD)/route/$(OUTLINE).def
+
+$(LAYOUT_BUILD)/route/$(OUTLINE).def: $(LAYOUT_BUILD)/grt/timing.rpt
+	mkdir -p $(@D)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=5_export \
+	  EXPORT_STAGE=5_route EXPORT_DIR=$(abspath $(@D)) >> $(@D)/flow.log 2>&1
+	@grep -h -E 'violations|Total wire length' $(@D)/flow.log | tail -4
+	@cat $(@D)/timing.rpt
+
+# Final database, DEF and netlist, then the GDS streamed by KLayout with the
+# platform's layer map and the cells kept as instances
+final: $(LAYOUT_BUILD)/final/$(OUTLINE).def
+gds: $(LAYOUT_BUILD)/final/$(OUTLINE).gds
+final-picture: $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png
+
+$(LAYOUT_BUILD)/final/$(OUTLINE).def: $(LAYOUT_BUILD)/route/$(OUTLINE).def
+	mkdir -p $(@D)
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(@D)/flow.log 2>&1
+	cp $(LAYOUT_RESULTS)/6_final.v $(@D)/$(OUTLINE).v
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(LAYOUT_BUILD)/final/$(OUTLINE).gds: $(LAYOUT_BUILD)/final/$(OUTLINE).def
+	$(LAYOUT_FLOW) do-gds > $(@D)/gds.log 2>&1
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(LAYOUT_BUILD)/final/$(OUTLINE)_final.png: $(LAYOUT_BUILD)/final/$(OUTLINE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=900 \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+	  OPENROAD_EXE=$(OPENROAD) > $(@D)/picture.log 2>&1
+
+# IR-drop sources from the final DEF's M7 straps. The fragment is committed,
+# so the check only compares it with the current layout.
+power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
+	python3 scripts/power_sources.py --def $< --out signoff/$(OUTLINE).power.toml
+
+check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
+	python3 scripts/power_sources.py --def $< --out signoff/$(OUTLINE).power.toml --check
+
+# The project's own checks, then the whole sign-off run. It takes over 20
+# minutes and up to 36 GB, so only one runs at a time.
+signoff: check-floorplan check-power-sources $(LAYOUT_BUILD)/final/$(OUTLINE).gds
+	signoff run signoff/$(OUTLINE).toml -j 8 --out build/signoff/$(OUTLINE)-full
 
 check-floorplan: $(LAYOUT_BUILD)/place/$(OUTLINE).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --netlist $(LAYOUT_NETLIST)
