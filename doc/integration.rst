@@ -9,10 +9,11 @@ the placement of commit 69a9312 (``make place``) unless a row says otherwise.
 Views
 -----
 
-``make signoff`` builds, for each outline (``pqi`` and ``pqi_rev2``), the GDS,
-the LEF abstract, a Liberty timing model per corner, the netlist, the SPEF and
-the SDC. The block's supply pins are M7 straps; M8 and M9 are left to the chip
-grid.
+``make final`` builds, for each outline (``pqi`` and ``pqi_rev2``), the GDS,
+the final DEF and the netlist in build/OUTLINE/final/, and the sign-off run
+extracts the SPEF. The LEF abstract and the Liberty timing models per corner
+are not built yet. The block's supply pins are M7 straps; M8 and M9 are left
+to the chip grid.
 
 Outline and pins
 ----------------

@@ -623,3 +623,13 @@ Sizes and margins
    * - port register spread
      - 46 ps
      - 5% of 926 ps
+
+RTL freeze
+----------
+
+The RTL is frozen at commit de48e4e, with ``KERNEL_TAPS`` = 9. At freeze the
+testbench covered 99.7% of the RTL's lines and 98.2% of its branches, and
+sign-off's mutant check caught 28 of 30 mutants and 19 of 20 in control
+logic. A later change to rtl/ needs a reason from a timing or sign-off
+report, a review finding or a failing test, and is recorded with that reason
+in its commit message.

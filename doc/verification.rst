@@ -116,6 +116,24 @@ Three mutants survive:
   of it, which happens only under label exhaustion, where the model's
   records are optional.
 
+Own checks
+----------
+
+The sign-off command does not measure everything that the specification
+asks for, so a few scripts of our own cover the rest (``make checks``): a
+scan shift simulation through every chain on the netlist, the slew at every
+pin of the clock network in each mode at SS, TT and FF against the SDC's
+60 ps clock-path limit, skew and insertion delay per clock with the spread
+of the port registers, and the SLVT share. ``make checks-selftest`` feeds each
+one a bad input and passes only if every one of them fails. ``make
+fourstate`` runs the ``gaps`` run in four states from power-up and fails if
+any control output is unknown once reset has acted. The floorplan check
+(scripts/check_floorplan.py) holds the placed design to the outline,
+utilization, keep-outs, pin sides, macro orientation, routing layers and scan
+chains, and CI shows it rejecting a bad floorplan. The block is flat, so its
+own timing is flat timing across the whole design and needs no separate
+flat run.
+
 Known weaknesses
 ----------------
 

@@ -126,3 +126,12 @@ without macros.
      - 0
      - 0
      - 11,138
+   * - :doc:`008-signoff-pass`
+     - 5221045
+     - GDS, whole sign-off run, SIGNOFF PASS; own clock slew 63.9 ps at SS
+     - +0.039
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,423
