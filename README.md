@@ -74,7 +74,7 @@ tools/README.rst.
 | `make sim` | every testbench run in the simulator (`RUN=name` for one) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement and scan stitching; clock tree, routing, fill and GDS |
 | `make checks` | the own checks: scan shift, clock-path slew, skew and insertion delay, SLVT share (`make checks-selftest` shows each failing on a bad input) |
-| `make signoff` | the layout to GDS, the own checks and the whole sign-off run |
+| `make signoff` | the layout to GDS, the own checks and the whole sign-off run (the figures above come from its steps run one by one; it has not yet been run end to end from a clean checkout) |
 | `OUTLINE=pqi_rev2` | the same for the second outline |
 
 Build results go to build/, which is never committed. The documents are
