@@ -129,3 +129,34 @@ Second review
      - A short line marks every stored row unwritten and is not stored
        itself.
      - ``shortline``
+
+Mutant survivors
+----------------
+
+Two mutants of the sign-off run change logic that no port can show. The
+reasons are in the specification (sections Settings and commit, and Blobs).
+Neither piece of logic is needed for the function, and removing it would be
+an RTL change under the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - logic
+     - why no port shows it
+     - needed
+     - removal
+   * - Reset value of the active kernel, weights and thresholds in the
+       register block (the mutant inverts one weight bit)
+     - Each stage keeps its own reset copy and reloads only at a new epoch,
+       which a commit brings after loading the whole bank from staging.
+     - no; the active width's reset value is needed
+     - saves the synchronous reset of 236 active-bank flip-flops; the
+       interface's reset table then no longer holds for the bank's contents
+   * - Joined flags of the second to fourth places of the previous-row queue
+       in the run builder (the mutant sticks the third at 0)
+     - A pixel touches only the first two places, and a run touched in the
+       second place stands in the first at the next pixel.
+     - no
+     - saves three flip-flops and their select logic; the flags guard the
+       queue if its read-ahead or depth ever changes

@@ -325,6 +325,15 @@ arrives. The two run lists alternate by row.
    label to its root, and on a merge every entry that names the absorbed root
    is set to the surviving root in one cycle. A run with no connection is
    given a free label when it ends.
+
+   The previous runs wait in a queue of four in column order. The head
+   leaves with the first pixel past its end, or at once for a dropped run,
+   and the runs of one row lie at least two columns apart. A pixel therefore
+   touches only the first two places, and a run that it touches in the
+   second place stands in the first at the next pixel. The flags that mark a
+   previous run as already joined to the current run act only in the first
+   place, so those of the other three places never change a join.
+
 2. Updating the feature table. At its end a run is written to the run list
    and queued for the feature table. The table is single-port; reads go in
    even slots and writes in odd slots. A read is presented at edge *n*, its
@@ -436,6 +445,14 @@ even though the vertical filter reaches a frame's first centre row about four
 lines after the frame started. Writes to staging registers while
 STATUS.PENDING is set are refused with SLVERR, so the set that is copied is
 the one that was committed.
+
+The reset values of the active kernel, weights and thresholds never reach a
+score. After ``rst_n`` every epoch is 0 and each stage holds its own reset
+copy, and a stage reloads only for a new epoch, which comes from a commit
+that loads the whole active bank in the cycle after the frame start took it.
+The first pixel of that epoch reaches the vertical filter four lines later.
+Only the reset value of the active width acts, in the input stage and in the
+comparison that empties the line buffer on a width change.
 
 Counters
 --------

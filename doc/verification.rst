@@ -11,7 +11,7 @@ Model and cases
 
 model/pqi_model.py follows the specification from position tracking and
 reference alignment to the blob records and counters. model/make_cases.py
-builds twelve cases (camera, reference and register programs) and writes each
+builds sixteen cases (camera, reference and register programs) and writes each
 one, with its expected records and counters, to tests/cases/ as a memory file
 that the testbench reads. ``python3 model/make_cases.py --check`` compares the
 committed files with what the generator writes now; CI runs it.
@@ -72,49 +72,120 @@ through both resets.
        long lines mid-frame, a one-pixel line
    * - ``random`` (seeds 1 and 2)
      - random images, kernels, weights and thresholds, gaps and stalls
+   * - ``scoresum``
+     - two blobs whose score sums pass :math:`2^{32}-1`, one through its own
+       run updates and one in the fold that joins its two arms
+   * - ``rowcount``
+     - 65,526 one-pixel lines take the row count to the top, then full lines
+       past row 65,535, each of which must stay a blob of its own
+   * - ``clears``
+     - a clear of REF_MISSING swept one AXI4-Lite cycle at a time against two
+       reads of it, while it counts in every cycle
+   * - ``area``
+     - blob areas past :math:`2^{24}-1` after a preload, by run updates and by
+       a fold, and a blob that starts after the preload (simulator only)
 
-All twelve runs take about 5 s in the sign-off bench check.
+The sign-off bench holds twelve runs at most, so ``scoresum``, ``rowcount``
+and ``clears`` are listed in the sign-off configurations as a second bench of
+the same testbench. That bench counts for coverage and mutants, but the bench
+check does not run it and a release does not count it. ``make sim`` runs all
+sixteen. In the sign-off run the twelve runs of the design's bench took
+about 4 s, and the three further runs about 6 s with coverage counting.
+
+Saturation
+^^^^^^^^^^
+
+Every saturation is reached from the specification's rules, with one
+exception.
+
+* Score sum. Weights of 255 and camera pixels set to (4095, 0, 4095) give
+  every defect pixel the largest score, 65,535, so 65,538 such pixels pass
+  :math:`2^{32}-1`. A 2,000 by 34 rectangle crosses it with its own run
+  updates. Two arms of 34,000 pixels each stay below it alone and cross it in
+  the fold that joins them.
+* Row count. A one-pixel line is a legal short line that advances the row,
+  so 65,526 of them at two cycles each reach the top in about 131,000 cycles.
+  Thresholds of 0 make every scored pixel weak and strong, and the reference
+  stops after the frame start, so each full line is one run of score 0. Rows
+  65,527 to 65,535 form one blob, and the ten lines after them all carry row
+  65,535 and form ten blobs of one row each.
+* Area. The limit takes :math:`2^{24}` weak pixels, over 16.8 million cycles
+  at one pixel a cycle and about five minutes in the simulator, and nothing
+  in the specification adds more than one pixel a cycle. We therefore preload
+  it. At an idle point of the camera, after rows 1 to 4 of the blobs are in
+  the feature table, tb/area_preload.sv writes :math:`2^{24}-51` into the
+  area field of every table entry, and the model sets the area of every open
+  blob to the same value at that point. The module reaches inside the design,
+  which the sign-off bench forbids, so only the simulator's file list in
+  tools/sim.mk holds it and the area run is missing from the sign-off
+  configurations. Without the module the testbench fails the run.
+
+Each of these runs fails on a copy of the RTL with the saturation removed
+(score sum, area, row count), which we ran in the simulator and did not keep.
 
 Coverage and mutants
 --------------------
 
-Sign-off's run on commit 3634c43 (``--only coverage,mutants``):
+Sign-off's run of ``--only bench,coverage,mutants`` with the sixteen cases
+gave the figures below. The second column counts the design's twelve runs
+alone, which is what binds at a release, and the third adds ``scoresum``,
+``rowcount`` and ``clears``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - result
+     - twelve runs
+     - fifteen runs
      - bar
    * - lines
+     - 99.7%
      - 99.7%
      - 90%
    * - branches
      - 98.2%
+     - 98.7%
      - 90%
    * - mutants, all modules
      - 28 of 30
+     - 29 of 30
      - 26 of 30
    * - mutants, control logic
      - 19 of 20
+     - 19 of 20
      - 14 of 20
 
-Three mutants survive:
+The ``clears`` run catches the mutant that sticks the reset term of
+``pqi_pulse_edge``, so that a command acts in both ``clk`` cycles of its
+``axil_clk`` pulse. For a counter clear that looks like a single clear one
+cycle later, which the interface allows, unless a read falls between the two
+cycles. While REF_MISSING counts in every cycle, two reads taken after a
+clear differ by exactly the ``clk`` cycles between them. The sweep moves the
+first read one AXI4-Lite cycle at a time, so one trial takes it in the cycle
+right after the clear, where a double clear leaves the second read one count
+short. A copy of the RTL with that mutant reports ``read 1 and 8, 8 cycles
+apart`` in the simulator.
 
-* ``pqi_pulse_edge`` with its reset term stuck, so a command acts in both
-  ``clk`` cycles of its ``axil_clk`` pulse. A command that acts twice looks
-  the same at the ports as one that arrives a cycle later, which the
-  specification allows. A copy with the reset really removed fails the
-  ``resets`` run.
-* The reset value of one bit of the active weights in ``u_csr``. The score
-  stage keeps its own reset copy and reloads from the active bank only at a
-  commit, which loads the whole bank from staging in the same cycle, so the
-  bank's reset value never reaches a score. We found no port-visible
-  behaviour that it changes.
-* ``joined_now[2]`` stuck at 0 in the run builder. The third slot of the
-  previous-row queue is reached twice only when dropped entries stand ahead
-  of it, which happens only under label exhaustion, where the model's
-  records are optional.
+Two mutants survive, and no port can show either of them:
+
+* The reset value of one bit of the active weights in ``u_csr``. The reset
+  value of the active kernel, weights and thresholds never reaches a score
+  (specification, section Settings and commit).
+* ``joined_now[2]`` stuck at 0 in the run builder. A pixel touches only the
+  first two places of the previous-row queue (specification, section Blobs).
+  A temporary monitor saw no pixel touch the third place in the ``blobs``,
+  ``close128``, ``overflow``, ``gaps`` and ``random`` (seed 1) runs, nor in
+  eight random cases with label exhaustion.
+
+The design review (section Mutant survivors) records whether either piece of
+logic is needed.
+
+Listed misses
+-------------
+
+None. Every run passes on the RTL in the simulator, and the twelve runs of
+the design's bench and the three further runs pass in the sign-off run
+above.
 
 Own checks
 ----------
@@ -140,8 +211,11 @@ Known weaknesses
 * The two clear sweeps (counter clear against an event, APPLIED clear against
   a completion) show that the outcome flips once, but cannot tell which of
   the two cycles is the meeting one.
-* No test reaches saturation of the 32-bit score sum, the 24-bit area or the
-  row count.
+* The 24-bit area limit is reached only through the preload, and only in
+  the simulator, so neither the sign-off run nor the netlist runs cover it.
+* The three runs of the second bench count for coverage and mutants only
+  until a release, and the sign-off bench check does not run them. Whether
+  the netlist runs take them was not tried.
 * Losses that depend on label exhaustion or a full FIFO are checked as
   counts above zero, not exactly.
 * Scan shift and ``test_mode`` are held low in the testbench except for the

@@ -9,13 +9,14 @@ place commits and resets exactly in the camera stream.
 import random
 
 import pqi_model as pm
-from pqi_model import CamLine, RefLine, Settings, Commit, CoreReset, CounterClear, Idle, Unknown
+from pqi_model import (CamLine, RefLine, Settings, Commit, CoreReset, CounterClear, Idle, Unknown,
+                       AreaPreload)
 
 OKAY = 0
 SLVERR = 2
 
 # Camera program
-CAM_END, CAM_LINE, CAM_IDLE, CAM_MARK, CAM_WAIT = 0x00, 0x01, 0x02, 0x03, 0x04
+CAM_END, CAM_LINE, CAM_IDLE, CAM_MARK, CAM_WAIT, CAM_PRELOAD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
 # Reference program
 REF_END, REF_LINE, REF_IDLE, REF_WAIT = 0x00, 0x11, 0x12, 0x14
 # Control program
@@ -23,6 +24,7 @@ CTL_END = 0x00
 CTL_WRITE, CTL_READ, CTL_POLL, CTL_WAITCAM, CTL_MARK, CTL_DELAY = 0x21, 0x22, 0x23, 0x24, 0x25, 0x26
 CTL_RESET, CTL_TREADY, CTL_WAITREC, CTL_WAITRST, CTL_PROBE, CTL_WAITIDLE = 0x27, 0x28, 0x29, 0x2A, 0x2B, 0x2C
 CTL_SIMUL, CTL_FIGURE, CTL_TESTMODE, CTL_COMMAND, CTL_SWEEPEND = 0x2D, 0x2E, 0x2F, 0x30, 0x31
+CTL_CLEARREAD = 0x32
 
 # Test-mode steps
 TEST_ENTER, TEST_CORE_PULSE, TEST_AXIL_PULSE, TEST_LEAVE = 0, 1, 2, 3
@@ -110,6 +112,24 @@ class Case:
             self.ref_ops.append(("line", rl))
         self.line_id += 1
         return cl
+
+    def clean_lines(self, row, count, length, idle=20):
+        """Lines of one length with no defect, noise or reference, one program step."""
+        for i in range(0, count, 0x10000):
+            n = min(count - i, 0x10000)
+            first = None
+            for k in range(n):
+                cl = CamLine(line_id=self.line_id, frame_seq=self.frame_seq, row=row + i + k, col0=0,
+                             length=length, idle_after=idle)
+                self.cam_events.append(cl)
+                self.cycles += cl.cycles()
+                self.line_id += 1
+                first = first or cl
+            self.cam_ops.append(("line", first, len(self.defects), n - 1))
+
+    def area_preload(self, area):
+        self.cam_ops.append(("preload", area))
+        self.cam_events.append(AreaPreload(area))
 
     def ref_line(self, row, length, col0=0, **ref_opts):
         """A reference line with no camera line beside it."""
@@ -215,8 +235,13 @@ class Case:
                                  ar_delay=ar_delay, step=then is not None,
                                  then=0 if then is None else then, restart=restart))
 
-    def sweep_end(self, commands=False):
-        self.ctl_ops.append(dict(op=CTL_SWEEPEND, commands=commands))
+    def sweep_end(self, commands=False, clears=False):
+        self.ctl_ops.append(dict(op=CTL_SWEEPEND, commands=commands, clears=clears))
+
+    def clear_against_reads(self, counter, read_delay):
+        """A counter clear with two reads of that counter, the first `read_delay` steps later."""
+        self.ctl_ops.append(dict(op=CTL_CLEARREAD, mask=1 << pm.COUNTER_NAMES.index(counter),
+                                 addr=pm.counter_address(counter), read_delay=read_delay))
 
     def poll(self, addr, value, mask, tries=20000):
         self.ctl_ops.append(dict(op=CTL_POLL, addr=addr, value=value, mask=mask, tries=tries))
@@ -391,12 +416,14 @@ class Case:
             kind = op[0]
             if kind == "line":
                 cl, first = op[1], op[2]
+                repeat = op[3] if len(op) > 3 else 0
                 if cl.idle_after > 0x3FFF:
                     raise ValueError("idle after a line is limited to 16383 cycles")
                 cam.append(pack((CAM_LINE, 120, 8), (cl.frame_seq, 112, 8), (cl.row, 96, 16),
                                 (cl.col0, 83, 13), (cl.length, 70, 13), (int(cl.sof), 69, 1),
                                 (int(cl.sol), 68, 1), (cl.noise_bits, 64, 4), (cl.mode, 62, 2),
-                                (cl.idle_after, 48, 14), (cl.amb, 40, 8), (cl.line_id, 24, 16)))
+                                (cl.idle_after, 48, 14), (cl.amb, 40, 8), (cl.line_id & 0xFFFF, 24, 16),
+                                (repeat, 8, 16)))
                 cam.append(pack((first, 112, 16), (len(cl.defects), 104, 8),
                                 (cl.gap_pos, 91, 13), (cl.gap_len, 80, 11), (cl.comb, 75, 5)))
             elif kind == "idle":
@@ -405,6 +432,8 @@ class Case:
                 cam.append(pack((CAM_MARK, 120, 8), (op[1], 0, 16)))
             elif kind == "wait":
                 cam.append(pack((CAM_WAIT, 120, 8), (op[1], 0, 16)))
+            elif kind == "preload":
+                cam.append(pack((CAM_PRELOAD, 120, 8), (op[1], 0, 24)))
         cam.append(0)
         ref = []
         for op in self.ref_ops:
@@ -477,7 +506,10 @@ class Case:
                         (op["core_delay"], 60, 16), (op["core_len"], 44, 16),
                         (op["write_delay"], 28, 16), (int(op["commit"]), 26, 1))
         if code == CTL_SWEEPEND:
-            return pack((code, 120, 8), (int(op["commands"]), 0, 1))
+            return pack((code, 120, 8), (int(op["commands"]), 0, 1), (int(op.get("clears", False)), 1, 1))
+        if code == CTL_CLEARREAD:
+            return pack((code, 120, 8), (op["mask"], 0, 7), (op["addr"], 8, 12),
+                        (op["read_delay"], 20, 8))
         if code == CTL_POLL:
             return pack((code, 120, 8), (op["addr"], 108, 12), (op["value"], 76, 32),
                         (op["mask"], 44, 32), (op["tries"], 28, 16))

@@ -695,6 +695,106 @@ def shortline():
     return c
 
 
+def scoresum():
+    c = Case("scoresum")
+    width = 4096
+    # Weights of 255 and a camera pixel far from the reference give every
+    # defect pixel the largest score, 65535, so 65,538 such pixels pass 2^32.
+    c.commit(blob_settings(width, weights=(255, 255, 255)))
+    c.applied()
+    hot = (4095, 0, 4095)
+    rows = range(1, 35)
+    defects = merge_rows(
+        # 68,000 pixels: the run updates carry the sum past the limit
+        {r: [span(0, 1999, hot, absolute=True)] for r in rows},
+        # Two arms of 34,000 pixels each, below the limit alone, and a row
+        # that joins them: the fold of one arm into the other passes it
+        {r: [span(2048, 3047, hot, absolute=True), span(3096, 4095, hot, absolute=True)]
+         for r in rows},
+        {35: [span(2048, 4095, hot, absolute=True)]},
+    )
+    c.frame(40, width=width, defects=defects)
+    c.finish(width=width)
+    c.expect_records_min = 2
+    return c
+
+
+def rowcount():
+    c = Case("rowcount")
+    width = 16
+    # Every pixel is weak and strong, and the reference stops after the frame
+    # start, so every scored row is one run of zero score and the row numbers
+    # alone decide which runs connect. The identity kernel keeps the filters
+    # within a line.
+    c.commit(blob_settings(width, low=0, high=0))
+    c.applied()
+    # One-pixel lines take the row count to the top quickly. Each is a short
+    # line, so the line buffer holds nothing when the full lines begin.
+    c.start_frame()
+    c.line(0, 1, sof=True, noise=0, idle=1)
+    last_short = 65526
+    c.clean_lines(1, last_short, 1, idle=1)
+    # Rows 65527 to 65535 form one blob. The lines after them all carry row
+    # 65535, so none connects to the one before and each is a blob of its own.
+    for r in range(last_short + 1, last_short + 20):
+        c.line(min(r, 65535), width, ref=False, noise=0)
+    # The frame that pushes the last rows out is scored with real thresholds
+    c.commit(blob_settings(width))
+    c.applied()
+    c.finish(width=width)
+    c.expect_records_min = 11
+    return c
+
+
+def area():
+    c = Case("area")
+    width = 32
+    c.commit(blob_settings(width))
+    c.applied()
+    # A rectangle and a U, each preloaded to 50 below the 24-bit limit once
+    # rows 1 to 4 are in the table. The rectangle crosses the limit with its
+    # own runs and the U in the fold that joins its arms. The blob that
+    # starts after the preload is written from its runs alone.
+    defects = merge_rows(
+        rect(range(1, 13), 2, 9),
+        rect(range(1, 13), 14, 17), rect(range(1, 13), 22, 25), rect([13], 14, 25),
+        rect(range(6, 9), 28, 30),
+    )
+    c.start_frame()
+    for r in range(16):
+        c.line(r, width, sof=(r == 0), defects=defects.get(r, ()))
+        # Row 4 is scored while line 8 arrives
+        if r == 8:
+            c.idle(300)
+            c.area_preload((1 << 24) - 1 - 50)
+    c.finish(width=width)
+    c.expect_records_min = 3
+    return c
+
+
+def clears():
+    c = Case("clears")
+    width = 4096
+    # Full lines with no reference: REF_MISSING counts in every cycle of a
+    # line. Within each line the first read moves one AXI4-Lite cycle at a
+    # time across a clear of REF_MISSING.
+    c.start_frame()
+    c.line(0, width, sof=True)
+    for r in range(1, 3):
+        c.ctl_waits_for_cam()
+        c.line(r, width, ref=False, noise=0, idle=200)
+        c.delay(200)
+        for read_delay in range(12):
+            c.clear_against_reads("REF_MISSING", read_delay)
+        c.sweep_end(clears=True)
+    # A clear in idle time leaves the counts that the model knows
+    c.ctl_waits_for_cam()
+    c.write(pm.REG_COUNTER_CLEAR, 1 << pm.COUNTER_NAMES.index("REF_MISSING"))
+    c.cam_waits_for_ctl()
+    c.finish(width=width)
+    return c
+
+
 def random_case(seed):
     rng = rng_for("random", seed)
     c = Case(f"random_{seed}", seed=seed)
@@ -774,6 +874,10 @@ RUNS = {
     "frames": frames,
     "refalign": refalign,
     "shortline": shortline,
+    "scoresum": scoresum,
+    "rowcount": rowcount,
+    "area": area,
+    "clears": clears,
     "random_1": lambda: random_case(1),
     "random_2": lambda: random_case(2),
 }

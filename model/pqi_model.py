@@ -319,6 +319,12 @@ class Idle:
 
 
 @dataclass
+class AreaPreload:
+    """The testbench overwrites the area of every open blob (area run only)."""
+    area: int
+
+
+@dataclass
 class Unknown:
     """A wait of unknown length (the camera waits for the control thread)."""
     pass
@@ -677,7 +683,8 @@ class Model:
 
     def _vertical_row(self, out, line):
         key = (out["frame_key"], out["row"])
-        if self.h_prev == key:
+        # Lines past the last row number all carry row 65535
+        if self.h_prev == key and out["row"] != ROW_MAX:
             raise ModelError(f"two vertical rows in a row share frame and row {key}")
         self.h_prev = key
         s = out["settings"]
@@ -802,6 +809,8 @@ class Model:
             elif isinstance(ev, CoreReset):
                 self._core_reset_at(last_line + 1)
                 gap = None
+            elif isinstance(ev, AreaPreload):
+                self._area_preload(ev.area)
             elif isinstance(ev, CounterClear):
                 for i, name in enumerate(COUNTER_NAMES):
                     if ev.mask >> i & 1:
@@ -812,6 +821,14 @@ class Model:
             self.line = None
             self._process_line(line, False)
         return self
+
+    def _area_preload(self, area):
+        """Scores the line that has arrived, then sets the area of every open blob."""
+        self._end_line()
+        if self.blobs.pending:
+            raise ModelError("an area preload while blobs wait to close")
+        for blob in self.blobs.blobs.values():
+            blob.area = area
 
     def _core_reset_at(self, line_id):
         self.core_reset(line_id)
