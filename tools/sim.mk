@@ -7,11 +7,15 @@ SIM_DIR := build/sim
 # The clock gate wrapper instantiates a kit cell, whose model comes from the platform
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_FILES = rtl/pqi_pkg.sv $(filter-out rtl/pqi_pkg.sv,$(sort $(wildcard rtl/pqi*.sv))) \
-  $(sort $(wildcard tb/macros/*.sv)) tb/axil_checker.sv tb/axis_checker.sv tb/ref_checker.sv tb/pqi_tb.sv
+  $(sort $(wildcard tb/macros/*.sv)) tb/axil_checker.sv tb/axis_checker.sv tb/ref_checker.sv tb/pqi_tb.sv \
+  tb/area_preload.sv
 SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/cache
 
-# Runs as the sign-off bench lists them; random_N stands for +test=random +seed=N
-SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 random_2
+# Runs as the sign-off bench lists them, then the area run, which needs the
+# preload module and is left out of the sign-off bench; random_N stands for
+# +test=random +seed=N
+SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 random_2 \
+  scoresum rowcount clears area
 RUN ?= $(SIM_RUNS)
 FOURSTATE_RUN ?= gaps
 sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=0.926
