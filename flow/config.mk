@@ -44,8 +44,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H           = M6
 export IO_PLACER_V           = M5
 
-# Placement
+# Placement. Repair keeps a fifth of every slew and load limit in hand for
+# the routed wires, because nothing repairs slew after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL       = $(FLOW_DIR)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The channels are far from full: a global route of the placed block leaves

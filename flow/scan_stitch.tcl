@@ -5,9 +5,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set chain_count 16
-set scan_fanout 24
-set leaf_buffer BUFx4_ASAP7_75t_L
-set trunk_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 
 proc centre {inst} {
@@ -198,90 +195,20 @@ foreach chain $chains {
 }
 close $report
 
-# Scan pins over the open stretch of the north edge nearest each chain
-set spans [[odb::dbStringProperty_find $block north_spans] getValue]
-set index 0
-foreach chain $chains {
-  set x [expr {double([lindex $chain 0]) / $dbu}]
-  set best ""
-  foreach {low high} $spans {
-    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0.0)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $low $high]
-    }
-  }
-  set_io_pin_constraint -pin_names [get_ports [list scan_in\[$index\] scan_out\[$index\]]] \
-    -region top:[lindex $best 1]-[lindex $best 2]
-  incr index
+# Scan pins from the pin table. With them every pin is placed, and the pin
+# placer after this step must find none left to move.
+source [file join [file dirname [info script]] pin_table.tcl]
+place_table_pins "scan stitch" 1
+if {![all_pins_placed]} {
+  error "scan stitch: pins left for the pin placer"
 }
 
-# scan_en tree: sinks are split across the longer side of their box, in
-# proportion to the buffers that each side gets, until a group fits one
-# buffer; then the buffers are grouped the same way.
-proc split_groups {sinks groups} {
-  if {$groups <= 1} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set low_groups [expr {$groups / 2}]
-  set cut [expr {round(double([llength $sorted]) * $low_groups / $groups)}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low_groups] \
-    [split_groups [lrange $sorted $cut end] [expr {$groups - $low_groups}]]]
-}
-
-set scan_net [[$block findBTerm scan_en] getNet]
-set sinks {}
-foreach iterm [$scan_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm disconnect
-    lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
-  }
-}
-set tree_cells {}
-set tree_nets {}
-set level 0
-set master [$db findMaster $leaf_buffer]
-while {[llength $sinks] > $scan_fanout} {
-  set next {}
-  set group_index 0
-  set groups [expr {([llength $sinks] + $scan_fanout - 1) / $scan_fanout}]
-  foreach group [split_groups $sinks $groups] {
-    set name scan_en_buffer_${level}_$group_index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block scan_en_${level}_$group_index]
-    [$buffer findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach sink $group {
-      [lindex $sink 0] connect $net
-      incr x [lindex $sink 1]
-      incr y [lindex $sink 2]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next [list [$buffer findITerm A] $x $y]
-    lappend tree_cells $name
-    lappend tree_nets [$net getName]
-    incr group_index
-  }
-  puts "scan stitch: scan_en level $level, [llength $next] buffers for [llength $sinks] sinks"
-  set sinks $next
-  set master [$db findMaster $trunk_buffer]
-  incr level
-}
-foreach sink $sinks {
-  [lindex $sink 0] connect $scan_net
-}
-
-# Later repair would take the tree apart
-set_dont_touch [get_cells $tree_cells]
-set_dont_touch [get_nets $tree_nets]
+# The scan_en tree is kept whole through the second global placement, and
+# drawn again from the final places ahead of repair (flow/scan_enable.tcl)
+source [file join [file dirname [info script]] scan_enable.tcl]
+scan_enable_tree "scan stitch"
+set_dont_touch [get_cells scan_en_buffer_*]
+set_dont_touch [get_nets scan_en_*_*]
 
 dict for {domain count} $counts {
   puts "scan stitch: $domain has [llength [dict get $domains $domain]] flops in $count chains"

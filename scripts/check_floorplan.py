@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -101,6 +102,10 @@ class Design:
         self.blockages = []
         self.nets = {}
         self.special_layers = set()
+        self.ended = set()
+        self.pin_count = None
+        self.pin_ports = {}
+        self.pin_errors = []
 
 
 def read_def(path):
@@ -124,8 +129,11 @@ def read_def(path):
                                         (x + count * step) / design.units, words[2]])
                 elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
                     section = words[0]
+                    if section == "PINS":
+                        design.pin_count = int(words[1])
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                design.ended.add(section)
                 section = None
                 continue
             statement.extend(words)
@@ -157,6 +165,10 @@ def take_statement(design, section, words):
                 status = word
                 location = (float(words[index + 2]) / units, float(words[index + 3]) / units)
         design.pins[words[1]] = (layer, status, location)
+        try:
+            design.pin_ports[words[1]] = parse_pin(words)
+        except (ValueError, IndexError) as error:
+            design.pin_errors.append(f"{words[1]}: {error}")
     elif section == "BLOCKAGES" and words[:2] == ["-", "PLACEMENT"]:
         numbers = [float(value) / units for value in words if re.fullmatch(r"-?\d+", value)]
         design.blockages.append(numbers[:4])
@@ -171,6 +183,45 @@ def take_statement(design, section, words):
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
                 design.special_layers.add(words[index + 1])
+
+
+def parse_pin(words):
+    """Ports of one PINS statement, with shapes and places in database units."""
+    pin = {"use": "SIGNAL", "special": False, "ports": []}
+    port = None
+    index = 2
+    while index < len(words) and words[index] != ";":
+        if words[index] != "+":
+            raise ValueError(f"unexpected '{words[index]}'")
+        key = words[index + 1]
+        if key in ("NET", "DIRECTION"):
+            index += 3
+        elif key == "USE":
+            pin["use"] = words[index + 2]
+            index += 3
+        elif key == "SPECIAL":
+            pin["special"] = True
+            index += 2
+        elif key == "PORT" or (key == "LAYER" and port is None):
+            port = {"shapes": [], "status": None, "place": None, "orient": None}
+            pin["ports"].append(port)
+            index += 2 if key == "PORT" else 0
+        elif key == "LAYER":
+            if words[index + 3] != "(" or words[index + 6:index + 8] != [")", "("] or words[index + 10] != ")":
+                raise ValueError("unreadable LAYER shape")
+            box = [int(words[index + number]) for number in (4, 5, 8, 9)]
+            port["shapes"].append((words[index + 2], box))
+            index += 11
+        elif key in ("PLACED", "FIXED", "FIRM", "COVER"):
+            if port is None or words[index + 2] != "(" or words[index + 5] != ")":
+                raise ValueError(f"unreadable {key} place")
+            port["status"] = key
+            port["place"] = (int(words[index + 3]), int(words[index + 4]))
+            port["orient"] = words[index + 6]
+            index += 7
+        else:
+            raise ValueError(f"unknown keyword '{key}'")
+    return pin
 
 
 def oriented_box(master, location):
@@ -374,6 +425,161 @@ def check_pins(report, design, core, strip_lx):
     report.item("north and south pins clear of the east strip", not in_strip, ", ".join(in_strip[:5]) or f"all west of {strip_lx:.3f} um")
 
 
+def signal_pin_boxes(design):
+    """Layer and box of each signal pin, in half database units so that centres stay whole."""
+    boxes = {}
+    errors = list(design.pin_errors)
+    if design.pin_count is None:
+        errors.append("no PINS section")
+    elif "PINS" not in design.ended:
+        errors.append("PINS section not closed")
+    elif design.pin_count != len(design.pins):
+        errors.append(f"PINS declares {design.pin_count} pins, {len(design.pins)} read")
+    for name, pin in design.pin_ports.items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["ports"]) != 1 or len(pin["ports"][0]["shapes"]) != 1:
+            errors.append(f"{name} has other than one shape")
+            continue
+        port = pin["ports"][0]
+        if port["place"] is None:
+            errors.append(f"{name} is not placed")
+            continue
+        if port["orient"] != "N":
+            errors.append(f"{name} has orientation {port['orient']}")
+            continue
+        layer, (x1, y1, x2, y2) = port["shapes"][0]
+        x, y = port["place"]
+        boxes[name] = (layer, (2 * (x + x1), 2 * (y + y1), 2 * (x + x2), 2 * (y + y2)))
+    return boxes, errors
+
+
+def read_pin_table(path, units):
+    """Outline and pins of the base placement, as the pin table gives them."""
+    with open(path) as table:
+        lines = table.read().splitlines()
+    if not lines or not lines[0].startswith("# Generated by "):
+        raise ValueError("first line does not name its generator")
+    if len(lines) < 2 or lines[1] != "name,side,layer,x,y,width,height,order":
+        raise ValueError("second line is not the column header")
+    outline = {}
+    pins = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split(",")
+        if len(fields) != 8:
+            raise ValueError(f"line {number} has {len(fields)} fields")
+        name, side, layer = fields[:3]
+        try:
+            x, y, width, height = (round(2 * float(value) * units) for value in fields[3:7])
+            order = int(fields[7]) if fields[7] else None
+        except ValueError:
+            raise ValueError(f"line {number} has a field that is not a number")
+        box = (x - width // 2, y - height // 2, x + width // 2, y + height // 2)
+        if side == "outline" and name in ("die", "core") and not layer and order is None:
+            outline[name] = box
+        elif side in ("west", "east", "south", "north") and layer and order:
+            pins[name] = {"side": side, "layer": layer, "box": box, "order": order}
+        else:
+            raise ValueError(f"line {number} is neither a pin nor an outline box")
+        if name in outline and name in pins:
+            raise ValueError(f"line {number} repeats {name}")
+    if set(outline) != {"die", "core"}:
+        raise ValueError("die or core missing")
+    return outline, pins
+
+
+def check_pin_table(report, design, core, site_width, outline_name, table_path):
+    names = ["pins as in the pin table"]
+    if outline_name == "pqi_rev2":
+        names += ["east edge moved by the strip", "north and south pins at the base places",
+                  "reference pins in the base order", "reference pins at the base heights on the east edge"]
+    else:
+        names += ["outline as in the pin table"]
+    boxes, errors = signal_pin_boxes(design)
+    units = int(design.units)
+    try:
+        outline, table = read_pin_table(table_path, units)
+    except (OSError, ValueError) as error:
+        errors.append(f"pin table {table_path}: {error}")
+    if errors:
+        for name in names:
+            report.item(name, False, "; ".join(errors[:3]))
+        return
+
+    def microns(value):
+        return value / (2 * units)
+
+    def text(box):
+        return "(" + " ".join(f"{microns(value):.3f}" for value in box) + ")"
+
+    die = tuple(round(2 * value * units) for value in design.die)
+    core_box = tuple(round(2 * value * units) for value in core)
+    base_core = outline["core"]
+    site = round(2 * site_width * units)
+    base_sites = (base_core[2] - base_core[0]) // site
+    strip = math.ceil(base_sites * (1 - START_UTILIZATION / REV2_UTILIZATION) - 1e-9) * site
+    shift = strip if outline_name == "pqi_rev2" else 0
+
+    def expected(name):
+        layer, box = table[name]["layer"], table[name]["box"]
+        if table[name]["side"] == "east":
+            box = (box[0] - shift, box[1], box[2] - shift, box[3])
+        return layer, box
+
+    missing = sorted(set(table) - set(boxes))
+    extra = sorted(set(boxes) - set(table))
+    moved = [name for name in sorted(set(table) & set(boxes)) if boxes[name] != expected(name)]
+    problems = [f"{name} not placed" for name in missing[:3]] + [f"{name} not in the table" for name in extra[:3]]
+    problems += [f"{name} {boxes[name][0]} {text(boxes[name][1])} for {expected(name)[0]} {text(expected(name)[1])}"
+                 for name in moved[:3]]
+    rule = f", east pins {microns(shift):.3f} um west" if shift else ""
+    report.item(names[0], not (missing or extra or moved),
+                "; ".join(problems) + (f" ({len(missing)} missing, {len(extra)} extra, {len(moved)} moved)" if problems else
+                                       f"{len(boxes)} pins on their layers, places and sizes{rule}"))
+
+    if outline_name != "pqi_rev2":
+        same = die == outline["die"] and core_box == base_core
+        report.item(names[1], same, f"die {text(die)} and core {text(core_box)} um"
+                    + ("" if same else f" for die {text(outline['die'])} and core {text(base_core)} um"))
+        return
+
+    base_die = outline["die"]
+    want_die = base_die[:2] + (base_die[2] - strip, base_die[3])
+    want_core = base_core[:2] + (base_core[2] - strip, base_core[3])
+    report.item(names[1], die == want_die and core_box == want_core,
+                f"strip {microns(strip):.3f} um ({strip // site} sites) from a base core {microns(base_core[2] - base_core[0]):.3f} um wide, "
+                f"die {text(die)} for {text(want_die)}, core {text(core_box)} for {text(want_core)} um")
+
+    wrong = [name for name, entry in sorted(table.items()) if entry["side"] in ("north", "south")
+             and boxes.get(name) != (entry["layer"], entry["box"])]
+    count = sum(1 for entry in table.values() if entry["side"] in ("north", "south"))
+    report.item(names[2], not wrong, ", ".join(
+        f"{name} {boxes[name][0]} {text(boxes[name][1])}" if name in boxes else f"{name} not placed"
+        for name in wrong[:4]) + (f" ({len(wrong)} of {count})" if wrong else f"{count} pins as in the base"))
+
+    references = sorted((entry["order"], name) for name, entry in table.items() if entry["side"] == "east")
+    base_order = [name for order, name in references]
+    placed_order = [name for y, name in sorted((boxes[name][1][1], name) for name in base_order if name in boxes)]
+    first = next((index for index, (have, want) in enumerate(zip(placed_order, base_order)) if have != want), None)
+    in_order = placed_order == base_order
+    report.item(names[3], in_order, f"{len(base_order)} pins from {base_order[0]} to {base_order[-1]}" if in_order else
+                f"{len(placed_order)} of {len(base_order)} placed" + (
+                    f", {placed_order[first]} where the base has {base_order[first]}" if first is not None else ""))
+
+    off = []
+    for name in base_order:
+        layer, box = table[name]["layer"], table[name]["box"]
+        have = boxes.get(name)
+        if have is None or have[0] != layer or (have[1][1], have[1][3]) != (box[1], box[3]) \
+                or have[1][2] - have[1][0] != box[2] - box[0] or have[1][2] != die[2]:
+            off.append(name)
+    report.item(names[4], not off, ", ".join(
+        f"{name} {boxes[name][0]} {text(boxes[name][1])}" if name in boxes else f"{name} not placed"
+        for name in off[:4]) + (f" ({len(off)} of {len(base_order)})" if off else
+                                f"{len(base_order)} pins on {sorted({table[name]['layer'] for name in base_order})} "
+                                f"at x = {microns(die[2]):.3f} um"))
+
+
 def check_layers(report, design, settings, flow_dir):
     too_high = {}
     for key in ("MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
@@ -522,6 +728,24 @@ def check_scan(report, design, masters):
                     f"{count} flops, {len(lengths)} chains of {spread} flops, share {share:.2f}")
 
 
+def platform_lefs(extra):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
+    return lefs + sorted(glob.glob(os.path.join(platform, "fakeram7_*.lef"))) + extra
+
+
+def core_of(design, masters, sites):
+    """Core box from the rows and the macros that cut them."""
+    fixed_boxes = [oriented_box(masters[master], location)
+                   for master, status, location in design.components.values()
+                   if location and masters[master].kind.startswith("BLOCK")]
+    rows = design.rows
+    return [min([row[0] for row in rows] + [box[0] for box in fixed_boxes]),
+            min([row[1] for row in rows] + [box[1] for box in fixed_boxes]),
+            max([row[2] for row in rows] + [box[2] for box in fixed_boxes]),
+            max([row[1] + sites[row[3]][1] for row in rows] + [box[3] for box in fixed_boxes])]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -529,23 +753,13 @@ def main():
     parser.add_argument("--outline", default="pqi", choices=("pqi", "pqi_rev2"))
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF")
+    parser.add_argument("--pins", default="flow/pins.csv", help="pin table of the base placement")
     arguments = parser.parse_args()
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
-    lefs += sorted(glob.glob(os.path.join(platform, "fakeram7_*.lef"))) + arguments.lef
-    masters, sites = read_lef(lefs)
+    masters, sites = read_lef(platform_lefs(arguments.lef))
     design = read_def(arguments.def_file)
     settings = read_make_settings(arguments.config)
-
-    fixed_boxes = [oriented_box(masters[master], location)
-                   for master, status, location in design.components.values()
-                   if location and masters[master].kind.startswith("BLOCK")]
-    rows = design.rows
-    core = [min([row[0] for row in rows] + [box[0] for box in fixed_boxes]),
-            min([row[1] for row in rows] + [box[1] for box in fixed_boxes]),
-            max([row[2] for row in rows] + [box[2] for box in fixed_boxes]),
-            max([row[1] + sites[row[3]][1] for row in rows] + [box[3] for box in fixed_boxes])]
+    core = core_of(design, masters, sites)
     if arguments.outline == "pqi_rev2":
         strip = (core[2] - core[0]) * (REV2_UTILIZATION / START_UTILIZATION - 1)
         strip_lx = core[2]
@@ -558,6 +772,7 @@ def main():
     check_outline(report, design, masters, core, strip, arguments.outline, arguments.netlist)
     check_macros(report, design, masters, core, strip_lx)
     check_pins(report, design, core, strip_lx)
+    check_pin_table(report, design, core, sites[design.rows[0][3]][0], arguments.outline, arguments.pins)
     check_layers(report, design, settings, os.path.dirname(os.path.abspath(arguments.config)))
     check_scan(report, design, masters)
 
