@@ -1,8 +1,12 @@
 # Ports in mission mode (ps)
 
 # A BUFx2 drives every input, the clocks included, and every other pin
-# carries 5 fF
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# carries 5 fF. The session that writes the timing models sets
+# ideal_port_drivers to 1 and gets no driver, because the model would count
+# the clock port's driver into every arc.
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [delete_from_list [all_inputs] [get_ports {clk axil_clk}]]
 set_load 5 [all_outputs]
 

@@ -1,8 +1,12 @@
 # Ports in scan shift (ps)
 
 # A BUFx2 drives every input, the clocks included, and every other pin
-# carries 5 fF
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# carries 5 fF. The session that writes the timing models sets
+# ideal_port_drivers to 1 and gets no driver, because the model would count
+# the clock port's driver into every arc.
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [delete_from_list [all_inputs] [get_ports {clk axil_clk}]]
 set_load 5 [all_outputs]
 
@@ -13,9 +17,10 @@ set_load 5 [all_outputs]
 # opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
-# This mode times the shift itself, with every flop loading from its scan
-# input. Capture is covered by the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times the shift (scan inputs) and
+# the capture (functional inputs) at the scan clock together. Capture
+# differs from mission mode in the reset bypass, the open clock gates and the
+# undivided axil_clk, and nowhere else is it timed.
 
 # Budgets from the mean clock arrival, as in mission mode
 source /opt/signoff/sdc.tcl
