@@ -1,13 +1,20 @@
 # Project checks beside the sign-off run: scan shift, clock slew and skew, SLVT share
 
 OPENROAD ?= openroad
-CHECK_DIR ?= build/checks
+OUTLINE ?= pqi
+CHECK_DIR ?= build/checks/$(OUTLINE)
 
 # The layout under check; the placed one serves before routing
-# (make checks CHECK_DEF=build/pqi/place/pqi.def)
-CHECK_DEF ?= build/pqi/final/pqi.def
+# (make checks CHECK_DEF=build/pqi/place/pqi.def). Parasitics are the ones
+# that the whole sign-off run extracted at each corner; without them the
+# wires are estimated.
+CHECK_DEF ?= build/$(OUTLINE)/final/$(OUTLINE).def
 CHECK_NETLIST ?= $(wildcard $(basename $(CHECK_DEF)).v)
-CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_SPEF_DIR ?= build/signoff/$(OUTLINE)-full/parasitics
+CHECK_SPEF_SS ?= $(wildcard $(CHECK_SPEF_DIR)/SS.spef)
+CHECK_SPEF_TT ?= $(wildcard $(CHECK_SPEF_DIR)/TT.spef)
+CHECK_SPEF_FF ?= $(wildcard $(CHECK_SPEF_DIR)/FF.spef)
+CHECK_SPEF ?= $(CHECK_SPEF_SS)
 CHECK_SDC_func ?= constraints/pqi_func.sdc
 CHECK_SDC_shift ?= constraints/pqi_shift.sdc
 CHECK_CORNERS ?= SS TT FF
@@ -19,15 +26,14 @@ SLEW_SESSIONS := $(foreach mode,$(SLEW_MODES),$(foreach corner,$(CHECK_CORNERS),
 SKEW_SESSIONS := $(foreach mode,$(SKEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
 SLEW_RUNS := $(addprefix clock-slew-,$(SLEW_SESSIONS))
 SKEW_RUNS := $(addprefix clock-skew-,$(SKEW_SESSIONS))
+SCAN_ENABLE_RUNS := $(addprefix scan-enable-,$(SLEW_SESSIONS))
 
-.PHONY: checks scan-shift clock-slew clock-skew vt-share checks-selftest $(SLEW_RUNS) $(SKEW_RUNS)
-
-signoff: checks
+.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share checks-selftest $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS)
 
 # Every check runs, and the target fails if any of them does. Only this
 # target asks for the layout to be brought up to date first.
 checks: $(CHECK_DEF)
-	@$(MAKE) --no-print-directory -k scan-shift clock-slew clock-skew vt-share
+	@$(MAKE) --no-print-directory -k scan-shift clock-slew clock-skew scan-enable vt-share
 
 scan-shift:
 	python3 scripts/scan_shift.py $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),--def $(CHECK_DEF)) \
@@ -41,7 +47,7 @@ vt-share:
 #   $(call timing_session,SCRIPT,MODE,CORNER)
 define timing_session
 @mkdir -p $(CHECK_DIR)/$(1)
-@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$(3)) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
   CHECK_REPORT=$(CHECK_DIR)/$(1)/$(2)_$(3).tsv \
   $(OPENROAD) -no_init -no_splash -exit scripts/$(1).tcl > $(CHECK_DIR)/$(1)/$(2)_$(3).log 2>&1; \
   echo $$? > $(CHECK_DIR)/$(1)/$(2)_$(3).status
@@ -54,9 +60,9 @@ define timing_summary
 for run in $(2); do \
   log=$(CHECK_DIR)/$(1)/$$run.log; \
   if [ "$$(cat $(CHECK_DIR)/$(1)/$$run.status)" = 0 ] && grep -q '^PASS ' $$log; then \
-    if [ -n "$(3)" ]; then sed -n '/^clock /,$$p' $$log; else grep '^PASS ' $$log; fi; \
+    if [ -n "$(3)" ]; then sed -n '/^\(clock\|scan enable\) /,$$p' $$log; else grep '^PASS ' $$log; fi; \
   elif grep -q '^FAIL ' $$log; then \
-    sed -n '/^clock /,$$p' $$log; failed=1; \
+    sed -n '/^\(clock\|scan enable\) /,$$p' $$log; failed=1; \
   else \
     tail -n 5 $$log; echo "FAIL $(1) $$run: the session stopped, see $$log"; failed=1; \
   fi; \
@@ -70,11 +76,18 @@ $(SLEW_RUNS): clock-slew-%:
 $(SKEW_RUNS): clock-skew-%:
 	$(call timing_session,clock_skew,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
+$(SCAN_ENABLE_RUNS): scan-enable-%:
+	$(call timing_session,scan_enable,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
 clock-slew: $(SLEW_RUNS)
 	$(call timing_summary,clock_slew,$(SLEW_SESSIONS),)
 
 clock-skew: $(SKEW_RUNS)
 	$(call timing_summary,clock_skew,$(SKEW_SESSIONS),all)
+
+# Group spans, slew and load of the scan_en tree
+scan-enable: $(SCAN_ENABLE_RUNS)
+	$(call timing_summary,scan_enable,$(SLEW_SESSIONS),all)
 
 # Self-test: each check is given a bad input and must fail on it. The bad
 # netlists start from the flow's netlist, or from one written from the DEF.
@@ -122,6 +135,13 @@ checks-selftest:
 	$(call expect_failure,clock_slew_no_limit,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_SDC=$(SELFTEST_DIR)/no_limit.sdc CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_slew_no_limit.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl,sets no clock-path transition limit)
+
+	@# A 50 ps slew limit on every pin, which the scan_en tree cannot meet
+	@printf '%s\n' 'source $(abspath $(CHECK_SDC_shift))' 'set_max_transition 50 [current_design]' \
+	  > $(SELFTEST_DIR)/limit_50ps.sdc
+	$(call expect_failure,scan_enable_50ps,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_SDC=$(SELFTEST_DIR)/limit_50ps.sdc CHECK_MODE=shift CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/scan_enable_50ps.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/scan_enable.tcl,^FAIL scan enable shift SS: slew [0-9.]* ps over 50.0 ps)
 
 	@# The register behind ref_ready moved to the far corner of the core. Its
 	@# parasitics are estimated afresh, since a SPEF would hide the move.

@@ -11,7 +11,7 @@ LAYOUT_WORK = $(abspath $(LAYOUT_BUILD))/orfs
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(OUTLINE)/base
 CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = flow/global_route.tcl
-FINAL_INPUTS = flow/final_picture.tcl
+FINAL_INPUTS = flow/final_picture.tcl flow/congestion_picture.tcl
 LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk \
   $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc) tools/layout.mk
@@ -19,7 +19,11 @@ LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk \
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it.
 # The port registers must stay within 46 ps of the mean arrival, so the
 # whole tree is held to 30 ps. The buffer list comes from flow/config.mk.
-LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 30
+# The builder aims only the leaves at the clock-path slew limit, and left
+# wires of up to 95 um between its inner cells, which read up to 63.9 ps at
+# SS once routed (run 009). No wire between two tree cells may exceed 50 um.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 30 \
+  -distance_between_buffers 50
 
 # After detailed routing, laypnr's own repair_routed_timing mends setup and
 # hold on extracted wires, rerouting what it changes
@@ -31,11 +35,10 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OUTLINE=$(OUTLINE) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   OPENROAD_EXE=$(LAYPNR) \
-  BASE_PINS_DEF=$(abspath build/pqi/place/pqi.def) \
   CTS_ARGS='$(LAYOUT_CTS_ARGS)' \
   POST_DETAIL_ROUTE_TCL=$(LAYOUT_POST_ROUTE)
 
-.PHONY: floorplan place place-picture place-congestion cts grt route final gds final-picture \
+.PHONY: floorplan place place-picture place-congestion cts grt route final gds final-picture congestion-picture \
   power-sources check-power-sources check-floorplan check-floorplan-case clean-layout
 
 layout: place-picture
@@ -52,9 +55,9 @@ $(LAYOUT_BUILD)/floorplan/inputs.sha256: FORCE | $(LAYOUT_NETLIST)
 # and its first step only reads the netlist. The constraints source their
 # parts from their own folder, so the flow gets a file that sources them in
 # place.
-# The second outline copies its north and south pins from the base placement
+# Both outlines place their pins from the pin table of the base placement
 $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha256 \
-  $(if $(filter pqi_rev2,$(OUTLINE)),build/pqi/place/pqi.def)
+  flow/pins.csv
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -147,6 +150,17 @@ $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 	  OPENROAD_EXE=$(OPENROAD) > $(@D)/picture.log 2>&1
 
+# Congestion map of a global route of the clock-tree DEF. laypnr keeps no
+# map, so OpenROAD routes the same DEF with the platform's settings.
+congestion-picture: $(LAYOUT_BUILD)/grt/$(OUTLINE)_congestion.png
+
+$(LAYOUT_BUILD)/grt/$(OUTLINE)_congestion.png: $(LAYOUT_BUILD)/cts/$(OUTLINE).def flow/congestion_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=900 \
+	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) RUN_LOG_NAME_STEM=5_congestion_picture \
+	  OPENROAD_EXE=$(OPENROAD) OR_ARGS=-gui > $(@D)/congestion_picture.log 2>&1
+	@grep -h -A11 'Final congestion report' $(@D)/congestion_picture.log
+
 # IR-drop sources from the final DEF's M7 straps. The fragment is committed,
 # so the check only compares it with the current layout.
 power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
@@ -155,23 +169,48 @@ power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 	python3 scripts/power_sources.py --def $< --out signoff/$(OUTLINE).power.toml --check
 
-# The project's own checks, then the whole sign-off run. It takes over 20
-# minutes and up to 36 GB, so only one runs at a time.
-signoff: check-floorplan check-power-sources $(LAYOUT_BUILD)/final/$(OUTLINE).gds
-	signoff run signoff/$(OUTLINE).toml -j 8 --out build/signoff/$(OUTLINE)-full
+# The whole sign-off run, recorded in runs/signoff.csv, beside the project's
+# own checks, which then time the layout on the run's extracted parasitics.
+# Every step runs even after one has failed, and the target fails if any
+# did. The run takes over 20 minutes and up to 36 GB, so only one goes at a
+# time.
+SIGNOFF_JOBS ?= 8
+
+signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png
+	@failed=""; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
+	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)-full \
+	  || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
+	if [ -n "$$failed" ]; then echo "signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(OUTLINE): every step passed"
 
 check-floorplan: $(LAYOUT_BUILD)/place/$(OUTLINE).def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --netlist $(LAYOUT_NETLIST)
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --netlist $(LAYOUT_NETLIST) \
+	  --pins flow/pins.csv
 
-# The check must reject a floorplan that breaks its rules
+# The check must reject floorplans that break its rules, each case on at
+# least the items that its .fail file lists. A run that stops before its
+# summary line counts as a failure of the self-test, not as a rejection.
+FLOORPLAN_CASES = pqi_bad:pqi pqi_rev2_bad:pqi_rev2
+
 check-floorplan-case:
 	@mkdir -p build/pqi
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/pqi_bad.def \
-	    --config tests/cases/floorplan_bad/config.mk > build/pqi/check_floorplan_case.log 2>&1; then \
-	  echo "floorplan check passed a bad floorplan"; exit 1; \
-	else \
-	  echo "floorplan check rejects the bad case: $$(grep -c '^FAIL' build/pqi/check_floorplan_case.log) items fail"; \
-	fi
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$${case%:*}; log=build/pqi/check_floorplan_$$name.log; fail=tests/cases/floorplan_bad/$$name.fail; \
+	  [ -s $$fail ] || { echo "floorplan case $$name has no $$fail"; exit 1; }; \
+	  if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/$$name.def --outline $${case#*:} \
+	      --config tests/cases/floorplan_bad/config.mk --pins flow/pins.csv > $$log 2>&1; then \
+	    echo "floorplan check passed the bad case $$name"; exit 1; \
+	  fi; \
+	  tail -1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "floorplan check stopped on $$name, see $$log"; exit 1; }; \
+	  missed=$$(while read -r item; do grep -qF "FAIL $$item:" $$log || echo "$$item;"; done < $$fail); \
+	  [ -z "$$missed" ] || { echo "floorplan check lets $$name through on: $$missed"; exit 1; }; \
+	  echo "floorplan check rejects $$name: $$(grep -c '^FAIL' $$log) items fail"; \
+	  grep '^FAIL' $$log | cut -d: -f1 | sed 's/^FAIL /  /'; \
+	done
 
 clean-layout:
 	rm -rf $(LAYOUT_BUILD)/orfs $(LAYOUT_BUILD)/floorplan $(LAYOUT_BUILD)/place
