@@ -160,3 +160,36 @@ an RTL change under the freeze.
      - no
      - saves three flip-flops and their select logic; the flags guard the
        queue if its read-ahead or depth ever changes
+
+Both are kept. The saving is small, the bank's reset keeps the interface's
+reset table true, and the flags guard the queue against a later change.
+
+Found in the layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The scan-enable leaf groups, drawn when the chains are stitched, are
+       pulled apart by the second global placement (up to 773 um, 0.751 ns
+       against 0.32 ns).
+     - high
+     - The tree is drawn again from the final places ahead of repair, with
+       no dont_touch on its nets.
+     - sign-off ``electrical``; ``make scan-enable`` at every corner and mode
+   * - Inner clock-tree wires of up to 95 um reach 63.9 ps at SS against the
+       60 ps clock-path limit; the tree builder aims only its leaves.
+     - medium
+     - No tree wire longer than 50 um.
+     - ``make clock-slew`` at every corner and mode
+   * - Repair leaves the nets of ``test_mode`` and ``scan_en`` as they are,
+       because mission mode holds them constant; sign-off finds 0.397 ns on
+       the clock gates' test enables.
+     - medium
+     - Repair after placement sees both pins switching.
+     - sign-off ``electrical`` in both modes

@@ -599,7 +599,39 @@ Every flip-flop but the reset synchronizers' is a scan flip-flop, in sixteen
 chains. Each chain stays in one clock domain; each domain gets its share of
 the sixteen chains by its flip-flop count, and the chains of a domain are
 balanced to within one flip-flop. Chains are stitched by location after
-global placement.
+the first global placement. ``scan_en`` reaches the 12,929 scan flip-flops
+through a two-level tree of buffers (BUFx4 leaves for 24 flip-flops each,
+BUFx8 above them). The second global placement moves the flip-flops, so the
+tree is drawn again from their final places before repair, and repair may
+buffer any of its nets.
+
+Scan capture
+~~~~~~~~~~~~
+
+A scan test shifts with ``test_mode`` and ``scan_en`` high, and captures
+with ``test_mode`` high and ``scan_en`` low, both at the 100 MHz scan clock.
+The ``shift`` constraints hold ``test_mode`` high and leave ``scan_en`` free,
+so the timer follows the scan input and the functional input of every
+flip-flop, and the shift mode covers capture too. Capture differs from
+mission mode in three ways:
+
+* the reset pins drive the domains through the synchronizer bypass, so
+  ``rst_n`` and ``axil_rst_n`` reach the reset logic of every register
+  directly,
+* the clock gates are open, because their test enable is high,
+* ``axil_clk`` is an undivided clock with the edges of ``clk``.
+
+The bypass paths start at a pin with a 3 ns budget and have the whole 10 ns
+period, so setup is met by several nanoseconds. Their hold is repaired in
+the flow's shift-mode pass, which found the reset pin of the ``axil_clk``
+synchronizer 26 ps short before repair. An open gate passes the same clock
+edges to the same registers as in mission mode, and the rising edges of the
+two clocks coincide in both modes, so every other capture path is checked
+against the same pair of edges as in mission mode, at a tenth of the clock
+rate. In the sign-off run of the layout of release 1.0, the worst shift-mode
+setup slack at SS was 3.34 ns (``rst_n`` through the bypass) and the worst
+hold slack at FF was 13.6 ps, on a functional path that has the same figure
+in mission mode (``u_score.valid_pipe[2]`` to ``valid_pipe[3]``).
 
 Sizes and margins
 -----------------

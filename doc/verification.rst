@@ -195,13 +195,21 @@ asks for, so a few scripts of our own cover the rest (``make checks``): a
 scan shift simulation through every chain on the netlist, the slew at every
 pin of the clock network in each mode at SS, TT and FF against the SDC's
 60 ps clock-path limit, skew and insertion delay per clock with the spread
-of the port registers, and the SLVT share. ``make checks-selftest`` feeds each
-one a bad input and passes only if every one of them fails. ``make
+of the port registers, the scan-enable tree's group spans, slew and load in
+each mode at each corner, and the SLVT share. The timing checks read the
+parasitics that the whole sign-off run extracted at each corner. ``make
+checks-selftest`` feeds each one a bad input and passes only if every one of
+them fails. ``make
 fourstate`` runs the ``gaps`` run in four states from power-up and fails if
 any control output is unknown once reset has acted. The floorplan check
 (scripts/check_floorplan.py) holds the placed design to the outline,
-utilization, keep-outs, pin sides, macro orientation, routing layers and scan
-chains, and CI shows it rejecting a bad floorplan. The block is flat, so its
+utilization, keep-outs, pin sides, macro orientation, routing layers, scan
+chains and the committed pin table. For the second outline it also checks
+that every north and south pin sits exactly where the base outline has it,
+that the reference pins keep the base's order and heights on the moved east
+edge, and that the east edge moved by the strip that gives 48% starting
+utilization. CI shows it rejecting a bad floorplan of each outline, each on
+the items that its case lists. The block is flat, so its
 own timing is flat timing across the whole design and needs no separate
 flat run.
 
