@@ -28,7 +28,7 @@ SLEW_RUNS := $(addprefix clock-slew-,$(SLEW_SESSIONS))
 SKEW_RUNS := $(addprefix clock-skew-,$(SKEW_SESSIONS))
 SCAN_ENABLE_RUNS := $(addprefix scan-enable-,$(SLEW_SESSIONS))
 
-.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share checks-selftest $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS)
+.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share input-hold checks-selftest $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS)
 
 # Every check runs, and the target fails if any of them does. Only this
 # target asks for the layout to be brought up to date first.
@@ -88,6 +88,15 @@ clock-skew: $(SKEW_RUNS)
 # Group spans, slew and load of the scan_en tree
 scan-enable: $(SCAN_ENABLE_RUNS)
 	$(call timing_summary,scan_enable,$(SLEW_SESSIONS),all)
+
+# Input hold at FF with ideal port drivers, for the integration notes. A
+# report, not a check: it fails only when the session does not finish.
+input-hold:
+	$(call timing_session,input_hold,func,FF)
+	@log=$(CHECK_DIR)/input_hold/func_FF.log; \
+	if [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^REPORT ' $$log; then \
+	  sed -n '/^input hold /,$$p' $$log; \
+	else tail -n 5 $$log; echo "FAIL input_hold func_FF: the session stopped, see $$log"; exit 1; fi
 
 # Self-test: each check is given a bad input and must fail on it. The bad
 # netlists start from the flow's netlist, or from one written from the DEF.
