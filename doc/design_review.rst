@@ -193,3 +193,11 @@ Found in the layout
      - medium
      - Repair after placement sees both pins switching.
      - sign-off ``electrical`` in both modes
+   * - The ``test_mode`` nets are repaired only on the placement's wire
+       estimates; once the clock tree has placed the gates and the router
+       drawn the wires, a single inverter drives four clock gates' test
+       enables at 0.356 ns in the second outline.
+     - medium
+     - A second repair of slew and load on the global routes, with both pins
+       switching, in both outlines.
+     - sign-off ``electrical`` in both modes, on both outlines

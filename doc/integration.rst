@@ -7,9 +7,9 @@ SRAM macros inside, in one of two outlines: ``pqi``, and ``pqi_rev2``, whose
 east edge is moved west to 48% starting utilization. This note is the
 hand-off for both. It lists what the chip gets, what it must provide, and
 the figures behind both. Unless a figure names another run, it comes from
-the whole sign-off run and the own checks of release 1.0 (runs/010 for
-``pqi``, runs/011 for ``pqi_rev2``), at SS (0.63 V, 100 C) for setup and FF
-for hold.
+release 1.0, commit 5a732c9: the whole sign-off run, the own checks and
+``make views`` of each outline from a clean checkout (run 010 for ``pqi``,
+run 011 for ``pqi_rev2``), at SS (0.63 V, 100 C) for setup and FF for hold.
 
 Outlines
 --------
@@ -29,16 +29,23 @@ Outlines
    * - starting utilization
      - 42.99%
      - 48.00%
-   * - cells, SRAM macros
-     - 21 macros in both, at the same places
-     -
+   * - SRAM macros
+     - 21, at the same places in both
+     - 21
+   * - placed cells (logic, buffers, clock tree)
+     - 69,272
+     - 73,062
+   * - cell name in the views
+     - ``pqi``
+     - ``pqi``
 
 The second outline is the first with its east edge 21.276 um (394 sites)
 further west along the full height. Nothing else moves: the macros, the
 west, north and south pins and the power grid west of the strip are
 identical, and the reference pins keep their heights on the new edge. The
 cells are placed and routed afresh in each outline, so timing figures
-differ a little between them.
+differ between them. Both views name their cell ``pqi``: a chip takes one
+outline or the other, not both under one name.
 
 Pins
 ----
@@ -100,50 +107,99 @@ block's registers. The chip's clock tree must therefore deliver both pins
 with the same edge, and must take the insertion delay below into account
 when it balances the block against its own registers.
 
-.. list-table:: Clock insertion delay at the block's registers, from an ideal pin (ps)
+.. list-table:: Clock insertion delay at the block's registers, from an ideal pin (ps), ``make clock-skew``
    :header-rows: 1
 
-   * - clock
+   * - outline
+     - clock
      - corner
      - registers
      - earliest
      - mean
      - latest
      - skew
-   * - ``clk``
+     - port registers' spread
+   * - ``pqi``
+     - ``clk``
      - SS
      - 12,542
-     - 356.5
-     - 367.3
-     - 381.1
-     - 24.6
-   * - ``axil_clk``
+     - 356.3
+     - 367.1
+     - 380.5
+     - 24.3
+     - 13.5
+   * - ``pqi``
+     - ``axil_clk``
      - SS
      - 391
-     - 389.8
-     - 393.0
-     - 396.5
-     - 6.6
-   * - ``clk``
+     - 389.0
+     - 392.3
+     - 395.8
+     - 6.7
+     - 3.4
+   * - ``pqi``
+     - ``clk``
      - FF
      - 12,542
-     - 214.3
-     - 222.8
-     - 230.4
-     - 16.1
-   * - ``axil_clk``
-     - FF
-     - 391
-     - 224.7
+     - 213.4
+     - 222.7
      - 230.0
-     - 233.8
-     - 9.2
+     - 16.6
+     - 7.3
+   * - ``pqi``
+     - ``axil_clk``
+     - FF
+     - 391
+     - 224.2
+     - 229.7
+     - 233.5
+     - 9.3
+     - 3.8
+   * - ``pqi_rev2``
+     - ``clk``
+     - SS
+     - 12,542
+     - 428.7
+     - 443.8
+     - 456.0
+     - 27.3
+     - 12.5
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - SS
+     - 391
+     - 334.8
+     - 339.4
+     - 343.8
+     - 9.0
+     - 4.4
+   * - ``pqi_rev2``
+     - ``clk``
+     - FF
+     - 12,542
+     - 256.6
+     - 268.1
+     - 279.6
+     - 23.1
+     - 11.5
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - FF
+     - 391
+     - 199.2
+     - 204.2
+     - 210.4
+     - 11.2
+     - 6.2
 
-The port registers of each clock lie within 13.8 ps (SS) and 7.5 ps (FF) of
-their mean, against a budget of 46.3 ps (``make clock-skew``). The two
-pins reach their registers 25.7 ps apart at SS and 7.2 ps at FF, so a chip
-that skews the pins by more than that against each other moves the
-crossing paths' margins, and must time them against the models. In scan
+The port registers of each clock lie within the spread above of their
+mean, against a budget of 46.3 ps. In ``pqi`` the mean arrivals of the two
+pins differ by 25.2 ps at SS (``axil_clk`` later) and 7.0 ps at FF; in
+``pqi_rev2`` by 104.4 ps at SS (``clk`` later) and 63.9 ps
+at FF. The block times every crossing with these arrivals, from one edge at
+both pins, so the chip must deliver ``clk`` and ``axil_clk`` to the pins
+with the same edge; a chip that skews them against each other moves the
+crossing paths' margins and must time them against the models. In scan
 shift both pins carry the same 100 MHz scan clock.
 
 Resets
@@ -167,64 +223,89 @@ slack, sdc and clocks checks). The timing models give each input's setup and
 each output's clock-to-output at the clock pins. Adding the mean arrival
 turns them into the budgets' terms:
 
-.. list-table:: ``pqi``, mission mode, SS, from the SS timing model (ps)
+.. list-table:: Mission mode at SS, from the SS timing models (ps)
    :header-rows: 1
 
    * - interface
      - budget
-     - tightest port
+     - ``pqi``, tightest port
+     - margin
+     - ``pqi_rev2``, tightest port
      - margin
    * - camera stream in
      - 330
-     - ``cam_sof``
-     - 275.9
+     - ``cam_valid``
+     - 184.1
+     - ``cam_valid``
+     - 235.9
    * - reference stream in
      - 330
-     - ``ref_data[5]``
-     - 239.5
+     - ``ref_data[0]``
+     - 213.6
+     - ``ref_data[22]``
+     - 251.2
    * - ``ref_ready`` out
      - 330
      - ``ref_ready``
-     - 220.2
+     - 184.3
+     - ``ref_ready``
+     - 178.1
    * - ``rec_tready`` in
      - 460
      - ``rec_tready``
-     - 7.3
+     - 22.7
+     - ``rec_tready``
+     - 42.6
    * - record stream out
      - 460
      - ``rec_tvalid``
-     - 139.1
+     - 151.4
+     - ``rec_tdata[62]``
+     - 158.7
    * - AXI4-Lite in
      - 1,020 (``axil_clk``)
-     - ``axil_wstrb[2]``
-     - 477.0
+     - ``axil_awaddr[7]``
+     - 457.9
+     - ``axil_wstrb[1]``
+     - 470.5
    * - AXI4-Lite out
      - 1,020 (``axil_clk``)
-     - ``axil_rdata[24]``
-     - 485.6
+     - ``axil_rdata[5]``
+     - 478.5
+     - ``axil_rdata[9]``
+     - 498.4
    * - scan in
      - 330
-     - ``scan_in[7]``
-     - 242.4
+     - ``scan_in[11]``
+     - 258.8
+     - ``scan_in[14]``
+     - 222.2
    * - scan out
      - 330
-     - ``scan_out[8]``
-     - 299.2
+     - ``scan_out[5]``
+     - 315.6
+     - ``scan_out[7]``
+     - 192.4
 
 The margin is the period less 30 ps of uncertainty, less the budget, the
 BUFx2 driver and the model's setup or clock-to-output (times 1.05), with the
-mean arrival taken into account. It is pessimistic by up to 28 ps against
-the block's own timing under its constraints, mostly because the driver
-here sees the pin's whole capacitance. For ``pqi_rev2`` the tightest margin
-is 65.8 ps. No port path starts or ends at a macro, so none of these rests
-on the macros' typical-only views. These figures come from ``make views``
-on the layout of run 009 and are repeated by the release's ``make views``.
+mean arrival taken into account. Against the block's own timing under its
+constraints the margins are off by -8.2 to +43.8 ps in ``pqi`` and -1.9 to
++30.1 ps in ``pqi_rev2``: mostly pessimistic, because the driver here sees
+the pin's whole capacitance, but up to 8.2 ps optimistic on a scan output.
+The tightest, ``rec_tready``, fans out to the output register of the
+record stream, and has 43.9 ps (``pqi``) and 63.9 ps (``pqi_rev2``) under
+the block's own constraints. No port path starts or ends at a macro, so
+none of these rests on the macros' typical-only views. In shift mode every
+port fits its 3 ns budget with over 3.2 ns to spare.
 
 The 0 ps minimum input delay holds only with the BUFx2 driver that the
-constraints assume. With ideal drivers, ``pqi`` meets input hold at FF by
-0.3 ps, and ``pqi_rev2`` misses it by 9.6 ps (``ref_data[22]``,
-``axil_araddr[9]``), so the chip must drive these pins through at least a
-BUFx2 or add that much delay.
+constraints assume. With ideal drivers (``make input-hold``, at FF), inputs
+miss hold by up to 6.0 ps in ``pqi`` (six pins: ``ref_data[8]``,
+``ref_data[34]``, ``scan_in[10]``, ``cam_sol``, ``ref_data[2]``,
+``ref_data[15]``) and 4.3 ps in ``pqi_rev2`` (five pins, worst
+``cam_sof``). The chip must drive every input through at least a BUFx2 or
+the equivalent delay.
 
 Test
 ----
@@ -239,12 +320,19 @@ clock domain:
    * - chains
      - domain
      - flip-flops per chain
-   * - ``scan_in[7]`` to ``scan_out[7]``
+   * - ``scan_in[7]`` to ``scan_out[7]`` in ``pqi``, ``scan_in[8]`` to
+       ``scan_out[8]`` in ``pqi_rev2``
      - ``axil_clk``
      - 389
    * - the other fifteen
      - ``clk``
      - 836
+
+The chains are stitched by location in each outline, so the ``axil_clk``
+chain has a different index in the two (floorplan check of runs 010 and
+011). Both clock pins carry the same scan clock in shift, so this changes
+the pattern files, which are made for each outline's netlist anyway, and
+not the tester's timing.
 
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
@@ -261,36 +349,54 @@ pitch, alternating VDD and VSS, which are the block's supply pins in the
 LEF. M8 and M9 are left to the chip, whose horizontal M8 straps must cross
 the M7 straps over the block's full height. The IR-drop analysis assumes the
 chip feeds the M7 straps where its M8 straps cross them, VDD every 40 um of
-height from y = 20 um and VSS every 40 um from y = 40 um (signoff/pqi.power.toml,
-generated from the final DEF).
+height from y = 20 um and VSS every 40 um from y = 40 um (the power sources
+of each outline's sign-off configuration, generated from its final DEF).
 
 .. list-table:: Static IR drop on the workload run
    :header-rows: 1
 
-   * - rail
+   * - outline
+     - rail
      - drop in the block
      - share of the 3% limit
      - left to the chip grid
-   * - VDD
-     - 0.90%
-     - 30%
-     - 2.10%
-   * - VSS
+   * - ``pqi``
+     - VDD
+     - 0.96%
+     - 32%
+     - 2.04%
+   * - ``pqi``
+     - VSS
      - 2.15%
      - 72%
      - 0.85%
+   * - ``pqi_rev2``
+     - VDD
+     - 1.01%
+     - 34%
+     - 1.99%
+   * - ``pqi_rev2``
+     - VSS
+     - 2.51%
+     - 84%
+     - 0.49%
 
-Power is 124.6 mW on the workload run at TT. It counts each line-buffer
-macro at 1.5 mW and each other macro at 0.5 mW, the specification's
-figures, because the macros' Liberty carries no power, so the power and the
-drop are estimates.
+The worst VSS drop lies at a macro in the band along the south edge in
+both outlines. Power is 124.7 mW (``pqi``) and 125.5 mW
+(``pqi_rev2``) on the workload run at TT, of which 91.1 mW are the macros.
+It counts each line-buffer macro at 1.5 mW and each other macro at 0.5 mW,
+the specification's figures, because the macros' Liberty carries no power,
+so the power and the drop are estimates.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the final layout into
 build/OUTLINE/views/ and reads each one back as the chip would. A view that
-cannot be written or read back fails the target. None is committed.
+cannot be written or read back fails the target. None is committed. The
+files below are those of ``pqi``; those of ``pqi_rev2`` carry its name in
+place of ``pqi`` (``pqi_rev2.lef``, ``pqi_rev2_func_SS.lib`` and so on),
+while the cell inside stays ``pqi``.
 
 .. list-table::
    :header-rows: 1
@@ -344,18 +450,57 @@ read-back check failing on a bad view.
 Outlines compared
 -----------------
 
-.. list-table::
+.. list-table:: Release 1.0, runs 010 and 011
    :header-rows: 1
 
    * - figure
      - ``pqi``
      - ``pqi_rev2``
+   * - die area
+     - 154,594 um2
+     - 138,871 um2
+   * - starting and placed utilization
+     - 43.0%, 44.9%
+     - 48.0%, 50.3%
+   * - placed cells, cell area
+     - 69,272, 10,420 um2
+     - 73,062, 10,753 um2
    * - setup slack, SS
-     - see runs/010
-     - see runs/011
+     - +46.9 ps
+     - +33.3 ps
    * - hold slack, FF
-     - see runs/010
-     - see runs/011
-   * - tightest port margin
-     - 7.3 ps (``rec_tready``)
-     - 65.8 ps
+     - +13.6 ps
+     - +10.8 ps (into a macro, an estimate)
+   * - worst max slew, SS
+     - 257.8 ps of 320
+     - 256.0 ps of 320
+   * - clock-path slew, own check, SS
+     - 44.5 ps of 60
+     - 45.8 ps of 60
+   * - ``clk`` mean insertion, SS
+     - 367.1 ps
+     - 443.8 ps
+   * - tightest port margin, SS model
+     - 22.7 ps (``rec_tready``)
+     - 42.6 ps (``rec_tready``)
+   * - input hold with ideal drivers, FF
+     - -6.0 ps (``ref_data[8]``)
+     - -4.3 ps (``cam_sof``)
+   * - IR drop, VDD and VSS
+     - 0.96%, 2.15%
+     - 1.01%, 2.51%
+   * - power, workload at TT
+     - 124.7 mW
+     - 125.5 mW
+   * - wire length
+     - 536,089 um
+     - 546,700 um
+   * - ``axil_clk`` scan chain
+     - 7
+     - 8
+
+The narrower outline packs the same logic into 10% less core: it has 5%
+more cells, mostly repair buffers, 2% more wire, a 13.6 ps smaller setup
+margin, a ``clk`` tree 77 ps deeper at SS, and 0.36 points more VSS drop,
+whose worst point moves from a blob-table macro to the record FIFO's macro
+by the south-east corner.

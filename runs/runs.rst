@@ -135,3 +135,50 @@ without macros.
      - 0
      - 0
      - 10,423
+   * - :doc:`009-clock-slew-and-scan-enable`
+     - on 480f935
+     - GDS, whole sign-off run, SIGNOFF PASS; own clock slew 44.6 ps at SS
+     - +0.046
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 10,420
+   * - :doc:`010-release-pqi`, first clean run
+     - 66f4103
+     - GDS, ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +0.046
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 10,420
+   * - :doc:`011-release-pqi_rev2`, first clean run
+     - 66f4103
+     - GDS, ``make signoff OUTLINE=pqi_rev2``, SIGNOFF FAIL (max slew on a
+       ``test_mode`` net)
+     - +0.034
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 10,752
+   * - :doc:`010-release-pqi`, release 1.0
+     - 5a732c9
+     - GDS, ``make signoff`` from a clean checkout, SIGNOFF PASS; release run
+     - +0.047
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 10,420
+   * - :doc:`011-release-pqi_rev2`, release 1.0
+     - 5a732c9
+     - GDS, ``make signoff OUTLINE=pqi_rev2`` from a clean checkout, SIGNOFF
+       PASS; release run
+     - +0.033
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 10,753

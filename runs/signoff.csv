@@ -1,16 +1,31 @@
 name,figure,value
 pqi,bench_cycles,72494
 pqi,bench_pixels_per_cycle,1
-pqi,cell_area_um2,10423.2
+pqi,cell_area_um2,10419.7
 pqi,core_area_um2,149503
 pqi,die_area_um2,154594
 pqi,excepted_endpoints,8
-pqi,exceptions,6
-pqi,hold_slack_ns,0.012808
+pqi,exceptions,5
+pqi,hold_slack_ns,0.013557
 pqi,max_delays_ns,0.926
 pqi,period_ns,0.926
-pqi,power_mw,124.616
-pqi,setup_slack_ns,0.03913
+pqi,power_mw,124.711
+pqi,setup_slack_ns,0.046943
 pqi,synth_cells,55987
-pqi,timed_endpoints,54298
-pqi,wire_length_um,552317
+pqi,timed_endpoints,67227
+pqi,wire_length_um,536089
+pqi_rev2,bench_cycles,72494
+pqi_rev2,bench_pixels_per_cycle,1
+pqi_rev2,cell_area_um2,10752.5
+pqi_rev2,core_area_um2,133895
+pqi_rev2,die_area_um2,138871
+pqi_rev2,excepted_endpoints,8
+pqi_rev2,exceptions,5
+pqi_rev2,hold_slack_ns,0.010753
+pqi_rev2,max_delays_ns,0.926
+pqi_rev2,period_ns,0.926
+pqi_rev2,power_mw,125.522
+pqi_rev2,setup_slack_ns,0.033267
+pqi_rev2,synth_cells,55987
+pqi_rev2,timed_endpoints,67227
+pqi_rev2,wire_length_um,546700

@@ -4,61 +4,89 @@ The print-defect scoring unit of a web-press inspection ASIC. It compares one
 4,096-column camera segment with the expected image, one pixel per core cycle,
 filters the colour difference with a contrast-sensitivity kernel, and reports
 each visible defect as a 128-bit blob record on an AXI4-Stream port. It is
-hardened as one flat block, `pqi`, in ASAP7 at 1.08 GHz, with 21 SRAM macros,
-and in a second outline, `pqi_rev2`, whose east edge is moved west.
+hardened as one flat block in ASAP7 at 1.08 GHz, with 21 SRAM macros, in two
+outlines: `pqi`, and `pqi_rev2`, whose east edge is moved 21.3 um west.
 
-<img src="doc/images/pqi_final.png" alt="routed pqi" height="400">
+<img src="doc/images/pqi_final.png" alt="routed pqi" height="400"> <img src="doc/images/pqi_rev2_final.png" alt="routed pqi_rev2" height="400">
 
-The routed block (`make final-picture`, commit 5221045): four columns of
-line-buffer macros under the north edge, the filters and the register block
-in the centre channel, and the blob extractor with its five small macros in
-the south band.
+The routed blocks of release 1.0 (`make final-picture`, commit 5a732c9),
+`pqi` on the left and `pqi_rev2` on the right: four columns of line-buffer
+macros under the north edge, the filters and the register block in the
+centre channel, and the blob extractor with its five small macros in the
+south band. The congestion picture of the base's global route is
+doc/images/pqi_congestion.png (`make congestion-picture`).
 
-## Status
+## Release 1.0
 
-Not signed off. The whole sign-off run of `pqi` on the layout of commit
-5221045 ended in SIGNOFF PASS (runs/008-signoff-pass.rst), but the project's
-own clock-path slew check finds one clock buffer input at 63.9 ps against the
-60 ps limit at SS, so `make signoff` fails there (signoff/pending). The fix
-is an ECO on the routed database, not yet written. The LEF abstract and the
-Liberty models of the hand-off are not built yet.
+Release 1.0 is commit 5a732c9. From a clean checkout of it, with an empty
+build folder, `make signoff`, `make signoff OUTLINE=pqi_rev2`, `make views`
+for both outlines and `signoff run signoff/NAME.toml --release` for both
+ran (runs/010-release-pqi.rst, runs/011-release-pqi_rev2.rst).
 
+**Both outlines are signed off.** The whole sign-off run ends in SIGNOFF
+PASS for `pqi` and for `pqi_rev2`, and so does the release run of each;
+every own check (scan shift, clock-path slew, clock skew and insertion,
+scan-enable tree, SLVT share, the floorplan check with its bad cases) and
+every own check's self-test passes on both; the hand-off views of both are
+written and read back. The list of open items (signoff/pending) is empty.
 The RTL is frozen at commit de48e4e (doc/specification.rst, RTL freeze).
-The second outline, `pqi_rev2`, is routed but has had no whole sign-off run,
-and its scan-enable tree misses the slew limit (signoff/pending), so it is
-not signed off.
+
+What the sign-off does not cover, and what the chip must know:
+
+- The SRAM macros have typical-only timing views and no power in their
+  Liberty, so slack on paths through them (the worst hold path of
+  `pqi_rev2` ends at one), the power and the IR drop are estimates.
+- The DRC deck ran on the windows that the sign-off command draws (311 of
+  1,554 for `pqi`, 282 of 1,406 for `pqi_rev2`). The kit has no LVS deck:
+  the GDS's metal and vias were traced to the cells' pins, and no device was
+  extracted.
+- The equivalence of the RTL and the routed netlist rests on random
+  simulation for 1,494 (`pqi`) and 1,495 (`pqi_rev2`) of 40,190 compare
+  points.
+- Two mutants survive the design's own bench (an active-weight reset value
+  and `joined_now[2]`); the specification says why neither can be seen at
+  the ports (doc/design_review.rst, Mutant survivors).
+- With ideal drivers, inputs miss hold at FF by up to 6.0 ps (`pqi`) and
+  4.3 ps (`pqi_rev2`): the chip must drive every input through at least a
+  BUFx2 (doc/integration.rst, Port timing).
+- The scan chain of `axil_clk` is chain 7 in `pqi` and chain 8 in
+  `pqi_rev2`.
 
 ## Targets
 
-Figures are at SS, 0.63 V, 100 C unless stated. The sign-off figures come
-from the whole run `signoff run signoff/pqi.toml` on the layout of commit
-5221045 (runs/007-final-signoff.rst; recorded in runs/signoff.csv); the
-synthesis and placement figures from the CI run of the same commit.
+Every figure is from commit 5a732c9: the whole sign-off run of each outline
+(`build/signoff/NAME-full`, recorded in runs/signoff.csv), the own checks and
+`make views` of the same `make signoff`, from a clean checkout (runs 010 and
+011). Figures are at SS, 0.63 V, 100 C unless stated.
 
-| target | limit | measured | commit and run |
-| --- | --- | --- | --- |
-| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +39.1 ps worst slack, both modes, every corner | 5221045, whole sign-off |
-| hold | 8 ps uncertainty, at FF | +12.8 ps worst slack | 5221045, whole sign-off |
-| AXI4-Lite clock | 1.852 ns, divided from `clk` | timed with `clk`, included above | 5221045, whole sign-off |
-| port budgets | 330, 460 and 1,020 ps from the mean arrival | met (sdc, slack and clocks checks) | 5221045, whole sign-off |
-| port register spread | 5% of the period (46.3 ps) | 15.0 ps (sign-off); `clk` 13.3 ps and `axil_clk` 7.8 ps at SS, skew 23.4 and 15.5 ps, insertion about 324 and 296 ps (own check) | 5221045, whole sign-off and `make clock-skew` |
-| clock-path slew | 60 ps at every corner and mode | 30.6 ps at register clock pins, typical (sign-off); own check over every clock-network pin: 63.9 ps at SS (one pin, open), 54.7 ps at TT, 52.2 ps at FF | 5221045, whole sign-off and `make clock-slew` |
-| throughput | 1 pixel per cycle | 1.0 (`FIGURE pixels_per_cycle`, workload run) | 5221045, whole sign-off (bench) |
-| cells | about 52,000 | 55,987 synthesized, `KERNEL_TAPS` = 9 (runs/001-first-synthesis.rst) | 5221045, `make ci` |
-| SRAM macros | 21 | 21 | 5221045, `make ci` |
-| SLVT share | at most 32% | 8.3% synthesized; 10.9% routed | 5221045, `make ci` and `make vt-share` |
-| outline | 3.6 : 1 at 43% | core 203.796 x 733.590 um, die 209.196 x 738.990 um (154,594 um2), 42.99% at start | 5221045, floorplan check |
-| second outline | east edge moved to 48% | core 182.520 x 733.590 um, 48.0%; routed, setup +56 ps, hold +13 ps (sign-off timing checks only) | runs/006-grid-and-scan-enable.rst |
-| static IR drop | 3% per rail | VDD 0.90%, VSS 2.15% (estimate: macro power from the specification's figures) | 5221045, whole sign-off |
-| power | | 124.6 mW on the workload run (estimate, typical macro views) | 5221045, whole sign-off |
-| signal layers | M1 to M7 | M2 to M7 | 5221045, whole sign-off (routing) |
-| DRC, LVS | no class beyond a stock block's | clean (311 of 1,554 windows, as sign-off draws them); LVS clean | 5221045, whole sign-off |
-| scan | 16 chains, balanced per domain | 15 x 836 (`clk`), 1 x 389 (`axil_clk`); a pattern shifts through all 16 in 964 cycles | 5221045, floorplan check and `make scan-shift` |
-| coverage | 90% of lines and branches | 99.7% and 98.2% | 5221045, whole sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 5221045, whole sign-off |
+| target | limit | `pqi` | `pqi_rev2` | run |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +46.9 ps worst slack (TT +164.8, FF +222.1) | +33.3 ps (TT +172.9, FF +226.6) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +13.6 ps | +10.8 ps (into a macro, estimate) | whole sign-off, slack |
+| scan shift and capture | 10 ns, 3 ns budgets | setup +3,335 ps, hold +34.3 ps at SS | setup +3,339 ps, hold +33.9 ps at SS | whole sign-off, slack |
+| AXI4-Lite clock | 1.852 ns, divided from `clk` | timed with `clk`, included above | included above | whole sign-off |
+| max slew and load | 320 ps, 23.04 fF | 257.8 ps, 11.0 fF | 256.0 ps, 11.8 fF | whole sign-off, electrical |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 22.7 ps (`rec_tready`) | met; 42.6 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), `make views` |
+| port register spread | 5% of the period (46.3 ps) | `clk` 13.5 ps, `axil_clk` 3.4 ps | `clk` 12.5 ps, `axil_clk` 4.4 ps | `make clock-skew` |
+| clock insertion, `clk` and `axil_clk` | none (given to the chip) | 367.1 and 392.3 ps mean, skew 24.3 and 6.7 ps | 443.8 and 339.4 ps mean, skew 27.3 and 9.0 ps | `make clock-skew` |
+| clock-path slew | 60 ps at every corner and mode | 44.5 / 36.4 / 33.4 ps at SS / TT / FF, both modes | 45.8 / 36.4 / 33.4 ps, both modes | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 176.8 / 121.1 / 93.4 ps at SS / TT / FF; widest net 229.3 um, load 50.0 fF at SS | 151.7 / 124.5 / 112.6 ps; widest net 202.3 um, load 52.4 fF at SS (before the regroup, run 006: 750.7 ps, 773.5 um) | `make scan-enable` |
+| throughput | 1 pixel per cycle | 1.0 (workload run) | 1.0 | whole sign-off, bench |
+| cells | about 52,000 | 55,987 synthesized (`KERNEL_TAPS` = 9); 69,272 placed | 55,987; 73,062 placed | whole sign-off, size |
+| SRAM macros | 21 | 21 | 21 | whole sign-off, macros |
+| SLVT share | at most 32% | 13.0% routed | 10.7% routed | `make vt-share` |
+| outline | 3.6 : 1 at 43%; second outline at 48% | die 209.196 x 738.990 um (154,594 um2, goal 154,600), 43.0% at start | die 187.920 x 738.990 um (138,871 um2, goal 138,900), 48.0% at start | whole sign-off, goals; floorplan check |
+| pins | frozen at hand-off | 290, as in flow/pins.csv | 290, north and south as in `pqi`, reference pins on the moved edge | floorplan check |
+| static IR drop | 3% per rail | VDD 0.96%, VSS 2.15% (estimate) | VDD 1.01%, VSS 2.51% (estimate) | whole sign-off, ir |
+| power | | 124.7 mW, workload run at TT (estimate) | 125.5 mW (estimate) | whole sign-off, power |
+| signal layers | M1 to M7 | M2 to M7, nothing above | M2 to M7 | whole sign-off, routing |
+| DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | clean; clean | whole sign-off, drc and lvs |
+| scan | 16 chains, balanced per domain | 15 x 836 (`clk`), 1 x 389 (`axil_clk`); 964 shift cycles | the same | floorplan check, `make scan-shift` |
+| coverage | 90% of lines and branches | 99.7% and 98.2% (own bench alone) | the same | whole sign-off, coverage |
+| mutants | 85% of all, 70% in control | 93.3% and 95.0% (own bench alone) | the same | whole sign-off, mutants |
 
-Figures that rest on the fakeram timing or power views are estimates,
-because those views are typical only (derated 10% at the other corners).
+The test bench and its figures do not depend on the outline; the whole run
+of each outline runs them again.
 
 ## Use
 
@@ -72,13 +100,17 @@ tools/README.rst.
 | --- | --- |
 | `make ci` | the test command: the model's cases, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, the floorplan check and its bad case, and the four-state run |
 | `make sim` | every testbench run in the simulator (`RUN=name` for one) |
-| `make synth`, `make place`, `make final` | synthesis; floorplan, placement and scan stitching; clock tree, routing, fill and GDS |
-| `make checks` | the own checks: scan shift, clock-path slew, skew and insertion delay, SLVT share (`make checks-selftest` shows each failing on a bad input) |
-| `make signoff` | the layout to GDS, the own checks and the whole sign-off run (the figures above come from its steps run one by one; it has not yet been run end to end from a clean checkout) |
-| `OUTLINE=pqi_rev2` | the same for the second outline |
+| `make synth`, `make place`, `make final` | synthesis; floorplan, placement and scan stitching; clock tree, routing, the post-route repair, fill and GDS |
+| `make signoff` | the layout to GDS, the floorplan and power-source checks, the whole recorded sign-off run, every own check and their self-test |
+| `make checks`, `make checks-selftest` | the own checks on the final layout with the whole run's parasitics: scan shift, clock-path slew, skew and insertion delay, the scan-enable tree, SLVT share; and each of them failing on a bad input |
+| `make views`, `make views-selftest` | the hand-off views (GDS, LEF, Liberty models per mode and corner, netlists, SPEF, SDC), each read back; and each read-back failing on a bad view |
+| `make input-hold` | a report of input hold at FF with ideal port drivers |
+| `make final-picture`, `make congestion-picture` | the routed layout and the global route's congestion |
+| `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
 Build results go to build/, which is never committed. The documents are
-doc/specification.rst (function, pipeline, floorplan, sizes and margins, RTL
-freeze), doc/interface.rst (ports, registers, where requests meet),
-doc/design_review.rst, doc/verification.rst and doc/integration.rst; runs/
-holds the run table and records.
+doc/specification.rst (function, pipeline, floorplan, scan, sizes and
+margins, RTL freeze), doc/interface.rst (ports, registers, where requests
+meet), doc/design_review.rst, doc/verification.rst and doc/integration.rst
+(the hand-off note for both outlines); runs/ holds the run table and
+records.
