@@ -8,8 +8,8 @@ east edge is moved west to 48% starting utilization. This note is the
 hand-off for both. It lists what the chip gets, what it must provide, and
 the figures behind both. Unless a figure names another run, it comes from
 release 1.0, commit 5a732c9: the whole sign-off run, the own checks and
-``make views`` of each outline from a clean checkout (run 010 for ``pqi``,
-run 011 for ``pqi_rev2``), at SS (0.63 V, 100 C) for setup and FF for hold.
+``make views`` of each outline from a clean checkout (run records "Release
+1.0, pqi" and "Release 1.0, pqi_rev2"), at SS (0.63 V, 100 C) for setup and FF for hold.
 
 Outlines
 --------

@@ -2,7 +2,7 @@ Print-defect scoring unit: interface
 =====================================
 
 This is what is seen at the ports and in the registers of ``pqi``. The
-function behind them is in the specification (doc/specification.rst).
+function behind them is in the specification ("Print-defect scoring unit: specification").
 
 Ports
 -----

@@ -10,7 +10,7 @@ flat in ASAP7 at 1.08 GHz, in two outlines: ``pqi`` and ``pqi_rev2``, which
 has its east edge moved west.
 
 Ports, the register map and every case where two requests meet are given in
-the interface description (doc/interface.rst). This document gives the
+the interface description ("Print-defect scoring unit: interface"). This document gives the
 function, the pipeline, the memories, the clocking and the floorplan, with
 the sizes and margins derived.
 
@@ -623,14 +623,14 @@ mission mode in three ways:
 
 The bypass paths start at a pin with a 3 ns budget and have the whole 10 ns
 period, so setup is met by several nanoseconds. Their hold is repaired in
-the flow's shift-mode pass after the clock tree: for the layout of run 010
-(``pqi``, release 1.0) it found four endpoints short of hold, the worst by
+the flow's shift-mode pass after the clock tree: for the layout of
+release 1.0 (``pqi``, run record "Release 1.0, pqi") it found four endpoints short of hold, the worst by
 38.5 ps, and left the worst shift-mode hold slack at 15.0 ps by the flow's
 own timing. An open gate passes the same clock
 edges to the same registers as in mission mode, and the rising edges of the
 two clocks coincide in both modes, so every other capture path is checked
 against the same pair of edges as in mission mode, at a tenth of the clock
-rate. In the whole sign-off run of run 010, the worst shift-mode
+rate. In the whole sign-off run of that record, the worst shift-mode
 setup slack at SS was 3.34 ns to an output (``rst_n`` through the bypass to
 ``ref_ready``) and 5.95 ns to a register or clock-gate enable, and the worst
 hold slack at FF was 13.6 ps, on a functional path that has the same figure

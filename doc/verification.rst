@@ -213,6 +213,11 @@ the items that its case lists. The block is flat, so its
 own timing is flat timing across the whole design and needs no separate
 flat run.
 
+``make input-hold`` is a report, not a check: it lists every input's hold
+slack at FF with the port drivers left out, for the integration notes, and
+fails only when its timer session does not finish (seen once on a missing
+layout).
+
 Known weaknesses
 ----------------
 

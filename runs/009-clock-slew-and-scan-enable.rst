@@ -4,7 +4,8 @@ Clock-path slew, the scan-enable tree and the test pins
 Run 008 passed every check of the sign-off command, but two slew problems
 were left. Our own clock-path check found one clock buffer input at 63.9 ps
 at SS against the 60 ps limit of the constraints, and the second outline's
-scan-enable tree had 174 pins over the 0.32 ns slew limit (run 006). While
+scan-enable tree had 174 pins over the 0.32 ns slew limit (record "M7 pitch and the scan-enable
+tree"). While
 mending them, a third turned up: the ``test_mode`` nets to the clock gates.
 This record covers the three fixes. The layout after them was built from the
 flow of commit 480f935 and checked by a whole sign-off run
@@ -63,7 +64,7 @@ placement pulled their flip-flops apart. The tree is now taken down and
 drawn again from the flip-flops' places after the last global placement,
 ahead of repair, in both outlines, and its nets carry no dont_touch. The
 figures below come from ``make scan-enable``. The ``pqi_rev2`` figures
-before the fix were measured at SS only, on the layout of run 006 with that
+before the fix were measured at SS only, on the layout of that record with its
 run's parasitics, before it was rebuilt.
 
 .. list-table::
@@ -74,7 +75,7 @@ run's parasitics, before it was rebuilt.
      - worst slew (ps)
      - widest net (um, half perimeter)
      - largest load (fF)
-   * - ``pqi_rev2``, run 006
+   * - ``pqi_rev2``, before
      - SS
      - 750.7
      - 773.5 (a leaf net, 24 flops)
@@ -97,7 +98,7 @@ run's parasitics, before it was rebuilt.
 
 The figures are the same in both modes, because the tree carries no clock
 and its slews do not depend on the mode. The second outline's figures after
-the fix are in run 011.
+the fix are in the record "Release 1.0, pqi_rev2".
 
 Results
 -------
@@ -109,7 +110,7 @@ Results
      - SS
      - TT
      - FF
-   * - commit 5221045 (run 008)
+   * - commit 5221045
      - 63.9
      - 54.7
      - 52.2
@@ -125,7 +126,8 @@ Results
 Setup slack went from +39.1 to +45.9 ps at SS and hold slack from +12.8 to
 +13.6 ps at FF. The layout between the two fixes read +30.4 ps at SS, so
 part of the gain is the placement's draw and not the fixes. Routing stayed
-clean. The whole sign-off run on the final layout is run 010.
+clean. The whole sign-off run on the final layout is in the record "Release
+1.0, pqi".
 
 Worst paths
 -----------

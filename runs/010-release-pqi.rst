@@ -4,17 +4,17 @@ Release 1.0, ``pqi``
 Commit 5a732c9 was cloned into an empty folder, with an empty build/, and
 ``make signoff`` ran there from the RTL: synthesis, floorplan, placement with
 scan stitching, clock tree, global routing with the second repair of the
-test nets (run 011), detailed routing, the post-route repair stage, fill,
+test nets (record "Release 1.0, pqi_rev2"), detailed routing, the post-route repair stage, fill,
 GDS and pictures, then the floorplan check and its bad cases, the
 power-source check, the whole run ``signoff run signoff/pqi.toml -j 8
 --record --out build/signoff/pqi-full``, every own check (``make checks``)
 and the own checks' self-test (``make checks-selftest``). It started at
-02:29 UTC on 26 December 2026; synthesis and layout to GDS took three
+02:26 UTC on 26 December 2026; synthesis and layout to GDS took three
 minutes, the sign-off run 28. ``make views`` and ``make congestion-picture``
-then ran in the same folder, and the release run is at the end of this
+also ran in the same folder, and the release run is at the end of this
 record. The same steps on commit 66f4103, an hour earlier, gave the same
 verdict and the figures in the last column below; the second outline failed
-there (run 011).
+there (record "Release 1.0, pqi_rev2").
 
 Sign-off
 --------
@@ -163,7 +163,8 @@ From ``python3 scripts/worst_paths.py build/signoff/pqi-full``:
    13.9        shift  clk    u_score.col_pipe[0][5]                        u_score.sol_pipe[2]
    14.2        func   clk    u_blob.u_labels.reached_q[93]                 u_blob.u_labels.absorbed_now_q[102]
 
-The worst path is that of run 009 and commit 66f4103, 1 ps better; the
+The worst path is that of the record "Clock-path slew, the scan-enable
+tree and the test pins" and of commit 66f4103, 1 ps better; the
 second of those (``u_hfilter.window_sol[3]``, 46.0 ps) is no longer among
 the five. Next on the worst setup path: the kernel weight
 changes only at the frame start that takes a commit, so a two-cycle path
@@ -198,8 +199,8 @@ Port timing at SS from the models, with the budgets:
 miss hold at FF, the worst ``ref_data[8]`` by 6.0 ps, so the integration
 notes ask the chip to drive every input through at least a BUFx2.
 
-The congestion picture of the global route (doc/images/pqi_congestion.png,
-``make congestion-picture``) is drawn from a global route that the picture
+The congestion picture of the global route (the picture pqi_congestion.png among the
+documents' images, ``make congestion-picture``) is drawn from a global route that the picture
 step repeats: 5.71% of the routing resource used and no overflow, where the
 flow's own global route read 5.58% and no overflow. The busiest spots are in
 the centre channel, where the filters sit, and in the blob extractor's band
@@ -208,4 +209,52 @@ at the south edge.
 Release run
 -----------
 
-Not run yet.
+``signoff run signoff/pqi.toml --release -j 8 --out
+build/signoff/pqi-release`` ran in the same folder after ``make signoff``,
+in 28 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  placement    4 of 4 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  parasitics   3 of 3 items passed, 156 s
+   PASS  electrical   13 of 13 items passed, 169 s
+   PASS  slack        36 of 36 items passed, 178 s
+   PASS  corners      11 of 11 items passed, 183 s
+   PASS  crossings    5 of 5 items passed, 208 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  grid         7 of 7 items passed, 233 s
+   PASS  coverage     3 of 3 items passed, 260 s
+   PASS  bench        16 of 16 items passed, 304 s
+   PASS  lvs          7 of 7 items passed, 357 s
+   PASS  exceptions   3 of 3 items passed, 496 s
+   PASS  constrained  19 of 19 items passed, 496 s
+   PASS  clocks       16 of 16 items passed, 496 s
+   PASS  sdc          21 of 21 items passed, 496 s
+   PASS  macros       15 of 15 items passed, 623 s
+   PASS  power        4 of 4 items passed, 631 s
+   PASS  gatesim      24 of 24 items passed, 690 s
+   PASS  rtl          7 of 7 items passed, 745 s
+   PASS  ir           2 of 2 items passed, 997 s
+   PASS  routing      6 of 6 items passed, 1014 s
+   PASS  mutants      2 of 2 items passed, 1334 s
+   PASS  drc          3 of 3 items passed, 1686 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pqi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's 15 figures with the ones that the
+whole run had written to runs/signoff.csv, each within its tolerance, and
+found none missing on either side. At a release
+only the design's own bench counts, so three mutants survive there (the
+command-edge detector's reset term, which the second bench's ``clears`` run
+kills, the active weights' reset value, and ``joined_now[2]``), and the
+mutant check passes at 93.3% of all and 95.0% in control.

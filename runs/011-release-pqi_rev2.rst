@@ -9,7 +9,7 @@ First run: commit 66f4103
 -------------------------
 
 Commit 66f4103 was cloned into an empty folder, where ``make signoff`` (the
-base, run 010's first part) and then ``make signoff OUTLINE=pqi_rev2`` ran
+base, as in the record "Release 1.0, pqi") and then ``make signoff OUTLINE=pqi_rev2`` ran
 from the RTL. The second outline's whole run ``signoff run
 signoff/pqi_rev2.toml -j 8 --record`` passed 26 checks and failed one:
 
@@ -43,7 +43,8 @@ net behind all five pins:
 It is a branch of the ``test_mode`` tree to four line-buffer read clock
 gates, driven by a single-strength inverter over a wire that spans 108 um
 in height. The inverter was placed and sized in the repair after the last
-global placement, which sees ``test_mode`` switching (run 009), and kept its
+global placement, which sees ``test_mode`` switching (record "Clock-path slew, the scan-enable tree and the test
+pins"), and kept its
 size and place in every later stage (the placed, clock-tree, routed and
 final DEFs all hold it as INVx1 at the same place). Every later repair runs
 under the mission-mode constraints, which hold ``test_mode`` and ``scan_en``
@@ -94,7 +95,7 @@ Release 1.0: commit 5a732c9
 ---------------------------
 
 Commit 5a732c9 was cloned into an empty folder, where ``make signoff``
-(run 010) and ``make signoff OUTLINE=pqi_rev2`` ran from the RTL, each with
+(record "Release 1.0, pqi") and ``make signoff OUTLINE=pqi_rev2`` ran from the RTL, each with
 its whole run, every own check and their self-test; ``make views`` ran for
 both. The second outline's whole run ``signoff run signoff/pqi_rev2.toml
 -j 8 --record --out build/signoff/pqi_rev2-full`` took 28 minutes:
@@ -142,14 +143,14 @@ at most 138,900 um2). The DRC deck ran on 282 of the die's 1,406 windows, as
 the command draws them; 133,753 markers lie in 14 rules that stock blocks
 break too. The rtl check rests 1,495 of 40,190 compare points on 20,000
 random cycles. Slack through the macros, power and IR drop are estimates, as
-in run 010.
+in the record "Release 1.0, pqi".
 
 .. list-table:: Figures of the run
    :header-rows: 1
 
    * - figure
      - ``pqi_rev2``, 5a732c9
-     - ``pqi``, 5a732c9 (run 010)
+     - ``pqi``, 5a732c9
    * - setup slack, SS
      - +33.3 ps (TT +172.9, FF +226.6)
      - +46.9 ps
@@ -220,7 +221,7 @@ run's parasitics:
      - worst slew (ps)
      - widest net (um, half perimeter)
      - largest load (fF)
-   * - run 006
+   * - record "M7 pitch and the scan-enable tree"
      - SS
      - 750.7
      - 773.5 (a leaf net, 24 flops)
@@ -241,7 +242,7 @@ run's parasitics:
      - 202.3
      - 54.1
 
-Run 006 measured SS only. The ``clk`` tree of this outline is 77 ps deeper
+That record measured SS only. The ``clk`` tree of this outline is 77 ps deeper
 at SS than the base's, and its mean arrival lies 104 ps after
 ``axil_clk``'s, where the base's lies 25 ps before it. Both clocks are
 timed together from one edge at the pins, so every crossing has this in its
@@ -314,4 +315,48 @@ chip for a driver.
 Release run
 ~~~~~~~~~~~
 
-Not run yet.
+``signoff run signoff/pqi_rev2.toml --release -j 8 --out
+build/signoff/pqi_rev2-release`` ran in the same folder after the base's
+release run, in 28 minutes:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 53 s
+   PASS  parasitics   3 of 3 items passed, 152 s
+   PASS  electrical   13 of 13 items passed, 152 s
+   PASS  slack        36 of 36 items passed, 157 s
+   PASS  corners      11 of 11 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  crossings    5 of 5 items passed, 274 s
+   PASS  grid         7 of 7 items passed, 287 s
+   PASS  lvs          7 of 7 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 417 s
+   PASS  bench        16 of 16 items passed, 423 s
+   PASS  exceptions   3 of 3 items passed, 620 s
+   PASS  constrained  19 of 19 items passed, 620 s
+   PASS  clocks       16 of 16 items passed, 620 s
+   PASS  sdc          21 of 21 items passed, 620 s
+   PASS  power        4 of 4 items passed, 684 s
+   PASS  macros       15 of 15 items passed, 736 s
+   PASS  rtl          7 of 7 items passed, 806 s
+   PASS  gatesim      24 of 24 items passed, 843 s
+   PASS  ir           2 of 2 items passed, 1043 s
+   PASS  routing      6 of 6 items passed, 1130 s
+   PASS  mutants      2 of 2 items passed, 1401 s
+   PASS  drc          3 of 3 items passed, 1627 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pqi_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+As for the base, only the design's own bench counts at a release: the same
+three mutants survive it, and the mutant check passes at 93.3% of all and
+95.0% in control.

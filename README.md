@@ -21,15 +21,15 @@ doc/images/pqi_congestion.png (`make congestion-picture`).
 Release 1.0 is commit 5a732c9. From a clean checkout of it, with an empty
 build folder, `make signoff`, `make signoff OUTLINE=pqi_rev2`, `make views`
 for both outlines and `signoff run signoff/NAME.toml --release` for both
-ran (runs/010-release-pqi.rst, runs/011-release-pqi_rev2.rst).
+ran (run records "Release 1.0, pqi" and "Release 1.0, pqi_rev2" in runs/).
 
 **Both outlines are signed off.** The whole sign-off run ends in SIGNOFF
 PASS for `pqi` and for `pqi_rev2`, and so does the release run of each;
 every own check (scan shift, clock-path slew, clock skew and insertion,
 scan-enable tree, SLVT share, the floorplan check with its bad cases) and
 every own check's self-test passes on both; the hand-off views of both are
-written and read back. The list of open items (signoff/pending) is empty.
-The RTL is frozen at commit de48e4e (doc/specification.rst, RTL freeze).
+written and read back. The sign-off list of open items is empty.
+The RTL is frozen at commit de48e4e (specification, section RTL freeze).
 
 What the sign-off does not cover, and what the chip must know:
 
@@ -43,12 +43,16 @@ What the sign-off does not cover, and what the chip must know:
 - The equivalence of the RTL and the routed netlist rests on random
   simulation for 1,494 (`pqi`) and 1,495 (`pqi_rev2`) of 40,190 compare
   points.
-- Two mutants survive the design's own bench (an active-weight reset value
-  and `joined_now[2]`); the specification says why neither can be seen at
-  the ports (doc/design_review.rst, Mutant survivors).
+- At a release only the design's own bench of twelve runs counts, and three
+  mutants survive it: the reset term of the command-edge detector, which
+  the `clears` run of the second bench kills; the reset value of the active
+  weights; and `joined_now[2]`. The specification says why the last two
+  cannot be seen at the ports, and the design review's table of mutant
+  survivors records that neither piece of logic is needed. The mutant
+  checks pass at 93.3% and 95.0% against limits of 85% and 70%.
 - With ideal drivers, inputs miss hold at FF by up to 6.0 ps (`pqi`) and
   4.3 ps (`pqi_rev2`): the chip must drive every input through at least a
-  BUFx2 (doc/integration.rst, Port timing).
+  BUFx2 (integration notes, section Port timing).
 - The scan chain of `axil_clk` is chain 7 in `pqi` and chain 8 in
   `pqi_rev2`.
 
@@ -57,7 +61,7 @@ What the sign-off does not cover, and what the chip must know:
 Every figure is from commit 5a732c9: the whole sign-off run of each outline
 (`build/signoff/NAME-full`, recorded in runs/signoff.csv), the own checks and
 `make views` of the same `make signoff`, from a clean checkout (runs 010 and
-011). Figures are at SS, 0.63 V, 100 C unless stated.
+011 in runs/). Figures are at SS, 0.63 V, 100 C unless stated.
 
 | target | limit | `pqi` | `pqi_rev2` | run |
 | --- | --- | --- | --- | --- |
@@ -70,7 +74,7 @@ Every figure is from commit 5a732c9: the whole sign-off run of each outline
 | port register spread | 5% of the period (46.3 ps) | `clk` 13.5 ps, `axil_clk` 3.4 ps | `clk` 12.5 ps, `axil_clk` 4.4 ps | `make clock-skew` |
 | clock insertion, `clk` and `axil_clk` | none (given to the chip) | 367.1 and 392.3 ps mean, skew 24.3 and 6.7 ps | 443.8 and 339.4 ps mean, skew 27.3 and 9.0 ps | `make clock-skew` |
 | clock-path slew | 60 ps at every corner and mode | 44.5 / 36.4 / 33.4 ps at SS / TT / FF, both modes | 45.8 / 36.4 / 33.4 ps, both modes | `make clock-slew` |
-| scan-enable tree | 320 ps slew | 176.8 / 121.1 / 93.4 ps at SS / TT / FF; widest net 229.3 um, load 50.0 fF at SS | 151.7 / 124.5 / 112.6 ps; widest net 202.3 um, load 52.4 fF at SS (before the regroup, run 006: 750.7 ps, 773.5 um) | `make scan-enable` |
+| scan-enable tree | 320 ps slew | 176.8 / 121.1 / 93.4 ps at SS / TT / FF; widest net 229.3 um, load 50.0 fF at SS | 151.7 / 124.5 / 112.6 ps; widest net 202.3 um, load 52.4 fF at SS (before the regroup, in the record "M7 pitch and the scan-enable tree": 750.7 ps, 773.5 um) | `make scan-enable` |
 | throughput | 1 pixel per cycle | 1.0 (workload run) | 1.0 | whole sign-off, bench |
 | cells | about 52,000 | 55,987 synthesized (`KERNEL_TAPS` = 9); 69,272 placed | 55,987; 73,062 placed | whole sign-off, size |
 | SRAM macros | 21 | 21 | 21 | whole sign-off, macros |
@@ -93,8 +97,7 @@ of each outline runs them again.
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout
 and Python 3 with numpy. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each one runs are listed in
-tools/README.rst.
+tools, their versions and the step each one runs are listed in tools/.
 
 | command | what it does |
 | --- | --- |
@@ -108,9 +111,9 @@ tools/README.rst.
 | `make final-picture`, `make congestion-picture` | the routed layout and the global route's congestion |
 | `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
-Build results go to build/, which is never committed. The documents are
-doc/specification.rst (function, pipeline, floorplan, scan, sizes and
-margins, RTL freeze), doc/interface.rst (ports, registers, where requests
-meet), doc/design_review.rst, doc/verification.rst and doc/integration.rst
-(the hand-off note for both outlines); runs/ holds the run table and
+Build results go to build/, which is never committed. The documents in doc/
+are the specification (function, pipeline, floorplan, scan, sizes and
+margins, RTL freeze), the interface (ports, registers, where requests meet),
+the design review, the verification plan and the integration notes (the
+hand-off note for both outlines); runs/ holds the run table and the run
 records.
