@@ -93,8 +93,10 @@ Each reference pin sits at the height of the camera pin of the same name
 north. The camera front end abuts the west edge and the reference
 decompressor the east edge, which is why both streams have the short 330 ps
 budget. The top must place the block at an origin on a multiple of
-1.728 um in x and 8.64 um in y, or the pins leave the routing tracks. At a
-21.6 um origin the router found no access point on 81 M6 pins.
+1.728 um in x and 8.64 um in y (the site width and the M5 and M7 pitches;
+the row height and the M6 pitch), or the pins leave the routing tracks. The
+read-back of ``make views`` places the block at 17.28 um in both and routes
+every pin.
 
 Clocks
 ------
