@@ -195,6 +195,10 @@ Port timing at SS from the models, with the budgets:
    PASS port timing, func SS: every port fits, tightest margin 22.7 ps
    PASS port timing, shift SS: every port fits, tightest margin 3245.7 ps
 
+``make views-selftest``, run afterwards in the same folder, caught each
+of its four bad views (a slow output arc, a truncated model, the SS model
+read at FF, an obstruction on M8).
+
 ``make input-hold`` on the same layout: with ideal port drivers, six inputs
 miss hold at FF, the worst ``ref_data[8]`` by 6.0 ps, so the integration
 notes ask the chip to drive every input through at least a BUFx2.

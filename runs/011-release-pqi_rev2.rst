@@ -307,6 +307,10 @@ block's own slack). Port timing at SS from the models:
    PASS port timing, func SS: every port fits, tightest margin 42.6 ps
    PASS port timing, shift SS: every port fits, tightest margin 3244.8 ps
 
+``make views-selftest OUTLINE=pqi_rev2``, run afterwards in the same folder, caught each
+of its four bad views (a slow output arc, a truncated model, the SS model
+read at FF, an obstruction on M8).
+
 ``make input-hold OUTLINE=pqi_rev2`` on the same layout: with ideal port
 drivers, five inputs miss hold at FF, the worst ``cam_sof`` by 4.3 ps
 (``pqi``: six, ``ref_data[8]`` by 6.0 ps). The integration notes ask the
