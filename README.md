@@ -23,13 +23,19 @@ build folder, `make signoff`, `make signoff OUTLINE=pqi_rev2`, `make views`
 for both outlines and `signoff run signoff/NAME.toml --release` for both
 ran (run records "Release 1.0, pqi" and "Release 1.0, pqi_rev2" in runs/).
 
-**Both outlines are signed off.** The whole sign-off run ends in SIGNOFF
-PASS for `pqi` and for `pqi_rev2`, and so does the release run of each;
+**Not signed off against the current limits.** The specification's limits
+now hold the block to half of the 3% IR-drop limit on each rail (1.5%),
+leaving the other half to the chip's grid. Release 1.0 drops 2.15% (`pqi`)
+and 2.51% (`pqi_rev2`) on VSS, so both outlines miss that goal, which stands
+in the sign-off list of open items (signoff/pending) until release 1.1.
+
+Against the limits of its own day, release 1.0 was signed off: the whole
+sign-off run ended in SIGNOFF PASS
+for `pqi` and for `pqi_rev2`, and so did the release run of each;
 every own check (scan shift, clock-path slew, clock skew and insertion,
 scan-enable tree, SLVT share, the floorplan check with its bad cases) and
-every own check's self-test passes on both; the hand-off views of both are
-written and read back. The sign-off list of open items is empty.
-The RTL is frozen at commit de48e4e (specification, section RTL freeze).
+every own check's self-test passed on both; the hand-off views of both were
+written and read back. The RTL is frozen at commit de48e4e (specification, section RTL freeze).
 
 What the sign-off does not cover, and what the chip must know:
 
