@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-set chain_count 16
 set port_buffer BUFx2_ASAP7_75t_L
 
 proc centre {inst} {
@@ -108,56 +107,74 @@ foreach inst [$block getInsts] {
   }
   dict lappend domains $root $inst
 }
-set total 0
-dict for {domain flops} $domains {
-  incr total [llength $flops]
-}
 
-# Each domain takes its share of the chains, at least one
-set counts [dict create]
-set given 0
-set largest ""
-dict for {domain flops} $domains {
-  set count [expr {max(1, round(double($chain_count) * [llength $flops] / $total))}]
-  dict set counts $domain $count
-  incr given $count
-  if {$largest eq "" || [llength $flops] > [llength [dict get $domains $largest]]} {
-    set largest $domain
+# Chain indexes and lengths of each domain from the pin table. Test access
+# and the patterns address chains by index, so both outlines keep the map
+# of the base placement, even where their slices fall in another x order.
+source [file join [file dirname [info script]] pin_table.tcl]
+set table [pin_table_chains "scan stitch"]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend ports $index
   }
 }
-dict incr counts $largest [expr {$chain_count - $given}]
+set indexes [lsort -integer [dict keys $table]]
+if {$indexes ne [lsort -integer $ports]} {
+  error "scan stitch: the pin table has chains $indexes for scan_in pins [lsort -integer $ports]"
+}
+set domain_indexes [dict create]
+set domain_lengths [dict create]
+foreach index $indexes {
+  lassign [dict get $table $index] domain length
+  dict lappend domain_indexes $domain $index
+  dict lappend domain_lengths $domain $length
+}
+if {[lsort [dict keys $domain_indexes]] ne [lsort [dict keys $domains]]} {
+  error "scan stitch: clock domains [lsort [dict keys $domains]] do not fit the pin table's [lsort [dict keys $domain_indexes]]"
+}
+dict for {domain flops} $domains {
+  set want [tcl::mathop::+ {*}[dict get $domain_lengths $domain]]
+  if {[llength $flops] != $want} {
+    error "scan stitch: $domain has [llength $flops] scan flops, the pin table's chains hold $want"
+  }
+}
 
-# Each domain is cut by x into slices of equal count (within one flop).
-# A slice runs down its west half and back up its east half, so that both
-# ends of the chain lie near the north edge, where the scan pins are.
+# Each domain is cut by x into slices of equal count (within one flop), and
+# the slices take the domain's indexes west to east. A slice runs down its
+# west half and back up its east half, so that both ends of the chain lie
+# near the north edge, where the scan pins are.
 set chains {}
 dict for {domain flops} $domains {
   set placed [lmap inst $flops {list $inst {*}[centre $inst]}]
   set placed [lsort -integer -index 1 $placed]
-  set count [dict get $counts $domain]
+  set count [llength [dict get $domain_indexes $domain]]
   set size [expr {[llength $placed] / $count}]
   set extra [expr {[llength $placed] % $count}]
+  set cut {}
+  for {set slice 0} {$slice < $count} {incr slice} {
+    lappend cut [expr {$size + ($slice < $extra ? 1 : 0)}]
+  }
+  if {$cut ne [dict get $domain_lengths $domain]} {
+    error "scan stitch: $domain cuts into chains of $cut flops, the pin table has [dict get $domain_lengths $domain]"
+  }
   set first 0
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set length [expr {$size + ($chain < $extra ? 1 : 0)}]
+  foreach index [dict get $domain_indexes $domain] length $cut {
     set slice [lrange $placed $first [expr {$first + $length - 1}]]
     incr first $length
     set half [expr {($length + 1) / 2}]
     set down [lsort -integer -decreasing -index 2 [lrange $slice 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 2 [lrange $slice $half end]]
-    set order [concat $down $up]
-    set x [expr {([lindex $order 0 1] + [lindex $order end 1]) / 2}]
-    lappend chains [list $x $domain [lmap item $order {lindex $item 0}]]
+    lappend chains [list $index $domain [lmap item [concat $down $up] {lindex $item 0}]]
   }
 }
 set chains [lsort -integer -index 0 $chains]
 
-# Stitch, west to east as scan_in[0] to scan_in[15]
+# Stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %6s  %s" chain domain flops "first / last"]
-set index 0
 foreach chain $chains {
-  lassign $chain x domain order
+  lassign $chain index domain order
 
   set scan_in [$block findBTerm scan_in\[$index\]]
   set net [$scan_in getNet]
@@ -191,13 +208,11 @@ foreach chain $chains {
 
   puts $report [format "%-6d %-10s %6d  %s / %s" $index $domain [llength $order] \
     [[lindex $order 0] getName] [$previous getName]]
-  incr index
 }
 close $report
 
 # Scan pins from the pin table. With them every pin is placed, and the pin
 # placer after this step must find none left to move.
-source [file join [file dirname [info script]] pin_table.tcl]
 place_table_pins "scan stitch" 1
 if {![all_pins_placed]} {
   error "scan stitch: pins left for the pin placer"
@@ -210,7 +225,7 @@ scan_enable_tree "scan stitch"
 set_dont_touch [get_cells scan_en_buffer_*]
 set_dont_touch [get_nets scan_en_*_*]
 
-dict for {domain count} $counts {
-  puts "scan stitch: $domain has [llength [dict get $domains $domain]] flops in $count chains"
+dict for {domain indexes} $domain_indexes {
+  puts "scan stitch: $domain has [llength [dict get $domains $domain]] flops in chains [join $indexes {, }]"
 }
 puts "scan stitch: [llength $chains] chains, see scan_chains.rpt"
