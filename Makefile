@@ -15,7 +15,7 @@ signoff:
 
 # The test command. Every step runs, even after an earlier one failed, and
 # the last line counts them.
-CI_STEPS := cases function synth place equiv early floorplan fourstate
+CI_STEPS := cases macro-libs function synth place equiv early floorplan fourstate
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -34,8 +34,10 @@ ci:
 ci-cases:
 	python3 model/make_cases.py --check
 
+ci-macro-libs: macro-libs macro-libs-selftest
+
 # Sign-off's checks of the sources: bench, coverage and mutants
-ci-function:
+ci-function: macro-libs
 	signoff run signoff/pqi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 ci-synth: synth
@@ -46,7 +48,7 @@ ci-place: place
 ci-equiv:
 	$(MAKE) --no-print-directory equiv NETLIST=build/pqi/place/pqi.v EQUIV_BUDGET=900
 
-ci-early:
+ci-early: macro-libs
 	signoff run signoff/pqi.toml --early build/pqi/place/pqi.def --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan check-floorplan-case
@@ -64,10 +66,59 @@ endef
 
 include $(sort $(wildcard tools/*.mk))
 
+# SRAM Liberty for sign-off, with internal power and leakage removed. The
+# run adds each macro's power from the specification (power.macro_mw), so
+# the kit's own figures would count it twice. Timing stays the kit's.
+FLOW_HOME ?= /opt/orfs/flow
+MACRO_NAMES := fakeram7_2048x39 fakeram7_256x32 fakeram7_128x64
+MACRO_LIB_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIB_DIR := build/macros
+MACRO_LIBS := $(MACRO_NAMES:%=$(MACRO_LIB_DIR)/%.lib)
+MACRO_LIB_INPUTS = $(MACRO_NAMES:%=$(MACRO_LIB_KIT)/%.lib) scripts/macro_liberty.py
+
+.PHONY: macro-libs macro-libs-selftest
+
+$(MACRO_LIB_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(MACRO_LIB_INPUTS),$(MACRO_NAMES))
+
+$(MACRO_LIBS) &: $(MACRO_LIB_DIR)/inputs.sha256
+	python3 scripts/macro_liberty.py --kit $(MACRO_LIB_KIT) --out $(MACRO_LIB_DIR) $(MACRO_NAMES)
+
+macro-libs: $(MACRO_LIBS)
+
+# The comparison must reject a copy with one clock-to-output delay 1 ps
+# longer, a copy with a line that does not parse, and the kit's file with
+# its power still in. The bad copies are made here from the built one.
+MACRO_LIB_SELFTEST := build/macros-selftest
+
+macro-libs-selftest: $(MACRO_LIBS)
+	@rm -rf $(MACRO_LIB_SELFTEST)
+	@mkdir -p $(addprefix $(MACRO_LIB_SELFTEST)/,delay syntax power)
+	@sed '0,/"0.218, 0.218"/s//"0.219, 0.218"/' $(MACRO_LIB_DIR)/fakeram7_256x32.lib \
+	  > $(MACRO_LIB_SELFTEST)/delay/fakeram7_256x32.lib
+	@! cmp -s $(MACRO_LIB_DIR)/fakeram7_256x32.lib $(MACRO_LIB_SELFTEST)/delay/fakeram7_256x32.lib
+	@sed '0,/capacitance : /s//capacitance = /' $(MACRO_LIB_DIR)/fakeram7_256x32.lib \
+	  > $(MACRO_LIB_SELFTEST)/syntax/fakeram7_256x32.lib
+	@! cmp -s $(MACRO_LIB_DIR)/fakeram7_256x32.lib $(MACRO_LIB_SELFTEST)/syntax/fakeram7_256x32.lib
+	@cp $(MACRO_LIB_KIT)/fakeram7_256x32.lib $(MACRO_LIB_SELFTEST)/power/
+	@missed=0; \
+	for case in 'delay:/values: kit ' 'syntax:expected .:. or .(. after capacitance' 'power:still holds 6 internal_power'; do \
+	  name=$${case%%:*}; log=$(MACRO_LIB_SELFTEST)/$$name.log; \
+	  if python3 scripts/macro_liberty.py --check --kit $(MACRO_LIB_KIT) --out $(MACRO_LIB_SELFTEST)/$$name \
+	      fakeram7_256x32 > $$log 2>&1; then \
+	    echo "macro Liberty check passed the bad copy $$name"; missed=1; \
+	  elif grep -q -e "$${case#*:}" $$log; then \
+	    echo "macro Liberty check rejects $$name:"; grep -m 1 '^FAIL' $$log | sed 's/^/  /'; \
+	  else \
+	    echo "macro Liberty check failed on $$name, but not on the planted fault"; tail -n 3 $$log; missed=1; \
+	  fi; \
+	done; \
+	exit $$missed
+
 # Constraints and taps before routing, on a DEF or the synthesized netlist.
 # EARLY_OUT gives the run its own folder while another one is going.
 EARLY ?= build/pqi/synth/pqi.v
-early: $(EARLY)
+early: $(EARLY) macro-libs
 	signoff run signoff/pqi.toml --early $(EARLY) $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
 clean:

@@ -18,17 +18,22 @@ sdc = ["constraints/pqi_func.sdc"]
 name = "shift"
 sdc = ["constraints/pqi_shift.sdc"]
 
-# Macros: the kit's views, with our own simulation models
+# Macros: the kit's views, with our own simulation models. Their Liberty
+# (the kit's typical view) is built without internal power and leakage by
+# make macro-libs, since power.macro_mw gives their power.
 [[macro]]
 name = "fakeram7_2048x39"
+lib = "build/macros/fakeram7_2048x39.lib"
 model = ["tb/macros/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/macros/fakeram7_256x32.lib"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = "build/macros/fakeram7_128x64.lib"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
 # Scan
