@@ -176,7 +176,7 @@ check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 # time.
 SIGNOFF_JOBS ?= 8
 
-signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png
+signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png macro-libs
 	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
