@@ -38,6 +38,32 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Insertion padding. Both clocks of both outlines must reach their registers
+# at one mean insertion delay, to which the chip's tree is built. Each tree
+# gets buffers after its root buffer up to a stage short of the target,
+# since the placement estimate reads up to 6 ps off the global routes; the
+# global-route step adds the rest (flow/global_route.tcl).
+source [file join [file dirname [info script]] clock_padding.tcl]
+set padding_target [expr {$::env(CLOCK_INSERTION_PS) - 20.0}]
+foreach clock {clk axil_clk} {
+  set before [clock_mean_arrival $clock]
+  set arrival $before
+  while {$padding_target - $arrival > 10.0} {
+    if {[llength [clock_pad_chain $clock]] > 32} {
+      error "post cts: $clock needs more than 32 padding buffers"
+    }
+    clock_pad_add $clock
+    estimate_parasitics -placement
+    set arrival [clock_mean_arrival $clock]
+  }
+  if {$arrival > $::env(CLOCK_INSERTION_PS)} {
+    error [format "post cts: %s arrives at %.1f ps unpadded, over the target of %s ps" \
+      $clock $arrival $::env(CLOCK_INSERTION_PS)]
+  }
+  puts [format "post cts: %s padded by %d buffers from %.1f to %.1f ps" \
+    $clock [expr {[llength [clock_pad_chain $clock]] - 1}] $before $arrival]
+}
+
 # Tree nets of the macros' clocks, with the driver's arrival and the place
 # of every load
 set roots [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
@@ -67,9 +93,7 @@ foreach net [$block getNets] {
 # Mean late arrival at the registers of each clock, at SS
 set targets [dict create]
 foreach root $roots {
-  set arrivals [lmap pin [all_registers -rise_clock $root -edge_triggered -clock_pins] \
-    {get_property $pin arrival_max_rise}]
-  dict set targets $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  dict set targets $root [clock_mean_arrival $root]
 }
 
 # Each macro gets buffers of its own, fed from a tree net whose arrival
