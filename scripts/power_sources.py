@@ -5,11 +5,19 @@ import argparse
 import re
 import sys
 
-# The chip's M8 straps cross our M7 straps, one VDD and one VSS strap every
-# 40 um of height, and each crossing feeds the grid
+# The chip's M8 straps run east-west in VDD/VSS pairs, 2 um wide with a 2 um
+# gap, one pair every 40 um of height with its first centre 20 um above the
+# block's origin. Each crossing with one of our M7 straps of the same net
+# feeds the grid at its centre. The pair puts both rails within 4 um of each
+# other everywhere, the south band included.
 STRAP_LAYER = "M7"
+CHIP_LAYER = "M8"
 PITCH_UM = 40.0
-FIRST_UM = {"VDD": 20.0, "VSS": 40.0}
+PAIR_CENTRE_UM = 20.0
+WIDTH_UM = 2.0
+GAP_UM = 2.0
+OFFSET_UM = (WIDTH_UM + GAP_UM) / 2
+FIRST_UM = {"VDD": PAIR_CENTRE_UM - OFFSET_UM, "VSS": PAIR_CENTRE_UM + OFFSET_UM}
 
 
 def special_nets(text):
@@ -74,8 +82,9 @@ def main():
     command = f"python3 scripts/power_sources.py --def {args.def_file} --out {args.out}"
     lines = [
         f"# Written by {command}",
-        f"# {STRAP_LAYER} straps under the chip's M8 straps: VDD from y = {FIRST_UM['VDD']:g} um and",
-        f"# VSS from y = {FIRST_UM['VSS']:g} um, every {PITCH_UM:g} um of height",
+        f"# {STRAP_LAYER} straps under the chip's {CHIP_LAYER} straps ({WIDTH_UM:g} um wide, in pairs every "
+        f"{PITCH_UM:g} um): VDD at",
+        f"# y = {FIRST_UM['VDD']:g} um and VSS at y = {FIRST_UM['VSS']:g} um, then every {PITCH_UM:g} um of height",
         "",
         "[power]",
     ]
