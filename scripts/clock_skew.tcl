@@ -130,6 +130,19 @@ foreach clock [all_clocks] {
   }
 }
 
+# Worst slack of the paths between the two clocks, as a report
+set names [lmap clock [all_clocks] {get_name $clock}]
+if {"clk" in $names && "axil_clk" in $names} {
+  foreach {from to} {clk axil_clk axil_clk clk} {
+    foreach delay {max min} {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1] {
+        puts [format "  %s to %s, %s: slack %.1f ps at %s" $from $to [expr {$delay eq "max" ? "setup" : "hold"}] \
+          [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+      }
+    }
+  }
+}
+
 if {[llength $failed]} {
   puts "FAIL clock skew $mode $corner: [join $failed {, }]"
   exit 1

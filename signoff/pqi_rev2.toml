@@ -80,3 +80,26 @@ top = "pqi_tb"
 files = ["tb/axil_checker.sv", "tb/axis_checker.sv", "tb/ref_checker.sv", "tb/pqi_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears"]
+
+# Mean clock insertion at the registers, behind the ports' BUFx2 drivers:
+# one figure a corner for both clocks and both outlines, 460 ps at SS and
+# 275 ps at FF, within 15 ps (integration notes, section Clocks)
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.445
+max = 0.475
+
+[[goal]]
+figure = "clock_arrival_axil_clk_func_SS_ns"
+min = 0.445
+max = 0.475
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.260
+max = 0.290
+
+[[goal]]
+figure = "clock_arrival_axil_clk_func_FF_ns"
+min = 0.260
+max = 0.290
