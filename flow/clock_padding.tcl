@@ -23,7 +23,7 @@ proc clock_pad_chain {clock} {
   while {1} {
     set next ""
     foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match clock_pad_${clock}_* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [string match clock_pad_buffer_${clock}_* [[$iterm getInst] getName]]} {
         set next [$iterm getInst]
       }
     }
@@ -39,9 +39,10 @@ proc clock_pad_add {clock} {
   set block [ord::get_db_block]
   set chain [clock_pad_chain $clock]
   set end [lindex $chain end]
-  set name clock_pad_${clock}_[expr {[llength $chain] - 1}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::padding_master] $name]
-  set output [odb::dbNet_create $block $name]
+  set index [expr {[llength $chain] - 1}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::padding_master] \
+    clock_pad_buffer_${clock}_$index]
+  set output [odb::dbNet_create $block clock_pad_${clock}_$index]
   $output setSigType CLOCK
   set net [[$end findITerm Y] getNet]
   foreach iterm [$net getITerms] {

@@ -46,7 +46,7 @@ for {set round 0} {$round < 4} {incr round} {
 set sizes [dict create]
 foreach clock {clk axil_clk} {
   set last [lindex [clock_pad_chain $clock] end]
-  if {![string match clock_pad_* [$last getName]]} {
+  if {![string match clock_pad_buffer_* [$last getName]]} {
     error "global route: $clock has no padding buffer to size"
   }
   set routed [$last getMaster]
