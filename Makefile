@@ -115,6 +115,34 @@ macro-libs-selftest: $(MACRO_LIBS)
 	done; \
 	exit $$missed
 
+# Both outlines' timing models give the chip one clock insertion at SS and
+# FF. Run after `make views` for each outline. The self-test makes one
+# model's clk 20 ps later and expects the comparison to fail.
+INSERTION_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+INSERTION_MODEL = --model $(2)=build/$(2)/views/$(2)_func_$(1).lib
+INSERTION_SELFTEST := build/views-insertion-selftest
+
+.PHONY: views-insertion views-insertion-selftest
+
+views-insertion:
+	@failed=0; \
+	for corner in SS FF; do \
+	  python3 scripts/views_insertion.py --corner $$corner --cells $(call INSERTION_CELLS,$${corner}) \
+	    $(call INSERTION_MODEL,$${corner},pqi) $(call INSERTION_MODEL,$${corner},pqi_rev2) || failed=1; \
+	done; \
+	exit $$failed
+
+views-insertion-selftest:
+	@mkdir -p $(INSERTION_SELFTEST)
+	@python3 scripts/views_bad_model.py build/pqi/views/pqi_func_SS.lib $(INSERTION_SELFTEST)/late_clk.lib --pin clk --add 20
+	@if python3 scripts/views_insertion.py --corner SS --cells $(call INSERTION_CELLS,SS) $(call INSERTION_MODEL,SS,pqi) \
+	    --model late_clk=$(INSERTION_SELFTEST)/late_clk.lib > $(INSERTION_SELFTEST)/late_clk.log 2>&1; then \
+	  echo "clock insertion comparison passed a model with clk 20 ps late"; exit 1; \
+	fi
+	@grep -q '^FAIL clock insertion SS: clk min, clk max$$' $(INSERTION_SELFTEST)/late_clk.log \
+	  || { echo "clock insertion comparison failed, but not on clk alone"; tail -n 3 $(INSERTION_SELFTEST)/late_clk.log; exit 1; }
+	@echo "clock insertion comparison rejects a model with clk 20 ps late"
+
 # Constraints and taps before routing, on a DEF or the synthesized netlist.
 # EARLY_OUT gives the run its own folder while another one is going.
 EARLY ?= build/pqi/synth/pqi.v
