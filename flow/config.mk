@@ -72,11 +72,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/pqi_func.sdc
 
 # Mean insertion delay of both clocks at SS on the global routes (ps), to
-# which each tree is padded after its root buffer. Sign-off's extracted
-# wires read 0.870 to 0.876 of it, so 525 ps comes to about 458 ps. It lies
-# above the deepest tree that the builder has made unpadded (clk of
-# pqi_rev2 at release 1.0, 443.8 ps in sign-off).
-export CLOCK_INSERTION_PS     = 525
+# which each tree is padded after its root buffer. Sign-off's whole run
+# reads 0.876 to 0.889 of it (release 1.1 trials), so 520 ps comes to about
+# 460 ps. It lies above the deepest tree that the builder has made unpadded
+# (clk of pqi_rev2 at release 1.0, 443.8 ps in sign-off).
+export CLOCK_INSERTION_PS     = 520
 
 # Timing repair after the tree and at global route (ps)
 export HOLD_SLACK_MARGIN  = 15

@@ -145,11 +145,41 @@ foreach entry $::macro_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The stage delay above is a guess, and a long chain from an early tree net
+# came out 115 ps ahead of the registers (one line-buffer macro of
+# pqi_rev2). A macro more than 5 ps early on the estimate gets buffers in
+# front of its pin until it is not. The margin is small because sign-off
+# found one chain 24 ps early where the estimate had 7 ps.
+set index 0
 foreach entry $::macro_clock_pins {
-  set pin [lindex $entry 0]
+  lassign $entry pin root
   set name "[[$pin getInst] getName]/clk"
-  puts [format "post cts: %s arrives at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+  set target [dict get $targets $root]
+  set before [get_property [get_pins $name] arrival_max_rise]
+  set arrival $before
+  set added 0
+  while {$target - $arrival > 5.0 && $added < 12} {
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_trim_buffer_${index}_$added]
+    set output [odb::dbNet_create $block macro_clock_trim_${index}_$added]
+    $output setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation {*}[centre_of [$pin getBBox]]
+    $buffer setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+  }
+  puts [format "post cts: %s arrives at %.1f ps for %.1f ps%s" $name $arrival $target \
+    [expr {$added ? [format " (%d buffers added from %.1f ps)" $added $before] : ""}]]
+  incr index
 }
+detailed_placement
+estimate_parasitics -placement
 
 puts "post cts: before repair"
 report_clock_skew
