@@ -201,3 +201,42 @@ Found in the layout
      - A second repair of slew and load on the global routes, with both pins
        switching, in both outlines.
      - sign-off ``electrical`` in both modes, on both outlines
+   * - The power check counts each SRAM macro's own Liberty power (about
+       3.0 mW of internal power and leakage) on top of the specification's
+       figure, so the macros read 91.1 mW where the specification gives
+       26.5 mW, and the small macros of the south band about seven times
+       their power.
+     - high
+     - The sign-off reads a copy of each macro's Liberty without internal
+       power and leakage, built at run time and compared with the kit's
+       timing.
+     - sign-off ``power`` and ``macros``; ``make macro-libs-selftest``
+       (record "Macro power from the specification")
+   * - The block uses 72% to 84% of the 3% IR-drop limit on VSS, leaving
+       the chip's grid too little; the assumed chip straps feed VSS 40 um
+       and VDD 20 um above the south edge.
+     - high
+     - The block's share is held to 1.5% a rail, with sources from the
+       chip's M8 straps in VDD/VSS pairs every 40 um, which the integration
+       notes require.
+     - sign-off ``ir`` and the goal on ``ir_drop_pct``;
+       ``make check-power-sources`` (record "The chip's share of the IR
+       drop")
+   * - The mean clock insertion differs between the outlines by up to 77 ps
+       (``clk``) and 53 ps (``axil_clk``) at SS, and the two clocks of the
+       second outline lie 104 ps apart, so a chip cannot take either outline
+       with one tree.
+     - high
+     - Each tree is padded after its root buffer to one insertion, 460 ps
+       at SS and 275 ps at FF within 15 ps, finished on the global routes.
+     - sign-off goals on ``clock_arrival_*_ns``; ``make clock-skew``;
+       ``make views-insertion`` (record "One clock insertion for both
+       outlines")
+   * - The scan chains are numbered by position, so the ``axil_clk`` chain
+       is chain 7 in the base outline and chain 8 in the second, and the
+       chip's test access and patterns would differ.
+     - medium
+     - The map of index, domain and length is fixed in the pin table and
+       stitching follows it.
+     - the floorplan check's ``scan/chain[i]`` items and its second-outline
+       bad case (record "The scan chain map")

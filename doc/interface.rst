@@ -63,13 +63,13 @@ the AND of its register and its domain's synchronized reset.
      - 16
      - ``clk``, ``axil_clk``
      - north
-     - scan chain inputs
+     - scan chain inputs, bit 7 the ``axil_clk`` chain
    * - ``scan_out``
      - out
      - 16
      - ``clk``, ``axil_clk``
      - north
-     - scan chain outputs
+     - scan chain outputs, bit 7 the ``axil_clk`` chain
    * - ``cam_valid``
      - in
      - 1

@@ -576,16 +576,23 @@ Power grid
 ----------
 
 M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
-pins. The chip's M8 straps cross the M7 straps, one VDD and one VSS strap
-every 40 um of height, and those crossings are the IR-drop sources. Macros
-join the grid through M5 straps over their M4 pins. The static drop limit is
-3% per rail, with 1.5 mW per line-buffer macro and 0.5 mW per other macro.
+pins. The chip's M8 straps cross the M7 straps in VDD/VSS pairs, 2 um wide
+with a 2 um gap, one pair every 40 um of height from 20 um above the
+block's origin (integration notes, section Power), and those crossings are
+the IR-drop sources. Macros join the grid through M5 straps over their M4
+pins. The static drop limit is 3% per rail for block and chip together, of
+which the block takes at most 1.5%. Each line-buffer macro counts 1.5 mW
+and each other macro 0.5 mW, and the analysis takes nothing more for them
+from the kit's Liberty.
 
 Clock tree and scan
 -------------------
 
 The clock enters at mid-height on the west edge. The macros' clock pins join
-the register tree. The constraints set a 60 ps clock-path transition limit in
+the register tree, each near the registers' mean arrival. Both clocks of
+both outlines reach their registers at one mean insertion delay, 460 ps at
+SS and 275 ps at FF within 15 ps, so that the chip can take either outline
+with one tree: each tree is padded with buffers after its root buffer. The constraints set a 60 ps clock-path transition limit in
 every mode, and the tree is built and repaired with the slow library, because
 a tree sized at typical reaches about 90 ps at SS. The spread of the port
 registers around the mean clock arrival is budgeted at SS against 5% of the
@@ -599,7 +606,9 @@ Every flip-flop but the reset synchronizers' is a scan flip-flop, in sixteen
 chains. Each chain stays in one clock domain; each domain gets its share of
 the sixteen chains by its flip-flop count, and the chains of a domain are
 balanced to within one flip-flop. Chains are stitched by location after
-the first global placement. ``scan_en`` reaches the 12,929 scan flip-flops
+the first global placement, and the index, domain and length of each chain
+come from the pin table, so both outlines have the base outline's map
+(``axil_clk`` on chain 7). ``scan_en`` reaches the 12,929 scan flip-flops
 through a two-level tree of buffers (BUFx4 leaves for 24 flip-flops each,
 BUFx8 above them). The second global placement moves the flip-flops, so the
 tree is drawn again from their final places before repair, and repair may

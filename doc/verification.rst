@@ -204,7 +204,9 @@ fourstate`` runs the ``gaps`` run in four states from power-up and fails if
 any control output is unknown once reset has acted. The floorplan check
 (scripts/check_floorplan.py) holds the placed design to the outline,
 utilization, keep-outs, pin sides, macro orientation, routing layers, scan
-chains and the committed pin table. For the second outline it also checks
+chains and the committed pin table, whose chain map (index, domain and
+length of each of the sixteen chains) it compares with the chains traced in
+the placed layout. For the second outline it also checks
 that every north and south pin sits exactly where the base outline has it,
 that the reference pins keep the base's order and heights on the moved east
 edge, and that the east edge moved by the strip that gives 48% starting
@@ -212,6 +214,16 @@ utilization. CI shows it rejecting a bad floorplan of each outline, each on
 the items that its case lists. The block is flat, so its
 own timing is flat timing across the whole design and needs no separate
 flat run.
+
+Two more checks serve the hand-off. ``make macro-libs`` builds the SRAM
+Liberty that the sign-off reads, with the macros' own power removed so that
+only the specification's figure counts, and compares it with the kit's
+file group by group. ``make macro-libs-selftest`` (a CI step) shows the
+comparison rejecting a changed delay, a line that does not parse and a copy
+with its power left in. ``make views-insertion`` compares the clock tree
+paths of both outlines' timing models at SS and FF, within 15 ps, and
+``make views-insertion-selftest`` shows it rejecting a model whose ``clk``
+is 20 ps late.
 
 ``make input-hold`` is a report, not a check: it lists every input's hold
 slack at FF with the port drivers left out, for the integration notes, and
