@@ -182,3 +182,77 @@ without macros.
      - 0
      - 0
      - 10,753
+   * - :doc:`012-macro-power`, both outlines
+     - release 1.0 layouts, 5ebf6d4's Liberty copies
+     - power and IR only (``--only power,ir``): 60.8 and 61.6 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,420 and 10,753
+   * - :doc:`013-ir-share`, both outlines
+     - release 1.0 layouts, 2cad365's sources
+     - power and IR only: worst rail 0.92% and 0.99%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,420 and 10,753
+   * - :doc:`015-scan-chain-map`, both outlines
+     - b478a0a's stitch, before commit
+     - placement, floorplan check and scan shift
+     - +0.062 and +0.052
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`014-clock-insertion`, trial
+     - 2825b44
+     - GDS, ``--only slack,clocks,electrical``; insertion 453.7 to 464.3 ps
+     - +0.039 and +0.055
+     - 0
+     - +0.012 and +0.013
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`016-release-1.1-pqi`, first clean run
+     - e73b7c5
+     - sign-off run stopped: a padding buffer named like its net
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - :doc:`016-release-1.1-pqi`, release candidate
+     - d149c2c
+     - GDS, both outlines' whole runs SIGNOFF PASS, ``pqi`` release run PASS;
+       the models' earliest ``clk`` insertion 67 ps apart
+     - +0.039 and +0.055
+     - 0
+     - +0.012 and +0.013
+     - 0
+     - 0
+     - 10,490 and 10,548
+   * - :doc:`016-release-1.1-pqi`, release 1.1
+     - dfc1fad
+     - GDS, ``make signoff`` from a clean checkout, SIGNOFF PASS; release run
+     - +0.037
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 10,501
+   * - :doc:`017-release-1.1-pqi_rev2`, release 1.1
+     - dfc1fad
+     - GDS, ``make signoff OUTLINE=pqi_rev2`` from a clean checkout, SIGNOFF
+       PASS; release run
+     - +0.060
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,577

@@ -1,31 +1,31 @@
 name,figure,value
 pqi,bench_cycles,72494
 pqi,bench_pixels_per_cycle,1
-pqi,cell_area_um2,10419.7
+pqi,cell_area_um2,10500.6
 pqi,core_area_um2,149503
 pqi,die_area_um2,154594
 pqi,excepted_endpoints,8
 pqi,exceptions,5
-pqi,hold_slack_ns,0.013557
+pqi,hold_slack_ns,0.013625
 pqi,max_delays_ns,0.926
 pqi,period_ns,0.926
-pqi,power_mw,124.711
-pqi,setup_slack_ns,0.046943
+pqi,power_mw,60.9869
+pqi,setup_slack_ns,0.037034
 pqi,synth_cells,55987
 pqi,timed_endpoints,67227
-pqi,wire_length_um,536089
+pqi,wire_length_um,536580
 pqi_rev2,bench_cycles,72494
 pqi_rev2,bench_pixels_per_cycle,1
-pqi_rev2,cell_area_um2,10752.5
+pqi_rev2,cell_area_um2,10576.6
 pqi_rev2,core_area_um2,133895
 pqi_rev2,die_area_um2,138871
 pqi_rev2,excepted_endpoints,8
 pqi_rev2,exceptions,5
-pqi_rev2,hold_slack_ns,0.010753
+pqi_rev2,hold_slack_ns,0.013046
 pqi_rev2,max_delays_ns,0.926
 pqi_rev2,period_ns,0.926
-pqi_rev2,power_mw,125.522
-pqi_rev2,setup_slack_ns,0.033267
+pqi_rev2,power_mw,61.2222
+pqi_rev2,setup_slack_ns,0.059828
 pqi_rev2,synth_cells,55987
 pqi_rev2,timed_endpoints,67227
-pqi_rev2,wire_length_um,546700
+pqi_rev2,wire_length_um,539538
