@@ -7,9 +7,10 @@ SRAM macros inside, in one of two outlines: ``pqi``, and ``pqi_rev2``, whose
 east edge is moved west to 48% starting utilization. This note is the
 hand-off for both. It lists what the chip gets, what it must provide, and
 the figures behind both. Unless a figure names another run, it comes from
-release 1.0, commit 5a732c9: the whole sign-off run, the own checks and
+release 1.1, commit dfc1fad: the whole sign-off run, the own checks and
 ``make views`` of each outline from a clean checkout (run records "Release
-1.0, pqi" and "Release 1.0, pqi_rev2"), at SS (0.63 V, 100 C) for setup and FF for hold.
+1.1, pqi" and "Release 1.1, pqi_rev2"), at SS (0.63 V, 100 C) for setup and
+FF for hold. Release 1.0 is commit 5a732c9.
 
 Outlines
 --------
@@ -33,8 +34,8 @@ Outlines
      - 21, at the same places in both
      - 21
    * - placed cells (logic, buffers, clock tree)
-     - 69,272
-     - 73,062
+     - 70,303
+     - 70,928
    * - cell name in the views
      - ``pqi``
      - ``pqi``
@@ -106,10 +107,19 @@ divide-by-two of ``clk``, rising with every other rising edge of ``clk``.
 Every path between the two domains is timed as a synchronous path with no
 synchronizer, and the port budgets count from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore deliver both pins
-with the same edge, and must take the insertion delay below into account
-when it balances the block against its own registers.
+with the same edge.
 
-.. list-table:: Clock insertion delay at the block's registers, from an ideal pin (ps), ``make clock-skew``
+Both clocks of both outlines reach their registers at one mean insertion
+delay, which the chip's tree is built to: 460 ps at SS and 275 ps at FF,
+each within 15 ps. The reference point is the clock pin driven by a
+BUFx2_ASAP7_75t_R, as the constraints and the sign-off time it, and the
+figure is the mean arrival at the registers' clock pins. The sign-off judges
+it as goals of both outlines (``clock_arrival_CLOCK_func_SS_ns`` and
+``_FF_ns``). Each tree is padded after its root buffer to reach it (record
+"One clock insertion for both outlines"), so a chip can take either outline
+with the same tree.
+
+.. list-table:: Clock arrival at the block's registers behind the BUFx2 driver (ps), ``make clock-skew`` on the whole runs of release 1.1
    :header-rows: 1
 
    * - outline
@@ -125,84 +135,127 @@ when it balances the block against its own registers.
      - ``clk``
      - SS
      - 12,542
-     - 356.3
-     - 367.1
-     - 380.5
-     - 24.3
-     - 13.5
-   * - ``pqi``
-     - ``axil_clk``
-     - SS
-     - 391
-     - 389.0
-     - 392.3
-     - 395.8
-     - 6.7
-     - 3.4
-   * - ``pqi``
-     - ``clk``
-     - FF
-     - 12,542
-     - 213.4
-     - 222.7
-     - 230.0
-     - 16.6
-     - 7.3
-   * - ``pqi``
-     - ``axil_clk``
-     - FF
-     - 391
-     - 224.2
-     - 229.7
-     - 233.5
-     - 9.3
-     - 3.8
-   * - ``pqi_rev2``
-     - ``clk``
-     - SS
-     - 12,542
-     - 428.7
-     - 443.8
-     - 456.0
-     - 27.3
-     - 12.5
-   * - ``pqi_rev2``
-     - ``axil_clk``
-     - SS
-     - 391
-     - 334.8
-     - 339.4
-     - 343.8
-     - 9.0
-     - 4.4
-   * - ``pqi_rev2``
-     - ``clk``
-     - FF
-     - 12,542
-     - 256.6
-     - 268.1
-     - 279.6
-     - 23.1
+     - 451.4
+     - 461.5
+     - 472.9
+     - 21.5
      - 11.5
+   * - ``pqi``
+     - ``axil_clk``
+     - SS
+     - 391
+     - 456.3
+     - 460.7
+     - 463.4
+     - 7.1
+     - 2.7
+   * - ``pqi``
+     - ``clk``
+     - FF
+     - 12,542
+     - 271.1
+     - 280.5
+     - 286.4
+     - 15.3
+     - 5.9
+   * - ``pqi``
+     - ``axil_clk``
+     - FF
+     - 391
+     - 263.3
+     - 269.9
+     - 273.0
+     - 9.7
+     - 3.1
+   * - ``pqi_rev2``
+     - ``clk``
+     - SS
+     - 12,542
+     - 441.6
+     - 456.6
+     - 472.9
+     - 31.2
+     - 15.8
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - SS
+     - 391
+     - 461.3
+     - 468.7
+     - 473.5
+     - 12.2
+     - 5.1
+   * - ``pqi_rev2``
+     - ``clk``
+     - FF
+     - 12,542
+     - 264.5
+     - 274.8
+     - 285.1
+     - 20.6
+     - 9.8
    * - ``pqi_rev2``
      - ``axil_clk``
      - FF
      - 391
-     - 199.2
-     - 204.2
-     - 210.4
-     - 11.2
-     - 6.2
+     - 278.5
+     - 284.9
+     - 288.1
+     - 9.6
+     - 3.0
 
-The port registers of each clock lie within the spread above of their
-mean, against a budget of 46.3 ps. In ``pqi`` the mean arrivals of the two
-pins differ by 25.2 ps at SS (``axil_clk`` later) and 7.0 ps at FF; in
-``pqi_rev2`` by 104.4 ps at SS (``clk`` later) and 63.9 ps
-at FF. The block times every crossing with these arrivals, from one edge at
-both pins, so the chip must deliver ``clk`` and ``axil_clk`` to the pins
-with the same edge; a chip that skews them against each other moves the
-crossing paths' margins and must time them against the models. In scan
-shift both pins carry the same 100 MHz scan clock.
+At TT the means are 346.0 and 338.7 ps in ``pqi`` and 340.4 and 351.5 ps in
+``pqi_rev2`` (``clk`` and ``axil_clk``). The port registers of each clock lie
+within the spread above of their mean, against a budget of 46.3 ps. The
+macros' clock pins hang on the ``clk`` tree near the registers' mean: at SS
+they lie at 447.8 to 472.5 ps in ``pqi`` and 446.2 to 478.5 ps in
+``pqi_rev2``.
+
+The timing models (``make views``) are written with no driver on the clock
+pins, so their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+count from the pin itself and leave the BUFx2's delay out. That delay is
+about 22 ps at SS and 9 ps at FF: in a timer session on the whole run's
+parasitics of ``pqi``, with the late derate, the mean arrival of ``clk`` was
+495.1 ps with the constraints' port drivers and 471.6 ps with the clocks
+and derates alone at SS, and 299.7 and 290.0 ps at FF (a one-off session,
+not a make target). A
+chip that drives the pins through its own buffers adds their delay to the
+models' arcs. Read at the slew that the BUFx2 gives the pin, the arcs are
+the earliest and latest register arrival from the pin.
+``make views-insertion`` compares both outlines' models:
+
+.. code-block:: text
+
+   clock insertion SS: clock tree paths at the slew of a BUFx2_ASAP7_75t_R, outlines within 15 ps
+     outline   clock     slew_ps driver_ps  min_ps  max_ps
+     pqi       clk          33.8      35.3   422.7   469.8
+     pqi       axil_clk     35.1      35.8   433.3   458.1
+     pqi_rev2  clk          34.3      35.4   416.5   472.5
+     pqi_rev2  axil_clk     34.0      35.3   434.3   466.3
+     clk min: 6.2 ps between outlines
+     clk max: 2.7 ps between outlines
+     axil_clk min: 1.0 ps between outlines
+     axil_clk max: 8.2 ps between outlines
+   PASS clock insertion SS
+   clock insertion FF: clock tree paths at the slew of a BUFx2_ASAP7_75t_R, outlines within 15 ps
+     outline   clock     slew_ps driver_ps  min_ps  max_ps
+     pqi       clk          15.2      17.2   258.1   284.9
+     pqi       axil_clk     15.7      17.5   253.0   269.7
+     pqi_rev2  clk          15.4      17.3   252.4   293.7
+     pqi_rev2  axil_clk     15.3      17.3   265.6   284.1
+     clk min: 5.7 ps between outlines
+     clk max: 8.9 ps between outlines
+     axil_clk min: 12.7 ps between outlines
+     axil_clk max: 14.3 ps between outlines
+   PASS clock insertion FF
+
+The block times every crossing between the clocks with these arrivals, from
+one edge at both pins. In ``pqi_rev2`` the worst ``clk`` to ``axil_clk``
+hold slack at FF was 37.5 ps in release 1.0, when ``clk`` arrived 63.9 ps
+after ``axil_clk``, and is 41.6 ps now that ``clk`` arrives 10.1 ps before
+it (52.8 ps in ``pqi``). A chip that skews the pins against each other
+moves the crossing paths' margins and must time them against the models.
+In scan shift both pins carry the same 100 MHz scan clock.
 
 Resets
 ------
@@ -237,77 +290,76 @@ turns them into the budgets' terms:
    * - camera stream in
      - 330
      - ``cam_valid``
-     - 184.1
-     - ``cam_valid``
-     - 235.9
+     - 130.6
+     - ``cam_data[20]``
+     - 231.3
    * - reference stream in
      - 330
-     - ``ref_data[0]``
-     - 213.6
-     - ``ref_data[22]``
-     - 251.2
+     - ``ref_data[19]``
+     - 209.6
+     - ``ref_data[14]``
+     - 201.6
    * - ``ref_ready`` out
      - 330
      - ``ref_ready``
-     - 184.3
+     - 183.9
      - ``ref_ready``
-     - 178.1
+     - 221.6
    * - ``rec_tready`` in
      - 460
      - ``rec_tready``
-     - 22.7
+     - 19.6
      - ``rec_tready``
-     - 42.6
+     - 54.3
    * - record stream out
      - 460
      - ``rec_tvalid``
-     - 151.4
-     - ``rec_tdata[62]``
-     - 158.7
+     - 129.9
+     - ``rec_tvalid``
+     - 77.9
    * - AXI4-Lite in
      - 1,020 (``axil_clk``)
      - ``axil_awaddr[7]``
-     - 457.9
-     - ``axil_wstrb[1]``
-     - 470.5
+     - 464.4
+     - ``axil_wdata[21]``
+     - 424.5
    * - AXI4-Lite out
      - 1,020 (``axil_clk``)
      - ``axil_rdata[5]``
-     - 478.5
-     - ``axil_rdata[9]``
-     - 498.4
+     - 482.8
+     - ``axil_rdata[25]``
+     - 462.4
    * - scan in
      - 330
+     - ``scan_in[10]``
+     - 234.2
      - ``scan_in[11]``
-     - 258.8
-     - ``scan_in[14]``
-     - 222.2
+     - 233.4
    * - scan out
      - 330
-     - ``scan_out[5]``
-     - 315.6
-     - ``scan_out[7]``
-     - 192.4
+     - ``scan_out[8]``
+     - 265.5
+     - ``scan_out[8]``
+     - 214.5
 
 The margin is the period less 30 ps of uncertainty, less the budget, the
 BUFx2 driver and the model's setup or clock-to-output (times 1.05), with the
 mean arrival taken into account. Against the block's own timing under its
-constraints the margins are off by -8.2 to +43.8 ps in ``pqi`` and -1.9 to
-+30.1 ps in ``pqi_rev2``: mostly pessimistic, because the driver here sees
-the pin's whole capacitance, but up to 8.2 ps optimistic on a scan output.
-The tightest, ``rec_tready``, fans out to the output register of the
-record stream, and has 43.9 ps (``pqi``) and 63.9 ps (``pqi_rev2``) under
-the block's own constraints. No port path starts or ends at a macro, so
-none of these rests on the macros' typical-only views. In shift mode every
-port fits its 3 ns budget with over 3.2 ns to spare.
+constraints the margins are off by -5.6 to +50.7 ps in ``pqi`` and -2.9 to
++36.7 ps in ``pqi_rev2``: mostly pessimistic, because the driver here sees
+the pin's whole capacitance, but up to 5.6 ps optimistic. The tightest,
+``rec_tready``, fans out to the output register of the record stream, and
+has 40.2 ps (``pqi``) and 74.9 ps (``pqi_rev2``) under the block's own
+constraints. No port path starts or ends at a macro, so none of these rests
+on the macros' typical-only views. In shift mode every port fits its 3 ns
+budget with over 3.2 ns to spare.
 
 The 0 ps minimum input delay holds only with the BUFx2 driver that the
 constraints assume. With ideal drivers (``make input-hold``, at FF), inputs
-miss hold by up to 6.0 ps in ``pqi`` (six pins: ``ref_data[8]``,
-``ref_data[34]``, ``scan_in[10]``, ``cam_sol``, ``ref_data[2]``,
-``ref_data[15]``) and 4.3 ps in ``pqi_rev2`` (five pins, worst
-``cam_sof``). The chip must drive every input through at least a BUFx2 or
-the equivalent delay.
+miss hold by up to 2.8 ps in ``pqi`` (``ref_data[29]`` alone) and 3.1 ps in
+``pqi_rev2`` (``cam_sof``, ``axil_araddr[7]`` by 1.3 ps and
+``axil_araddr[2]`` by 0.7 ps). The chip must
+drive every input through at least a BUFx2 or the equivalent delay.
 
 Test
 ----
@@ -322,19 +374,22 @@ clock domain:
    * - chains
      - domain
      - flip-flops per chain
-   * - ``scan_in[7]`` to ``scan_out[7]`` in ``pqi``, ``scan_in[8]`` to
-       ``scan_out[8]`` in ``pqi_rev2``
+   * - ``scan_in[7]`` to ``scan_out[7]``
      - ``axil_clk``
      - 389
-   * - the other fifteen
+   * - ``scan_in[0:6]`` to ``scan_out[0:6]``, ``scan_in[8:15]`` to
+       ``scan_out[8:15]``
      - ``clk``
      - 836
 
-The chains are stitched by location in each outline, so the ``axil_clk``
-chain has a different index in the two (floorplan check of runs 010 and
-011). Both clock pins carry the same scan clock in shift, so this changes
-the pattern files, which are made for each outline's netlist anyway, and
-not the tester's timing.
+The chip's test access and the pattern set address the chains by index, so
+this map is part of the pins' contract and is the same in both outlines. It
+is fixed in the pin table (flow/pins.csv, one row per chain after the
+pins), stitching takes each domain's indexes from it, and the floorplan
+check traces every chain of the placed layout and compares its index,
+domain and length with the table (records "The scan chain map" and both
+"Release 1.1" records). In release 1.0 the ``axil_clk`` chain was chain 8
+in ``pqi_rev2``.
 
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
@@ -348,47 +403,81 @@ Power
 
 The block's grid ends on M7: vertical straps 0.544 um wide at a 5.4 um
 pitch, alternating VDD and VSS, which are the block's supply pins in the
-LEF. M8 and M9 are left to the chip, whose horizontal M8 straps must cross
-the M7 straps over the block's full height. The IR-drop analysis assumes the
-chip feeds the M7 straps where its M8 straps cross them, VDD every 40 um of
-height from y = 20 um and VSS every 40 um from y = 40 um (the power sources
-of each outline's sign-off configuration, generated from its final DEF).
+LEF. M8 and M9 are left to the chip. The chip must cross the block with
+horizontal M8 straps over its full height in this pattern, fed from M9:
 
-.. list-table:: Static IR drop on the workload run
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - straps
+     - on M8, running east-west across the whole block, 2 um wide
+   * - rails
+     - in VDD/VSS pairs with a 2 um gap, VDD to the south
+   * - pitch and phase
+     - one pair every 40 um of height, the first pair's centre 20 um above
+       the block's origin, so VDD at y = 18 + 40k um and VSS at
+       y = 22 + 40k um
+   * - share of M8
+     - 10% over the block
+   * - connection
+     - vias to every M7 strap of the same net that they cross
+
+The pattern treats both rails alike: their straps lie 4 um apart, so
+neither rail is fed further from the south band, where the small macros
+sit. The IR-drop analysis feeds the block at the centre of every such
+crossing (the power sources of each outline's sign-off configuration,
+generated from its final DEF and checked against it by
+``make check-power-sources``), so its figures hold for the chip's grid only
+if that grid provides these straps. The drop in the chip's grid adds to the
+block's, and the block keeps to half of the 3% limit on each rail.
+
+.. list-table:: Static IR drop on the workload run, release 1.1
    :header-rows: 1
 
    * - outline
      - rail
      - drop in the block
+     - worst point
      - share of the 3% limit
      - left to the chip grid
    * - ``pqi``
      - VDD
-     - 0.96%
-     - 32%
-     - 2.04%
+     - 0.92% (6.47 mV)
+     - ``clkbuf_leaf_309_clk`` at (40.3, 405.8) um
+     - 31%
+     - 2.08%
    * - ``pqi``
      - VSS
-     - 2.15%
-     - 72%
-     - 0.85%
+     - 0.61% (4.27 mV)
+     - ``macro_clock_trim_buffer_5_1`` at (27.5, 567.5) um
+     - 20%
+     - 2.39%
    * - ``pqi_rev2``
      - VDD
-     - 1.01%
-     - 34%
-     - 1.99%
+     - 1.06% (7.44 mV)
+     - ``u_linebuf._4396_`` at (40.4, 402.0) um
+     - 35%
+     - 1.94%
    * - ``pqi_rev2``
      - VSS
-     - 2.51%
-     - 84%
-     - 0.49%
+     - 0.55% (3.86 mV)
+     - ``macro_clock_buffer_6_0`` at (31.9, 405.0) um
+     - 18%
+     - 2.45%
 
-The worst VSS drop lies at a macro in the band along the south edge in
-both outlines. Power is 124.7 mW (``pqi``) and 125.5 mW
-(``pqi_rev2``) on the workload run at TT, of which 91.1 mW are the macros.
-It counts each line-buffer macro at 1.5 mW and each other macro at 0.5 mW,
-the specification's figures, because the macros' Liberty carries no power,
-so the power and the drop are estimates.
+Power is 61.0 mW (``pqi``) and 61.2 mW (``pqi_rev2``) on the workload run at
+TT. Of it, 27.2 mW are counted in the macros: the specification's 1.5 mW
+for each line-buffer macro and 0.5 mW for each other one (26.5 mW), plus the
+switching power of the nets that the macros drive (0.68 mW in ``pqi``). The sign-off
+reads the macros' timing from the kit's Liberty but their power from the
+specification alone, since the kit's files carry internal power and leakage
+of their own (about 3.0 mW a macro) which would count it twice (record
+"Macro power from the specification"). The macros' figures have no activity
+behind them, so the power and the drop are estimates. Release 1.0 reported
+124.7 and 125.5 mW, with 91.1 mW in the macros, and a VSS drop of 2.15% and
+2.51%.
 
 Views
 -----
@@ -437,7 +526,8 @@ corners, so arcs through them are estimates.
 The models' clock-to-output and clock-tree arcs carry no on-chip variation,
 while their setup and hold values include it. The chip must apply its own
 cell derate to the ``pqi`` instance (the block uses 0.95 and 1.05).
-Without it, ``ref_ready`` reads 636 ps at SS where the block has 668 ps.
+Without it, ``ref_ready`` read 636 ps at SS where the block had 668 ps in
+release 1.0.
 
 What is read back: the GDS (top cell and outline, in KLayout); the LEF,
 compared with the DEF pin by pin and then placed in an empty top whose M8
@@ -447,12 +537,14 @@ with the netlist and SPEF; each model, in a top with the LEF, giving every
 port's slack within 2 ps of the block's own at the same corner and mode.
 The SPEF is not compared with the sign-off extraction, and the views' GDS
 is not checked for DRC or LVS again. ``make views-selftest`` shows each
-read-back check failing on a bad view.
+read-back check failing on a bad view. Once both outlines' views are
+written, ``make views-insertion`` compares their clock insertion (section
+Clocks).
 
 Outlines compared
 -----------------
 
-.. list-table:: Release 1.0, runs 010 and 011
+.. list-table:: Release 1.1, records "Release 1.1, pqi" and "Release 1.1, pqi_rev2"
    :header-rows: 1
 
    * - figure
@@ -463,46 +555,47 @@ Outlines compared
      - 138,871 um2
    * - starting and placed utilization
      - 43.0%, 44.9%
-     - 48.0%, 50.3%
+     - 48.0%, 50.1%
    * - placed cells, cell area
-     - 69,272, 10,420 um2
-     - 73,062, 10,753 um2
+     - 70,303, 10,501 um2
+     - 70,928, 10,577 um2
    * - setup slack, SS
-     - +46.9 ps
-     - +33.3 ps
+     - +37.0 ps
+     - +59.8 ps
    * - hold slack, FF
      - +13.6 ps
-     - +10.8 ps (into a macro, an estimate)
+     - +13.0 ps
    * - worst max slew, SS
-     - 257.8 ps of 320
-     - 256.0 ps of 320
+     - 271.8 ps of 320
+     - 275.1 ps of 320
    * - clock-path slew, own check, SS
      - 44.5 ps of 60
-     - 45.8 ps of 60
-   * - ``clk`` mean insertion, SS
-     - 367.1 ps
-     - 443.8 ps
+     - 44.3 ps of 60
+   * - mean insertion at SS, ``clk`` and ``axil_clk``
+     - 461.5 ps, 460.7 ps
+     - 456.6 ps, 468.7 ps
    * - tightest port margin, SS model
-     - 22.7 ps (``rec_tready``)
-     - 42.6 ps (``rec_tready``)
+     - 19.6 ps (``rec_tready``)
+     - 54.3 ps (``rec_tready``)
    * - input hold with ideal drivers, FF
-     - -6.0 ps (``ref_data[8]``)
-     - -4.3 ps (``cam_sof``)
+     - -2.8 ps (``ref_data[29]``)
+     - -3.1 ps (``cam_sof``)
    * - IR drop, VDD and VSS
-     - 0.96%, 2.15%
-     - 1.01%, 2.51%
+     - 0.92%, 0.61%
+     - 1.06%, 0.55%
    * - power, workload at TT
-     - 124.7 mW
-     - 125.5 mW
+     - 61.0 mW
+     - 61.2 mW
    * - wire length
-     - 536,089 um
-     - 546,700 um
+     - 536,580 um
+     - 539,538 um
    * - ``axil_clk`` scan chain
      - 7
-     - 8
+     - 7
 
-The narrower outline packs the same logic into 10% less core: it has 5%
-more cells, mostly repair buffers, 2% more wire, a 13.6 ps smaller setup
-margin, a ``clk`` tree 77 ps deeper at SS, and 0.36 points more VSS drop,
-whose worst point moves from a blob-table macro to the record FIFO's macro
-by the south-east corner.
+The narrower outline packs the same logic into 10% less core. With the
+padded trees and the new stitch it now has 0.9% more cells than the base,
+0.6% more wire and 22.8 ps more setup margin, and its clock trees reach the
+registers within 8 ps of the base's. Its worst VDD drop is 0.14 points
+higher, at the same spot as the base's, 40 um from the west edge at
+mid-height.

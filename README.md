@@ -9,45 +9,55 @@ outlines: `pqi`, and `pqi_rev2`, whose east edge is moved 21.3 um west.
 
 <img src="doc/images/pqi_final.png" alt="routed pqi" height="400"> <img src="doc/images/pqi_rev2_final.png" alt="routed pqi_rev2" height="400">
 
-The routed blocks of release 1.0 (`make final-picture`, commit 5a732c9),
+The routed blocks of release 1.1 (`make final-picture`, commit dfc1fad),
 `pqi` on the left and `pqi_rev2` on the right: four columns of line-buffer
 macros under the north edge, the filters and the register block in the
 centre channel, and the blob extractor with its five small macros in the
 south band. The congestion picture of the base's global route is
 doc/images/pqi_congestion.png (`make congestion-picture`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5a732c9. From a clean checkout of it, with an empty
+Release 1.1 is commit dfc1fad. From a clean checkout of it, with an empty
 build folder, `make signoff`, `make signoff OUTLINE=pqi_rev2`, `make views`
 for both outlines and `signoff run signoff/NAME.toml --release` for both
-ran (run records "Release 1.0, pqi" and "Release 1.0, pqi_rev2" in runs/).
+ran (run records "Release 1.1, pqi" and "Release 1.1, pqi_rev2" in runs/).
 
-**Not signed off against the current limits.** The specification's limits
-now hold the block to half of the 3% IR-drop limit on each rail (1.5%),
-leaving the other half to the chip's grid. Release 1.0 drops 2.15% (`pqi`)
-and 2.51% (`pqi_rev2`) on VSS, so both outlines miss that goal, which stands
-in the sign-off list of open items (signoff/pending) until release 1.1.
+**Both outlines are signed off against the current limits.** The whole
+sign-off run ends in SIGNOFF PASS for `pqi` and for `pqi_rev2`, with the
+goal of 1.5% on each rail's IR drop and the goals on the clock insertion,
+and so does the release run of each. Every own check and its self-test
+passes on both, the hand-off views of both are written and read back, and
+`make views-insertion` finds the two outlines' timing models within 15 ps
+of each other in clock insertion at SS and FF. The sign-off list of open
+items is empty. The RTL is frozen at commit de48e4e (specification, section
+RTL freeze), and `git diff de48e4e dfc1fad -- rtl` is empty.
 
-Against the limits of its own day, release 1.0 was signed off: the whole
-sign-off run ended in SIGNOFF PASS
-for `pqi` and for `pqi_rev2`, and so did the release run of each;
-every own check (scan shift, clock-path slew, clock skew and insertion,
-scan-enable tree, SLVT share, the floorplan check with its bad cases) and
-every own check's self-test passed on both; the hand-off views of both were
-written and read back. The RTL is frozen at commit de48e4e (specification, section RTL freeze).
+### Changed since release 1.0
+
+Release 1.0 is commit 5a732c9 (run records "Release 1.0, pqi" and "Release
+1.0, pqi_rev2"). Pins and outline are unchanged (floorplan check), and so
+are the RTL and the testbench (the lock).
+
+| item | release 1.0 | release 1.1 | record |
+| --- | --- | --- | --- |
+| macro power | the kit's Liberty power (3.0 mW a macro) counted on top of the specification's figure: macros 91.1 mW, total 124.7 mW (`pqi`) | the specification's figure alone (26.5 mW for 21 macros) plus the switching of the nets they drive: macros 27.2 mW, total 61.0 mW (`pqi`), 61.2 mW (`pqi_rev2`) | "Macro power from the specification" |
+| IR drop, share of the 3% limit | VSS 2.15% (`pqi`) and 2.51% (`pqi_rev2`), assuming the chip's first VSS strap 40 um up | at most 0.92% (`pqi`) and 1.06% (`pqi_rev2`) against a goal of 1.5% a rail, from the chip's M8 straps in VDD/VSS pairs every 40 um | "The chip's share of the IR drop" |
+| clock insertion, mean at SS | `clk` 367.1 and 443.8 ps, `axil_clk` 392.3 and 339.4 ps (`pqi`, `pqi_rev2`) | every clock 456.6 to 468.7 ps at SS and 269.9 to 284.9 ps at FF, goals 460 and 275 ps within 15 ps, and the macros within 22 ps of their registers | "One clock insertion for both outlines" |
+| scan chain map | `axil_clk` on chain 7 (`pqi`) or 8 (`pqi_rev2`) | chain 7 in both, fixed in the pin table | "The scan chain map" |
 
 What the sign-off does not cover, and what the chip must know:
 
-- The SRAM macros have typical-only timing views and no power in their
-  Liberty, so slack on paths through them (the worst hold path of
-  `pqi_rev2` ends at one), the power and the IR drop are estimates.
+- The SRAM macros have typical-only timing views, and their power is the
+  specification's figure with no activity behind it (the kit's Liberty
+  power is removed, record "Macro power from the specification"), so slack
+  on paths through them, the power and the IR drop are estimates.
 - The DRC deck ran on the windows that the sign-off command draws (311 of
   1,554 for `pqi`, 282 of 1,406 for `pqi_rev2`). The kit has no LVS deck:
   the GDS's metal and vias were traced to the cells' pins, and no device was
   extracted.
 - The equivalence of the RTL and the routed netlist rests on random
-  simulation for 1,494 (`pqi`) and 1,495 (`pqi_rev2`) of 40,190 compare
+  simulation for 1,498 (`pqi`) and 1,490 (`pqi_rev2`) of 40,190 compare
   points.
 - At a release only the design's own bench of twelve runs counts, and three
   mutants survive it: the reset term of the command-edge detector, which
@@ -56,42 +66,44 @@ What the sign-off does not cover, and what the chip must know:
   cannot be seen at the ports, and the design review's table of mutant
   survivors records that neither piece of logic is needed. The mutant
   checks pass at 93.3% and 95.0% against limits of 85% and 70%.
-- With ideal drivers, inputs miss hold at FF by up to 6.0 ps (`pqi`) and
-  4.3 ps (`pqi_rev2`): the chip must drive every input through at least a
-  BUFx2 (integration notes, section Port timing).
-- The scan chain of `axil_clk` is chain 7 in `pqi` and chain 8 in
-  `pqi_rev2`.
+- With ideal drivers, inputs miss hold at FF by up to 2.8 ps (`pqi`, one
+  input) and 3.1 ps (`pqi_rev2`, three inputs): the chip must drive every
+  input through at least a BUFx2 (integration notes, section Port timing).
+- The IR drop assumes the chip's M8 straps of the integration notes
+  (section Power); a chip grid with fewer or narrower straps over the block
+  must be checked against the block's supply pins.
 
 ## Targets
 
-Every figure is from commit 5a732c9: the whole sign-off run of each outline
+Every figure is from commit dfc1fad: the whole sign-off run of each outline
 (`build/signoff/NAME-full`, recorded in runs/signoff.csv), the own checks and
-`make views` of the same `make signoff`, from a clean checkout (runs 010 and
-011 in runs/). Figures are at SS, 0.63 V, 100 C unless stated.
+`make views` of the same `make signoff`, from a clean checkout (records
+"Release 1.1, pqi" and "Release 1.1, pqi_rev2" in runs/). Figures are at
+SS, 0.63 V, 100 C unless stated.
 
 | target | limit | `pqi` | `pqi_rev2` | run |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +46.9 ps worst slack (TT +164.8, FF +222.1) | +33.3 ps (TT +172.9, FF +226.6) | whole sign-off, slack |
-| hold | 8 ps uncertainty, at FF | +13.6 ps | +10.8 ps (into a macro, estimate) | whole sign-off, slack |
-| scan shift and capture | 10 ns, 3 ns budgets | setup +3,335 ps, hold +34.3 ps at SS | setup +3,339 ps, hold +33.9 ps at SS | whole sign-off, slack |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +37.0 ps worst slack (TT +163.8, FF +221.9) | +59.8 ps (TT +181.6, FF +235.9) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +13.6 ps | +13.0 ps | whole sign-off, slack |
+| scan shift and capture | 10 ns, 3 ns budgets | setup +3,348 ps, hold +34.1 ps at SS | setup +3,311 ps, hold +33.5 ps at SS | whole sign-off, slack |
 | AXI4-Lite clock | 1.852 ns, divided from `clk` | timed with `clk`, included above | included above | whole sign-off |
-| max slew and load | 320 ps, 23.04 fF | 257.8 ps, 11.0 fF | 256.0 ps, 11.8 fF | whole sign-off, electrical |
-| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 22.7 ps (`rec_tready`) | met; 42.6 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), `make views` |
-| port register spread | 5% of the period (46.3 ps) | `clk` 13.5 ps, `axil_clk` 3.4 ps | `clk` 12.5 ps, `axil_clk` 4.4 ps | `make clock-skew` |
-| clock insertion, `clk` and `axil_clk` | none (given to the chip) | 367.1 and 392.3 ps mean, skew 24.3 and 6.7 ps | 443.8 and 339.4 ps mean, skew 27.3 and 9.0 ps | `make clock-skew` |
-| clock-path slew | 60 ps at every corner and mode | 44.5 / 36.4 / 33.4 ps at SS / TT / FF, both modes | 45.8 / 36.4 / 33.4 ps, both modes | `make clock-slew` |
-| scan-enable tree | 320 ps slew | 176.8 / 121.1 / 93.4 ps at SS / TT / FF; widest net 229.3 um, load 50.0 fF at SS | 151.7 / 124.5 / 112.6 ps; widest net 202.3 um, load 52.4 fF at SS (before the regroup, in the record "M7 pitch and the scan-enable tree": 750.7 ps, 773.5 um) | `make scan-enable` |
+| max slew and load | 320 ps, 23.04 fF | 271.8 ps, 11.7 fF | 275.1 ps, 11.7 fF | whole sign-off, electrical |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 19.6 ps (`rec_tready`) | met; 54.3 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), `make views` |
+| port register spread | 5% of the period (46.3 ps) | `clk` 11.5 ps, `axil_clk` 2.7 ps | `clk` 15.8 ps, `axil_clk` 5.1 ps | `make clock-skew` |
+| clock insertion, mean | 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines | `clk` 461.5 and 280.5 ps, `axil_clk` 460.7 and 269.9 ps (SS and FF); skew 21.5 and 7.1 ps at SS | `clk` 456.6 and 274.8 ps, `axil_clk` 468.7 and 284.9 ps; skew 31.2 and 12.2 ps | whole sign-off, goals; `make clock-skew` |
+| clock-path slew | 60 ps at every corner and mode | 44.5 / 36.2 / 33.2 ps at SS / TT / FF, both modes | 44.3 / 36.7 / 33.6 ps, both modes | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 176.7 / 121.1 / 93.3 ps at SS / TT / FF; widest net 229.3 um, load 50.0 fF at SS | 159.6 / 124.7 / 110.8 ps; widest net 193.6 um, load 55.0 fF at SS | `make scan-enable` |
 | throughput | 1 pixel per cycle | 1.0 (workload run) | 1.0 | whole sign-off, bench |
-| cells | about 52,000 | 55,987 synthesized (`KERNEL_TAPS` = 9); 69,272 placed | 55,987; 73,062 placed | whole sign-off, size |
+| cells | about 52,000 | 55,987 synthesized (`KERNEL_TAPS` = 9); 70,303 placed | 55,987; 70,928 placed | whole sign-off, size |
 | SRAM macros | 21 | 21 | 21 | whole sign-off, macros |
-| SLVT share | at most 32% | 13.0% routed | 10.7% routed | `make vt-share` |
+| SLVT share | at most 32% | 11.9% routed | 14.7% routed | `make vt-share` |
 | outline | 3.6 : 1 at 43%; second outline at 48% | die 209.196 x 738.990 um (154,594 um2, goal 154,600), 43.0% at start | die 187.920 x 738.990 um (138,871 um2, goal 138,900), 48.0% at start | whole sign-off, goals; floorplan check |
 | pins | frozen at hand-off | 290, as in flow/pins.csv | 290, north and south as in `pqi`, reference pins on the moved edge | floorplan check |
-| static IR drop | 3% per rail | VDD 0.96%, VSS 2.15% (estimate) | VDD 1.01%, VSS 2.51% (estimate) | whole sign-off, ir |
-| power | | 124.7 mW, workload run at TT (estimate) | 125.5 mW (estimate) | whole sign-off, power |
+| static IR drop | 3% per rail; the block 1.5% | VDD 0.92%, VSS 0.61% (estimate) | VDD 1.06%, VSS 0.55% (estimate) | whole sign-off, ir and goals |
+| power | | 61.0 mW, workload run at TT (estimate) | 61.2 mW (estimate) | whole sign-off, power |
 | signal layers | M1 to M7 | M2 to M7, nothing above | M2 to M7 | whole sign-off, routing |
 | DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | clean; clean | whole sign-off, drc and lvs |
-| scan | 16 chains, balanced per domain | 15 x 836 (`clk`), 1 x 389 (`axil_clk`); 964 shift cycles | the same | floorplan check, `make scan-shift` |
+| scan | 16 chains, balanced per domain, one map for both outlines | 15 x 836 (`clk`), 1 x 389 (`axil_clk`, chain 7); 964 shift cycles | the same | floorplan check, `make scan-shift` |
 | coverage | 90% of lines and branches | 99.7% and 98.2% (own bench alone) | the same | whole sign-off, coverage |
 | mutants | 85% of all, 70% in control | 93.3% and 95.0% (own bench alone) | the same | whole sign-off, mutants |
 
@@ -107,13 +119,15 @@ tools, their versions and the step each one runs are listed in tools/.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's cases, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, the floorplan check and its bad case, and the four-state run |
+| `make ci` | the test command: the model's cases, the macro Liberty and its self-test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, the floorplan check and its bad case, and the four-state run |
 | `make sim` | every testbench run in the simulator (`RUN=name` for one) |
 | `make synth`, `make place`, `make final` | synthesis; floorplan, placement and scan stitching; clock tree, routing, the post-route repair, fill and GDS |
 | `make signoff` | the layout to GDS, the floorplan and power-source checks, the whole recorded sign-off run, every own check and their self-test |
 | `make checks`, `make checks-selftest` | the own checks on the final layout with the whole run's parasitics: scan shift, clock-path slew, skew and insertion delay, the scan-enable tree, SLVT share; and each of them failing on a bad input |
 | `make views`, `make views-selftest` | the hand-off views (GDS, LEF, Liberty models per mode and corner, netlists, SPEF, SDC), each read back; and each read-back failing on a bad view |
 | `make input-hold` | a report of input hold at FF with ideal port drivers |
+| `make macro-libs`, `make macro-libs-selftest` | the SRAM Liberty that the sign-off reads, without the macros' own power, compared with the kit's timing; and the comparison failing on bad copies |
+| `make views-insertion`, `make views-insertion-selftest` | both outlines' timing models compared for clock insertion at SS and FF (after `make views` of each); and the comparison failing on a late model |
 | `make final-picture`, `make congestion-picture` | the routed layout and the global route's congestion |
 | `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
