@@ -231,7 +231,7 @@ after ``rst_n`` for the others.
      - ID
      - RO
      - 31:0
-     - 0x5051_4901
+     - 0x5051_4902
      - block identifier and revision
    * - 0x004
      - CTRL
@@ -271,6 +271,13 @@ after ``rst_n`` for the others.
      - 7:0 L, 15:8 RG, 23:16 BY
      - 0
      - score weights, unsigned
+   * - 0x01C
+     - MIN_AREA
+     - S
+     - 7:0
+     - 0
+     - a strong blob whose area is below this is not reported; bits 31:8
+       read 0
    * - 0x040 + 4 (5 ch + k)
      - KERNEL[ch][k]
      - S
@@ -307,7 +314,7 @@ after ``rst_n`` for the others.
      - RO
      - 31:0
      - 0
-     - strong blobs dropped because the record FIFO was full
+     - reported blobs dropped because the record FIFO was full
    * - 0x114
      - RECORDS
      - RO
@@ -329,7 +336,22 @@ after ``rst_n`` for the others.
 
 The reset values of the settings give an identity kernel, zero weights and
 thresholds that no pixel reaches, so a block that has not been set up
-reports nothing.
+reports nothing. MIN_AREA resets to 0, which reports every strong blob.
+
+MIN_AREA is a staging register like WEIGHTS. Its byte is written when
+``axil_wstrb[0]`` is set, a write while STATUS.PENDING is set is refused with
+SLVERR, and the commit copies it with the rest of the active bank. A blob is
+*reported* (sent as a record) if it is strong and its area, saturated at
+:math:`2^{24}-1`, is at least MIN_AREA. A blob that is not reported takes no
+FIFO slot, is counted in neither FIFO_OVERFLOW nor RECORDS, and frees its
+label as a weak blob does. Every blob is judged with the MIN_AREA of the
+frame that its rows belong to, also when it closes after the next frame has
+started. The specification (section Minimum area) gives the shortest frame
+for which that holds.
+
+Revision 2 of the block (ID 0x5051_4902) added MIN_AREA. Release 1.1 of
+the block reads ID 0x5051_4901 and has no register at 0x01C, so a read or a
+write there returns SLVERR, and every strong blob is reported.
 
 Where requests meet
 -------------------
@@ -367,7 +389,26 @@ Where requests meet
    * - two blobs close in one cycle's reach of the record FIFO
      - records are written one every four cycles; the order is free
    * - a strong blob closes while the record FIFO is full
-     - the record is dropped and FIFO_OVERFLOW counts it
+     - if its area is at least MIN_AREA, the record is dropped and
+       FIFO_OVERFLOW counts it; a smaller blob is not counted
+   * - a write of MIN_AREA while STATUS.PENDING is set
+     - ignored, SLVERR; the MIN_AREA that is committed is unchanged
+   * - MIN_AREA written and committed while blobs of earlier frames are
+       still open
+     - they are judged with the MIN_AREA of their own frame; the new value
+       applies from the first frame that the commit takes
+   * - a commit with a new MIN_AREA at frame *f*, none at frame *f+1*, and a
+       blob of frame *f+1* that closes after the first row of frame *f+2*
+     - the blob is judged with the MIN_AREA committed at frame *f*
+   * - MIN_AREA changes while frame indexes wrap past 255
+     - no effect on the choice: a blob of the newest frame uses that frame's
+       value and any other open blob uses the previous frame's
+   * - ``axil_rst_n`` alone with MIN_AREA set
+     - the staging MIN_AREA returns to 0; the active value and the blob
+       unit's copies keep theirs until the next commit takes effect
+   * - ``rst_n`` alone with MIN_AREA set
+     - the active value and the blob unit's copies return to 0, so strong
+       blobs are reported at every area; the staging value is kept
    * - a camera pixel and its reference arrive in the same cycle
      - they are paired; the reference FIFO passes a pixel through in its
        own latency

@@ -31,14 +31,14 @@ For each camera pixel the block
    score, and compares it with a low and a high threshold,
 4. joins pixels at or above the low threshold into runs and runs into blobs
    (8-connected across rows), accumulating area, bounding box and summed score,
-5. sends a 128-bit record for each blob that closes and holds at least one
-   pixel at or above the high threshold.
+5. sends a 128-bit record for each blob that closes, holds at least one
+   pixel at or above the high threshold and covers at least MIN_AREA pixels.
 
 The web moves at 305 m/min and the camera has 1,200 dpi, which gives a line
 rate of 240 kHz. At 1.08 GHz that is 4,500 core cycles per line for 4,096
 pixels, so the camera is idle for at least 404 cycles of every line.
 
-The settings (kernel, weights, thresholds, active width) are written over a
+The settings (kernel, weights, thresholds, active width, minimum area) are written over a
 32-bit AXI4-Lite port into staging registers and take effect at the next
 frame start after software sets the commit bit.
 
@@ -286,7 +286,8 @@ Score (``u_score``)
 with 8-bit unsigned weights. The squares are at most :math:`2^{28}` and the
 weighted sum fits 38 bits. A pixel is *weak* if ``s >= THRESH_LOW`` and
 *strong* if ``s >= THRESH_HIGH``. The stage passes on the score, both flags,
-and the pixel's column, row and frame index.
+the pixel's column, row and frame index, and a flag that marks the first
+pixel of a new settings epoch.
 
 Blobs (``u_blob``)
 ------------------
@@ -309,7 +310,8 @@ a set of runs joined by connection. Its features are
 
 A blob *closes* when a row of its frame has passed with no run connected to
 it, or when the first row of the next frame has passed. A closed blob is
-reported only if it is strong.
+reported if it is strong and its area is at least MIN_AREA (section Minimum
+area). Other closed blobs are dropped without a count.
 
 Implementation. Each open blob has a label (0 to 127) and an entry in the
 feature table, two 128 x 64 macros side by side read and written as one
@@ -350,7 +352,7 @@ arrives. The two run lists alternate by row.
    folded.
 4. Closing. When a row has passed labelling, every open root that no run of
    that row reached becomes a close candidate. A close reads the entry in a
-   free table slot. A strong blob's record then waits for a write slot of
+   free table slot. A reported blob's record then waits for a write slot of
    the record FIFO (one record every four cycles). If the FIFO is full, the
    record is dropped and counted in FIFO_OVERFLOW. The label is then free.
 5. Label reuse. A label absorbed by a merge during row *r* stays reserved
@@ -372,13 +374,60 @@ Losses, each counted (interface, counters):
 * BLOB_OVERFLOW: a run needs a new label and none is free. The run is
   dropped whole, but it still takes its place among the row's 256 run-list
   entries, as an entry that no later run can connect to.
-* FIFO_OVERFLOW: a strong blob closes while the record FIFO is full.
+* FIFO_OVERFLOW: a blob that is to be reported closes while the record FIFO
+  is full.
 
 Handled without loss: at most 256 runs per row, at most 128 labels open or
 reserved, and per row at most the runs plus two table slots per merge plus
 one per close fitting into the row's cycles with the free slots of the next
 row. A frame that starts closes every blob of the previous frame after its
 first row has passed.
+
+Minimum area
+~~~~~~~~~~~~
+
+MIN_AREA (8 bits) suppresses the records of small strong blobs, such as dust
+and single-pixel specks. The decision is taken at the close, on the blob's
+area saturated at :math:`2^{24}-1`: the blob is reported if
+``strong && area >= MIN_AREA``. At MIN_AREA = 0 every strong blob is
+reported, as in release 1.1. A blob that is not reported behaves as a weak
+one: it takes no FIFO slot, is counted in neither FIFO_OVERFLOW nor RECORDS,
+and its label is freed at once.
+
+Every blob is judged with the MIN_AREA of its own frame, in the same way as
+every pixel of a frame is scored with one set of settings. A blob of frame
+*f* can close after frame *f+1* has started (its last row is the frame's
+last), so the blob unit keeps two copies:
+
+* at the first scored pixel of every frame, *previous* takes *current*,
+* at that pixel, *current* reloads from the active bank only if the pixel
+  belongs to a new settings epoch, and otherwise keeps its value,
+* the unit also records that pixel's frame index as the newest frame.
+
+A closing blob whose frame index equals the newest frame's uses *current*,
+any other uses *previous*. The choice therefore never depends on a frame
+index that has wrapped (frame indexes are 8 bits and wrap after 256
+frames). For example, with MIN_AREA = 16 committed at frame 1 and no commit
+at frame 2, a 5-pixel strong blob of frame 2 that closes after the first row
+of frame 3 is judged with *previous*, which holds frame 2's value (16), and
+is not reported.
+
+The rule holds while every blob of frame *f* has closed before the first
+pixel of frame *f+2* reaches the blob unit. The last blobs of frame *f* become
+close candidates when the first row of frame *f+1* has passed labelling,
+and under the load limits above (section Blobs) their folds and closes fit
+into the free table slots of the next row. The shortest frame for which the
+rule holds is therefore two rows, each meeting those load limits. A frame of
+one row is shorter than that. A blob of frame *f* that is still open when
+the first pixel of frame *f+2* arrives is then judged with the MIN_AREA of
+frame *f+1*. No blob is lost or reported twice in that case.
+
+The copies are reset by ``rst_n`` to 0. The close decision takes only
+registers: the entry's area, strong flag and frame index, both copies, the
+newest frame index and the FIFO's full flag. The compare and the copy's
+select are estimated to add about 250 ps at SS to a path of about 300 ps,
+so the path that drives the record register's load enable stays well inside
+the 926 ps period. The routed figures are in the run records of the ECO.
 
 Record output (``u_recout``)
 ----------------------------
@@ -427,7 +476,7 @@ same row, or close while earlier records wait, may leave in any order.
 Settings and commit
 -------------------
 
-Software writes the kernel, weights, thresholds and active width into
+Software writes the kernel, weights, thresholds, active width and minimum area into
 staging registers (``axil_clk`` domain) and then writes CTRL.COMMIT. The
 request is held in the ``clk`` domain (STATUS.PENDING). At the next
 accepted ``cam_sof`` with a request pending and no earlier load in flight,
@@ -437,7 +486,9 @@ rows carry the new epoch through the line buffer and the pipeline. The
 input stage uses the new active width from that frame on. The vertical
 filter, the horizontal filter and the score stage each hold their own copy
 of the settings they use and reload it from the active bank when the first
-pixel of a new epoch reaches them. When the score stage has reloaded, the
+pixel of a new epoch reaches them. The blob unit holds two copies of
+MIN_AREA (section Minimum area), so that blobs of the previous frame that
+close after the new epoch has begun keep their frame's value. When the score stage has reloaded, the
 request clears and STATUS.APPLIED is set.
 
 So every pixel of a frame is scored with one consistent set of settings,
@@ -694,3 +745,9 @@ sign-off's mutant check caught 28 of 30 mutants and 19 of 20 in control
 logic. A later change to rtl/ needs a reason from a timing or sign-off
 report, a review finding or a failing test, and is recorded with that reason
 in its commit message.
+
+Release 1.2 adds MIN_AREA as a functional ECO on the routed layouts of
+release 1.1, whose base layers are not yet released. rtl/ stays as frozen,
+so that the release 1.1 layouts can still be rebuilt, and the change is kept
+as patches in eco/min_area/ to copies of the RTL, the testbench, its cases
+and the model, which the build applies under build/.
