@@ -151,3 +151,31 @@ early: $(EARLY) macro-libs
 
 clean:
 	rm -rf build/pqi
+
+# Release 1.2 adds MIN_AREA as an ECO on the release 1.1 layouts. The change
+# is kept as patches to copies of the released sources, so rtl/, tb/,
+# tests/cases/ and model/ stay as frozen. Patches apply in this order, and
+# the patched model writes the patched cases.
+ECO_NAME := min_area
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard $(addprefix eco/$(ECO_NAME)/,rtl.patch model.patch tb.patch))
+ECO_RELEASED = $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv tests/cases/*.hex model/*.py) design.json
+
+.PHONY: eco-sources
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$@,$(ECO_RELEASED) $(ECO_PATCHES) eco/$(ECO_NAME)/design.json,$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	if [ -f eco/$(ECO_NAME)/model.patch ]; then python3 $(ECO_SRC)/model/make_cases.py; fi
+	cp $< $@
+
+eco-sources: $(ECO_SRC)/applied
