@@ -20,6 +20,7 @@ CHECK_SDC_shift ?= constraints/pqi_shift.sdc
 CHECK_CORNERS ?= SS TT FF
 SLEW_MODES ?= func shift
 SKEW_MODES ?= func
+DRIVER_CORNERS ?= SS FF
 CHECK_JOBS ?= 4
 
 SLEW_SESSIONS := $(foreach mode,$(SLEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
@@ -27,8 +28,11 @@ SKEW_SESSIONS := $(foreach mode,$(SKEW_MODES),$(foreach corner,$(CHECK_CORNERS),
 SLEW_RUNS := $(addprefix clock-slew-,$(SLEW_SESSIONS))
 SKEW_RUNS := $(addprefix clock-skew-,$(SKEW_SESSIONS))
 SCAN_ENABLE_RUNS := $(addprefix scan-enable-,$(SLEW_SESSIONS))
+DRIVER_SESSIONS := $(addprefix func_,$(DRIVER_CORNERS))
+DRIVER_RUNS := $(addprefix clock-driver-,$(DRIVER_SESSIONS))
 
-.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share input-hold checks-selftest $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS)
+.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share input-hold clock-driver checks-selftest \
+  $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS) $(DRIVER_RUNS)
 
 # Every check runs, and the target fails if any of them does. Only this
 # target asks for the layout to be brought up to date first.
@@ -62,7 +66,8 @@ for run in $(2); do \
   if [ "$$(cat $(CHECK_DIR)/$(1)/$$run.status)" = 0 ] && grep -q '^PASS ' $$log; then \
     if [ -n "$(3)" ]; then sed -n '/^\(clock\|scan enable\) /,$$p' $$log; else grep '^PASS ' $$log; fi; \
   elif grep -q '^FAIL ' $$log; then \
-    sed -n '/^\(clock\|scan enable\) /,$$p' $$log; failed=1; \
+    if grep -q '^\(clock\|scan enable\) ' $$log; then sed -n '/^\(clock\|scan enable\) /,$$p' $$log; \
+    else grep '^FAIL ' $$log; fi; failed=1; \
   else \
     tail -n 5 $$log; echo "FAIL $(1) $$run: the session stopped, see $$log"; failed=1; \
   fi; \
@@ -78,6 +83,9 @@ $(SKEW_RUNS): clock-skew-%:
 
 $(SCAN_ENABLE_RUNS): scan-enable-%:
 	$(call timing_session,scan_enable,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(DRIVER_RUNS): clock-driver-%:
+	$(call timing_session,clock_driver,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
 clock-slew: $(SLEW_RUNS)
 	$(call timing_summary,clock_slew,$(SLEW_SESSIONS),)
@@ -98,10 +106,16 @@ input-hold:
 	  sed -n '/^input hold /,$$p' $$log; \
 	else tail -n 5 $$log; echo "FAIL input_hold func_FF: the session stopped, see $$log"; exit 1; fi
 
+# Delay of the clock ports' BUFx2 at SS and FF, for the integration notes.
+# It fails only when a figure cannot be computed, the parasitics included.
+clock-driver: $(DRIVER_RUNS)
+	$(call timing_summary,clock_driver,$(DRIVER_SESSIONS),all)
+
 # Self-test: each check is given a bad input and must fail on it. The bad
 # netlists start from the flow's netlist, or from one written from the DEF.
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 SELFTEST_NETLIST = $(or $(CHECK_NETLIST),$(SELFTEST_DIR)/netlist/pqi.v)
+SELFTEST_SPEF = $(or $(CHECK_SPEF),$(CHECK_SPEF_DIR)/SS.spef)
 
 # $(call expect_failure,NAME,COMMAND,PATTERN): the command must exit non-zero
 # and print the pattern, which shows that it failed for the planted fault
@@ -160,6 +174,34 @@ checks-selftest:
 	$(call expect_failure,clock_skew_moved_register,env CHECK_DEF=$(SELFTEST_DIR)/moved_register.def CHECK_SPEF= \
 	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_skew_moved.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl,ref_ready_q[^ ]*/CLK$$)
+
+	@# The clock driver sessions stop without parasitics
+	$(call expect_failure,clock_driver_no_spef,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(SELFTEST_DIR)/missing.spef \
+	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_driver_no_spef.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_driver.tcl,^FAIL clock driver func SS: parasitics .* not found)
+
+	@# The clk port renamed in the DEF
+	@sed -e 's/^\( *\)- clk + NET clk /\1- clk_renamed + NET clk /' -e 's/( PIN clk )/( PIN clk_renamed )/' $(CHECK_DEF) \
+	  > $(SELFTEST_DIR)/renamed_clock.def
+	@! cmp -s $(CHECK_DEF) $(SELFTEST_DIR)/renamed_clock.def
+	$(call expect_failure,clock_driver_renamed_port,env CHECK_DEF=$(SELFTEST_DIR)/renamed_clock.def CHECK_SPEF=$(SELFTEST_SPEF) \
+	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_driver_renamed.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_driver.tcl,port .clk. not found)
+
+	@# The clk net dropped from the SPEF
+	@awk '/^\*[0-9]+ clk$$/ {net = $$1} /^\*D_NET / {skip = ($$2 == net)} !skip {print} /^\*END/ {skip = 0}' \
+	  $(SELFTEST_SPEF) > $(SELFTEST_DIR)/no_clock_net.spef
+	@! cmp -s $(SELFTEST_SPEF) $(SELFTEST_DIR)/no_clock_net.spef
+	$(call expect_failure,clock_driver_no_clock_net,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(SELFTEST_DIR)/no_clock_net.spef \
+	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_driver_no_net.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_driver.tcl,^FAIL clock driver func SS: no parasitics for 1 drivers of the clock network .* the first at clk$$)
+
+	@# A clock on scan_en, which reaches no register clock pin
+	@printf '%s\n' 'source $(abspath $(CHECK_SDC_func))' 'create_clock -name stray -period 926 [get_ports scan_en]' \
+	  > $(SELFTEST_DIR)/stray_clock.sdc
+	$(call expect_failure,clock_driver_stray_clock,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(SELFTEST_SPEF) \
+	  CHECK_SDC=$(SELFTEST_DIR)/stray_clock.sdc CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_driver_stray.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_driver.tcl,^FAIL clock driver func SS: stray$$)
 
 	@# Both filters swapped from LVT to SLVT
 	@sed '/^ *- u_[hv]filter/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(SELFTEST_DIR)/slvt.def
