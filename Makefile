@@ -40,6 +40,11 @@ ci-macro-libs: macro-libs macro-libs-selftest
 ci-function: macro-libs
 	signoff run signoff/pqi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
+# The ECO's patched copies: the patches apply, and the patched bench passes
+# on the patched RTL
+ci-eco-function: eco-sources macro-libs
+	signoff run signoff/pqi_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
+
 ci-synth: synth
 
 ci-place: place
@@ -217,3 +222,16 @@ eco-patch-check: $(ECO_EDITS)
 	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_LAYOUT_BUILD)/patch/selftest/check.log; exit 1; }
 	@python3 scripts/eco_patch.py --check --patched $(ECO_DIR)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
 	  --liberty $(ECO_DIR)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) --out $(ECO_EDITS)
+
+# The ECO level's [frozen] table lists the cells that the edit list removes.
+# It is committed, so the check only compares it with the current edit list.
+ECO_FROZEN = signoff/$(OUTLINE)_eco.frozen.toml
+ECO_FROZEN_ARGS = --edits $(ECO_EDITS) --start $(ECO_LAYOUT_BUILD)/start/$(OUTLINE).def --out $(ECO_FROZEN)
+
+.PHONY: eco-frozen check-eco-frozen
+
+eco-frozen: $(ECO_EDITS)
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS)
+
+check-eco-frozen: $(ECO_EDITS)
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check

@@ -1,4 +1,7 @@
-include = ["signoff/pqi.limits.toml", "signoff/pqi.power.toml"]
+# Release 1.2: the MIN_AREA change as an ECO on the routed layout of release 1.1.
+# The design is the patched copy under build/eco/min_area/src, and the start
+# layout is the release DEF, kept aside before the ECO.
+include = ["signoff/pqi.limits.toml", "signoff/pqi.power.toml", "signoff/pqi_eco.frozen.toml"]
 design = "eco/min_area/design.json"
 
 # axil_clk is clk divided by two, with its edges on clk's
@@ -76,7 +79,12 @@ reason = "synthesis builds the tap masks from frame and flag registers that equa
 # in the simulator's run list only.
 [[extra_bench]]
 top = "pqi_tb"
-files = ["build/eco/min_area/src/tb/axil_checker.sv", "build/eco/min_area/src/tb/axis_checker.sv", "build/eco/min_area/src/tb/ref_checker.sv", "build/eco/min_area/src/tb/pqi_tb.sv"]
+files = [
+  "build/eco/min_area/src/tb/axil_checker.sv",
+  "build/eco/min_area/src/tb/axis_checker.sv",
+  "build/eco/min_area/src/tb/ref_checker.sv",
+  "build/eco/min_area/src/tb/pqi_tb.sv",
+]
 timescale = "1ns/1ps"
 plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears"]
 
