@@ -27,23 +27,44 @@ $(SIM_DIR)/files.f: FORCE
 	@printf '%s\n' $(SIM_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# A run passes when the simulator exits cleanly and the last line is BENCH PASS
+# A run passes when the simulator exits cleanly and the last line is BENCH PASS.
+#   $(call sim_runs,FILE LIST,LOG FOLDER,FLAGS)
+define sim_runs
+@failed=""; \
+for run in $(RUN); do \
+  case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
+  start=$$(date +%s.%N); \
+  $(POPPY) sim -f $(1) $(3) $$args +period_ns=0.926 > $(2)/$$run.log 2>&1; \
+  status=$$?; \
+  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/$$run.log)" = "BENCH PASS" ]; then \
+    printf '%-10s pass  %6.1f s\n' $$run $$seconds; \
+  else \
+    printf '%-10s FAIL  %6.1f s  (%s)\n' $$run $$seconds $(2)/$$run.log; \
+    failed="$$failed $$run"; \
+  fi; \
+done; \
+if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
 sim: $(SIM_DIR)/files.f
-	@failed=""; \
-	for run in $(RUN); do \
-	  case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
-	  start=$$(date +%s.%N); \
-	  $(POPPY) sim -f $(SIM_DIR)/files.f $(SIM_FLAGS) $$args +period_ns=0.926 > $(SIM_DIR)/$$run.log 2>&1; \
-	  status=$$?; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ]; then \
-	    printf '%-10s pass  %6.1f s\n' $$run $$seconds; \
-	  else \
-	    printf '%-10s FAIL  %6.1f s  (%s)\n' $$run $$seconds $(SIM_DIR)/$$run.log; \
-	    failed="$$failed $$run"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(call sim_runs,$(SIM_DIR)/files.f,$(SIM_DIR),$(SIM_FLAGS))
+
+# The same runs on the patched copies of release 1.2 (make eco-sources),
+# whose testbench reads the cases that the patched model writes
+ECO_SIM_DIR := build/eco/min_area/sim
+ECO_SIM_FILES = $(addprefix build/eco/min_area/src/,$(SIM_FILES))
+ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SIM_DIR)/cache
+
+.PHONY: eco-sim
+
+$(ECO_SIM_DIR)/files.f: FORCE
+	@mkdir -p $(ECO_SIM_DIR)
+	@printf '%s\n' $(ECO_SIM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-sim: eco-sources $(ECO_SIM_DIR)/files.f
+	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS))
 
 # Four states from power-up: no control output may be unknown once reset has acted
 fourstate: $(SIM_DIR)/files.f
