@@ -15,7 +15,7 @@ signoff:
 
 # The test command. Every step runs, even after an earlier one failed, and
 # the last line counts them.
-CI_STEPS := cases macro-libs function synth place equiv early floorplan fourstate
+CI_STEPS := cases macro-libs function eco-function synth place equiv early floorplan fourstate
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
