@@ -1,0 +1,226 @@
+# Functional ECO on a routed database, on laypnr, with the layout scripts in
+# flow/eco/ and the stock flow's final report and GDS merge
+
+OUTLINE ?= pqi
+
+# The ECO builds in a folder of its own, so the release's outputs stay as
+# they are: LAYOUT_BUILD counts only when given on the command line.
+ECO_BUILD = $(if $(filter command line,$(origin LAYOUT_BUILD)),$(LAYOUT_BUILD),build/$(OUTLINE)_eco)
+ECO_START ?= build/$(OUTLINE)/orfs/results/asap7/$(OUTLINE)/base/6_final.odb
+ECO_START_DIR = $(dir $(ECO_START))
+ECO_START_SDC ?= $(ECO_START_DIR)6_final.sdc
+ECO_START_SPEF ?= $(ECO_START_DIR)6_final.spef
+ECO_EDITS ?=
+
+ECO_DIR = $(ECO_BUILD)/eco
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_RESULTS = $(abspath $(ECO_BUILD))/orfs/results/asap7/$(OUTLINE)/eco
+
+# laypnr's repair may otherwise move cells after its changes or place a
+# crowded die again; every start cell is locked around it as well
+ECO_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
+
+# $(call eco_flow,WORK,STEPS)
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/eco/config.mk) \
+  WORK_HOME=$(abspath $(1))/orfs \
+  FLOW_VARIANT=eco \
+  OUTLINE=$(OUTLINE) \
+  OPENROAD_EXE=$(LAYPNR) \
+  ECO_DIR=$(abspath $(1))/eco \
+  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' \
+  $(2)
+ECO_FLOW = $(call eco_flow,$(ECO_BUILD))
+
+# A command with its output and, at the end, its wall time in LOG
+#   $(call eco_timed,COMMAND,LOG)
+define eco_timed
+start=$$(date +%s); $(1) > $(2) 2>&1; status=$$?; echo "wall $$(($$(date +%s) - start)) s" >> $(2); exit $$status
+endef
+
+# One laypnr session of flow/eco/
+#   $(call eco_step,SCRIPT,LOG,SETTINGS)
+eco_step = $(call eco_timed,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco/$(1)) \
+  RUN_LOG_NAME_STEM=eco_$(basename $(notdir $(2))) $(3),$(2))
+
+ECO_COMMON = flow/config.mk flow/eco/config.mk flow/eco/places.tcl tools/eco.mk $(wildcard constraints/*.sdc)
+ECO_VERSION = $(OUTLINE) $(shell $(LAYPNR) -version)
+ECO_TIMING_SESSIONS = func_SS func_FF shift_SS shift_FF
+
+.PHONY: eco-layout eco-start eco-edit eco-grt eco-route eco-repair eco-fill eco-final eco-gds eco-timing \
+  eco-start-timing eco-report eco-selftest eco-inputs
+
+eco-layout: eco-report
+eco-start: $(ECO_BUILD)/start/$(OUTLINE).def
+eco-edit eco-grt: $(ECO_DIR)/1_edit.odb
+eco-route: $(ECO_DIR)/2_route.odb
+eco-repair: $(ECO_DIR)/4_repair_shift.odb
+eco-fill: $(ECO_DIR)/5_fill.odb
+eco-final: $(ECO_FINAL)/$(OUTLINE).def
+eco-gds: $(ECO_FINAL)/$(OUTLINE).gds
+eco-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv)
+eco-start-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
+eco-report: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
+
+eco-inputs:
+	@test -n "$(ECO_EDITS)" || { echo "eco: ECO_EDITS names no edit list"; exit 1; }
+	@test -f "$(ECO_EDITS)" || { echo "eco: no edit list $(ECO_EDITS)"; exit 1; }
+	@test -f "$(ECO_START)" || { echo "eco: no start database $(ECO_START)"; exit 1; }
+	@test "$(abspath $(ECO_BUILD))" != "$(abspath build/$(OUTLINE))" || { echo "eco: $(ECO_BUILD) holds the release's own layout"; exit 1; }
+
+# The start as DEF, kept aside before anything else: the open tools cannot
+# read laypnr's database, and sign-off compares the ECO with it
+$(ECO_BUILD)/start/inputs.sha256: FORCE | eco-inputs
+	$(call stamp,$@,$(ECO_START) $(wildcard $(ECO_START_DIR)6_final.def),$(ECO_VERSION))
+
+$(ECO_BUILD)/start/$(OUTLINE).def: $(ECO_BUILD)/start/inputs.sha256
+	if [ -f $(ECO_START_DIR)6_final.def ]; then cp $(ECO_START_DIR)6_final.def $@; else \
+	  ECO_START=$(abspath $(ECO_START)) ECO_START_DEF_OUT=$(abspath $@) $(LAYPNR) -exit -no_init -no_splash \
+	    flow/eco/start.tcl > $(@D)/start.log 2>&1; fi
+
+# Edits, legal places and the incremental global route, judged by the
+# timing on the global routes before any detailed routing
+$(ECO_DIR)/edit.sha256: FORCE | eco-inputs
+	$(call stamp,$@,$(ECO_EDITS) $(ECO_START) flow/eco/edit.tcl flow/eco/trees.tcl scripts/eco_edits.py $(ECO_COMMON),$(ECO_VERSION))
+
+$(ECO_DIR)/edits.tsv: $(ECO_DIR)/edit.sha256
+	python3 scripts/eco_edits.py $(ECO_EDITS) --outline $(OUTLINE) --out $@
+
+$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/edits.tsv $(ECO_BUILD)/start/$(OUTLINE).def
+	$(call eco_step,edit.tcl,$(ECO_DIR)/1_edit.log,ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $<))
+	@grep -h '^eco edit:\|^global route:' $(ECO_DIR)/1_edit.log $(ECO_DIR)/1_edit.rpt
+
+# Detailed routing, and the nets whose wires changed against the start
+$(ECO_DIR)/route.sha256: FORCE
+	$(call stamp,$@,flow/eco/route.tcl scripts/eco_compare.py $(ECO_COMMON),$(ECO_VERSION))
+
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb $(ECO_DIR)/route.sha256
+	$(call eco_step,route.tcl,$(ECO_DIR)/2_route.log,ECO_ROUTE_FROM=1_edit ECO_ROUTE_TO=2_route)
+	python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_DIR)/2_route.def \
+	  --out $(ECO_DIR)/2_route_compare.json --rerouted $(ECO_DIR)/2_route_rerouted.txt | tee -a $(ECO_DIR)/2_route.log
+	@grep -h '^eco route:' $(ECO_DIR)/2_route.log
+
+# Repair on extracted wires, first in mission mode, then hold in scan shift
+$(ECO_DIR)/repair.sha256: FORCE
+	$(call stamp,$@,flow/eco/repair.tcl $(ECO_COMMON),$(ECO_VERSION) $(ECO_REPAIR_ARGS))
+
+$(ECO_DIR)/3_repair_func.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/repair.sha256
+	$(call eco_step,repair.tcl,$(ECO_DIR)/3_repair_func.log,ECO_REPAIR_MODE=func ECO_REPAIR_FROM=2_route \
+	  ECO_REPAIR_TO=3_repair_func ECO_REPAIR_SDC=$(abspath constraints/pqi_func.sdc) \
+	  ECO_REPAIR_CELLS=$(abspath $(ECO_DIR)/1_edit_cells.txt) \
+	  ECO_REPAIR_NETS='$(abspath $(ECO_DIR)/1_edit_nets.txt $(ECO_DIR)/2_route_rerouted.txt)')
+	@grep -h '^eco repair' $(ECO_DIR)/3_repair_func.log
+
+$(ECO_DIR)/4_repair_shift.odb: $(ECO_DIR)/3_repair_func.odb
+	$(call eco_step,repair.tcl,$(ECO_DIR)/4_repair_shift.log,ECO_REPAIR_MODE=shift ECO_REPAIR_FROM=3_repair_func \
+	  ECO_REPAIR_TO=4_repair_shift ECO_REPAIR_SDC=$(abspath constraints/pqi_shift.sdc) \
+	  ECO_REPAIR_CELLS=$(abspath $(ECO_DIR)/3_repair_func_cells.txt) \
+	  ECO_REPAIR_NETS=$(abspath $(ECO_DIR)/3_repair_func_nets.txt))
+	@grep -h '^eco repair' $(ECO_DIR)/4_repair_shift.log
+
+# Fill in the gaps, then the stock final report (database, DEF, netlist,
+# SPEF) and GDS merge in a flow variant of the ECO's own
+$(ECO_DIR)/fill.sha256: FORCE
+	$(call stamp,$@,flow/eco/fill.tcl $(ECO_COMMON),$(ECO_VERSION))
+
+$(ECO_DIR)/5_fill.odb: $(ECO_DIR)/4_repair_shift.odb $(ECO_DIR)/fill.sha256
+	$(call eco_step,fill.tcl,$(ECO_DIR)/5_fill.log,ECO_FILL_FROM=4_repair_shift ECO_FILL_TO=5_fill)
+	@grep -h '^eco fill:' $(ECO_DIR)/5_fill.log
+
+$(ECO_FINAL)/$(OUTLINE).def: $(ECO_DIR)/5_fill.odb
+	mkdir -p $(@D) $(ECO_RESULTS)
+	cp $(ECO_DIR)/5_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	for name in 5_route 6_1_fill; do cp $(ECO_START_SDC) $(ECO_RESULTS)/$$name.sdc; done
+	$(call eco_timed,$(ECO_FLOW) do-6_final.sdc do-6_report,$(@D)/flow.log)
+	for kind in v spef; do cp $(ECO_RESULTS)/6_final.$$kind $(@D)/$(OUTLINE).$$kind; done
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_FINAL)/$(OUTLINE).gds: $(ECO_FINAL)/$(OUTLINE).def
+	$(call eco_timed,$(ECO_FLOW) do-gds,$(@D)/gds.log)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Timing of the ECO and of its start by the same extraction, one mode and
+# one corner to a session
+ECO_CORNER_SS = slow
+ECO_CORNER_FF = fast
+
+# $(call eco_timing,ODB,SPEF,SESSION,OUT)
+define eco_timing
+$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco/timing.tcl) RUN_LOG_NAME_STEM=eco_timing_$(3) \
+  CORNERS=$(ECO_CORNER_$(word 2,$(subst _, ,$(3)))) ECO_TIMING_MODE=$(word 1,$(subst _, ,$(3))) \
+  ECO_TIMING_CORNER=$(word 2,$(subst _, ,$(3))) ECO_TIMING_ODB=$(abspath $(1)) ECO_TIMING_SPEF=$(abspath $(2)) \
+  ECO_TIMING_SDC=$(abspath constraints/pqi_$(word 1,$(subst _, ,$(3))).sdc) ECO_TIMING_OUT=$(abspath $(4)) \
+  > $(4).log 2>&1
+endef
+
+$(ECO_FINAL)/timing_%.tsv: $(ECO_FINAL)/$(OUTLINE).def flow/eco/timing.tcl
+	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL)/$(OUTLINE).spef,$*,$(ECO_FINAL)/timing_$*)
+
+$(ECO_BUILD)/start/timing_%.tsv: $(ECO_BUILD)/start/inputs.sha256 flow/eco/timing.tcl
+	$(call eco_timing,$(ECO_START),$(ECO_START_SPEF),$*,$(ECO_BUILD)/start/timing_$*)
+
+# The ECO's report, which fails where a start cell moved, a start cell not
+# in ECO_RESIZE changed size, the router left violations or a slack is
+# negative
+$(ECO_FINAL)/$(OUTLINE)_eco.rpt: $(ECO_FINAL)/$(OUTLINE).gds scripts/eco_report.py \
+  $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv) $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
+	python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_FINAL)/$(OUTLINE).def --out $(ECO_FINAL)/compare.json
+	@if python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_FINAL)/compare.json --eco $(ECO_DIR) \
+	    --timing $(ECO_FINAL) --start-timing $(ECO_BUILD)/start --out $@.new; then \
+	  mv $@.new $@; cat $@; else cat $@.new; exit 1; fi
+
+# Self-test: each check of the stage must fail on a bad input, and on the
+# fault planted in it. The edit lists in tests/eco are for pqi; the layout
+# cases run the edit step on the pqi start database, and the report cases
+# change a copy of a finished ECO's DEF and timing.
+ECO_SELFTEST = build/eco-selftest
+
+# $(call eco_expect,NAME,COMMAND,PATTERN)
+define eco_expect
+@if ( $(2) ) > $(ECO_SELFTEST)/$(1).log 2>&1; then \
+  echo "eco selftest $(1): passed a bad input"; echo $(1) >> $(ECO_SELFTEST)/missed; \
+elif grep -q -e '$(3)' $(ECO_SELFTEST)/$(1).log; then \
+  echo "eco selftest $(1): fails as it should"; grep -m 1 -e '$(3)' $(ECO_SELFTEST)/$(1).log | sed 's/^/  /'; \
+else \
+  echo "eco selftest $(1): failed, but not on the planted fault"; tail -n 3 $(ECO_SELFTEST)/$(1).log; \
+  echo $(1) >> $(ECO_SELFTEST)/missed; \
+fi
+endef
+
+# $(call eco_bad_edit,NAME)
+eco_bad_edit = python3 scripts/eco_edits.py tests/eco/$(1).json --outline pqi --out $(ECO_SELFTEST)/$(1)/eco/edits.tsv \
+  && $(call eco_flow,$(ECO_SELFTEST)/$(1),run RUN_SCRIPT=$(abspath flow/eco/edit.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
+  ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $(ECO_SELFTEST)/$(1)/eco/edits.tsv))
+
+# One start cell moved by a site in the COMPONENTS of the ECO's DEF
+ECO_MOVE_ONE = '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+  inside && !done && / PLACED \( / && $$3 !~ /^(FILLER|DECAP|TAP)/ { \
+  for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break }; done = 1 } { print }'
+
+eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
+	@test "$(OUTLINE)" = pqi || { echo "eco selftest: the bad edit lists are for pqi"; exit 1; }
+	@rm -rf $(ECO_SELFTEST)
+	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco moved/eco late/timing)
+	$(call eco_expect,bad_reference,python3 scripts/eco_edits.py tests/eco/bad_reference.json --outline pqi \
+	  --out $(ECO_SELFTEST)/bad_reference/edits.tsv,is not net:NAME)
+	$(call eco_expect,scan_not_new,python3 scripts/eco_edits.py tests/eco/scan_not_new.json --outline pqi \
+	  --out $(ECO_SELFTEST)/scan_not_new.tsv,is not a new cell)
+	$(call eco_expect,wrong_outline,python3 scripts/eco_edits.py tests/eco/scan_not_new.json --outline pqi_rev2 \
+	  --out $(ECO_SELFTEST)/wrong_outline.tsv,is for outline .pqi.. not .pqi_rev2.)
+	$(call eco_expect,wrong_chain,$(call eco_bad_edit,wrong_chain),is clocked by .axil_clk.. chain 0 by clk)
+	$(call eco_expect,open_input,$(call eco_bad_edit,open_input),input u_csr.selftest_nand/B is left open)
+	$(call eco_expect,two_drivers,$(call eco_bad_edit,two_drivers),is left with 2 drivers)
+	@awk $(ECO_MOVE_ONE) $(ECO_FINAL)/$(OUTLINE).def > $(ECO_SELFTEST)/moved/$(OUTLINE).def
+	@! cmp -s $(ECO_FINAL)/$(OUTLINE).def $(ECO_SELFTEST)/moved/$(OUTLINE).def
+	@python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_SELFTEST)/moved/$(OUTLINE).def \
+	  --out $(ECO_SELFTEST)/moved/compare.json > /dev/null
+	$(call eco_expect,moved,python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_SELFTEST)/moved/compare.json \
+	  --eco $(ECO_DIR) --timing $(ECO_FINAL) --start-timing $(ECO_BUILD)/start \
+	  --out $(ECO_SELFTEST)/moved/report.txt; status=$$?; cat $(ECO_SELFTEST)/moved/report.txt; exit $$status,1 start cells moved)
+	@cp $(ECO_FINAL)/timing_*.tsv $(ECO_FINAL)/flow.log $(ECO_FINAL)/gds.log $(ECO_SELFTEST)/late/timing/
+	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$5 = -1.0 } { print }' $(ECO_FINAL)/timing_func_FF.tsv \
+	  > $(ECO_SELFTEST)/late/timing/timing_func_FF.tsv
+	$(call eco_expect,late,python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_FINAL)/compare.json \
+	  --eco $(ECO_DIR) --timing $(ECO_SELFTEST)/late/timing --start-timing $(ECO_BUILD)/start \
+	  --out $(ECO_SELFTEST)/late/report.txt; status=$$?; cat $(ECO_SELFTEST)/late/report.txt; exit $$status,func FF misses timing)
+	@test ! -s $(ECO_SELFTEST)/missed
