@@ -94,7 +94,7 @@ def main():
     ]
     chain_table = [line for line in edit_report if re.match(r"^\s+\d+\s+\d+\s+\d+$", line)]
     grown = [line.split() for line in chain_table if line.split()[1] != line.split()[2]]
-    lines.append("Scan chains grown (chain, flops before, after): "
+    lines.append("Scan chains changed (chain, flops before, after): "
                  + ", ".join(f"{index} {before}->{after}" for index, before, after in grown))
     lines += [line.strip() for line in edit_report if line.strip().startswith("clock gate ")]
     lines.append("")
