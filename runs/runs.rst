@@ -256,3 +256,21 @@ without macros.
      - 0
      - 0
      - 10,577
+   * - :doc:`018-eco-engine-trials`, ``pqi``
+     - aeeb73a, 279e8f0
+     - ECO on release 1.1 to GDS, a trial edit list; ``--only slack,frozen``
+     - +0.037
+     - 0
+     - +0.008
+     - none reported
+     - 0
+     - not measured
+   * - :doc:`018-eco-engine-trials`, ``pqi_rev2``
+     - aeeb73a, 279e8f0
+     - ECO on release 1.1 to GDS, a trial edit list; ``--only slack,frozen``
+     - +0.060
+     - 0
+     - +0.009
+     - none reported
+     - 0
+     - not measured

@@ -129,6 +129,8 @@ tools, their versions and the step each one runs are listed in tools/.
 | `make macro-libs`, `make macro-libs-selftest` | the SRAM Liberty that the sign-off reads, without the macros' own power, compared with the kit's timing; and the comparison failing on bad copies |
 | `make views-insertion`, `make views-insertion-selftest` | both outlines' timing models compared for clock insertion at SS and FF (after `make views` of each); and the comparison failing on a late model |
 | `make final-picture`, `make congestion-picture` | the routed layout and the global route's congestion |
+| `make eco-layout ECO_EDITS=FILE` | a functional ECO from an edit list on the routed release database: the edits, legal places among locked cells, incremental routing, repair, fill, the final DEF, netlist, SPEF and GDS in build/OUTLINE_eco, and a report against the start (see below) |
+| `make eco-selftest ECO_EDITS=FILE` | each check of the ECO stage failing on a bad edit list, a moved start cell and a negative slack (after `make eco-layout` of `pqi`) |
 | `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
 Build results go to build/, which is never committed. The documents in doc/
@@ -137,3 +139,31 @@ margins, RTL freeze), the interface (ports, registers, where requests meet),
 the design review, the verification plan and the integration notes (the
 hand-off note for both outlines); runs/ holds the run table and the run
 records.
+
+## Functional ECO
+
+A change that adds a few hundred gates goes in as an all-layer ECO on the
+routed database of release 1.1 rather than as a new layout. The edit list
+(JSON) names the cells to remove, the new nets and cells with their pins,
+the moved input pins, the clock tree that each new register or clock gate
+joins and the scan chain that each new flop joins. `make eco-layout
+OUTLINE=pqi ECO_EDITS=FILE` applies it to
+build/OUTLINE/orfs/results/asap7/OUTLINE/base/6_final.odb (`ECO_START`
+names another database) in build/OUTLINE_eco, or in `LAYOUT_BUILD` when it
+is given. The steps are in flow/eco/ and tools/eco.mk, each with its own
+database in the build's eco/ folder and its own log, and the record "ECO
+engine trials" in runs/ gives what the trials on both outlines came to.
+
+| step | target | what it does |
+| --- | --- | --- |
+| start | `eco-start` | keeps the start database's DEF aside as start/OUTLINE.def |
+| edit | `eco-edit`, `eco-grt` | the edits by query, new cells in free fill near their loads with every start cell locked, clock gates balanced on the tree, the wires of every net with other pins taken out and routed globally; timing on the global routes |
+| route | `eco-route` | detailed routing, and the nets whose wires changed against the start |
+| repair | `eco-repair` | setup and hold in mission mode, then hold in scan shift, on extracted wires; only new cells change, and only touched or rerouted nets take buffers |
+| fill | `eco-fill` | fill back into the gaps, and the router's last violation count |
+| final | `eco-final`, `eco-gds` | the stock final report and GDS merge: final/OUTLINE.def, .v, .spef and .gds |
+| report | `eco-report`, `eco-layout` | cells added, removed, resized and moved, nets rerouted, timing by mode and corner against the start's; it fails on a moved start cell, an unlisted resize, a router violation or a negative slack |
+
+Start cells that repair may resize are listed in `ECO_RESIZE` (none by
+default). The new scan flops lengthen their chains, so the chain lengths
+of the pin table no longer hold for an ECO layout.
