@@ -65,7 +65,7 @@ eco-report: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 eco-inputs:
 	@test -n "$(ECO_EDITS)" || { echo "eco: ECO_EDITS names no edit list"; exit 1; }
 	@test -f "$(ECO_EDITS)" || { echo "eco: no edit list $(ECO_EDITS)"; exit 1; }
-	@test -f "$(ECO_START)" || { echo "eco: no start database $(ECO_START)"; exit 1; }
+	@test -f "$(ECO_START)" || { echo "eco: no start database $(ECO_START) (make final OUTLINE=$(OUTLINE) builds it)"; exit 1; }
 	@test "$(abspath $(ECO_BUILD))" != "$(abspath build/$(OUTLINE))" || { echo "eco: $(ECO_BUILD) holds the release's own layout"; exit 1; }
 
 # The start as DEF, kept aside before anything else: the open tools cannot
@@ -102,7 +102,8 @@ $(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb $(ECO_DIR)/route.sha256
 
 # Repair on extracted wires, first in mission mode, then hold in scan shift
 $(ECO_DIR)/repair.sha256: FORCE
-	$(call stamp,$@,flow/eco/repair.tcl $(ECO_COMMON),$(ECO_VERSION) $(ECO_REPAIR_ARGS))
+	$(call stamp,$@,flow/eco/repair.tcl $(ECO_COMMON),$(ECO_VERSION) $(ECO_REPAIR_ARGS) \
+	  $(ECO_RESIZE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ROUNDS))
 
 $(ECO_DIR)/3_repair_func.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/repair.sha256
 	$(call eco_step,repair.tcl,$(ECO_DIR)/3_repair_func.log,ECO_REPAIR_MODE=func ECO_REPAIR_FROM=2_route \
