@@ -4,13 +4,13 @@
 OUTLINE ?= pqi
 
 # The ECO builds in a folder of its own, so the release's outputs stay as
-# they are: LAYOUT_BUILD counts only when given on the command line.
-ECO_BUILD = $(if $(filter command line,$(origin LAYOUT_BUILD)),$(LAYOUT_BUILD),build/$(OUTLINE)_eco)
+# they are
+ECO_BUILD ?= build/$(OUTLINE)_eco
 ECO_START ?= build/$(OUTLINE)/orfs/results/asap7/$(OUTLINE)/base/6_final.odb
 ECO_START_DIR = $(dir $(ECO_START))
 ECO_START_SDC ?= $(ECO_START_DIR)6_final.sdc
 ECO_START_SPEF ?= $(ECO_START_DIR)6_final.spef
-ECO_EDITS ?=
+ECO_EDITS ?= $(ECO_BUILD)/patch/edits.json
 
 ECO_DIR = $(ECO_BUILD)/eco
 ECO_FINAL = $(ECO_BUILD)/final
@@ -62,7 +62,7 @@ eco-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv)
 eco-start-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
 eco-report: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 
-eco-inputs:
+eco-inputs: $(ECO_EDITS)
 	@test -n "$(ECO_EDITS)" || { echo "eco: ECO_EDITS names no edit list"; exit 1; }
 	@test -f "$(ECO_EDITS)" || { echo "eco: no edit list $(ECO_EDITS)"; exit 1; }
 	@test -f "$(ECO_START)" || { echo "eco: no start database $(ECO_START) (make final OUTLINE=$(OUTLINE) builds it)"; exit 1; }

@@ -135,9 +135,6 @@ final: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 gds: $(LAYOUT_BUILD)/final/$(OUTLINE).gds
 final-picture: $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png
 
-# An ECO build (ECO_EDITS given) makes these two from its own steps, in
-# tools/eco.mk
-ifndef ECO_EDITS
 $(LAYOUT_BUILD)/final/$(OUTLINE).def: $(LAYOUT_BUILD)/route/$(OUTLINE).def
 	mkdir -p $(@D)
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(@D)/flow.log 2>&1
@@ -147,7 +144,6 @@ $(LAYOUT_BUILD)/final/$(OUTLINE).def: $(LAYOUT_BUILD)/route/$(OUTLINE).def
 $(LAYOUT_BUILD)/final/$(OUTLINE).gds: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 	$(LAYOUT_FLOW) do-gds > $(@D)/gds.log 2>&1
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
-endif
 
 $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=900 \
