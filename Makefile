@@ -162,8 +162,8 @@ clean:
 # tests/cases/ and model/ stay as frozen. Patches apply in this order, and
 # the patched model writes the patched cases.
 ECO_NAME := min_area
-ECO_DIR := build/eco/$(ECO_NAME)
-ECO_SRC := $(ECO_DIR)/src
+ECO_CHANGE := build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_CHANGE)/src
 ECO_PATCHES := $(wildcard $(addprefix eco/$(ECO_NAME)/,rtl.patch model.patch tb.patch))
 ECO_RELEASED = $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv tests/cases/*.hex model/*.py) design.json
 
@@ -188,19 +188,17 @@ eco-sources: $(ECO_SRC)/applied
 # The ECO's edit list for one outline: the patched synthesis's changed cones
 # and added registers, cut at the release layout's nets of equal function,
 # proved equal to the patched synthesis before it is written
-ECO_LAYOUT_BUILD = build/$(OUTLINE)_eco
-ECO_EDITS ?= $(ECO_LAYOUT_BUILD)/patch/edits.json
-ECO_PATCH_INPUTS = build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_DIR)/synth/pqi.v $(ECO_DIR)/synth/libraries.txt \
+ECO_PATCH_INPUTS = build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v $(ECO_CHANGE)/synth/libraries.txt \
   eco/$(ECO_NAME)/chains.csv scripts/eco_patch.py
 
 .PHONY: eco-patch eco-patch-check
 
-$(ECO_LAYOUT_BUILD)/patch/inputs.sha256: FORCE | build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_DIR)/synth/pqi.v
+$(ECO_BUILD)/patch/inputs.sha256: FORCE | build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v
 	$(call stamp,$@,$(ECO_PATCH_INPUTS),$(OUTLINE))
 
-$(ECO_LAYOUT_BUILD)/patch/edits.json: $(ECO_LAYOUT_BUILD)/patch/inputs.sha256
-	python3 scripts/eco_patch.py --patched $(ECO_DIR)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
-	  --liberty $(ECO_DIR)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) \
+$(ECO_BUILD)/patch/edits.json: $(ECO_BUILD)/patch/inputs.sha256
+	python3 scripts/eco_patch.py --patched $(ECO_CHANGE)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
+	  --liberty $(ECO_CHANGE)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) \
 	  --out $@.new > $(@D)/patch.log 2>&1 || { tail -n 5 $(@D)/patch.log; exit 1; }
 	mv $@.new $@
 	@grep -v '^  ' $(@D)/patch.log
@@ -210,23 +208,23 @@ eco-patch: $(ECO_EDITS)
 # The proof must fail on an edit list that leaves one changed register on
 # its old cone
 eco-patch-check: $(ECO_EDITS)
-	@mkdir -p $(ECO_LAYOUT_BUILD)/patch/selftest
+	@mkdir -p $(ECO_BUILD)/patch/selftest
 	@python3 -c "import json, sys; e = json.load(open(sys.argv[1])); e['rewire'] = e['rewire'][1:]; \
-	  json.dump(e, open(sys.argv[2], 'w'))" $(ECO_EDITS) $(ECO_LAYOUT_BUILD)/patch/selftest/edits.json
-	@if python3 scripts/eco_patch.py --check --patched $(ECO_DIR)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
-	    --liberty $(ECO_DIR)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) \
-	    --out $(ECO_LAYOUT_BUILD)/patch/selftest/edits.json > $(ECO_LAYOUT_BUILD)/patch/selftest/check.log 2>&1; then \
+	  json.dump(e, open(sys.argv[2], 'w'))" $(ECO_EDITS) $(ECO_BUILD)/patch/selftest/edits.json
+	@if python3 scripts/eco_patch.py --check --patched $(ECO_CHANGE)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
+	    --liberty $(ECO_CHANGE)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) \
+	    --out $(ECO_BUILD)/patch/selftest/edits.json > $(ECO_BUILD)/patch/selftest/check.log 2>&1; then \
 	  echo "eco patch proof passed an edit list with one rewire dropped"; exit 1; \
 	fi
-	@grep '^FAIL eco patch' $(ECO_LAYOUT_BUILD)/patch/selftest/check.log \
-	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_LAYOUT_BUILD)/patch/selftest/check.log; exit 1; }
-	@python3 scripts/eco_patch.py --check --patched $(ECO_DIR)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
-	  --liberty $(ECO_DIR)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) --out $(ECO_EDITS)
+	@grep '^FAIL eco patch' $(ECO_BUILD)/patch/selftest/check.log \
+	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_BUILD)/patch/selftest/check.log; exit 1; }
+	@python3 scripts/eco_patch.py --check --patched $(ECO_CHANGE)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
+	  --liberty $(ECO_CHANGE)/synth/libraries.txt --chains eco/$(ECO_NAME)/chains.csv --outline $(OUTLINE) --out $(ECO_EDITS)
 
 # The ECO level's [frozen] table lists the cells that the edit list removes.
 # It is committed, so the check only compares it with the current edit list.
 ECO_FROZEN = signoff/$(OUTLINE)_eco.frozen.toml
-ECO_FROZEN_ARGS = --edits $(ECO_EDITS) --start $(ECO_LAYOUT_BUILD)/start/$(OUTLINE).def --out $(ECO_FROZEN)
+ECO_FROZEN_ARGS = --edits $(ECO_EDITS) --start $(ECO_BUILD)/start/$(OUTLINE).def --out $(ECO_FROZEN)
 
 .PHONY: eco-frozen check-eco-frozen
 
