@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pqi.sv b/rtl/pqi.sv
---- a/rtl/pqi.sv	2026-12-26 12:12:23.388653432 +0000
-+++ b/rtl/pqi.sv	2026-12-26 12:12:23.592594068 +0000
+--- a/rtl/pqi.sv	2026-12-26 13:38:14.597750135 +0000
++++ b/rtl/pqi.sv	2026-12-26 13:38:14.606019601 +0000
 @@ -73,6 +73,7 @@
    logic [3*WEIGHT_W-1:0]   cfg_weights;
    logic [SCORE_W-1:0]      cfg_thresh_low;
@@ -45,8 +45,8 @@ diff -ruN a/rtl/pqi.sv b/rtl/pqi.sv
      .commit_resize    (commit_resize),
      .commit_take      (commit_take),
 diff -ruN a/rtl/pqi_blob.sv b/rtl/pqi_blob.sv
---- a/rtl/pqi_blob.sv	2026-12-26 12:12:23.388840302 +0000
-+++ b/rtl/pqi_blob.sv	2026-12-26 12:12:23.592160745 +0000
+--- a/rtl/pqi_blob.sv	2026-12-26 13:38:14.597868346 +0000
++++ b/rtl/pqi_blob.sv	2026-12-26 13:38:14.606302612 +0000
 @@ -1,8 +1,9 @@
  // Blob extractor. Runs of weak pixels are built and labelled in the pixel
  // stream, their features are summed per label in the feature table, and a
@@ -114,8 +114,8 @@ diff -ruN a/rtl/pqi_blob.sv b/rtl/pqi_blob.sv
      .push_ready       (push_ready),
      .fifo_full        (fifo_full),
 diff -ruN a/rtl/pqi_blob_table.sv b/rtl/pqi_blob_table.sv
---- a/rtl/pqi_blob_table.sv	2026-12-26 12:12:23.389077768 +0000
-+++ b/rtl/pqi_blob_table.sv	2026-12-26 12:12:23.592365178 +0000
+--- a/rtl/pqi_blob_table.sv	2026-12-26 13:38:14.598304003 +0000
++++ b/rtl/pqi_blob_table.sv	2026-12-26 13:38:14.756129487 +0000
 @@ -36,6 +36,9 @@
    output logic                 free_valid,
    output logic [LABEL_W-1:0]   free_label,
@@ -126,14 +126,19 @@ diff -ruN a/rtl/pqi_blob_table.sv b/rtl/pqi_blob_table.sv
    output logic                 push_valid,
    input  logic                 push_ready,
    input  logic                 fifo_full,
-@@ -308,14 +311,20 @@
+@@ -308,14 +311,27 @@
      );
    end
  
 -  // Close: a strong blob's record waits for the FIFO, a weak one is freed
-+  // Close: a reported blob's record waits for the FIFO, any other is freed
++  // Close: a reported blob's record waits for the FIFO, any other is freed.
++  // The area is compared with both MIN_AREA copies at once and the frame
++  // match only picks a result, so the decision stays short enough to drive
++  // the record register's load enable in the same cycle.
    logic                 close_now;
-+  logic [7:0]           close_min_area;
++  logic                 close_newest;
++  logic                 close_large_current;
++  logic                 close_large_previous;
 +  logic                 close_large;
 +  logic                 close_report;
    logic                 close_strong;
@@ -142,14 +147,16 @@ diff -ruN a/rtl/pqi_blob_table.sv b/rtl/pqi_blob_table.sv
  
    assign close_now = s3_valid_q & (s3_op_q == OP_CLOSE);
 -  assign close_strong = close_now & merged_q[STRONG] & ~fifo_full;
-+  assign close_min_area = (merged_q[FRAME +: FRAME_W] == newest_frame) ? min_area_current : min_area_previous;
-+  assign close_large = (|merged_q[AREA+8 +: AREA_W-8]) | (merged_q[AREA +: 8] >= close_min_area);
++  assign close_newest = merged_q[FRAME +: FRAME_W] == newest_frame;
++  assign close_large_current = merged_q[AREA +: 8] >= min_area_current;
++  assign close_large_previous = merged_q[AREA +: 8] >= min_area_previous;
++  assign close_large = (|merged_q[AREA+8 +: AREA_W-8]) | (close_newest ? close_large_current : close_large_previous);
 +  assign close_report = merged_q[STRONG] & close_large;
 +  assign close_strong = close_now & close_report & ~fifo_full;
    assign close_keep = close_strong & (~push_valid | push_ready);
    assign close_again = close_strong & push_valid & ~push_ready;
  
-@@ -328,7 +337,7 @@
+@@ -328,7 +344,7 @@
      end else begin
        free_valid <= close_now & ~close_again;
        close_retry <= close_again;
@@ -159,8 +166,8 @@ diff -ruN a/rtl/pqi_blob_table.sv b/rtl/pqi_blob_table.sv
          push_valid <= 1'b1;
        end else if (push_ready) begin
 diff -ruN a/rtl/pqi_csr.sv b/rtl/pqi_csr.sv
---- a/rtl/pqi_csr.sv	2026-12-26 12:12:23.389266001 +0000
-+++ b/rtl/pqi_csr.sv	2026-12-26 12:12:23.591650568 +0000
+--- a/rtl/pqi_csr.sv	2026-12-26 13:38:14.598670390 +0000
++++ b/rtl/pqi_csr.sv	2026-12-26 13:38:14.606714854 +0000
 @@ -38,6 +38,7 @@
    output logic [3*WEIGHT_W-1:0]            cfg_weights,
    output logic [SCORE_W-1:0]               cfg_thresh_low,
@@ -263,8 +270,8 @@ diff -ruN a/rtl/pqi_csr.sv b/rtl/pqi_csr.sv
          read_error = 1'b1;
          for (int index = 0; index < KERNEL_REGS; index++) begin
 diff -ruN a/rtl/pqi_score.sv b/rtl/pqi_score.sv
---- a/rtl/pqi_score.sv	2026-12-26 12:12:23.389837482 +0000
-+++ b/rtl/pqi_score.sv	2026-12-26 12:12:23.591929131 +0000
+--- a/rtl/pqi_score.sv	2026-12-26 13:38:14.599263262 +0000
++++ b/rtl/pqi_score.sv	2026-12-26 13:38:14.606950156 +0000
 @@ -28,7 +28,8 @@
    output logic [FRAME_W-1:0]      sc_frame,
    output logic [SCORE_W-1:0]      sc_score,
