@@ -568,6 +568,26 @@ def build_edits(layout, new, functions, chains, outline, work):
             clock_like.add(pins["CLK"])
         if "SE" in pins:
             clock_like.add(pins["SE"])
+    # A net behind a string of buffers or inverters (hold buffers, repair's
+    # rebuffering) is late: a copied cone takes its function from the
+    # string's start instead, or copies the inverter, unless a port's buffer
+    # tree is the only source of it.
+    def string_of(net):
+        depth = 0
+        while True:
+            driver = layout.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return depth, True
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            master, pins = layout.cells[driver[0]]
+            inputs = [pin for pin in functions[master]["inputs"] if pin in pins]
+            if kind_of(master) != "logic" or len(inputs) != 1:
+                return depth, False
+            depth += 1
+            net = pins[inputs[0]]
+
     by_signature = {}
     for net, driver in layout.driver.items():
         if driver[0] in ("port", "assign"):
@@ -579,7 +599,10 @@ def build_edits(layout, new, functions, chains, outline, work):
         ones = bin(value).count("1")
         if ones < 16 or ones > 64 * WORDS - 16:
             continue
-        rank = (0 if kind_of(master) in ("register", "macro") else 1, len(layout.loads.get(net, [])), net)
+        depth, from_port = string_of(net)
+        if depth > 1 and not from_port:
+            continue
+        rank = (depth, 0 if kind_of(master) in ("register", "macro") else 1, len(layout.loads.get(net, [])), net)
         if value not in by_signature or rank < by_signature[value][0]:
             by_signature[value] = (rank, net)
 
