@@ -267,6 +267,42 @@ for {set round 0} {$round < 20} {incr round} {
   }
   set ::places $next
 }
+# Cells tied to placed ones only through wide nets (a select that drives
+# every bit of a register) take the centre of all their pins' cells
+for {set round 0} {$round < 8} {incr round} {
+  set next [dict create]
+  dict for {name inst} $::new_cells {
+    if {[dict exists $::places $name]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}
+          || [[$iterm getMTerm] getName] in $clock_pins} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} {
+          continue
+        }
+        if {[dict exists $::places [$cell getName]]} {
+          lappend points [dict get $::places [$cell getName]]
+        } elseif {![dict exists $::new_cells [$cell getName]]} {
+          lappend points [eco_centre $cell]
+        }
+      }
+    }
+    if {[llength $points]} {
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      dict set next $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+  set ::places [dict merge $::places $next]
+}
 dict for {name inst} $::new_cells {
   if {![dict exists $::places $name]} {
     error "eco edit: $name connects to nothing that has a place"
@@ -438,6 +474,35 @@ foreach name [dict keys $::touched] {
   if {$drivers != 1} {
     error "eco edit: net $name is left with $drivers drivers"
   }
+}
+# A clock buffer behind each new clock gate, as the tree gives every gate of
+# the release: an ICGx1 alone drove its eight flops at 161 ps of slew at TT
+set clock_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set count 0
+foreach name [dict keys $::new_cells] {
+  set inst [dict get $::new_cells $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  incr count
+  set buffer [odb::dbInst_create $::block $clock_buffer eco_clock_buffer_$count]
+  set net [odb::dbNet_create $::block eco_clock_net_$count]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  dict set ::new_cells eco_clock_buffer_$count $buffer
+  dict set ::places eco_clock_buffer_$count [dict get $::places $name]
 }
 global_connect
 

@@ -98,7 +98,8 @@ puts $report [format "%s before repair: setup %.1f ps at slow, hold %.1f ps at f
 set added_cells {}
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set setup_short [expr {$mode eq "func" && $setup < $setup_margin}]
-  if {!$setup_short && $hold >= $hold_margin} {
+  set first [expr {$mode eq "func" && $round == 1}]
+  if {!$first && !$setup_short && $hold >= $hold_margin} {
     break
   }
 
@@ -114,6 +115,11 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
 
   global_route -start_incremental
   set state [eco_lock [lmap name [dict keys $cells] {$block findInst $name}]]
+  # Slew and load of the new nets first, with the release's margins, since
+  # nothing repairs them after routing
+  if {$first} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
   if {$setup_short} {
     repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_REPAIR_ARGS)
   }
