@@ -56,7 +56,7 @@ ECO_SIM_DIR := build/eco/min_area/sim
 ECO_SIM_FILES = $(addprefix build/eco/min_area/src/,$(SIM_FILES))
 ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SIM_DIR)/cache
 
-.PHONY: eco-sim
+.PHONY: eco-sim eco-fourstate
 
 $(ECO_SIM_DIR)/files.f: FORCE
 	@mkdir -p $(ECO_SIM_DIR)
@@ -72,3 +72,10 @@ fourstate: $(SIM_DIR)/files.f
 	  > $(SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
 	@test "$$(tail -n 1 $(SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
 	@echo "fourstate: $(FOURSTATE_RUN) passed with no unknown control output"
+
+# Four states on the patched copies
+eco-fourstate: eco-sources $(ECO_SIM_DIR)/files.f
+	$(POPPY) sim -f $(ECO_SIM_DIR)/files.f $(ECO_SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
+	  > $(ECO_SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
+	@test "$$(tail -n 1 $(ECO_SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
+	@echo "eco-fourstate: $(FOURSTATE_RUN) passed on the patched copies with no unknown control output"
