@@ -233,3 +233,102 @@ eco-frozen: $(ECO_EDITS)
 
 check-eco-frozen: $(ECO_EDITS)
 	python3 scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --check
+
+# Floorplan and scan of the ECO layout, with the chain lengths that the ECO
+# chain table gives. The bad case moves one added flop to the next chain of
+# its domain in a copy of the table, which the check must see in both
+# outlines.
+ECO_CHAINS = eco/$(ECO_NAME)/chains.csv
+ECO_BAD_CHAINS = $(ECO_BUILD)/floorplan/bad_chains.csv
+
+.PHONY: eco-check-floorplan eco-check-floorplan-case eco-signoff
+
+eco-check-floorplan: $(ECO_BUILD)/final/$(OUTLINE).def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --pins flow/pins.csv \
+	  --eco-chains $(ECO_CHAINS)
+
+eco-check-floorplan-case: $(ECO_BUILD)/final/$(OUTLINE).def
+	@mkdir -p $(dir $(ECO_BAD_CHAINS))
+	@python3 -c "import csv, sys; lines = open(sys.argv[1]).read().splitlines(); \
+	  rows = [line.split(',') for line in lines[2:]]; domain = rows[0][1]; \
+	  chains = sorted({int(row[2]) for row in rows if row[1] == domain}); \
+	  rows[0][2] = str(chains[(chains.index(int(rows[0][2])) + 1) % len(chains)]); \
+	  open(sys.argv[2], 'w').write('\n'.join(lines[:2] + [','.join(row) for row in rows]) + '\n')" \
+	  $(ECO_CHAINS) $(ECO_BAD_CHAINS)
+	@if python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --pins flow/pins.csv \
+	    --eco-chains $(ECO_BAD_CHAINS) > $(ECO_BUILD)/floorplan/bad_chains.log 2>&1; then \
+	  echo "floorplan check passed an ECO chain table with one flop on the wrong chain"; exit 1; \
+	fi
+	@tail -1 $(ECO_BUILD)/floorplan/bad_chains.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "floorplan check stopped on the bad chain table, see $(ECO_BUILD)/floorplan/bad_chains.log"; exit 1; }
+	@grep -q '^FAIL scan/eco chain table:' $(ECO_BUILD)/floorplan/bad_chains.log \
+	  || { echo "floorplan check lets the bad chain table through"; exit 1; }
+	@echo "floorplan check rejects a chain table with one flop moved:"; grep '^FAIL' $(ECO_BUILD)/floorplan/bad_chains.log | cut -c1-160
+
+# The ECO level's whole sign-off run, recorded, beside every own check on
+# the ECO layout, which then times it on the run's parasitics. Every step
+# runs even after one has failed. make signoff runs it ahead of the release
+# level's own steps.
+ECO_SIGNOFF_OUT = build/signoff/$(OUTLINE)_eco-full
+ECO_CHECK_ARGS = CHECK_DEF=$(ECO_BUILD)/final/$(OUTLINE).def CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+  CHECK_DIR=build/checks/$(OUTLINE)_eco
+
+eco-signoff: $(ECO_BUILD)/final/$(OUTLINE).gds macro-libs eco-sources
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-patch-check || failed="$$failed patch"; \
+	$(MAKE) --no-print-directory check-eco-frozen || failed="$$failed frozen-table"; \
+	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-case || failed="$$failed floorplan"; \
+	python3 scripts/power_sources.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out signoff/$(OUTLINE).power.toml --check \
+	  || failed="$$failed power-sources"; \
+	signoff run signoff/$(OUTLINE)_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory checks-selftest $(ECO_CHECK_ARGS) || failed="$$failed checks-selftest"; \
+	$(MAKE) --no-print-directory input-hold $(ECO_CHECK_ARGS) || failed="$$failed input-hold"; \
+	$(MAKE) --no-print-directory eco-fourstate || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff $(OUTLINE): every step passed"
+
+signoff: eco-signoff
+
+# Views of the ECO layout, written and read back by the views targets with
+# the ECO's folder as the layout build. Its final DEF and GDS come from the
+# ECO stage, so the views make takes them as they are, and the folder is
+# cleared whenever they change. The LEF's pins must equal release 1.1's.
+ECO_VIEWS = $(ECO_BUILD)/views
+RELEASE_LEF = build/$(OUTLINE)/views/$(OUTLINE).lef
+
+.PHONY: eco-views eco-views-insertion eco-views-selftest
+
+$(ECO_VIEWS)/written: $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_BUILD)/final/$(OUTLINE).gds
+	rm -rf $(ECO_VIEWS)
+	$(MAKE) --no-print-directory views LAYOUT_BUILD=$(ECO_BUILD) \
+	  -o $(ECO_BUILD)/final/$(OUTLINE).def -o $(ECO_BUILD)/final/$(OUTLINE).gds
+	touch $@
+
+eco-views: $(ECO_VIEWS)/written $(RELEASE_LEF)
+	python3 scripts/views_lef_pins.py --lef $(ECO_VIEWS)/$(OUTLINE).lef --reference $(RELEASE_LEF)
+
+# The pin comparison must fail on a copy of the release LEF with one pin
+# shape moved by one grid step
+eco-views-selftest: $(RELEASE_LEF)
+	@mkdir -p $(ECO_VIEWS)/selftest
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index('PIN ref_data[0]'); found = re.compile(r'RECT\s+(\S+)').search(text, start); \
+	  moved = f'{float(found.group(1)) + 0.001:.3f}'; \
+	  open(sys.argv[2], 'w').write(text[:found.start(1)] + moved + text[found.end(1):])" \
+	  $(RELEASE_LEF) $(ECO_VIEWS)/selftest/moved_pin.lef
+	@! cmp -s $(RELEASE_LEF) $(ECO_VIEWS)/selftest/moved_pin.lef
+	@if python3 scripts/views_lef_pins.py --lef $(ECO_VIEWS)/selftest/moved_pin.lef --reference $(RELEASE_LEF) \
+	    > $(ECO_VIEWS)/selftest/moved_pin.log; then echo "LEF pin comparison passed a moved pin"; exit 1; fi
+	@grep '^FAIL LEF pins: .*ref_data\[0\] differs' $(ECO_VIEWS)/selftest/moved_pin.log \
+	  || { echo "LEF pin comparison failed, but not on the moved pin"; cat $(ECO_VIEWS)/selftest/moved_pin.log; exit 1; }
+
+# Both ECO layouts' timing models give the chip one clock insertion
+eco-views-insertion:
+	@failed=0; \
+	for corner in SS FF; do \
+	  python3 scripts/views_insertion.py --corner $$corner --cells $(call INSERTION_CELLS,$${corner}) \
+	    --model pqi=build/pqi_eco/views/pqi_func_$${corner}.lib \
+	    --model pqi_rev2=build/pqi_rev2_eco/views/pqi_rev2_func_$${corner}.lib || failed=1; \
+	done; \
+	exit $$failed

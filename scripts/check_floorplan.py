@@ -810,7 +810,7 @@ def check_scan(report, design, masters, table_path, eco_path=None):
             if index in table and table[index][0] != domain:
                 problem = problem or f"ECO chain table puts {flop} ({domain}) on chain {index} of {table[index][0]}"
         table = {index: (domain, length + added.get(index, 0)) for index, (domain, length) in table.items()}
-        where = {flop: index for index, chain in enumerate(chains) for flop in chain}
+        where = {flop.replace("\\", ""): index for index, chain in enumerate(chains) for flop in chain}
         misplaced = [f"{flop} on {where.get(flop, 'no chain')}, the table gives {index}"
                      for flop, (domain, index) in sorted(eco.items()) if where.get(flop) != index]
         report.item("scan/eco chain table", not problem and not misplaced and bool(eco),
