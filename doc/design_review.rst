@@ -240,3 +240,59 @@ Found in the layout
        stitching follows it.
      - the floorplan check's ``scan/chain[i]`` items and its second-outline
        bad case (record "The scan chain map")
+
+Release 1.2 plan
+----------------
+
+The plan for MIN_AREA as an ECO on the routed layouts of release 1.1 was
+reviewed once before the patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - MIN_AREA kept per epoch and chosen by the blob's 8-bit frame index: a
+       commit of 16 at frame 1 and none at frame 2 lets a 5-pixel blob of
+       frame 2 that closes after frame 3's first row take the older copy (0)
+       and be reported, and an index stored per epoch aliases after 256
+       frames.
+     - high
+     - Two copies rotated at every frame start, *current* reloaded only at a
+       new epoch, *current* for the newest frame's blobs and *previous* for
+       the rest; the specification gives the shortest frame (two rows).
+     - the patched bench's ``frames`` (frames 253 to 19 across the wrap,
+       the commit at frame 1, two-row and one-row frames back to back),
+       ``blobs`` and ``resets``, in the ECO levels' ``bench``
+   * - About 8 ``axil_clk`` and 26 ``clk`` flip-flops are added, and
+       stitching by proximity would give the longer chains to other indexes
+       in the two outlines.
+     - medium
+     - One ECO chain table for both outlines (eco/min_area/chains.csv), which
+       the stitch follows and the floorplan check compares; the new lengths
+       are stated in the integration notes as a change to the pins'
+       contract.
+     - the floorplan check's ``scan/eco chain table`` and ``scan/chain[i]``
+       items on both ECO layouts and its bad chain table
+       (``make eco-check-floorplan-case``); ``make scan-shift``
+   * - Own goals that the router breaks: sign-off counts every net whose
+       shapes changed, and the router also moves neighbours and clock
+       trunks, so a bound taken from the patch fails; moved wires can take
+       the hold margin of untouched paths, and an upsized start cell can be
+       legalized onto a neighbour.
+     - medium
+     - The bound on nets rerouted comes from a trial ECO on a copy, with a
+       margin; hold repair may act on any net whose wires changed; only new
+       cells are sized (no start cell is listed).
+     - the ECO levels' goals on ``nets_rerouted``, ``cells_moved`` and
+       ``cells_resized``; the ECO stage's report, which fails on a moved or
+       resized start cell
+   * - The open tools cannot read the layout tool's database, and ``make``
+       rebuilds the final folder, so neither can be the ``[frozen]`` start.
+     - medium
+     - The release DEF is kept aside (build/OUTLINE_eco/start) before the
+       ECO runs and named as the start.
+     - sign-off ``frozen`` on both ECO levels

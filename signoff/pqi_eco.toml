@@ -110,3 +110,30 @@ max = 0.290
 figure = "clock_arrival_axil_clk_func_FF_ns"
 min = 0.260
 max = 0.290
+
+# The ECO's own bounds. The trial ECO on a copy of the release layout
+# (run record "The ECO's trial on a copy") added 795 cells, edit list and
+# repair, and rerouted 1962 nets as the frozen check counts them: every net
+# whose shapes changed, new and removed nets included, also those that the
+# router moved. Each bound is that figure with a margin of 10%. No start
+# cell may move, none is listed for resizing, and the removed cells are
+# exactly the edit list's dead logic.
+[[goal]]
+figure = "cells_added"
+max = 875
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 296
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2158

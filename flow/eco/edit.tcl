@@ -357,6 +357,13 @@ foreach record $records {
   eco_connect [eco_pin $inst $pin] $leaf
   puts $report [format "  %s/%s on %s (%d pins), %.1f um from its driver" [$inst getName] $pin [$leaf getName] \
     [llength [$leaf getITerms]] [expr {double([eco_distance [eco_centre [[eco_driver $leaf] getInst]] $point]) / $dbu}]]
+
+  # A flop behind an existing clock gate goes beside its leaf buffer, since
+  # the gate's tree has leaves near its own registers only: an active-bank
+  # flop placed by its loads in the blob unit read 110 ps of clock slew
+  if {$source_kind ne "port" && ![dict exists $::new_cells [$gate getName]]} {
+    dict set ::places [$inst getName] [eco_centre [[eco_driver $leaf] getInst]]
+  }
 }
 
 # Scan enable and chain links. Each new flop takes the link of its chain that
