@@ -305,12 +305,16 @@ $(ECO_VIEWS)/written: $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_BUILD)/final/$(OUT
 	  -o $(ECO_BUILD)/final/$(OUTLINE).def -o $(ECO_BUILD)/final/$(OUTLINE).gds
 	touch $@
 
-eco-views: $(ECO_VIEWS)/written $(RELEASE_LEF)
+# The release's LEF is only read here, so that this target never remakes
+# the release layout (make views builds it)
+eco-views: $(ECO_VIEWS)/written
+	@test -f $(RELEASE_LEF) || { echo "eco-views: no release LEF $(RELEASE_LEF); make views OUTLINE=$(OUTLINE) writes it"; exit 1; }
 	python3 scripts/views_lef_pins.py --lef $(ECO_VIEWS)/$(OUTLINE).lef --reference $(RELEASE_LEF)
 
 # The pin comparison must fail on a copy of the release LEF with one pin
 # shape moved by one grid step
-eco-views-selftest: $(RELEASE_LEF)
+eco-views-selftest:
+	@test -f $(RELEASE_LEF) || { echo "eco-views-selftest: no release LEF $(RELEASE_LEF)"; exit 1; }
 	@mkdir -p $(ECO_VIEWS)/selftest
 	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index('PIN ref_data[0]'); found = re.compile(r'RECT\s+(\S+)').search(text, start); \
