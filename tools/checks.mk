@@ -31,7 +31,7 @@ SCAN_ENABLE_RUNS := $(addprefix scan-enable-,$(SLEW_SESSIONS))
 DRIVER_SESSIONS := $(addprefix func_,$(DRIVER_CORNERS))
 DRIVER_RUNS := $(addprefix clock-driver-,$(DRIVER_SESSIONS))
 
-.PHONY: checks scan-shift clock-slew clock-skew scan-enable vt-share input-hold clock-driver checks-selftest \
+.PHONY: eco-paths checks scan-shift clock-slew clock-skew scan-enable vt-share input-hold clock-driver checks-selftest \
   $(SLEW_RUNS) $(SKEW_RUNS) $(SCAN_ENABLE_RUNS) $(DRIVER_RUNS)
 
 # Every check runs, and the target fails if any of them does. Only this
@@ -213,3 +213,17 @@ checks-selftest:
 
 	@if [ -f $(SELFTEST_DIR)/missed ]; then echo "checks-selftest: $$(wc -l < $(SELFTEST_DIR)/missed) bad inputs passed or failed for another reason"; exit 1; fi
 	@echo "checks-selftest: every bad input was caught"
+
+# Worst setup at SS and hold at FF through the cells that an ECO added, for
+# its run record (make eco-paths CHECK_DEF=... CHECK_SPEF_DIR=...)
+ECO_PATH_CELLS ?= *eco_cell_* *min_area*
+
+eco-paths:
+	@for corner in SS FF; do \
+	  mkdir -p $(CHECK_DIR)/eco_paths; log=$(CHECK_DIR)/eco_paths/func_$$corner.log; \
+	  spef=$(CHECK_SPEF_DIR)/$$corner.spef; \
+	  CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$$spef CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=$$corner \
+	    ECO_CELLS='$(ECO_PATH_CELLS)' $(OPENROAD) -no_init -no_splash -exit scripts/eco_paths.tcl > $$log 2>&1; \
+	  if grep -q '^REPORT eco paths' $$log; then sed -n '/^eco paths /,/^Startpoint/p' $$log | grep -v '^Startpoint'; \
+	  else tail -n 5 $$log; echo "FAIL eco paths func $$corner: the session stopped, see $$log"; exit 1; fi; \
+	done
