@@ -241,7 +241,18 @@ check-eco-frozen: $(ECO_EDITS)
 ECO_CHAINS = eco/$(ECO_NAME)/chains.csv
 ECO_BAD_CHAINS = $(ECO_BUILD)/floorplan/bad_chains.csv
 
-.PHONY: eco-check-floorplan eco-check-floorplan-case eco-signoff
+.PHONY: eco-check-floorplan eco-check-floorplan-case eco-check-power-sources eco-signoff
+
+# The ECO leaves the grid as it is, so its DEF gives the release's power
+# sources: all but the fragment's first line, which names its DEF
+eco-check-power-sources: $(ECO_BUILD)/final/$(OUTLINE).def
+	@mkdir -p $(ECO_BUILD)/power
+	python3 scripts/power_sources.py --def $< --out $(ECO_BUILD)/power/$(OUTLINE).power.toml
+	@tail -n +2 $(ECO_BUILD)/power/$(OUTLINE).power.toml > $(ECO_BUILD)/power/eco.body
+	@tail -n +2 signoff/$(OUTLINE).power.toml > $(ECO_BUILD)/power/release.body
+	@cmp -s $(ECO_BUILD)/power/eco.body $(ECO_BUILD)/power/release.body \
+	  || { echo "power sources: the ECO layout's straps differ from signoff/$(OUTLINE).power.toml"; exit 1; }
+	@echo "power sources: the ECO layout gives the sources of signoff/$(OUTLINE).power.toml"
 
 eco-check-floorplan: $(ECO_BUILD)/final/$(OUTLINE).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --pins flow/pins.csv \
@@ -278,8 +289,7 @@ eco-signoff: $(ECO_BUILD)/final/$(OUTLINE).gds macro-libs eco-sources
 	$(MAKE) --no-print-directory eco-patch-check || failed="$$failed patch"; \
 	$(MAKE) --no-print-directory check-eco-frozen || failed="$$failed frozen-table"; \
 	$(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-case || failed="$$failed floorplan"; \
-	python3 scripts/power_sources.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out signoff/$(OUTLINE).power.toml --check \
-	  || failed="$$failed power-sources"; \
+	$(MAKE) --no-print-directory eco-check-power-sources || failed="$$failed power-sources"; \
 	signoff run signoff/$(OUTLINE)_eco.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_ARGS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest $(ECO_CHECK_ARGS) || failed="$$failed checks-selftest"; \

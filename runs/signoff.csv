@@ -14,6 +14,21 @@ pqi,setup_slack_ns,0.037034
 pqi,synth_cells,55987
 pqi,timed_endpoints,67227
 pqi,wire_length_um,536580
+pqi_eco,bench_cycles,72494
+pqi_eco,bench_pixels_per_cycle,1
+pqi_eco,cell_area_um2,10551
+pqi_eco,core_area_um2,149503
+pqi_eco,die_area_um2,154594
+pqi_eco,excepted_endpoints,8
+pqi_eco,exceptions,5
+pqi_eco,hold_slack_ns,0.013435
+pqi_eco,max_delays_ns,0.926
+pqi_eco,period_ns,0.926
+pqi_eco,power_mw,61.0606
+pqi_eco,setup_slack_ns,0.022798
+pqi_eco,synth_cells,56213
+pqi_eco,timed_endpoints,67439
+pqi_eco,wire_length_um,560510
 pqi_rev2,bench_cycles,72494
 pqi_rev2,bench_pixels_per_cycle,1
 pqi_rev2,cell_area_um2,10576.6
