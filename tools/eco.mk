@@ -225,3 +225,13 @@ eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	  --eco $(ECO_DIR) --timing $(ECO_SELFTEST)/late/timing --start-timing $(ECO_BUILD)/start \
 	  --out $(ECO_SELFTEST)/late/report.txt; status=$$?; cat $(ECO_SELFTEST)/late/report.txt; exit $$status,func FF misses timing)
 	@test ! -s $(ECO_SELFTEST)/missed
+
+# Picture of the ECO layout, drawn by OpenROAD as the release's is
+.PHONY: eco-picture
+
+eco-picture: $(ECO_FINAL)/$(OUTLINE)_final.png
+
+$(ECO_FINAL)/$(OUTLINE)_final.png: $(ECO_FINAL)/$(OUTLINE).def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_HEIGHT=900 \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/final_picture.tcl) RUN_LOG_NAME_STEM=eco_picture \
+	  OPENROAD_EXE=$(OPENROAD) > $(ECO_FINAL)/picture.log 2>&1
