@@ -118,7 +118,13 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   # Slew and load of the new nets first, with the release's margins, since
   # nothing repairs them after routing
   if {$first} {
+    # Mission mode holds test_mode and scan_en constant, and repair leaves
+    # constant nets as they are, so they switch for this repair only, as in
+    # the release's repair after global routing: a new clock gate's test
+    # enable read 0.359 ns of slew in sign-off's run of pqi_rev2
+    unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
   if {$setup_short} {
     repair_timing -setup -setup_margin $setup_margin {*}$::env(ECO_REPAIR_ARGS)
