@@ -12,6 +12,87 @@ release 1.1, commit dfc1fad: the whole sign-off run, the own checks and
 1.1, pqi" and "Release 1.1, pqi_rev2"), at SS (0.63 V, 100 C) for setup and
 FF for hold. Release 1.0 is commit 5a732c9.
 
+Release 1.2
+-----------
+
+Release 1.2 adds MIN_AREA, a programmable minimum area below which a
+strong blob sends no record (interface, section Register map). It is an
+ECO on the routed layouts of release 1.1, so the outline, the pins, the
+macros, the power grid and the place of every release 1.1 cell are
+unchanged (sign-off's frozen check against the release DEF, run records
+"The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"). Three things
+change for the chip:
+
+* The register map has MIN_AREA at 0x01C, and ID reads 0x5051_4902. The
+  ID of release 1.1 is 0x5051_4901, and that block answers 0x01C with
+  SLVERR, so software can tell the two apart.
+* The scan chains are longer, as the table in section Test gives. The
+  indexes and the domains of the chains are those of release 1.1, and
+  both outlines have the same lengths. The longest chain holds 839
+  flip-flops, 3 more than in release 1.1, so a pattern needs 839 shift
+  cycles, and the patterns must be generated again for the new chain
+  contents.
+* The timing figures of the ECO layouts, which the table below compares
+  with release 1.1's. The clock insertion contract (460 ps at SS and
+  275 ps at FF within 15 ps, both clocks and outlines) still holds.
+
+.. list-table:: ECO layouts against release 1.1, whole sign-off runs, ``make views`` and ``make input-hold``
+   :header-rows: 1
+
+   * - figure
+     - ``pqi``, 1.1
+     - ``pqi``, 1.2
+     - ``pqi_rev2``, 1.1
+     - ``pqi_rev2``, 1.2
+   * - setup slack, SS
+     - +37.0 ps
+     - +22.8 ps
+     - +59.8 ps
+     - +59.8 ps
+   * - hold slack, FF
+     - +13.6 ps
+     - +13.4 ps
+     - +13.0 ps
+     - +13.0 ps
+   * - mean insertion, ``clk``, SS and FF
+     - 461.5, 280.5 ps
+     - 462.4, 281.0 ps
+     - 456.6, 274.8 ps
+     - 457.1, 275.1 ps
+   * - mean insertion, ``axil_clk``, SS and FF
+     - 460.7, 269.9 ps
+     - 461.6, 270.5 ps
+     - 468.7, 284.9 ps
+     - 470.1, 285.8 ps
+   * - tightest port margin, SS model
+     - 19.6 ps (``rec_tready``)
+     - 19.9 ps (``rec_tready``)
+     - 54.3 ps (``rec_tready``)
+     - 31.9 ps (``rec_tvalid``)
+   * - input hold with ideal drivers, FF
+     - -2.8 ps (``ref_data[29]``)
+     - -2.2 ps (``ref_data[29]``)
+     - -3.1 ps (``cam_sof``)
+     - -3.6 ps (``cam_sof``)
+   * - IR drop, VDD and VSS
+     - 0.92%, 0.61%
+     - 0.92%, 0.61%
+     - 1.06%, 0.55%
+     - 1.06%, 0.55%
+   * - power, workload at TT
+     - 61.0 mW
+     - 61.1 mW
+     - 61.2 mW
+     - 61.3 mW
+
+Input hold with ideal drivers stays a few picoseconds short in both ECO
+layouts (``make input-hold``), as in release 1.1, so the chip must still
+drive every input through at least a BUFx2 or the equivalent delay. The
+timing models of both ECO layouts agree in clock insertion within
+13.7 ps at FF and 7.0 ps at SS (``make eco-views-insertion``), and the LEF
+abstract of each has exactly the pins and the size of release 1.1's
+(``make eco-views``).
+
 Outlines
 --------
 
@@ -213,14 +294,17 @@ they lie at 447.8 to 472.5 ps in ``pqi`` and 446.2 to 478.5 ps in
 
 The timing models (``make views``) are written with no driver on the clock
 pins, so their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-count from the pin itself and leave the BUFx2's delay out. That delay is
-about 22 ps at SS and 9 ps at FF: in a timer session on the whole run's
-parasitics of ``pqi``, with the late derate, the mean arrival of ``clk`` was
-495.1 ps with the constraints' port drivers and 471.6 ps with the clocks
-and derates alone at SS, and 299.7 and 290.0 ps at FF (a one-off session,
-not a make target). A
-chip that drives the pins through its own buffers adds their delay to the
-models' arcs. Read at the slew that the BUFx2 gives the pin, the arcs are
+count from the pin itself and leave the BUFx2's delay out. ``make
+clock-driver`` measures that delay on the whole run's parasitics, at SS and
+FF, as the difference between the mean register arrival with the
+constraints' port drivers and with ideal drivers. On the layouts of
+release 1.1 it is 21.9 ps at SS and 9.0 ps at FF for ``clk`` of ``pqi``
+(means midway between the early and the late arrival, as ``make
+clock-skew`` takes them; the late arrivals alone, 495.1 against 471.6 ps
+and 299.7 against 290.0 ps, differ by 23.5 and 9.7 ps), and between 21.7
+and 23.8 ps at SS and 8.9 and 9.7 ps at FF for both clocks of both
+outlines. A chip that drives the pins through its own buffers adds their
+delay to the models' arcs. Read at the slew that the BUFx2 gives the pin, the arcs are
 the earliest and latest register arrival from the pin.
 ``make views-insertion`` compares both outlines' models:
 
@@ -368,19 +452,26 @@ Test
 gate. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain:
 
-.. list-table::
+.. list-table:: Flip-flops per chain
    :header-rows: 1
 
    * - chains
      - domain
-     - flip-flops per chain
+     - release 1.1
+     - release 1.2
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``axil_clk``
      - 389
-   * - ``scan_in[0:6]`` to ``scan_out[0:6]``, ``scan_in[8:15]`` to
+     - 397
+   * - ``scan_in[0:3]`` to ``scan_out[0:3]``
+     - ``clk``
+     - 836
+     - 839
+   * - ``scan_in[4:6]`` to ``scan_out[4:6]``, ``scan_in[8:15]`` to
        ``scan_out[8:15]``
      - ``clk``
      - 836
+     - 838
 
 The chip's test access and the pattern set address the chains by index, so
 this map is part of the pins' contract and is the same in both outlines. It
@@ -389,13 +480,18 @@ pins), stitching takes each domain's indexes from it, and the floorplan
 check traces every chain of the placed layout and compares its index,
 domain and length with the table (records "The scan chain map" and both
 "Release 1.1" records). In release 1.0 the ``axil_clk`` chain was chain 8
-in ``pqi_rev2``.
+in ``pqi_rev2``. Release 1.2 adds 42 flip-flops, and one ECO chain table
+for both outlines (eco/min_area/chains.csv) gives the chain that takes
+each of them. The floorplan check then compares every chain with the pin
+table's length plus the table's additions, and each added flip-flop with
+its chain.
 
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
 inverted output only, so each stage inverts the shifted bit. A pattern
 shifts through all sixteen chains in 964 cycles in the gate-level shift
-check (``make scan-shift``). The reset synchronizers are on no chain. Scan
+check (``make scan-shift``), and in 967 cycles in the layouts of release
+1.2, whose longest chain is 3 flip-flops longer. The reset synchronizers are on no chain. Scan
 ports have a 3 ns budget in shift.
 
 Power

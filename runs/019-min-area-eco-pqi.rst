@@ -10,8 +10,8 @@ two MIN_AREA copies with the newest frame index, and the close decision.
 netlist and the synthesized patched RTL into an edit list, ``make
 eco-layout`` applies it to the release database, and ``make eco-signoff``
 signs the result off as the level ``pqi_eco``. The runs below are on
-commit 15d58a3 (the ECO's layout and edit list) and 0c6aca9 (the
-path report), in the working build of this outline.
+commit 15d58a3 (the ECO's layout, edit list, whole run and own checks)
+and 0c6aca9 (the path report), in the working build of this outline.
 
 The edit list
 -------------
@@ -117,6 +117,36 @@ estimated, and the clock reaches the record register about 70 ps before
 the newest frame index. The worst
 hold through the new logic is a new flop into the next scan input, in
 shift as in mission mode.
+
+The own checks of ``make eco-signoff`` ran on the ECO layout with the whole
+run's parasitics and passed, each self-test with them:
+
+.. code-block:: text
+
+   PASS scan shift: 16 chains, 12971 flops, 967 cycles at 10.0 ns
+   PASS clock slew func SS: worst 57.8 ps        (release 1.1: 44.5 ps)
+   PASS clock skew func SS                       clk spread 10.6 ps, axil_clk 3.2 ps of 46.3
+   PASS scan enable func SS: worst slew 176.7 ps
+   PASS SLVT share: 11.84% of cells, limit 32%
+   PASS scan/eco chain table: 42 added flops, each on the chain that the table gives
+   checks-selftest: every bad input was caught
+   REPORT input hold func FF: worst -2.2 ps at ref_data[29], 2 inputs below 0
+   eco-fourstate: gaps passed on the patched copies with no unknown control output
+
+The clock-path slew rose from 44.5 to 57.8 ps at SS, 2.2 ps under the
+limit, on the leaves that took the new flops. The step that failed in that
+``make eco-signoff`` is the power-source comparison, which compared the
+committed fragment's first line, the name of the release DEF; since
+151f7a6 it compares the rest, and ``make eco-check-power-sources`` passes
+on both ECO layouts (and fails on the other outline's straps). The views of
+the ECO layout were written and read back (``make eco-views``), the LEF
+has the pins and size of release 1.1's, and the tightest port margin of the
+SS model is 19.9 ps (``rec_tready``), against 19.6 ps in release 1.1.
+
+The later change of the ECO repair for ``pqi_rev2`` (1b20d23, test nets
+repaired with test_mode switching) leaves this layout as it is: the stage
+of 1b20d23, run again on the same edit list in a copy, gave the same DEF,
+byte for byte.
 
 What failed on the way
 ----------------------

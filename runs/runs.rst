@@ -274,3 +274,39 @@ without macros.
      - none reported
      - 0
      - not measured
+   * - :doc:`019-min-area-eco-pqi`, first whole run
+     - c2fabca
+     - MIN_AREA ECO to GDS, whole run SIGNOFF FAIL (clocks)
+     - +0.021
+     - 0
+     - +0.013
+     - none reported
+     - 0
+     - 10,555
+   * - :doc:`019-min-area-eco-pqi`
+     - 15d58a3
+     - MIN_AREA ECO to GDS, ``make eco-signoff``, SIGNOFF PASS
+     - +0.023
+     - 0
+     - +0.013
+     - none reported
+     - 0
+     - 10,551
+   * - :doc:`020-min-area-eco-pqi_rev2`
+     - 1b20d23
+     - MIN_AREA ECO to GDS, ``make eco-signoff``, SIGNOFF PASS
+     - +0.060
+     - 0
+     - +0.013
+     - none reported
+     - 0
+     - 10,623
+   * - :doc:`021-eco-trial-copy`
+     - 15d58a3
+     - MIN_AREA ECO on a copy, ``--only frozen`` for the rerouting bound
+     - not run
+     - not run
+     - not run
+     - none reported
+     - 0
+     - not measured

@@ -44,3 +44,18 @@ pqi_rev2,setup_slack_ns,0.059828
 pqi_rev2,synth_cells,55987
 pqi_rev2,timed_endpoints,67227
 pqi_rev2,wire_length_um,539538
+pqi_rev2_eco,bench_cycles,72494
+pqi_rev2_eco,bench_pixels_per_cycle,1
+pqi_rev2_eco,cell_area_um2,10622.7
+pqi_rev2_eco,core_area_um2,133895
+pqi_rev2_eco,die_area_um2,138871
+pqi_rev2_eco,excepted_endpoints,8
+pqi_rev2_eco,exceptions,5
+pqi_rev2_eco,hold_slack_ns,0.013039
+pqi_rev2_eco,max_delays_ns,0.926
+pqi_rev2_eco,period_ns,0.926
+pqi_rev2_eco,power_mw,61.2974
+pqi_rev2_eco,setup_slack_ns,0.05982
+pqi_rev2_eco,synth_cells,56213
+pqi_rev2_eco,timed_endpoints,67439
+pqi_rev2_eco,wire_length_um,559023

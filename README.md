@@ -16,6 +16,59 @@ centre channel, and the blob extractor with its five small macros in the
 south band. The congestion picture of the base's global route is
 doc/images/pqi_congestion.png (`make congestion-picture`).
 
+## Release 1.2, in progress
+
+Release 1.2 adds MIN_AREA (interface, section Register map): a strong blob
+whose area is below it sends no record, so that dust and single-pixel
+specks stop filling the record stream. The base layers are not yet
+released, so the change goes in as an all-layer ECO on the routed
+databases of release 1.1, not as a new layout. The RTL change, the
+testbench, its cases and the model are patches in eco/min_area/ to copies
+of the released files, which `make eco-sources` applies under build/, so
+rtl/, tb/ and tests/cases/ stay as released and `make` still rebuilds
+release 1.1. The ECO levels `pqi_eco` and `pqi_rev2_eco`
+(signoff/NAME_eco.toml) include each outline's locked limits, compare the
+ECO netlist with the resynthesized patched RTL, and hold the ECO layout to
+the release DEF in `[frozen]`.
+
+**Release 1.2 is not signed off yet.** The ECO levels' whole runs end in
+SIGNOFF PASS in the working build, `pqi_eco` on commit 15d58a3 and
+`pqi_rev2_eco` on 1b20d23, whose ECO stage gives the same `pqi` layout
+(run records "The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"),
+but the release procedure has not run:
+`make signoff` for both outlines (release 1.1's whole runs and the ECO
+levels'), `make eco-views` and `signoff run signoff/NAME_eco.toml
+--release` for both, all from one clean checkout.
+
+<img src="doc/images/pqi_eco_final.png" alt="routed pqi after the ECO" height="400"> <img src="doc/images/pqi_rev2_eco_final.png" alt="routed pqi_rev2 after the ECO" height="400">
+
+The ECO layouts (`make eco-picture`, commit 070484f), `pqi` on the left and
+`pqi_rev2` on the right. Every cell of release 1.1 that the ECO keeps
+stays in its place, and the ECO removes only the logic that the change
+leaves dead.
+
+| figure | `pqi` 1.1 | `pqi` ECO | `pqi_rev2` 1.1 | `pqi_rev2` ECO |
+| --- | --- | --- | --- | --- |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS | SIGNOFF PASS (29 passed) |
+| setup at SS, hold at FF | +37.0, +13.6 ps | +22.8, +13.4 ps | +59.8, +13.0 ps | +59.8, +13.0 ps |
+| cells added, removed, resized, moved | none | 795, 296, 0, 0 | none | 752, 306, 0, 0 |
+| nets rerouted (goal) | none | 1,962 (at most 2,158) | none | 1,931 (at most 2,123) |
+| mean insertion `clk`, SS and FF | 461.5, 280.5 ps | 462.4, 281.0 ps | 456.6, 274.8 ps | 457.1, 275.1 ps |
+| mean insertion `axil_clk`, SS and FF | 460.7, 269.9 ps | 461.6, 270.5 ps | 468.7, 284.9 ps | 470.1, 285.8 ps |
+| IR drop, VDD and VSS | 0.92%, 0.61% | 0.92%, 0.61% | 1.06%, 0.55% | 1.06%, 0.55% |
+| power, workload at TT | 61.0 mW | 61.1 mW | 61.2 mW | 61.3 mW |
+| scan chains | 15 x 836, 1 x 389 | 4 x 839, 11 x 838, 1 x 397 | the same | the same |
+
+The 1.1 columns are the release's whole runs (records "Release 1.1, pqi"
+and "Release 1.1, pqi_rev2"). The ECO columns are the whole runs
+`build/signoff/NAME_eco-full` of `make eco-signoff`, recorded in
+runs/signoff.csv. In that `make eco-signoff` of `pqi` every step passed
+but the power-source comparison, which compared the fragment's first
+line, the name of the release DEF; it compares the rest since 151f7a6 and
+passes on both ECO layouts. The ECO's timing models agree in clock
+insertion within 15 ps at SS and FF (`make eco-views-insertion`), and each
+ECO LEF has the pins of release 1.1's.
+
 ## Release 1.1
 
 Release 1.1 is commit dfc1fad. From a clean checkout of it, with an empty
@@ -73,7 +126,7 @@ What the sign-off does not cover, and what the chip must know:
   (section Power); a chip grid with fewer or narrower straps over the block
   must be checked against the block's supply pins.
 
-## Targets
+## Targets of release 1.1
 
 Every figure is from commit dfc1fad: the whole sign-off run of each outline
 (`build/signoff/NAME-full`, recorded in runs/signoff.csv), the own checks and
@@ -129,8 +182,14 @@ tools, their versions and the step each one runs are listed in tools/.
 | `make macro-libs`, `make macro-libs-selftest` | the SRAM Liberty that the sign-off reads, without the macros' own power, compared with the kit's timing; and the comparison failing on bad copies |
 | `make views-insertion`, `make views-insertion-selftest` | both outlines' timing models compared for clock insertion at SS and FF (after `make views` of each); and the comparison failing on a late model |
 | `make final-picture`, `make congestion-picture` | the routed layout and the global route's congestion |
-| `make eco-layout ECO_EDITS=FILE` | a functional ECO from an edit list on the routed release database: the edits, legal places among locked cells, incremental routing, repair, fill, the final DEF, netlist, SPEF and GDS in build/OUTLINE_eco, and a report against the start (see below) |
-| `make eco-selftest ECO_EDITS=FILE` | each check of the ECO stage failing on a bad edit list, a moved start cell and a negative slack (after `make eco-layout` of `pqi`) |
+| `make eco-sources`, `make eco-sim`, `make eco-fourstate` | the patched copies of release 1.2 under build/eco/min_area/src; every testbench run and the four-state run on them in the simulator |
+| `make eco-synth`, `make eco-patch`, `make eco-patch-check` | synthesis of the patched RTL; the edit list of the ECO for one outline, proved equal to that synthesis; and the proof failing on a list with one rewire dropped |
+| `make eco-layout` | the ECO from the edit list on the routed release database: the edits, legal places among locked cells, incremental routing, repair, fill, the final DEF, netlist, SPEF and GDS in build/OUTLINE_eco, and a report against the start (see below) |
+| `make eco-signoff` | the ECO level's whole recorded sign-off run with the proof, the frozen table, the floorplan check with the ECO chain table and its bad case, the power sources, every own check and their self-test on the ECO layout; `make signoff` runs it ahead of the release level |
+| `make eco-views`, `make eco-views-insertion`, `make eco-views-selftest` | the views of the ECO layout, read back, with the LEF's pins compared with release 1.1's; both ECO layouts' models compared for clock insertion; and the pin comparison failing on a moved pin |
+| `make eco-paths`, `make eco-picture` | the worst paths through the ECO's cells; the picture of the ECO layout |
+| `make eco-selftest` | each check of the ECO stage failing on a bad edit list, a moved start cell and a negative slack (after `make eco-layout` of `pqi`) |
+| `make clock-driver` | the delay of the clock ports' BUFx2 at SS and FF, as the mean register arrival with and without the constraints' drivers |
 | `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
 Build results go to build/, which is never committed. The documents in doc/
@@ -144,13 +203,15 @@ records.
 
 A change that adds a few hundred gates goes in as an all-layer ECO on the
 routed database of release 1.1 rather than as a new layout. The edit list
-(JSON) names the cells to remove, the new nets and cells with their pins,
-the moved input pins, the clock tree that each new register or clock gate
-joins and the scan chain that each new flop joins. `make eco-layout
-OUTLINE=pqi ECO_EDITS=FILE` applies it to
+(JSON, written by `make eco-patch` from the release layout's netlist and
+the patched synthesis) names the cells to remove, the new nets and cells
+with their pins, the moved input pins, the clock tree that each new
+register or clock gate joins and the scan chain that each new flop joins
+(eco/min_area/chains.csv, one table for both outlines). `make eco-layout
+OUTLINE=pqi` applies it to
 build/OUTLINE/orfs/results/asap7/OUTLINE/base/6_final.odb (`ECO_START`
-names another database) in build/OUTLINE_eco, or in `LAYOUT_BUILD` when it
-is given. The steps are in flow/eco/ and tools/eco.mk, each with its own
+names another database, `ECO_EDITS` another list) in build/OUTLINE_eco, or
+in `ECO_BUILD` when it is given. The steps are in flow/eco/ and tools/eco.mk, each with its own
 database in the build's eco/ folder and its own log, and the record "ECO
 engine trials" in runs/ gives what the trials on both outlines came to.
 
@@ -165,5 +226,6 @@ engine trials" in runs/ gives what the trials on both outlines came to.
 | report | `eco-report`, `eco-layout` | cells added, removed, resized and moved, nets rerouted, timing by mode and corner against the start's; it fails on a moved start cell, an unlisted resize, a router violation or a negative slack |
 
 Start cells that repair may resize are listed in `ECO_RESIZE` (none by
-default). The new scan flops lengthen their chains, so the chain lengths
-of the pin table no longer hold for an ECO layout.
+default). The new scan flops lengthen their chains by what the ECO chain
+table gives, which the floorplan check adds to the pin table's lengths
+(`make eco-check-floorplan`).
