@@ -18,9 +18,12 @@ names the trial's DEF, GDS and start (build/trial/signoff/NAME_eco.toml).
    pqi       PASS frozen 6 of 6; cells_added=795 cells_removed=296 cells_resized=0 cells_moved=0 nets_rerouted=1962
    pqi_rev2  PASS frozen 6 of 6; cells_added=751 cells_removed=306 cells_resized=0 cells_moved=0 nets_rerouted=1930
 
-The trial's final DEFs are byte for byte those of the ECO builds
-(build/pqi_eco and build/pqi_rev2_eco), since every step runs with 8
-threads pinned. The levels' goals take each figure with a margin of 10%,
+The trial's final DEFs were byte for byte those of the ECO builds of the
+same commit (build/pqi_eco and build/pqi_rev2_eco), since every step runs
+with 8 threads pinned. The signed-off ECO of ``pqi_rev2`` (1b20d23, record
+"The MIN_AREA ECO, pqi_rev2") has one repair buffer more than its trial,
+752 cells added and 1,931 nets rerouted, and that of ``pqi`` is the
+trial's layout. The levels' goals take each figure with a margin of 10%,
 which leaves room for a change of the edit list of the size of the last
 ones (the fixes in record "The MIN_AREA ECO, pqi" moved the added cells by
 about 50) without a new trial:
