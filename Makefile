@@ -193,6 +193,12 @@ ECO_PATCH_INPUTS = build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v
 
 .PHONY: eco-patch eco-patch-check
 
+# The release layout's netlist is written beside its final DEF. Without
+# this rule an ECO target asked for alone in an empty build found no way
+# to make it; make signoff built it first only through the order of its
+# prerequisites.
+build/$(OUTLINE)/final/$(OUTLINE).v: build/$(OUTLINE)/final/$(OUTLINE).def ;
+
 $(ECO_BUILD)/patch/inputs.sha256: FORCE | build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v
 	$(call stamp,$@,$(ECO_PATCH_INPUTS),$(OUTLINE))
 
