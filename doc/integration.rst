@@ -15,13 +15,16 @@ FF for hold. Release 1.0 is commit 5a732c9.
 Release 1.2
 -----------
 
-Release 1.2 adds MIN_AREA, a programmable minimum area below which a
-strong blob sends no record (interface, section Register map). It is an
-ECO on the routed layouts of release 1.1, so the outline, the pins, the
+Release 1.2 is commit 5a7c51d. It adds MIN_AREA, a programmable minimum
+area below which a strong blob sends no record (interface, section
+Register map). It is an ECO on the routed layouts of release 1.1, so the outline, the pins, the
 macros, the power grid and the place of every release 1.1 cell are
 unchanged (sign-off's frozen check against the release DEF, run records
-"The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"). Three things
-change for the chip:
+"The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"). The figures
+of this section come from ``make signoff``, ``make eco-views`` and ``make
+input-hold`` of each outline in a clean checkout of 5a7c51d, where both ECO
+levels' whole and release runs ended in SIGNOFF PASS (run records "Release
+1.2, pqi" and "Release 1.2, pqi_rev2"). Three things change for the chip:
 
 * The register map has MIN_AREA at 0x01C, and ID reads 0x5051_4902. The
   ID of release 1.1 is 0x5051_4901, and that block answers 0x01C with

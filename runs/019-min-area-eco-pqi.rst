@@ -177,7 +177,7 @@ What failed on the way
 Open
 ----
 
-- The release runs of release 1.2, from a clean checkout of one commit,
-  are still to be run.
+- The release runs of release 1.2 ran later from a clean checkout of
+  5a7c51d and passed (record "Release 1.2, pqi").
 - The close decision's data path is the block's worst setup path now. It
   keeps 22.8 ps.

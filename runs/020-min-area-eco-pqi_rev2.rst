@@ -134,5 +134,5 @@ What failed on the way
 Open
 ----
 
-- The release runs of release 1.2, from a clean checkout of one commit,
-  are still to be run.
+- The release runs of release 1.2 ran later from a clean checkout of
+  5a7c51d and passed (record "Release 1.2, pqi_rev2").

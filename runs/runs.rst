@@ -310,3 +310,24 @@ without macros.
      - none reported
      - 0
      - not measured
+   * - :doc:`022-release-1.2-pqi`, release 1.2
+     - 5a7c51d
+     - ECO GDS, ``make signoff`` from a clean checkout: ``pqi_eco`` and
+       ``pqi`` SIGNOFF PASS; ``pqi_eco`` release run
+     - +0.023
+     - 0
+     - +0.013
+     - none reported
+     - 0
+     - 10,551
+   * - :doc:`023-release-1.2-pqi_rev2`, release 1.2
+     - 5a7c51d
+     - ECO GDS, ``make signoff OUTLINE=pqi_rev2`` from a clean checkout:
+       ``pqi_rev2_eco`` and ``pqi_rev2`` SIGNOFF PASS; ``pqi_rev2_eco``
+       release run
+     - +0.060
+     - 0
+     - +0.013
+     - none reported
+     - 0
+     - 10,623

@@ -16,7 +16,7 @@ centre channel, and the blob extractor with its five small macros in the
 south band. The congestion picture of the base's global route is
 doc/images/pqi_congestion.png (`make congestion-picture`).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds MIN_AREA (interface, section Register map): a strong blob
 whose area is below it sends no record, so that dust and single-pixel
@@ -31,14 +31,42 @@ release 1.1. The ECO levels `pqi_eco` and `pqi_rev2_eco`
 ECO netlist with the resynthesized patched RTL, and hold the ECO layout to
 the release DEF in `[frozen]`.
 
-**Release 1.2 is not signed off yet.** The ECO levels' whole runs end in
-SIGNOFF PASS in the working build, `pqi_eco` on commit 15d58a3 and
-`pqi_rev2_eco` on 1b20d23, whose ECO stage gives the same `pqi` layout
-(run records "The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"),
-but the release procedure has not run:
-`make signoff` for both outlines (release 1.1's whole runs and the ECO
-levels'), `make eco-views` and `signoff run signoff/NAME_eco.toml
---release` for both, all from one clean checkout.
+Release 1.2 is commit 5a7c51d. From a clean checkout of it, with an empty
+build folder, `make signoff` and `make signoff OUTLINE=pqi_rev2` ran (each
+the ECO level's whole run with its own checks, then release 1.1's whole
+run with its own checks), then `make views`, `make eco-views` and `make
+input-hold` for both outlines, `make eco-views-insertion`, and
+`signoff run signoff/NAME_eco.toml --release` for both, one sign-off run
+at a time (run records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
+
+**Both ECO levels are signed off.** The whole run and the release run of
+`pqi_eco` and of `pqi_rev2_eco` end in SIGNOFF PASS, `[frozen]` and the
+ECO's own goals included, and release 1.1's levels `pqi` and `pqi_rev2`
+still end in SIGNOFF PASS in the same `make signoff`. Every own check and
+its self-test passes on all four layouts, and the ECO's views are written
+and read back. The sign-off list of open items is empty. `git diff de48e4e
+5a7c51d -- rtl` is empty, and release 1.1's flow scripts, pin table,
+constraints and layout make file are unchanged since dfc1fad (the ECO's
+scripts are new, in flow/eco/).
+
+What the sign-off of release 1.2 does not cover, beyond the list under
+release 1.1 below, which holds for the ECO layouts too:
+
+- The equivalence of the patched RTL and the ECO netlist rests on random
+  simulation for 1,490 (`pqi_eco`) and 1,494 (`pqi_rev2_eco`) of 40,316
+  compare points. The ECO netlist against the patched synthesis is proved
+  in functional mode, with `scan_en` low and the scan outputs not compared
+  (sign-off's equiv; `make eco-patch-check` at 14,363 points); the chains
+  are checked by the scan shift simulation.
+- At a release only the design's own bench counts: mutants 93.3% and 95.0%
+  on the patched RTL, and the three survivors are release 1.1's; none is in
+  the new logic. With every run of the patched bench they are 96.7% and
+  95.0%.
+- With ideal drivers, inputs miss hold at FF by up to 2.2 ps (`pqi_eco`,
+  two inputs) and 3.6 ps (`pqi_rev2_eco`, two inputs), so the BUFx2 drive of
+  release 1.1 stays a requirement.
+- The scan patterns must be generated again: the chains are 3 flip-flops
+  longer at most (integration notes, section Test).
 
 <img src="doc/images/pqi_eco_final.png" alt="routed pqi after the ECO" height="400"> <img src="doc/images/pqi_rev2_eco_final.png" alt="routed pqi_rev2 after the ECO" height="400">
 
@@ -49,7 +77,7 @@ leaves dead.
 
 | figure | `pqi` 1.1 | `pqi` ECO | `pqi_rev2` 1.1 | `pqi_rev2` ECO |
 | --- | --- | --- | --- | --- |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed) | SIGNOFF PASS | SIGNOFF PASS (29 passed) |
+| whole run and release run | SIGNOFF PASS | SIGNOFF PASS (29 and 30 passed) | SIGNOFF PASS | SIGNOFF PASS (29 and 30 passed) |
 | setup at SS, hold at FF | +37.0, +13.6 ps | +22.8, +13.4 ps | +59.8, +13.0 ps | +59.8, +13.0 ps |
 | cells added, removed, resized, moved | none | 795, 296, 0, 0 | none | 752, 306, 0, 0 |
 | nets rerouted (goal) | none | 1,962 (at most 2,158) | none | 1,931 (at most 2,123) |
@@ -59,15 +87,23 @@ leaves dead.
 | power, workload at TT | 61.0 mW | 61.1 mW | 61.2 mW | 61.3 mW |
 | scan chains | 15 x 836, 1 x 389 | 4 x 839, 11 x 838, 1 x 397 | the same | the same |
 
-The 1.1 columns are the release's whole runs (records "Release 1.1, pqi"
-and "Release 1.1, pqi_rev2"). The ECO columns are the whole runs
-`build/signoff/NAME_eco-full` of `make eco-signoff`, recorded in
-runs/signoff.csv. In that `make eco-signoff` of `pqi` every step passed
-but the power-source comparison, which compared the fragment's first
-line, the name of the release DEF; it compares the rest since 151f7a6 and
-passes on both ECO layouts. The ECO's timing models agree in clock
-insertion within 15 ps at SS and FF (`make eco-views-insertion`), and each
-ECO LEF has the pins of release 1.1's.
+The 1.1 columns are release 1.1's whole runs (records "Release 1.1, pqi"
+and "Release 1.1, pqi_rev2"), which the `make signoff` of 5a7c51d repeated
+with the same figures. The ECO columns are that `make signoff`'s whole runs
+`build/signoff/NAME_eco-full`, recorded in runs/signoff.csv; they equal the
+working build's runs (records "The MIN_AREA ECO, pqi" and "The MIN_AREA
+ECO, pqi_rev2"), and each ECO DEF is byte for byte the working build's.
+The ECO's timing models agree in clock insertion within 7.0 ps at SS and
+13.7 ps at FF (`make eco-views-insertion`, limit 15 ps), and each ECO LEF
+has the pins and the size of release 1.1's (`make eco-views`).
+
+One fault of the make files showed in the release clone: `make
+OUTLINE=pqi_rev2 build/pqi_rev2_eco/final/pqi_rev2.gds` asked for alone in
+an empty build found no rule for the release netlist, which `make signoff`
+builds only through the order of its prerequisites. 2b98904, after the
+release, adds the rule; the same target in an empty clone of it built the
+same ECO DEF byte for byte. Nothing that the release runs judged depends
+on it.
 
 ## Release 1.1
 
@@ -125,6 +161,39 @@ What the sign-off does not cover, and what the chip must know:
 - The IR drop assumes the chip's M8 straps of the integration notes
   (section Power); a chip grid with fewer or narrower straps over the block
   must be checked against the block's supply pins.
+
+## Targets of release 1.2
+
+Every figure is from commit 5a7c51d: the whole sign-off run of each ECO
+level (`build/signoff/NAME_eco-full`, recorded in runs/signoff.csv), the own
+checks and `make eco-views` of the same `make signoff`, from a clean
+checkout (records "Release 1.2, pqi" and "Release 1.2, pqi_rev2" in runs/).
+Figures are at SS, 0.63 V, 100 C unless stated. Release 1.1's figures
+follow in the next table.
+
+| target | limit | `pqi_eco` | `pqi_rev2_eco` | run |
+| --- | --- | --- | --- | --- |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +22.8 ps worst slack (TT +164.5, FF +222.5) | +59.8 ps (TT +181.3, FF +235.8) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +13.4 ps | +13.0 ps | whole sign-off, slack |
+| scan shift and capture | 10 ns, 3 ns budgets | setup +3,268 ps, hold +29.1 ps at SS | setup +3,272 ps, hold +33.5 ps at SS | whole sign-off, slack |
+| max slew and load | 320 ps, 23.04 fF | 271.8 ps, 11.7 fF | 293.8 ps, 12.25 fF | whole sign-off, electrical |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 19.9 ps (`rec_tready`) | met; 31.9 ps (`rec_tvalid`) | whole sign-off (sdc, slack, clocks), `make eco-views` |
+| port register spread | 5% of the period (46.3 ps) | `clk` 10.6 ps, `axil_clk` 3.2 ps | `clk` 15.1 ps, `axil_clk` 4.1 ps | `make clock-skew` in `make eco-signoff` |
+| clock insertion, mean | 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines | `clk` 462.4 and 281.0 ps, `axil_clk` 461.6 and 270.5 ps (SS and FF); skew 21.3 and 9.3 ps at SS | `clk` 457.1 and 275.1 ps, `axil_clk` 470.1 and 285.8 ps; skew 30.8 and 13.9 ps | whole sign-off, goals; `make clock-skew` |
+| clock-path slew | 60 ps at every corner and mode | 57.8 / 39.9 / 33.2 ps at SS / TT / FF, both modes | 55.8 / 38.5 / 33.6 ps, both modes | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 176.7 / 121.1 / 93.3 ps at SS / TT / FF | 160.7 / 124.7 / 110.8 ps | `make scan-enable` |
+| throughput | 1 pixel per cycle | 1.0 (workload run) | 1.0 | whole sign-off, bench |
+| cells | about 52,000 | 56,213 in the patched synthesis; 70,802 placed (795 added, 296 removed) | 56,213; 71,374 placed (752 added, 306 removed) | whole sign-off, size and frozen |
+| cells moved or resized, nets rerouted | none moved or resized; nets from the trial plus 10% | 0, 0; 1,962 of at most 2,158 | 0, 0; 1,931 of at most 2,123 | whole sign-off, frozen and goals |
+| SRAM macros | 21 | 21 | 21 | whole sign-off, macros |
+| SLVT share | at most 32% | 11.8% routed | 14.7% routed | `make vt-share` |
+| outline and pins | release 1.1's, frozen | unchanged | unchanged | whole sign-off, frozen; floorplan check; LEF pin comparison |
+| static IR drop | 3% per rail; the block 1.5% | VDD 0.92%, VSS 0.61% (estimate) | VDD 1.06%, VSS 0.55% (estimate) | whole sign-off, ir and goals |
+| power | | 61.1 mW, workload run at TT (estimate) | 61.3 mW (estimate) | whole sign-off, power |
+| DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | clean; clean | whole sign-off, drc and lvs |
+| scan | 16 chains, balanced per domain, one map for both outlines | 4 x 839 and 11 x 838 (`clk`), 1 x 397 (`axil_clk`, chain 7); 967 shift cycles | the same | floorplan check with the ECO chain table, `make scan-shift` |
+| coverage | 90% of lines and branches | 99.7% and 98.7% (patched bench, all runs) | the same | whole sign-off, coverage |
+| mutants | 85% of all, 70% in control | 96.7% and 95.0% (patched bench, all runs) | the same | whole sign-off, mutants |
 
 ## Targets of release 1.1
 
