@@ -10,7 +10,7 @@ import random
 
 import pqi_model as pm
 from pqi_model import (CamLine, RefLine, Settings, Commit, CoreReset, CounterClear, Idle, Unknown,
-                       AreaPreload)
+                       AreaPreload, RecordFifoFull)
 
 OKAY = 0
 SLVERR = 2
@@ -131,6 +131,9 @@ class Case:
         self.cam_ops.append(("preload", area))
         self.cam_events.append(AreaPreload(area))
 
+    def record_fifo_full(self, full):
+        self.cam_events.append(RecordFifoFull(full))
+
     def ref_line(self, row, length, col0=0, **ref_opts):
         """A reference line with no camera line beside it."""
         rl = RefLine(frame_seq=self.frame_seq, row=row, col0=col0, length=length,
@@ -225,6 +228,8 @@ class Case:
             return 0xFFFF
         if addr == pm.REG_WEIGHTS:
             return 0xFFFFFF
+        if addr == pm.REG_MIN_AREA:
+            return 0xFF
         return 0xFFF
 
     def read(self, addr, expect=0, mask=pm.MASK32, resp=OKAY, mode=READ_EXACT, check=True,

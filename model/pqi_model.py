@@ -32,10 +32,11 @@ REG_ACTIVE_WIDTH = 0x00C
 REG_THRESH_LOW = 0x010
 REG_THRESH_HIGH = 0x014
 REG_WEIGHTS = 0x018
+REG_MIN_AREA = 0x01C
 REG_KERNEL = 0x040
 REG_COUNTERS = 0x100
 REG_COUNTER_CLEAR = 0x180
-ID_VALUE = 0x50514901
+ID_VALUE = 0x50514902
 
 COUNTER_NAMES = ("REF_MISSING", "LINE_LENGTH", "RUN_OVERFLOW",
                  "BLOB_OVERFLOW", "FIFO_OVERFLOW", "RECORDS", "FRAMES")
@@ -130,12 +131,14 @@ class Settings:
     thresh_high: int = 0xFFFF
     weights: tuple = (0, 0, 0)
     kernel: tuple = ((1024, 0, 0, 0, 0),) * 3
+    min_area: int = 0
 
     def registers(self):
         regs = [(REG_ACTIVE_WIDTH, self.width & 0x1FFF),
                 (REG_THRESH_LOW, self.thresh_low & 0xFFFF),
                 (REG_THRESH_HIGH, self.thresh_high & 0xFFFF),
-                (REG_WEIGHTS, self.weights[0] | self.weights[1] << 8 | self.weights[2] << 16)]
+                (REG_WEIGHTS, self.weights[0] | self.weights[1] << 8 | self.weights[2] << 16),
+                (REG_MIN_AREA, self.min_area & 0xFF)]
         for ch in range(3):
             for k in range(5):
                 regs.append((REG_KERNEL + 4 * (5 * ch + k), self.kernel[ch][k] & 0xFFF))
@@ -150,7 +153,7 @@ class Settings:
                         thresh_low=regs[REG_THRESH_LOW] & 0xFFFF,
                         thresh_high=regs[REG_THRESH_HIGH] & 0xFFFF,
                         weights=(w & 0xFF, (w >> 8) & 0xFF, (w >> 16) & 0xFF),
-                        kernel=kernel)
+                        kernel=kernel, min_area=regs[REG_MIN_AREA] & 0xFF)
 
 
 RESET_SETTINGS = Settings()
@@ -325,6 +328,12 @@ class AreaPreload:
 
 
 @dataclass
+class RecordFifoFull:
+    """The record stream has stopped long enough for the record FIFO to be full, or is taken again."""
+    full: bool
+
+
+@dataclass
 class Unknown:
     """A wait of unknown length (the camera waits for the control thread)."""
     pass
@@ -380,6 +389,10 @@ class BlobExtractor:
         self.pending = []
         self.merges_prev = 0
         self.closing_prev = 0
+        self.min_area_current = 0
+        self.min_area_previous = 0
+        self.newest_frame = None
+        self.newest_key = None
 
     def find(self, b):
         while self.parent[b] != b:
@@ -394,10 +407,25 @@ class BlobExtractor:
         self.blobs[b] = Blob(frame, frame_key, row)
         return b
 
-    def row(self, frame, frame_key, row, scores, weak, strong, line, cycles):
+    def min_area(self, blob):
+        if blob.frame == self.newest_frame:
+            return self.min_area_current
+        return self.min_area_previous
+
+    def row(self, frame, frame_key, row, scores, weak, strong, line, cycles, settings):
+        # The first scored pixel of a frame rotates the MIN_AREA copies.
+        # Current reloads only at a new epoch, and a frame's settings are those
+        # of its epoch, so taking them at every frame gives the same value.
+        if frame_key != self.newest_key:
+            self.min_area_previous = self.min_area_current
+            self.min_area_current = settings.min_area
+            self.newest_frame = frame
+            self.newest_key = frame_key
+
         # Closes pending from the last row happen as this row starts
         for b in self.pending:
-            self.model.close_blob(self.blobs.pop(b), line)
+            blob = self.blobs.pop(b)
+            self.model.close_blob(blob, line, self.min_area(blob))
         closing_now = len(self.pending)
         self.pending = []
 
@@ -463,12 +491,17 @@ class BlobExtractor:
     def reset(self, line):
         """A core reset before `line`: pending closes may or may not have happened."""
         for b in self.pending:
-            self.model.close_blob(self.blobs.pop(b), line, uncertain=True)
+            blob = self.blobs.pop(b)
+            self.model.close_blob(blob, line, self.min_area(blob), uncertain=True)
         self.pending = []
         self.blobs = {}
         self.parent = {}
         self.prev = None
         self.merges_prev = 0
+        self.min_area_current = 0
+        self.min_area_previous = 0
+        self.newest_frame = None
+        self.newest_key = None
 
 
 # The line buffer with its memory, as the specification describes it
@@ -547,6 +580,7 @@ class Model:
         self.core_epoch = 0
         self.deferred = set()
         self.all_scores = []
+        self.fifo_full = False
         self._reset_core_state()
 
     # Bookkeeping
@@ -558,8 +592,11 @@ class Model:
         self.row_notes.append(dict(frame_key=frame_key, row=row, line=line, labels=labels,
                                    slots=slots, cycles=cycles))
 
-    def close_blob(self, blob, line, uncertain=False):
-        if not blob.strong:
+    def close_blob(self, blob, line, min_area, uncertain=False):
+        if not blob.strong or blob.area < min_area:
+            return
+        if self.fifo_full:
+            self.count("FIFO_OVERFLOW")
             return
         self.count("RECORDS")
         self.records.append(dict(word=blob.word(), frame_key=blob.frame_key, close_line=line,
@@ -694,7 +731,7 @@ class Model:
         strong = scores >= s.thresh_high
         self.all_scores.extend(scores.tolist())
         self.blobs.row(out["frame"], out["frame_key"], out["row"], scores, weak, strong,
-                       line.line_id, line.cycles)
+                       line.line_id, line.cycles, s)
 
     def _frame_start(self, cl):
         self.frame = 0 if self.frame is None else (self.frame + 1) & 0xFF
@@ -811,6 +848,11 @@ class Model:
                 gap = None
             elif isinstance(ev, AreaPreload):
                 self._area_preload(ev.area)
+            elif isinstance(ev, RecordFifoFull):
+                self._end_line()
+                if self.blobs.pending:
+                    raise ModelError("the record FIFO fills or empties while blobs wait to close")
+                self.fifo_full = ev.full
             elif isinstance(ev, CounterClear):
                 for i, name in enumerate(COUNTER_NAMES):
                     if ev.mask >> i & 1:

@@ -73,6 +73,7 @@ module pqi
   logic [3*WEIGHT_W-1:0]   cfg_weights;
   logic [SCORE_W-1:0]      cfg_thresh_low;
   logic [SCORE_W-1:0]      cfg_thresh_high;
+  logic [7:0]              cfg_min_area;
   logic                    commit_ready;
   logic                    commit_resize;
   logic                    commit_take;
@@ -227,6 +228,7 @@ module pqi
   logic [SCORE_W-1:0]      sc_score;
   logic                    sc_weak;
   logic                    sc_strong;
+  logic                    sc_new_epoch;
 
   pqi_score u_score (
     .clk             (clk),
@@ -250,7 +252,8 @@ module pqi
     .sc_frame        (sc_frame),
     .sc_score        (sc_score),
     .sc_weak         (sc_weak),
-    .sc_strong       (sc_strong)
+    .sc_strong       (sc_strong),
+    .sc_new_epoch    (sc_new_epoch)
   );
 
   // Blob extractor
@@ -270,6 +273,8 @@ module pqi
     .sc_score         (sc_score),
     .sc_weak          (sc_weak),
     .sc_strong        (sc_strong),
+    .sc_new_epoch     (sc_new_epoch),
+    .cfg_min_area     (cfg_min_area),
     .push_valid       (push_valid),
     .push_ready       (push_ready),
     .fifo_full        (fifo_full),
@@ -333,6 +338,7 @@ module pqi
     .cfg_weights      (cfg_weights),
     .cfg_thresh_low   (cfg_thresh_low),
     .cfg_thresh_high  (cfg_thresh_high),
+    .cfg_min_area     (cfg_min_area),
     .commit_ready     (commit_ready),
     .commit_resize    (commit_resize),
     .commit_take      (commit_take),

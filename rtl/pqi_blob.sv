@@ -1,8 +1,9 @@
 // Blob extractor. Runs of weak pixels are built and labelled in the pixel
 // stream, their features are summed per label in the feature table, and a
-// blob that no run of the next row reaches is closed and, if strong, sent to
-// the record FIFO. Labels that merge are joined in an alias table at once and
-// their table entries are folded later in free table slots.
+// blob that no run of the next row reaches is closed and, if strong and at
+// least MIN_AREA pixels large, sent to the record FIFO. Labels that merge are
+// joined in an alias table at once and their table entries are folded later
+// in free table slots.
 module pqi_blob
   import pqi_pkg::*;
 (
@@ -16,6 +17,8 @@ module pqi_blob
   input  logic [SCORE_W-1:0]   sc_score,
   input  logic                 sc_weak,
   input  logic                 sc_strong,
+  input  logic                 sc_new_epoch,
+  input  logic [7:0]           cfg_min_area,
   output logic                 push_valid,
   input  logic                 push_ready,
   input  logic                 fifo_full,
@@ -71,6 +74,33 @@ module pqi_blob
   logic                 close_retry;
   logic                 free_valid;
   logic [LABEL_W-1:0]   free_label;
+
+  // MIN_AREA of the newest frame and of the one before it. A blob of an
+  // earlier frame can close after the next frame has started, and it must
+  // keep its own frame's value. Choosing by newest frame rather than by a
+  // stored index never depends on an index that has wrapped.
+  logic [7:0]           min_area_current;
+  logic [7:0]           min_area_previous;
+  logic [FRAME_W-1:0]   newest_frame;
+  logic                 frame_start;
+
+  assign frame_start = sc_valid & (sc_frame != newest_frame);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      min_area_current <= '0;
+      min_area_previous <= '0;
+      newest_frame <= '0;
+    end else begin
+      if (frame_start) begin
+        min_area_previous <= min_area_current;
+        newest_frame <= sc_frame;
+      end
+      if (sc_valid & sc_new_epoch) begin
+        min_area_current <= cfg_min_area;
+      end
+    end
+  end
 
   pqi_blob_runs #(.SUM_W(SUM_W)) u_runs (
     .clk             (clk),
@@ -177,6 +207,9 @@ module pqi_blob
     .close_retry      (close_retry),
     .free_valid       (free_valid),
     .free_label       (free_label),
+    .min_area_current (min_area_current),
+    .min_area_previous(min_area_previous),
+    .newest_frame     (newest_frame),
     .push_valid       (push_valid),
     .push_ready       (push_ready),
     .fifo_full        (fifo_full),

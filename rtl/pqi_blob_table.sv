@@ -36,6 +36,9 @@ module pqi_blob_table
   output logic                 free_valid,
   output logic [LABEL_W-1:0]   free_label,
 
+  input  logic [7:0]           min_area_current,
+  input  logic [7:0]           min_area_previous,
+  input  logic [FRAME_W-1:0]   newest_frame,
   output logic                 push_valid,
   input  logic                 push_ready,
   input  logic                 fifo_full,
@@ -308,14 +311,27 @@ module pqi_blob_table
     );
   end
 
-  // Close: a strong blob's record waits for the FIFO, a weak one is freed
+  // Close: a reported blob's record waits for the FIFO, any other is freed.
+  // The area is compared with both MIN_AREA copies at once and the frame
+  // match only picks a result, so the decision stays short enough to drive
+  // the record register's load enable in the same cycle.
   logic                 close_now;
+  logic                 close_newest;
+  logic                 close_large_current;
+  logic                 close_large_previous;
+  logic                 close_large;
+  logic                 close_report;
   logic                 close_strong;
   logic                 close_keep;
   logic                 close_again;
 
   assign close_now = s3_valid_q & (s3_op_q == OP_CLOSE);
-  assign close_strong = close_now & merged_q[STRONG] & ~fifo_full;
+  assign close_newest = merged_q[FRAME +: FRAME_W] == newest_frame;
+  assign close_large_current = merged_q[AREA +: 8] >= min_area_current;
+  assign close_large_previous = merged_q[AREA +: 8] >= min_area_previous;
+  assign close_large = (|merged_q[AREA+8 +: AREA_W-8]) | (close_newest ? close_large_current : close_large_previous);
+  assign close_report = merged_q[STRONG] & close_large;
+  assign close_strong = close_now & close_report & ~fifo_full;
   assign close_keep = close_strong & (~push_valid | push_ready);
   assign close_again = close_strong & push_valid & ~push_ready;
 
@@ -328,7 +344,7 @@ module pqi_blob_table
     end else begin
       free_valid <= close_now & ~close_again;
       close_retry <= close_again;
-      ev_fifo_overflow <= close_now & merged_q[STRONG] & fifo_full;
+      ev_fifo_overflow <= close_now & close_report & fifo_full;
       if (close_keep) begin
         push_valid <= 1'b1;
       end else if (push_ready) begin

@@ -38,6 +38,7 @@ module pqi_csr
   output logic [3*WEIGHT_W-1:0]            cfg_weights,
   output logic [SCORE_W-1:0]               cfg_thresh_low,
   output logic [SCORE_W-1:0]               cfg_thresh_high,
+  output logic [7:0]                       cfg_min_area,
   output logic                             commit_ready,
   output logic                             commit_resize,
   input  logic                             commit_take,
@@ -55,11 +56,12 @@ module pqi_csr
   localparam logic [11:0] ADDR_THRESH_LOW = 12'h010;
   localparam logic [11:0] ADDR_THRESH_HIGH = 12'h014;
   localparam logic [11:0] ADDR_WEIGHTS = 12'h018;
+  localparam logic [11:0] ADDR_MIN_AREA = 12'h01C;
   localparam logic [11:0] ADDR_KERNEL = 12'h040;
   localparam logic [11:0] ADDR_COUNTERS = 12'h100;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h180;
 
-  localparam logic [31:0] ID_VALUE = 32'h5051_4901;
+  localparam logic [31:0] ID_VALUE = 32'h5051_4902;
 
   // Reset values of the settings
   localparam logic [WIDTH_W-1:0] ACTIVE_WIDTH_RESET = WIDTH_W'(4096);
@@ -124,6 +126,7 @@ module pqi_csr
   logic write_thresh_low;
   logic write_thresh_high;
   logic write_weights;
+  logic write_min_area;
   logic [KERNEL_REGS-1:0] write_kernel;
   logic write_ctrl;
   logic write_status;
@@ -135,6 +138,7 @@ module pqi_csr
   assign write_thresh_low = write_address == ADDR_THRESH_LOW[11:2];
   assign write_thresh_high = write_address == ADDR_THRESH_HIGH[11:2];
   assign write_weights = write_address == ADDR_WEIGHTS[11:2];
+  assign write_min_area = write_address == ADDR_MIN_AREA[11:2];
 
   for (genvar index = 0; index < KERNEL_REGS; index++) begin : g_write_kernel
     assign write_kernel[index] = write_address == ADDR_KERNEL[11:2] + 10'(index);
@@ -143,7 +147,8 @@ module pqi_csr
   assign write_ctrl = write_address == ADDR_CTRL[11:2];
   assign write_status = write_address == ADDR_STATUS[11:2];
   assign write_counter_clear = write_address == ADDR_COUNTER_CLEAR[11:2];
-  assign write_staging = write_width | write_thresh_low | write_thresh_high | write_weights | (|write_kernel);
+  assign write_staging = write_width | write_thresh_low | write_thresh_high | write_weights | write_min_area
+                       | (|write_kernel);
 
   // PENDING comes from the clk domain over the synchronous crossing
   assign write_error = !(write_staging || write_ctrl || write_status || write_counter_clear) || (write_staging && pending);
@@ -154,6 +159,7 @@ module pqi_csr
   logic [SCORE_W-1:0]                   stage_thresh_low;
   logic [SCORE_W-1:0]                   stage_thresh_high;
   logic [3*WEIGHT_W-1:0]                stage_weights;
+  logic [7:0]                           stage_min_area;
   logic [KERNEL_REGS-1:0][COEF_W-1:0]   stage_kernel;
 
   pqi_stage_reg #(
@@ -206,6 +212,19 @@ module pqi_csr
     .strobe    (write_strobe[(3 * WEIGHT_W - 1) / 8:0]),
     .data      (write_data[3*WEIGHT_W-1:0]),
     .value     (stage_weights)
+  );
+
+  pqi_stage_reg #(
+    .WIDTH       (8),
+    .RESET_VALUE ('0)
+  ) u_stage_min_area (
+    .clk       (axil_clk),
+    .rst_n     (rst_axil_n),
+    .test_mode (test_mode),
+    .write     (stage_enable & write_min_area),
+    .strobe    (write_strobe[0]),
+    .data      (write_data[7:0]),
+    .value     (stage_min_area)
   );
 
   for (genvar index = 0; index < KERNEL_REGS; index++) begin : g_stage_kernel
@@ -313,12 +332,14 @@ module pqi_csr
       cfg_thresh_low <= THRESH_RESET;
       cfg_thresh_high <= THRESH_RESET;
       cfg_weights <= WEIGHTS_RESET;
+      cfg_min_area <= '0;
       cfg_kernel <= KERNEL_RESET;
     end else begin
       cfg_active_width <= stage_active_width;
       cfg_thresh_low <= stage_thresh_low;
       cfg_thresh_high <= stage_thresh_high;
       cfg_weights <= stage_weights;
+      cfg_min_area <= stage_min_area;
       cfg_kernel <= stage_kernel;
     end
   end
@@ -362,6 +383,9 @@ module pqi_csr
       end
       ADDR_WEIGHTS[11:2]: begin
         read_data[3*WEIGHT_W-1:0] = stage_weights;
+      end
+      ADDR_MIN_AREA[11:2]: begin
+        read_data[7:0] = stage_min_area;
       end
       default: begin
         read_error = 1'b1;

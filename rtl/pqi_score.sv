@@ -28,7 +28,8 @@ module pqi_score
   output logic [FRAME_W-1:0]      sc_frame,
   output logic [SCORE_W-1:0]      sc_score,
   output logic                    sc_weak,
-  output logic                    sc_strong
+  output logic                    sc_strong,
+  output logic                    sc_new_epoch
 );
 
   localparam int SQUARE_W = 2 * FILT_W;
@@ -193,8 +194,10 @@ module pqi_score
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sc_valid <= 1'b0;
+      sc_new_epoch <= 1'b0;
     end else begin
       sc_valid <= valid_pipe[DEPTH-1];
+      sc_new_epoch <= reload_pipe[DEPTH-1];
     end
   end
 
