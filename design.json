@@ -19,6 +19,7 @@
     "rtl/pqi_mult.sv",
     "rtl/pqi_pulse_edge.sv",
     "rtl/pqi_recout.sv",
+    "rtl/pqi_revision.sv",
     "rtl/pqi_ref_fifo.sv",
     "rtl/pqi_rst_sync.sv",
     "rtl/pqi_score.sv",

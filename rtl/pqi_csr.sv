@@ -61,7 +61,10 @@ module pqi_csr
   localparam logic [11:0] ADDR_COUNTERS = 12'h100;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h180;
 
-  localparam logic [31:0] ID_VALUE = 32'h5051_4902;
+  // The ID's upper three bytes; the low byte is the revision, from kept
+  // tie cells (pqi_revision)
+  localparam logic [23:0] ID_BASE = 24'h5051_49;
+  localparam logic [7:0] REVISION = 8'h02;
 
   // Reset values of the settings
   localparam logic [WIDTH_W-1:0] ACTIVE_WIDTH_RESET = WIDTH_W'(4096);
@@ -89,6 +92,13 @@ module pqi_csr
   logic [11:2] read_address;
   logic [31:0] read_data;
   logic        read_error;
+
+  // Revision, the ID's low byte
+  logic [7:0]  revision;
+
+  pqi_revision #(.REVISION(REVISION)) u_revision (
+    .revision (revision)
+  );
 
   pqi_axil_slave u_slave (
     .clk            (axil_clk),
@@ -364,7 +374,7 @@ module pqi_csr
     read_error = 1'b0;
     case (read_address)
       ADDR_ID[11:2]: begin
-        read_data = ID_VALUE;
+        read_data = {ID_BASE, revision};
       end
       ADDR_CTRL[11:2], ADDR_COUNTER_CLEAR[11:2]: begin
         read_data = '0;
