@@ -4,8 +4,10 @@ POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
 SIM_DIR := build/sim
 
-# The clock gate wrapper instantiates a kit cell, whose model comes from the platform
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and revision wrappers instantiate kit cells, whose models
+# come from the platform
+SIM_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_FILES = rtl/pqi_pkg.sv $(filter-out rtl/pqi_pkg.sv,$(sort $(wildcard rtl/pqi*.sv))) \
   $(sort $(wildcard tb/macros/*.sv)) tb/axil_checker.sv tb/axis_checker.sv tb/ref_checker.sv tb/pqi_tb.sv \
   tb/area_preload.sv
@@ -50,22 +52,6 @@ endef
 sim: $(SIM_DIR)/files.f
 	$(call sim_runs,$(SIM_DIR)/files.f,$(SIM_DIR),$(SIM_FLAGS))
 
-# The same runs on the patched copies of release 1.2 (make eco-sources),
-# whose testbench reads the cases that the patched model writes
-ECO_SIM_DIR := build/eco/min_area/sim
-ECO_SIM_FILES = $(addprefix build/eco/min_area/src/,$(SIM_FILES))
-ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SIM_DIR)/cache
-
-.PHONY: eco-sim eco-fourstate
-
-$(ECO_SIM_DIR)/files.f: FORCE
-	@mkdir -p $(ECO_SIM_DIR)
-	@printf '%s\n' $(ECO_SIM_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-eco-sim: eco-sources $(ECO_SIM_DIR)/files.f
-	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS))
-
 # Four states from power-up: no control output may be unknown once reset has acted
 fourstate: $(SIM_DIR)/files.f
 	$(POPPY) sim -f $(SIM_DIR)/files.f $(SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
@@ -73,9 +59,14 @@ fourstate: $(SIM_DIR)/files.f
 	@test "$$(tail -n 1 $(SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
 	@echo "fourstate: $(FOURSTATE_RUN) passed with no unknown control output"
 
-# Four states on the patched copies
-eco-fourstate: eco-sources $(ECO_SIM_DIR)/files.f
-	$(POPPY) sim -f $(ECO_SIM_DIR)/files.f $(ECO_SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
-	  > $(ECO_SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
-	@test "$$(tail -n 1 $(ECO_SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
-	@echo "eco-fourstate: $(FOURSTATE_RUN) passed on the patched copies with no unknown control output"
+# The revision wrapper alone, built for several revisions
+REVISION_TB_FILES = rtl/pqi_revision.sv tb/pqi_revision_tb.sv
+
+.PHONY: revision-test
+
+revision-test:
+	@mkdir -p $(SIM_DIR)
+	$(POPPY) sim $(REVISION_TB_FILES) -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_revision_tb \
+	  > $(SIM_DIR)/revision.log 2>&1 || { tail -n 20 $(SIM_DIR)/revision.log; exit 1; }
+	@test "$$(tail -n 1 $(SIM_DIR)/revision.log)" = "BENCH PASS" || { tail -n 20 $(SIM_DIR)/revision.log; exit 1; }
+	@echo "revision-test: the wrapper gives each of its revisions"

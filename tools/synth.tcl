@@ -22,10 +22,11 @@ proc slow_libs {lib_dir vt} {
 read_liberty [slow_libs $lib_dir LVT]
 read_liberty [slow_libs $lib_dir SLVT]
 
-# RVT is read only for the clock-gate cell that the RTL instantiates and the
+# RVT is read only for the clock-gate and tie cells that the RTL instantiates and the
 # port driver that the constraints name. Nothing is mapped to it.
 read_liberty -dont_use *_ASAP7_75t_R [slow_libs $lib_dir RVT]
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
 # The macros' views are in ns and pF, so they must come after the cells
 set macro_libs {}
@@ -62,6 +63,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Every clock gate of the RTL stays, also one whose enable is constant (the
 # wrapper's cell is u_icg)
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# The revision's tie cells and their nets stay, and the read mux reads the
+# nets rather than the constants, so that a metal change can move a bit to
+# a tie of the other level
+set_dont_touch [get_cells -hierarchical *u_revision*u_tie]
+set_dont_touch [get_nets -hierarchical *revision*]
 
 synthesize -stages $out_dir/stages
 
