@@ -4,10 +4,20 @@
 # carries 5 fF. The session that writes the timing models sets
 # ideal_port_drivers to 1 and gets no driver, because the model would count
 # the clock port's driver into every arc.
+# The layout sets ideal_hold_drivers to 1, so that the data inputs keep the
+# BUFx2 for setup but have no driver for hold: hold is then repaired for a
+# chip that drives a pin straight from its register.
+set clock_ports [get_ports {clk axil_clk}]
+set data_inputs [delete_from_list [all_inputs] $clock_ports]
 if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
+  if {[info exists ::ideal_hold_drivers] && $::ideal_hold_drivers} {
+    set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  } else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  }
 }
-set_load 5 [delete_from_list [all_inputs] [get_ports {clk axil_clk}]]
+set_load 5 $data_inputs
 set_load 5 [all_outputs]
 
 # Test pins

@@ -10,7 +10,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pqi/synth/pqi.v
-export SDC_FILE             = $(PROJECT_DIR)/constraints/pqi_func.sdc
+export SDC_FILE             = $(PROJECT_DIR)/constraints/pqi_layout_func.sdc
 
 # Slow corner, LVT first with SLVT beside it. RVT stays loaded for the
 # clock-gate cell that the RTL instantiates, and repair must not use it.
@@ -69,7 +69,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/pqi_func.sdc
+export FUNC_SDC_FILE          = $(PROJECT_DIR)/constraints/pqi_layout_func.sdc
 
 # Mean insertion delay of both clocks at SS on the global routes (ps), to
 # which each tree is padded after its root buffer. Sign-off's whole run

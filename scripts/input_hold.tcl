@@ -1,9 +1,7 @@
 # Input hold at the pins with ideal drivers: the port constraints are read
-# with ::ideal_port_drivers set, so no BUFx2 stands in front of the inputs,
-# and the worst hold slack of every timed input is listed. A report for the
-# integration notes, not a pass or fail: a negative slack is the delay that
-# the chip must add in front of that pin when it drives it with no cell
-# between its register and the pin.
+# with ::ideal_port_drivers set, so no BUFx2 stands in front of the inputs.
+# Every timed input must meet hold at its first register, since the chip
+# may drive a pin straight from its own register.
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
@@ -41,5 +39,7 @@ puts "input hold with ideal drivers, $::env(CHECK_MODE) $::env(CHECK_CORNER): [l
 foreach row [lrange $rows 0 [expr {max(4, $below - 1)}]] {
   puts [format "  %-20s %8.1f ps  %s" {*}$row]
 }
-puts [format "REPORT input hold %s %s: worst %.1f ps at %s, %d inputs below 0" \
-  $::env(CHECK_MODE) $::env(CHECK_CORNER) [lindex $rows 0 1] [lindex $rows 0 0] $below]
+set worst [lindex $rows 0]
+set verdict [expr {$below == 0 ? "PASS" : "FAIL"}]
+puts [format "%s input hold %s %s: worst %.1f ps at %s, %d inputs below 0" \
+  $verdict $::env(CHECK_MODE) $::env(CHECK_CORNER) [lindex $worst 1] [lindex $worst 0] $below]
