@@ -37,7 +37,7 @@ DRIVER_RUNS := $(addprefix clock-driver-,$(DRIVER_SESSIONS))
 # Every check runs, and the target fails if any of them does. Only this
 # target asks for the layout to be brought up to date first.
 checks: $(CHECK_DEF)
-	@$(MAKE) --no-print-directory -k scan-shift clock-slew clock-skew scan-enable vt-share
+	@$(MAKE) --no-print-directory -k scan-shift clock-slew clock-skew scan-enable vt-share input-hold
 
 scan-shift:
 	python3 scripts/scan_shift.py $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),--def $(CHECK_DEF)) \
@@ -97,13 +97,14 @@ clock-skew: $(SKEW_RUNS)
 scan-enable: $(SCAN_ENABLE_RUNS)
 	$(call timing_summary,scan_enable,$(SLEW_SESSIONS),all)
 
-# Input hold at FF with ideal port drivers, for the integration notes. A
-# report, not a check: it fails only when the session does not finish.
+# Input hold at FF with ideal port drivers: every timed input must meet it
 input-hold:
 	$(call timing_session,input_hold,func,FF)
 	@log=$(CHECK_DIR)/input_hold/func_FF.log; \
-	if [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^REPORT ' $$log; then \
+	if [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^PASS input hold' $$log; then \
 	  sed -n '/^input hold /,$$p' $$log; \
+	elif [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^FAIL input hold' $$log; then \
+	  sed -n '/^input hold /,$$p' $$log; exit 1; \
 	else tail -n 5 $$log; echo "FAIL input_hold func_FF: the session stopped, see $$log"; exit 1; fi
 
 # Delay of the clock ports' BUFx2 at SS and FF, for the integration notes.
@@ -174,6 +175,13 @@ checks-selftest:
 	$(call expect_failure,clock_skew_moved_register,env CHECK_DEF=$(SELFTEST_DIR)/moved_register.def CHECK_SPEF= \
 	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_skew_moved.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl,ref_ready_q[^ ]*/CLK$$)
+
+	@# Input hold with the camera's valid arriving 40 ps before the clock
+	@printf '%s\n' 'source $(abspath $(CHECK_SDC_func))' \
+	  'set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports cam_valid]' > $(SELFTEST_DIR)/early_input.sdc
+	$(call expect_failure,input_hold_early_input,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_FF) \
+	  CHECK_SDC=$(SELFTEST_DIR)/early_input.sdc CHECK_MODE=func CHECK_CORNER=FF CHECK_REPORT=$(SELFTEST_DIR)/early_input.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/input_hold.tcl,^FAIL input hold func FF: .* at cam_valid)
 
 	@# The clock driver sessions stop without parasitics
 	$(call expect_failure,clock_driver_no_spef,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(SELFTEST_DIR)/missing.spef \

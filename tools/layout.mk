@@ -17,12 +17,15 @@ LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk \
   $(wildcard constraints/*.sdc) tools/layout.mk
 
 # laypnr's tree builder trades skew for slack unless -max_skew bounds it.
-# The port registers must stay within 46 ps of the mean arrival, so the
-# whole tree is held to 30 ps. The buffer list comes from flow/config.mk.
+# The port registers must stay within 46 ps of the mean arrival. A bound of
+# 30 ps made the builder delay the whole clk tree of the release 2.0 netlist
+# by about 90 ps to balance it (496 to 509 ps at the tree step, over the
+# insertion target), where 45 ps or no bound left it at 409 to 435 ps, so
+# 45 ps it is. The buffer list comes from flow/config.mk.
 # The builder aims only the leaves at the clock-path slew limit, and left
 # wires of up to 95 um between its inner cells, which read up to 63.9 ps at
 # SS once routed (run 009). No wire between two tree cells may exceed 50 um.
-LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 30 \
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} -max_skew 45 \
   -distance_between_buffers 50
 
 # After detailed routing, laypnr's own repair_routed_timing mends setup and
@@ -61,7 +64,7 @@ $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha25
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
-	echo "source $(abspath constraints/pqi_func.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath constraints/pqi_layout_func.sdc)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth > $(LAYOUT_BUILD)/floorplan/flow.log 2>&1
 	$(LAYOUT_FLOW) do-floorplan >> $(LAYOUT_BUILD)/floorplan/flow.log 2>&1
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=2_export \
