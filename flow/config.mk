@@ -35,7 +35,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/pins.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/post_pdn.tcl
 
 # Routing layers, M8 and M9 belong to the chip
 export MIN_ROUTING_LAYER     = M2
