@@ -12,7 +12,7 @@ LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(OUTLINE)/base
 CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = flow/global_route.tcl
 FINAL_INPUTS = flow/final_picture.tcl flow/congestion_picture.tcl
-LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk \
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk flow/spares.csv \
   $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc) tools/layout.mk
 
@@ -42,7 +42,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   POST_DETAIL_ROUTE_TCL=$(LAYOUT_POST_ROUTE)
 
 .PHONY: floorplan place place-picture place-congestion cts grt route final gds final-picture congestion-picture \
-  power-sources check-power-sources check-floorplan check-floorplan-case clean-layout
+  power-sources check-power-sources check-floorplan check-floorplan-case spare-table clean-layout
 
 layout: place-picture
 
@@ -69,7 +69,16 @@ $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha25
 	$(LAYOUT_FLOW) do-floorplan >> $(LAYOUT_BUILD)/floorplan/flow.log 2>&1
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/export.tcl) RUN_LOG_NAME_STEM=2_export \
 	  EXPORT_STAGE=2_floorplan EXPORT_DIR=$(abspath $(@D)) >> $(@D)/flow.log 2>&1
-	@grep -h -E '^(floorplan|macros|pins|scan swap):' $(@D)/flow.log
+	@grep -h -E '^(floorplan|macros|pins|scan swap|spares):' $(@D)/flow.log
+
+# The spare table comes from a floorplan of the base outline of its own, in
+# which flow/spares.tcl writes the table in place of reading it back
+SPARE_TABLE_BUILD = build/spare-table
+
+spare-table:
+	rm -rf $(SPARE_TABLE_BUILD)
+	$(MAKE) --no-print-directory OUTLINE=pqi LAYOUT_BUILD=$(SPARE_TABLE_BUILD) SPARE_TABLE_OUT=$(abspath flow/spares.csv) \
+	  $(SPARE_TABLE_BUILD)/floorplan/pqi.def
 
 $(LAYOUT_BUILD)/place/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def
 	mkdir -p $(@D)
@@ -190,22 +199,29 @@ signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_f
 	if [ -n "$$failed" ]; then echo "signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(OUTLINE): every step passed"
 
-check-floorplan: $(LAYOUT_BUILD)/place/$(OUTLINE).def
+# The placed DEF by default. FLOORPLAN_STAGE=final checks the final DEF,
+# where every spare flop must hang on an ungated leaf of the built tree.
+FLOORPLAN_STAGE ?= place
+
+check-floorplan: $(LAYOUT_BUILD)/$(FLOORPLAN_STAGE)/$(OUTLINE).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --netlist $(LAYOUT_NETLIST) \
-	  --pins flow/pins.csv
+	  --pins flow/pins.csv --spares flow/spares.csv $(if $(filter floorplan place,$(FLOORPLAN_STAGE)),,--tree)
 
 # The check must reject floorplans that break its rules, each case on at
 # least the items that its .fail file lists. A run that stops before its
 # summary line counts as a failure of the self-test, not as a rejection.
-FLOORPLAN_CASES = pqi_bad:pqi pqi_rev2_bad:pqi_rev2
+# A case is name:outline, with :tree for a DEF whose clock tree is built.
+FLOORPLAN_CASES = pqi_bad:pqi pqi_rev2_bad:pqi_rev2 spares_bad:pqi:tree
 
 check-floorplan-case:
 	@mkdir -p build/pqi
 	@for case in $(FLOORPLAN_CASES); do \
-	  name=$${case%:*}; log=build/pqi/check_floorplan_$$name.log; fail=tests/cases/floorplan_bad/$$name.fail; \
+	  name=$${case%%:*}; outline=$${case#*:}; tree=""; \
+	  case $$outline in *:tree) outline=$${outline%:tree}; tree=--tree;; esac; \
+	  log=build/pqi/check_floorplan_$$name.log; fail=tests/cases/floorplan_bad/$$name.fail; \
 	  [ -s $$fail ] || { echo "floorplan case $$name has no $$fail"; exit 1; }; \
-	  if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/$$name.def --outline $${case#*:} \
-	      --config tests/cases/floorplan_bad/config.mk --pins flow/pins.csv > $$log 2>&1; then \
+	  if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/$$name.def --outline $$outline $$tree \
+	      --config tests/cases/floorplan_bad/config.mk --pins flow/pins.csv --spares flow/spares.csv > $$log 2>&1; then \
 	    echo "floorplan check passed the bad case $$name"; exit 1; \
 	  fi; \
 	  tail -1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "floorplan check stopped on $$name, see $$log"; exit 1; }; \
