@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in a pqi netlist or DEF."""
+"""SLVT share of the functional standard cells in a pqi netlist or DEF, spare cells aside."""
 
 import argparse
 import glob
@@ -32,6 +32,7 @@ def read_classes(paths):
 
 
 def def_masters(path):
+    """Name and master of every component."""
     masters = []
     expected = None
     ended = False
@@ -50,7 +51,7 @@ def def_masters(path):
             if statement and statement[-1] == ";":
                 if statement[0] != "-":
                     sys.exit(f"FAIL SLVT share: cannot read component {' '.join(statement)}")
-                masters.append(statement[2])
+                masters.append((statement[1], statement[2]))
                 statement = []
     if expected is None or not ended:
         sys.exit(f"FAIL SLVT share: {path} has no complete COMPONENTS section")
@@ -68,7 +69,7 @@ def netlist_masters(path, classes):
                 continue
             if found.group(1) not in classes and FLAVOUR.search(found.group(1)) is None:
                 sys.exit(f"FAIL SLVT share: cannot read instance line: {line.strip()}")
-            masters.append(found.group(1))
+            masters.append((found.group(2).lstrip("\\"), found.group(1)))
     if not masters:
         sys.exit(f"FAIL SLVT share: no instance in {path}")
     return masters
@@ -90,11 +91,14 @@ def main():
         sys.exit(f"FAIL SLVT share: no file {path}")
     masters = def_masters(path) if arguments.def_file else netlist_masters(path, classes)
 
-    # Logic cells only: macros, taps, fillers and decaps carry no function
+    # Logic cells only: macros, taps, fillers and decaps carry no function.
+    # The spare cells are counted apart, because the limit is on the
+    # functional cells.
     logic = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
     counts = {}
+    spares = {}
     skipped = 0
-    for master in masters:
+    for name, master in masters:
         if master not in classes:
             sys.exit(f"FAIL SLVT share: {master} is in no LEF")
         if classes[master] not in logic:
@@ -104,18 +108,23 @@ def main():
         if found is None:
             sys.exit(f"FAIL SLVT share: {master} has no threshold flavour in its name")
         flavour = NAMES[found.group(1)]
-        counts[flavour] = counts.get(flavour, 0) + 1
+        tally = spares if name.startswith("spare_") else counts
+        tally[flavour] = tally.get(flavour, 0) + 1
 
     total = sum(counts.values())
+    spare_total = sum(spares.values())
     if not total:
         sys.exit(f"FAIL SLVT share: no logic cell in {path}")
-    print(f"{path}: {total} logic cells, {skipped} macros and physical cells left out")
+    print(f"{path}: {total} logic cells and {spare_total} spare cells, {skipped} macros and physical cells left out")
     for flavour in ("LVT", "RVT", "SLVT", "SRAM"):
-        if flavour in counts:
-            print(f"  {flavour:<5} {counts[flavour]:>7} {100.0 * counts[flavour] / total:6.2f}%")
+        if flavour in counts or flavour in spares:
+            print(f"  {flavour:<5} {counts.get(flavour, 0):>7} {100.0 * counts.get(flavour, 0) / total:6.2f}%"
+                  f"   spare {spares.get(flavour, 0):>5}")
     share = 100.0 * counts.get("SLVT", 0) / total
+    with_spares = 100.0 * (counts.get("SLVT", 0) + spares.get("SLVT", 0)) / (total + spare_total)
     verdict = "PASS" if share <= arguments.limit else "FAIL"
-    print(f"{verdict} SLVT share: {share:.2f}% of cells, limit {arguments.limit:g}%")
+    print(f"{verdict} SLVT share: {share:.2f}% of cells, limit {arguments.limit:g}%, spare cells left out")
+    print(f"SLVT share with the spare cells: {with_spares:.2f}% of {total + spare_total} cells, not judged")
     return 0 if verdict == "PASS" else 1
 
 
