@@ -497,6 +497,13 @@ check (``make scan-shift``), and in 967 cycles in the layouts of release
 1.2, whose longest chain is 3 flip-flops longer. The reset synchronizers are on no chain. Scan
 ports have a 3 ns budget in shift.
 
+The layouts for the new base layers are not released yet. They carry 136
+spare flip-flops (specification, section Spare cells), which are stitched
+like all others, so the chains get longer again with the same indexes and
+domains: chains 0 to 6 and 8 hold 847 ``clk`` flip-flops, chains 9 to 15
+hold 846, and chain 7 holds 409 ``axil_clk`` flip-flops. A pattern then
+shifts in 975 cycles (run record "Spare cells in the base layers").
+
 Power
 -----
 

@@ -589,7 +589,9 @@ Floorplan
 ---------
 
 The outline is 3.6 times as tall as wide, at 43% starting utilization over
-the synthesized cell area plus 55,977 um2 of macros. With about 6,800 um2
+the synthesized cell area plus 55,977 um2 of macros. It is frozen at
+hand-off, so the floorplan takes the die and the core from the pin table,
+where the netlist for the new base layers starts at 42.98%. With about 6,800 um2
 of cells the core is about 201 x 725 um. The 16 line-buffer macros
 (20.3 x 166.6 um) stand upright in four columns of four, 666 um tall, flush
 with the north core edge. Their pins all lie on one long edge (M4), and each
@@ -622,6 +624,103 @@ Pins: camera stream and both clocks on the west edge at mid-height,
 reference stream on the east edge at the camera pins' heights, record stream
 on the south edge, AXI4-Lite, resets, test and scan on the north edge.
 Signals use M1 to M7; M8 and M9 belong to the chip grid.
+
+Spare cells
+-----------
+
+The base layers of the next tape-out carry spare cells, so that a late
+change can be made in metal alone. We size the set from the one late change
+that the block has had, MIN_AREA. It needed 8 ``axil_clk`` flip-flops for
+the staging register, 8 ``clk`` flip-flops beside the register block
+(``u_csr``), 16 ``clk`` flip-flops beside the blob extractor (``u_blob``),
+an 8-bit compare and a 16-input OR. A change of that kind must find its
+cells within about 30 um of its loads.
+
+The spares stand in 31 clusters along the data flow rather than on a grid.
+They are placed in the floorplan, after the power grid and the pins, from
+the places of the macros: on the centre lines of the three channels between
+the line-buffer columns, and across the south band halfway between the
+small macros and the columns. Each cluster is a block two flip-flops
+(2.7 um) wide, filled row by row from its lower left corner, flip-flops
+first, on the free sites between the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - place
+     - flip-flops each
+   * - ``csr_west``, ``csr_east``, ``csr_north``
+     - 15 um west and east of the middle of the centre channel, and 20 um
+       above it
+     - 4 ``clk``, 4 ``axil_clk``
+   * - ``south_0`` to ``south_5``
+     - the usable width of the south band in six equal slots (30.4 um)
+     - 8 ``clk``
+   * - ``centre_0`` to ``centre_9``
+     - up the centre channel in eleven equal slots (60.6 um), the middle
+       one left to the register block's clusters
+     - 4 ``clk``
+   * - ``channel_a_0`` to ``channel_a_5``, ``channel_b_0`` to
+       ``channel_b_5``
+     - up channels A and B in six equal slots (111.1 um)
+     - 2 ``clk``
+
+No spare lies in the east strip. Every cluster also holds the same 28 gates
+and one tie-low cell, all LVT: 4 NAND2x1 and 4 NOR2x1, and 2 each of
+AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1, XNOR2x1, INVx1, INVx2, BUFx2 and
+BUFx4. ASAP7 has no two-input multiplexer, so a late mux is made of an
+AOI21 or OAI21 and an inverter. For a change like MIN_AREA, the register
+block's three clusters hold 12 flip-flops of each clock, 12 XOR2 or XNOR2
+for an 8-bit compare and 36 two-input gates for a 16-input OR (15 needed).
+In both layouts they lie within 30 um of the register block's median cell
+place, and two south clusters with 16 ``clk`` flip-flops within 30 um of
+the blob extractor's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - cells each
+     - width of the cells
+     - area each
+   * - 9 with 8 flip-flops
+     - 37
+     - 21.222 um
+     - 5.730 um2
+   * - 10 in the centre channel
+     - 33
+     - 15.822 um
+     - 4.272 um2
+   * - 12 in channels A and B
+     - 31
+     - 13.122 um
+     - 3.543 um2
+   * - all 31
+     - 1,035, 136 of them flip-flops
+     -
+     - 136.8 um2
+
+The 136.8 um2 are 1.65% of the 8,278 um2 of synthesized cells.
+
+Each spare is named ``spare_<cluster>_<index>`` and is fixed. Gate inputs
+and flip-flop D pins are on the cluster's own tie-low net
+(``spare_<cluster>_low``), and gate outputs are left open. The gates, the
+tie cells and their nets are held by dont_touch, so no repair, resizing or
+buffer removal touches them. The flip-flops are not held, because the
+scan-enable tree is drawn again before repair. Their SE pins are on
+``scan_en`` and their clock pins on the clock port's net, so the tree
+builder hangs each one on an ungated leaf of its own clock and the stitch
+puts it on a chain like every other scan flip-flop.
+
+The spare table (flow/spares.csv, one row per cell with its name,
+cluster, master, clock, lower left corner and orientation) is written by
+``make spare-table`` from the floorplan of ``pqi``. Both outlines must come
+to it row for row, or the floorplan stops, and the floorplan check compares
+each layout with it, the final one with the spare flip-flops on the tree.
+The eight tie cells of the revision (``u_csr.u_revision``) and their nets
+are held from the first floorplan step on, so that a metal change can move
+an ID bit to the other level.
 
 Power grid
 ----------
@@ -659,7 +758,7 @@ the sixteen chains by its flip-flop count, and the chains of a domain are
 balanced to within one flip-flop. Chains are stitched by location after
 the first global placement, and the index, domain and length of each chain
 come from the pin table, so both outlines have the base outline's map
-(``axil_clk`` on chain 7). ``scan_en`` reaches the 12,929 scan flip-flops
+(``axil_clk`` on chain 7). ``scan_en`` reaches the 13,107 scan flip-flops, 136 of them spares,
 through a two-level tree of buffers (BUFx4 leaves for 24 flip-flops each,
 BUFx8 above them). The second global placement moves the flip-flops, so the
 tree is drawn again from their final places before repair, and repair may

@@ -331,3 +331,23 @@ without macros.
      - none reported
      - 0
      - 10,623
+   * - :doc:`024-spare-cells`, ``pqi``
+     - 8eee7e4
+     - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
+       sign-off's structure, design and equiv (flow's own timing)
+     - +0.035
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,767
+   * - :doc:`024-spare-cells`, ``pqi_rev2``
+     - 8eee7e4
+     - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
+       sign-off's structure, design and equiv (flow's own timing)
+     - +0.032
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 10,705

@@ -243,7 +243,9 @@ tools, their versions and the step each one runs are listed in tools/.
 | --- | --- |
 | `make ci` | the test command: the model's cases, the macro Liberty and its self-test, sign-off's lock, design, bench, coverage and mutant checks, synthesis, placement, equivalence of the placed netlist with the RTL, sign-off's early check on the placed DEF, the floorplan check and its bad case, and the four-state run |
 | `make sim` | every testbench run in the simulator (`RUN=name` for one) |
-| `make synth`, `make place`, `make final` | synthesis; floorplan, placement and scan stitching; clock tree, routing, the post-route repair, fill and GDS |
+| `make synth`, `make place`, `make final` | synthesis; floorplan with the spare cells, placement and scan stitching; clock tree, routing, the post-route repair, fill and GDS |
+| `make spare-table` | the spare table flow/spares.csv from a floorplan of `pqi` (specification, section Spare cells) |
+| `make check-floorplan`, `make check-floorplan-case` | the floorplan check of the placed DEF (`FLOORPLAN_STAGE=final` for the final one), and its bad cases |
 | `make signoff` | the layout to GDS, the floorplan and power-source checks, the whole recorded sign-off run, every own check and their self-test |
 | `make checks`, `make checks-selftest` | the own checks on the final layout with the whole run's parasitics: scan shift, clock-path slew, skew and insertion delay, the scan-enable tree, SLVT share; and each of them failing on a bad input |
 | `make views`, `make views-selftest` | the hand-off views (GDS, LEF, Liberty models per mode and corner, netlists, SPEF, SDC), each read back; and each read-back failing on a bad view |
