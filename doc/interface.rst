@@ -230,9 +230,9 @@ after ``rst_n`` for the others.
    * - 0x000
      - ID
      - RO
-     - 31:0
+     - 31:8 block, 7:0 revision
      - 0x5051_4902
-     - block identifier and revision
+     - block identifier (0x5051_49) and revision (0x02)
    * - 0x004
      - CTRL
      - WO
@@ -349,9 +349,11 @@ frame that its rows belong to, also when it closes after the next frame has
 started. The specification (section Minimum area) gives the shortest frame
 for which that holds.
 
-Revision 2 of the block (ID 0x5051_4902) added MIN_AREA. Release 1.1 of
-the block reads ID 0x5051_4901 and has no register at 0x01C, so a read or a
-write there returns SLVERR, and every strong blob is reported.
+Software tells the block's function by the revision in ID. Revision 2 is
+the first with MIN_AREA. A block of revision 1 (ID 0x5051_4901) has no
+register at 0x01C, answers a read or a write there with SLVERR and reports
+every strong blob. A later change made in metal alone gives the block a
+revision of its own (specification, section Revision).
 
 Where requests meet
 -------------------

@@ -389,10 +389,10 @@ Minimum area
 MIN_AREA (8 bits) suppresses the records of small strong blobs, such as dust
 and single-pixel specks. The decision is taken at the close, on the blob's
 area saturated at :math:`2^{24}-1`: the blob is reported if
-``strong && area >= MIN_AREA``. At MIN_AREA = 0 every strong blob is
-reported, as in release 1.1. A blob that is not reported behaves as a weak
-one: it takes no FIFO slot, is counted in neither FIFO_OVERFLOW nor RECORDS,
-and its label is freed at once.
+``strong && area >= MIN_AREA``. At the reset value of 0 every strong blob is
+reported. A blob that is not reported behaves as a weak one: it takes no
+FIFO slot, is counted in neither FIFO_OVERFLOW nor RECORDS, and its label is
+freed at once.
 
 Every blob is judged with the MIN_AREA of its own frame, in the same way as
 every pixel of a frame is scored with one set of settings. A blob of frame
@@ -425,9 +425,12 @@ frame *f+1*. No blob is lost or reported twice in that case.
 The copies are reset by ``rst_n`` to 0. The close decision takes only
 registers: the entry's area, strong flag and frame index, both copies, the
 newest frame index and the FIFO's full flag. The compare and the copy's
-select are estimated to add about 250 ps at SS to a path of about 300 ps,
-so the path that drives the record register's load enable stays well inside
-the 926 ps period. The routed figures are in the run records of the ECO.
+select drive the load enable of the record register. We estimated that
+path at about 550 ps at SS, but in release 1.2's layout of ``pqi`` it was
+the block's worst setup path, from ``u_blob.newest_frame`` to the record
+register, with about 830 ps of data path and +22.8 ps of slack (run records
+"The MIN_AREA ECO, pqi" and "Release 1.2, pqi"). A new layout should be
+checked on this path first.
 
 Record output (``u_recout``)
 ----------------------------
@@ -513,6 +516,26 @@ saturates at :math:`2^{32}-1`. Units send one-cycle event pulses from
 registers, because a counter in ``u_csr`` may lie about 700 um from its
 source. A counter clear and an event in the same ``clk`` cycle leave the
 counter at 1.
+
+Revision
+--------
+
+The ID register reads 0x5051_4902. Its upper three bytes (0x5051_49) name
+the block and are constants in the read mux. The low byte is the revision
+(0x02), and it comes from ``u_csr.u_revision`` (``pqi_revision``), which
+places one tie cell per bit, TIEHIx1_ASAP7_75t_R for a 1 and
+TIELOx1_ASAP7_75t_R for a 0. Synthesis keeps the eight tie cells and their
+nets, so each bit reaches the read mux on a net of its own.
+
+This lets a change made in metal alone give the changed design its own
+revision. A constant folded into the read mux leaves no net that metal can
+move, so a new revision would need new base layers. With the tie cells
+kept, a bit is changed by moving its net in metal to a tie of the other
+level. For example, to reach revision 0x03 a metal change cuts bit 0's net
+from its TIELO cell and connects it to the output of a spare inverter whose
+input is on a tie-low cell, or to the TIEHI cell of bit 1. An RTL change
+sets the revision in ``pqi_csr`` (``REVISION``), which the wrapper turns into
+tie cells.
 
 Memories
 --------
@@ -838,15 +861,27 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit de48e4e, with ``KERNEL_TAPS`` = 9. At freeze the
-testbench covered 99.7% of the RTL's lines and 98.2% of its branches, and
-sign-off's mutant check caught 28 of 30 mutants and 19 of 20 in control
-logic. A later change to rtl/ needs a reason from a timing or sign-off
-report, a review finding or a failing test, and is recorded with that reason
-in its commit message.
+The RTL was first frozen at commit de48e4e, with ``KERNEL_TAPS`` = 9, and
+releases 1.0 and 1.1 were built from it. At that freeze the testbench
+covered 99.7% of the RTL's lines and 98.2% of its branches, and sign-off's
+mutant check caught 28 of 30 mutants and 19 of 20 in control logic.
 
-Release 1.2 adds MIN_AREA as a functional ECO on the routed layouts of
-release 1.1, whose base layers are not yet released. rtl/ stays as frozen,
-so that the release 1.1 layouts can still be rebuilt, and the change is kept
-as patches in eco/min_area/ to copies of the RTL, the testbench, its cases
-and the model, which the build applies under build/.
+The second freeze is commit 256adba. Its reason is the functional ECO of
+release 1.2 (MIN_AREA, the ID 0x5051_4902 and the per-frame rule of section
+Minimum area), which was signed off at commit 5a7c51d in all layers of
+release 1.1's routed layouts. The next tape-out takes new base layers, so
+release 2.0 lays the block out afresh and the change goes into the RTL
+itself. At this freeze rtl/, tb/, model/ and tests/cases/ hold the sources
+that release 1.2 signed off, and only the testbench's default case folder
+differs. On this RTL the design's bench covered 99.7% of lines and 98.2%
+of branches, and the mutant check caught 28 of 30 mutants and 19 of 20 in
+control logic (release run of release 1.2, run record "Release 1.2, pqi").
+
+One change has followed the second freeze. Commit 2d32b94 takes the ID's
+low byte from kept tie cells behind a wrapper (section Revision). The
+reason is a finding of the design review of the release 2.0 plan: a
+revision folded into the read mux as a constant has no metal path.
+
+A later change to rtl/ needs a reason from a timing or sign-off report, a
+review finding or a failing test, and is recorded with that reason in its
+commit message.
