@@ -6,40 +6,46 @@ one per 4,096-column camera segment. Each copy is a flat hard block with 21
 SRAM macros inside, in one of two outlines: ``pqi``, and ``pqi_rev2``, whose
 east edge is moved west to 48% starting utilization. This note is the
 hand-off for both. It lists what the chip gets, what it must provide, and
-the figures behind both. Unless a figure names another run, it comes from
-release 1.1, commit dfc1fad: the whole sign-off run, the own checks and
-``make views`` of each outline from a clean checkout (run records "Release
-1.1, pqi" and "Release 1.1, pqi_rev2"), at SS (0.63 V, 100 C) for setup and
-FF for hold. Release 1.0 is commit 5a732c9.
+the figures behind both.
 
-Release 1.2
------------
+Release 2.0 lays both outlines out afresh on the chip's new base layers. It
+is in progress, and none of its layouts has been measured. Until it is, the
+figures in this note are those of the signed-off release 1.2 (commit
+5a7c51d), and where release 1.2's runs did not measure a figure again, of
+release 1.1 (commit dfc1fad), whose routed layouts release 1.2 changed. The
+tables and figures name their release and run. Setup figures are at SS
+(0.63 V, 100 C) and hold figures at FF.
 
-Release 1.2 is commit 5a7c51d. It adds MIN_AREA, a programmable minimum
-area below which a strong blob sends no record (interface, section
-Register map). It is an ECO on the routed layouts of release 1.1, so the outline, the pins, the
-macros, the power grid and the place of every release 1.1 cell are
-unchanged (sign-off's frozen check against the release DEF, run records
-"The MIN_AREA ECO, pqi" and "The MIN_AREA ECO, pqi_rev2"). The figures
-of this section come from ``make signoff``, ``make eco-views`` and ``make
-input-hold`` of each outline in a clean checkout of 5a7c51d, where both ECO
-levels' whole and release runs ended in SIGNOFF PASS (run records "Release
-1.2, pqi" and "Release 1.2, pqi_rev2"). Three things change for the chip:
+Changes for the chip
+--------------------
 
-* The register map has MIN_AREA at 0x01C, and ID reads 0x5051_4902. The
-  ID of release 1.1 is 0x5051_4901, and that block answers 0x01C with
-  SLVERR, so software can tell the two apart.
-* The scan chains are longer, as the table in section Test gives. The
-  indexes and the domains of the chains are those of release 1.1, and
-  both outlines have the same lengths. The longest chain holds 839
-  flip-flops, 3 more than in release 1.1, so a pattern needs 839 shift
-  cycles, and the patterns must be generated again for the new chain
-  contents.
-* The timing figures of the ECO layouts, which the table below compares
-  with release 1.1's. The clock insertion contract (460 ps at SS and
-  275 ps at FF within 15 ps, both clocks and outlines) still holds.
+From release 1.2 to release 2.0 nothing changes in function. The ports, the
+register map with MIN_AREA at 0x01C, the ID 0x5051_4902, the pins, the
+outlines and the clock insertion contract stay as they are. The ID's low
+byte, the revision, now comes from one tie cell per bit, so that a change
+made in metal after release 2.0 can give the changed block its own revision
+(specification, section Revision). Software tells a changed block by its
+revision.
 
-.. list-table:: ECO layouts against release 1.1, whole sign-off runs, ``make views`` and ``make input-hold``
+The layout of release 2.0 is new, so its scan chains are stitched afresh.
+Their lengths and the shift cycles of a pattern will be given in section
+Test once they are measured, and the patterns must then be generated for
+them.
+
+Figures of release 1.2
+----------------------
+
+Release 1.2 added MIN_AREA in all layers of release 1.1's routed layouts
+and left every release 1.1 cell in its place, so the outline, the pins, the
+macros and the power grid are those of release 1.1 (sign-off's frozen check
+against release 1.1's DEF, run records "Release 1.2, pqi" and "Release 1.2,
+pqi_rev2"). The figures below come from ``make signoff``, the views and
+``make input-hold`` of each outline in a clean checkout of 5a7c51d, where
+every sign-off level's whole run and release run ended in SIGNOFF PASS
+(same records). Release 1.1's figures stand beside them, because the other
+tables of this note are release 1.1's.
+
+.. list-table:: Release 1.2 against release 1.1, whole sign-off runs, views and ``make input-hold``
    :header-rows: 1
 
    * - figure
@@ -87,14 +93,17 @@ levels' whole and release runs ended in SIGNOFF PASS (run records "Release
      - 61.1 mW
      - 61.2 mW
      - 61.3 mW
+   * - flip-flops on the scan chains
+     - 12,929
+     - 12,971
+     - 12,929
+     - 12,971
 
-Input hold with ideal drivers stays a few picoseconds short in both ECO
-layouts (``make input-hold``), as in release 1.1, so the chip must still
-drive every input through at least a BUFx2 or the equivalent delay. The
-timing models of both ECO layouts agree in clock insertion within
-13.7 ps at FF and 7.0 ps at SS (``make eco-views-insertion``), and the LEF
-abstract of each has exactly the pins and the size of release 1.1's
-(``make eco-views``).
+The clock insertion contract (460 ps at SS and 275 ps at FF within 15 ps,
+both clocks and outlines) holds in release 1.2. The timing models of both
+of its outlines agree in clock insertion within 7.0 ps at SS and 13.7 ps at
+FF, and the LEF abstract of each has the pins and the size of release
+1.1's (records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
 
 Outlines
 --------
@@ -117,9 +126,9 @@ Outlines
    * - SRAM macros
      - 21, at the same places in both
      - 21
-   * - placed cells (logic, buffers, clock tree)
-     - 70,303
-     - 70,928
+   * - placed cells (logic, buffers, clock tree), release 1.2
+     - 70,802
+     - 71,374
    * - cell name in the views
      - ``pqi``
      - ``pqi``
@@ -288,8 +297,8 @@ with the same tree.
      - 9.6
      - 3.0
 
-At TT the means are 346.0 and 338.7 ps in ``pqi`` and 340.4 and 351.5 ps in
-``pqi_rev2`` (``clk`` and ``axil_clk``). The port registers of each clock lie
+In release 1.1 at TT the means are 346.0 and 338.7 ps in ``pqi`` and 340.4
+and 351.5 ps in ``pqi_rev2`` (``clk`` and ``axil_clk``). The port registers of each clock lie
 within the spread above of their mean, against a budget of 46.3 ps. The
 macros' clock pins hang on the ``clk`` tree near the registers' mean: at SS
 they lie at 447.8 to 472.5 ps in ``pqi`` and 446.2 to 478.5 ps in
@@ -307,9 +316,10 @@ clock-skew`` takes them; the late arrivals alone, 495.1 against 471.6 ps
 and 299.7 against 290.0 ps, differ by 23.5 and 9.7 ps), and between 21.7
 and 23.8 ps at SS and 8.9 and 9.7 ps at FF for both clocks of both
 outlines. A chip that drives the pins through its own buffers adds their
-delay to the models' arcs. Read at the slew that the BUFx2 gives the pin, the arcs are
-the earliest and latest register arrival from the pin.
-``make views-insertion`` compares both outlines' models:
+delay to the models' arcs. Read at the slew that the BUFx2 gives the pin,
+the arcs are the earliest and latest register arrival from the pin. On
+release 1.1's models, ``make views-insertion`` compared both outlines as
+follows (release 1.2's agree within 7.0 ps at SS and 13.7 ps at FF):
 
 .. code-block:: text
 
@@ -337,10 +347,10 @@ the earliest and latest register arrival from the pin.
    PASS clock insertion FF
 
 The block times every crossing between the clocks with these arrivals, from
-one edge at both pins. In ``pqi_rev2`` the worst ``clk`` to ``axil_clk``
-hold slack at FF was 37.5 ps in release 1.0, when ``clk`` arrived 63.9 ps
-after ``axil_clk``, and is 41.6 ps now that ``clk`` arrives 10.1 ps before
-it (52.8 ps in ``pqi``). A chip that skews the pins against each other
+one edge at both pins. In release 1.1 the worst ``clk`` to ``axil_clk``
+hold slack at FF is 52.8 ps in ``pqi``, and 41.6 ps in ``pqi_rev2``, where
+``clk`` arrives 10.1 ps before ``axil_clk`` (record "One clock insertion
+for both outlines"). A chip that skews the pins against each other
 moves the crossing paths' margins and must time them against the models.
 In scan shift both pins carry the same 100 MHz scan clock.
 
@@ -365,7 +375,7 @@ slack, sdc and clocks checks). The timing models give each input's setup and
 each output's clock-to-output at the clock pins. Adding the mean arrival
 turns them into the budgets' terms:
 
-.. list-table:: Mission mode at SS, from the SS timing models (ps)
+.. list-table:: Mission mode at SS, from release 1.1's SS timing models (ps)
    :header-rows: 1
 
    * - interface
@@ -431,8 +441,8 @@ turns them into the budgets' terms:
 
 The margin is the period less 30 ps of uncertainty, less the budget, the
 BUFx2 driver and the model's setup or clock-to-output (times 1.05), with the
-mean arrival taken into account. Against the block's own timing under its
-constraints the margins are off by -5.6 to +50.7 ps in ``pqi`` and -2.9 to
+mean arrival taken into account. In release 1.1, against the block's own
+timing under its constraints, the margins are off by -5.6 to +50.7 ps in ``pqi`` and -2.9 to
 +36.7 ps in ``pqi_rev2``: mostly pessimistic, because the driver here sees
 the pin's whole capacitance, but up to 5.6 ps optimistic. The tightest,
 ``rec_tready``, fans out to the output register of the record stream, and
@@ -442,11 +452,15 @@ on the macros' typical-only views. In shift mode every port fits its 3 ns
 budget with over 3.2 ns to spare.
 
 The 0 ps minimum input delay holds only with the BUFx2 driver that the
-constraints assume. With ideal drivers (``make input-hold``, at FF), inputs
-miss hold by up to 2.8 ps in ``pqi`` (``ref_data[29]`` alone) and 3.1 ps in
-``pqi_rev2`` (``cam_sof``, ``axil_araddr[7]`` by 1.3 ps and
-``axil_araddr[2]`` by 0.7 ps). The chip must
-drive every input through at least a BUFx2 or the equivalent delay.
+constraints assume. With ideal drivers (``make input-hold``, at FF), two
+inputs of each outline of release 1.2 miss hold, by up to 2.2 ps in
+``pqi`` (``ref_data[29]``) and 3.6 ps in ``pqi_rev2`` (``cam_sof``). In
+release 1.1 they missed by up to 2.8 ps in ``pqi`` (``ref_data[29]``
+alone) and 3.1 ps in ``pqi_rev2`` (``cam_sof``, ``axil_araddr[7]`` by
+1.3 ps and ``axil_araddr[2]`` by 0.7 ps). The chip must drive every input
+through at least a BUFx2 or the equivalent delay. Release 2.0 is to repair
+input hold for an ideal driver, and the requirement stands until its runs
+show that.
 
 Test
 ----
@@ -482,20 +496,19 @@ is fixed in the pin table (flow/pins.csv, one row per chain after the
 pins), stitching takes each domain's indexes from it, and the floorplan
 check traces every chain of the placed layout and compares its index,
 domain and length with the table (records "The scan chain map" and both
-"Release 1.1" records). In release 1.0 the ``axil_clk`` chain was chain 8
-in ``pqi_rev2``. Release 1.2 adds 42 flip-flops, and one ECO chain table
-for both outlines (eco/min_area/chains.csv) gives the chain that takes
-each of them. The floorplan check then compares every chain with the pin
-table's length plus the table's additions, and each added flip-flop with
-its chain.
+"Release 1.1" records). The 42 flip-flops that MIN_AREA added in release
+1.2 went to their chains by one table for both outlines, so the two
+outlines of release 1.2 have the same chain lengths too (records "Release
+1.2, pqi" and "Release 1.2, pqi_rev2"). Release 2.0 stitches its chains
+afresh, and its lengths will replace the table above once measured.
 
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
 inverted output only, so each stage inverts the shifted bit. A pattern
-shifts through all sixteen chains in 964 cycles in the gate-level shift
-check (``make scan-shift``), and in 967 cycles in the layouts of release
-1.2, whose longest chain is 3 flip-flops longer. The reset synchronizers are on no chain. Scan
-ports have a 3 ns budget in shift.
+shifts through all sixteen chains in 967 cycles in the gate-level shift
+check of release 1.2 (``make scan-shift``), and in 964 cycles in release
+1.1, whose longest chain is 3 flip-flops shorter. The reset synchronizers
+are on no chain. Scan ports have a 3 ns budget in shift.
 
 The layouts for the new base layers are not released yet. They carry 136
 spare flip-flops (specification, section Spare cells), which are stitched
@@ -539,6 +552,10 @@ generated from its final DEF and checked against it by
 if that grid provides these straps. The drop in the chip's grid adds to the
 block's, and the block keeps to half of the 3% limit on each rail.
 
+Release 1.2's layouts gave the same drop as release 1.1's on every rail
+(records "Release 1.2, pqi" and "Release 1.2, pqi_rev2"). The worst points
+below are release 1.1's.
+
 .. list-table:: Static IR drop on the workload run, release 1.1
    :header-rows: 1
 
@@ -573,17 +590,16 @@ block's, and the block keeps to half of the 3% limit on each rail.
      - 18%
      - 2.45%
 
-Power is 61.0 mW (``pqi``) and 61.2 mW (``pqi_rev2``) on the workload run at
-TT. Of it, 27.2 mW are counted in the macros: the specification's 1.5 mW
-for each line-buffer macro and 0.5 mW for each other one (26.5 mW), plus the
-switching power of the nets that the macros drive (0.68 mW in ``pqi``). The sign-off
-reads the macros' timing from the kit's Liberty but their power from the
+Power is 61.1 mW (``pqi``) and 61.3 mW (``pqi_rev2``) on the workload run at
+TT in release 1.2, and was 61.0 and 61.2 mW in release 1.1. Of release
+1.1's, 27.2 mW are counted in the macros: the specification's 1.5 mW for
+each line-buffer macro and 0.5 mW for each other one (26.5 mW), plus the
+switching power of the nets that the macros drive (0.68 mW in ``pqi``). The
+sign-off reads the macros' timing from the kit's Liberty but their power from the
 specification alone, since the kit's files carry internal power and leakage
 of their own (about 3.0 mW a macro) which would count it twice (record
 "Macro power from the specification"). The macros' figures have no activity
-behind them, so the power and the drop are estimates. Release 1.0 reported
-124.7 and 125.5 mW, with 91.1 mW in the macros, and a VSS drop of 2.15% and
-2.51%.
+behind them, so the power and the drop are estimates.
 
 Views
 -----
@@ -632,8 +648,8 @@ corners, so arcs through them are estimates.
 The models' clock-to-output and clock-tree arcs carry no on-chip variation,
 while their setup and hold values include it. The chip must apply its own
 cell derate to the ``pqi`` instance (the block uses 0.95 and 1.05).
-Without it, ``ref_ready`` read 636 ps at SS where the block had 668 ps in
-release 1.0.
+On release 1.0's views, ``ref_ready`` read 636 ps at SS without it, where
+the block itself had 668 ps.
 
 What is read back: the GDS (top cell and outline, in KLayout); the LEF,
 compared with the DEF pin by pin and then placed in an empty top whose M8
@@ -699,9 +715,9 @@ Outlines compared
      - 7
      - 7
 
-The narrower outline packs the same logic into 10% less core. With the
-padded trees and the new stitch it now has 0.9% more cells than the base,
-0.6% more wire and 22.8 ps more setup margin, and its clock trees reach the
+The narrower outline packs the same logic into 10% less core. In release
+1.1 it has 0.9% more cells than the base, 0.6% more wire and 22.8 ps more
+setup margin, and its clock trees reach the
 registers within 8 ps of the base's. Its worst VDD drop is 0.14 points
 higher, at the same spot as the base's, 40 um from the west edge at
 mid-height.
