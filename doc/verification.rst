@@ -22,6 +22,18 @@ within a few cycles of it, label exhaustion, a full record FIFO), the case
 marks the records as optional, and the testbench checks that every record it
 receives is one of them and that the loss counter moved.
 
+The model judges a blob at its close and reports it only when it is strong
+and its saturated area is at least MIN_AREA. It keeps the blob unit's two
+copies as the specification describes them (section Minimum area). The
+first scored row of a frame moves *current* into *previous*, takes the
+frame's own MIN_AREA into *current* and makes that frame the newest, and a
+closing blob of the newest frame takes *current* while any other takes
+*previous*. The rotation comes before the closes of the same row, so the
+blobs of a one-row frame are judged with the value of the frame after it,
+as the specification says for frames below two rows. A case can also mark
+the record FIFO as full, after which the model counts every blob that is to
+be reported in FIFO_OVERFLOW and writes no record for it.
+
 Testbench runs
 --------------
 
@@ -89,8 +101,9 @@ The sign-off bench holds twelve runs at most, so ``scoresum``, ``rowcount``
 and ``clears`` are listed in the sign-off configurations as a second bench of
 the same testbench. That bench counts for coverage and mutants, but the bench
 check does not run it and a release does not count it. ``make sim`` runs all
-sixteen. In the sign-off run the twelve runs of the design's bench took
-about 4 s, and the three further runs about 6 s with coverage counting.
+sixteen. Run one after another from sign-off's build of the bench, the
+twelve runs of the design's bench took 4.6 s together on the RTL of
+release 1.2.
 
 Saturation
 ^^^^^^^^^^
@@ -123,13 +136,117 @@ exception.
 Each of these runs fails on a copy of the RTL with the saturation removed
 (score sum, area, row count), which we ran in the simulator and did not keep.
 
+Minimum area
+^^^^^^^^^^^^
+
+The sign-off bench holds twelve runs at most and the design lists twelve,
+so the tests of MIN_AREA are parts of existing runs, each placed before the
+clean frame that ends its case. The other runs keep MIN_AREA at 0 and
+report every strong blob. The ``resets`` run reads MIN_AREA with every
+other register, and its read of an address that is not in the map goes to
+0x020.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what its MIN_AREA part checks
+   * - ``blobs``
+     - areas 6, 7 and 8 at MIN_AREA 7, in one row and over two rows, arms of
+       3 pixels that merge into 7 (one of them weak apart from a strong arm),
+       a merge that stays at 5, weak blobs of 32 and 288 pixels, areas 127,
+       128 and 129 at 128, areas 254, 255, 256 and 510 at 255 (the low byte
+       of 256 and 510 is below 255), a frame whose short first line puts its
+       first scored pixel in row 1, and a one-pixel blob after a return to 0
+   * - ``commit``
+     - a write with ``axil_wstrb[0]`` low changes nothing, bits 31:8 read 0,
+       a write and a read of MIN_AREA at the same edge, and a write while
+       STATUS.PENDING is set is refused with SLVERR and leaves both the read
+       value and the committed 6 as they were
+   * - ``resets``
+     - ``axil_rst_n`` alone in mid-frame at MIN_AREA 5 (staging reads 0, the
+       frame and the next keep 5 up to the next commit, also for the last row
+       that closes after it), ``rst_n`` alone (staging keeps 5, which the
+       next commit brings back) and both together (staging reads 0, and a new
+       value of 4 is committed)
+   * - ``overflow``
+     - 80 records with the stream stopped fill the record FIFO, the counters
+       are cleared, and then 10 blobs at MIN_AREA 4, 10 of 3 pixels and 5 weak
+       ones close while it is full. FIFO_OVERFLOW must then read exactly 10
+       and RECORDS 0, and no record of them may arrive.
+   * - ``frames``
+     - after 242 more clean two-row frames, commits at frame index 253 (16),
+       0 (3), 1 (16), 3 (3), 6 (16), 9 (3) and 13 (16) with blobs of 3, 5
+       and 16 pixels in the first and last rows of every frame, frames back
+       to back at two rows except frames 0, 1 and 9 (six rows, so that the
+       next commit can follow), and one-row frames from 10 to 19
+   * - ``random`` (seed 2)
+     - a MIN_AREA of 0 to 16 for each of the five frames, drawn from a source
+       of its own so that the images and the other settings stay as they
+       were before MIN_AREA
+   * - ``area`` (simulator only)
+     - a second preloaded frame at MIN_AREA 255, in which the saturated
+       rectangle and a blob of :math:`2^{24}-47` pixels are reported, and a
+       weak preloaded blob and a 9-pixel blob are not
+
+The ``frames`` part holds three cases of the interface description's section
+Where requests meet. The blobs of frame 255 close after the first row of
+frame 0 and must keep 16, which a choice by comparing wrapped frame indexes
+would get wrong. Frames 1, 2 and 3 are the specification's example, with
+MIN_AREA 16 committed at frame 1, none at frame 2 and 3 committed at frame 3,
+so the 5-pixel blobs of frame 2, which close after the first row of frame 3,
+must not be reported. In the one-row frames the 5-pixel blob of frame 12 is
+still open when frame 14 starts and is judged with frame 13's 16.
+
+The control thread waits for the camera before every commit of these parts.
+Without that it writes CTRL.COMMIT as soon as the previous commit has
+completed, and a frame start before the one that the case intends takes it.
+
+Each part was seen to fail on wrong expectations. We changed the model in
+five ways, wrote the cases again and ran them on the RTL of release 1.2 in
+the simulator (copies not kept). Ignoring MIN_AREA failed every run with a MIN_AREA part,
+and the failing runs for the other changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change to the model
+     - runs that failed
+   * - every blob judged with *current*
+     - ``frames``, ``blobs``, ``resets``
+   * - *previous* moved only when the value changes
+     - ``frames``
+   * - a blob judged with its own frame's value, also below two rows
+     - ``frames``
+   * - the compare on the low byte of the area
+     - ``blobs``, ``area``
+
+Revision
+^^^^^^^^
+
+``make revision-test`` runs the revision wrapper's own testbench in the
+simulator. It builds ``pqi_revision`` for the revisions 0x02, 0xA5, 0x5A and
+0xFF, reads each bit from the tie cells' models and passes on ``BENCH
+PASS``. On a copy of the wrapper with bit 3's tie cell swapped it failed as
+it should, for every revision (``revision wrapper built for a5 gives
+10101101``). It is not a step of ``make ci``.
+
+The design's bench reads the whole ID in the ``resets`` run and expects
+0x5051_4902, so a wrong revision fails that run. With the cases of release
+1.1, which expect 0x5051_4901, the run failed at its first read of ID on
+the RTL of release 1.2.
+
 Coverage and mutants
 --------------------
 
-Sign-off's run of ``--only bench,coverage,mutants`` with the sixteen cases
-gave the figures below. The second column counts the design's twelve runs
-alone, which is what binds at a release, and the third adds ``scoresum``,
-``rowcount`` and ``clears``.
+Sign-off's run of ``--only lock,design,bench,coverage,mutants`` with the
+sixteen cases gave the figures below on the RTL of release 1.2, which is the
+RTL of the second freeze before the revision wrapper (sign-off run
+eco-function of release 1.2). The second column counts the design's twelve
+runs alone, which is what binds at a release, and the third adds
+``scoresum``, ``rowcount`` and ``clears``. The release runs of release 1.2
+gave the same figures for the twelve runs (run record "Release 1.2, pqi").
+No record gives them yet for the RTL with the revision wrapper.
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +257,11 @@ alone, which is what binds at a release, and the third adds ``scoresum``,
      - bar
    * - lines
      - 99.7%
-     - 99.7%
+     - 99.7% (1,143 of 1,146)
      - 90%
    * - branches
      - 98.2%
-     - 98.7%
+     - 98.75% (395 of 400)
      - 90%
    * - mutants, all modules
      - 28 of 30
@@ -154,6 +271,18 @@ alone, which is what binds at a release, and the third adds ``scoresum``,
      - 19 of 20
      - 19 of 20
      - 14 of 20
+
+The lines and branches missed are in the input stage and in the saturation
+of the area, which only ``area`` reaches. Two mutants of the draw lie in
+the logic of MIN_AREA, bit 7 of the reset value of *previous* (caught by
+``random``, seed 1) and the score stage's new-epoch flag held at 0 (caught
+by ``blobs``). Two more draws (``--seed 2`` and ``--seed 3``, mutants
+alone) caught 28 and 27 of 30, and 17 and 19 of 20 in control logic. Their
+mutants in the logic of MIN_AREA, a bit of the load of *current* and bit 2
+of *previous* stuck at 0, were caught by ``gaps`` and ``blobs``. Every
+survivor of the three draws lies in logic that was there before MIN_AREA
+(run builder, labels, input stage, bit 20 of the line-length counter and
+the command pulses).
 
 The ``clears`` run catches the mutant that sticks the reset term of
 ``pqi_pulse_edge``, so that a command acts in both ``clk`` cycles of its
@@ -166,11 +295,12 @@ right after the clear, where a double clear leaves the second read one count
 short. A copy of the RTL with that mutant reports ``read 1 and 8, 8 cycles
 apart`` in the simulator.
 
-Two mutants survive, and no port can show either of them:
+With all fifteen runs two mutants of the first draw survive, and no port can
+show either of them:
 
-* The reset value of one bit of the active weights in ``u_csr``. The reset
-  value of the active kernel, weights and thresholds never reaches a score
-  (specification, section Settings and commit).
+* The reset value of one bit of the active weights in ``u_csr`` (bit 21).
+  The reset value of the active kernel, weights and thresholds never
+  reaches a score (specification, section Settings and commit).
 * ``joined_now[2]`` stuck at 0 in the run builder. A pixel touches only the
   first two places of the previous-row queue (specification, section Blobs).
   A temporary monitor saw no pixel touch the third place in the ``blobs``,
@@ -183,9 +313,10 @@ logic is needed.
 Listed misses
 -------------
 
-None. Every run passes on the RTL in the simulator, and the twelve runs of
-the design's bench and the three further runs pass in the sign-off run
-above.
+None. Every run of ``make sim`` passes on the RTL of commit a3fbbd0, with
+the revision wrapper, in the simulator, and the twelve runs of the design's
+bench and the three further runs passed in sign-off's run above on the RTL
+of release 1.2.
 
 Own checks
 ----------
@@ -238,217 +369,24 @@ Known weaknesses
   the two cycles is the meeting one.
 * The 24-bit area limit is reached only through the preload, and only in
   the simulator, so neither the sign-off run nor the netlist runs cover it.
+  For the same reason a nonzero MIN_AREA meets an area at or above
+  :math:`2^{16}` only in the ``area`` run.
 * The three runs of the second bench count for coverage and mutants only
   until a release, and the sign-off bench check does not run them. Whether
   the netlist runs take them was not tried.
 * Losses that depend on label exhaustion or a full FIFO are checked as
-  counts above zero, not exactly.
+  counts above zero, not exactly. Which records of the frame that fills the
+  record FIFO reach the stream depends on the FIFO's timing, so in the
+  ``overflow`` part of MIN_AREA they are optional and the exact counts start
+  after the FIFO is full.
+* After ``rst_n`` alone the active MIN_AREA and the blob unit's copies
+  return to 0, but the active thresholds and weights return to values that
+  report nothing, and the next commit loads the kept staging value. No port
+  can show the 0, so the ``resets`` part checks only the staging value and
+  the commit that follows.
 * Scan shift and ``test_mode`` are held low in the testbench except for the
   short test-mode reset section; scan is checked on the netlist by the
   project's own scan shift simulation.
-
-Release 1.2: minimum area
--------------------------
-
-Release 1.2 adds MIN_AREA (interface, section Register map). The testbench,
-its cases and the model of release 1.1 stay as they are, and the changes are
-kept as patches in eco/min_area/, like the RTL's. ``make eco-sources``
-applies them to copies under build/eco/min_area/src/ and runs the patched
-model/make_cases.py there, which writes the cases beside the copies. The
-patched testbench reads its cases from that folder (``+cases=DIR`` names
-another), the ECO's sign-off configuration (signoff/pqi_eco.toml) runs it on
-the patched RTL, and ``make eco-sim`` runs all sixteen runs in the simulator.
-
-The patched model judges a blob at its close, reporting it only when it is
-strong and its saturated area is at least MIN_AREA. It keeps the blob unit's
-two copies as the specification describes them (section Minimum area). The
-first scored row of a frame moves *current* into *previous*, takes the
-frame's own MIN_AREA into *current* and makes that frame the newest, and a
-closing blob of the newest frame takes *current* while any other takes
-*previous*. The rotation comes before the closes of the same row, so the
-blobs of a one-row frame are judged with the value of the frame after it,
-as the specification says for frames below two rows. A case can also mark
-the record FIFO as full, after which the model counts every blob that is to
-be reported in FIFO_OVERFLOW and writes no record for it.
-
-New parts of the runs
-^^^^^^^^^^^^^^^^^^^^^
-
-The sign-off bench holds twelve runs at most and the design already lists
-twelve, so the new tests are further parts of existing runs, each placed
-before the clean frame that ends its case. The other runs keep MIN_AREA at
-0 and report every strong blob, as in release 1.1. The ID reads of the
-``resets`` run now expect 0x5051_4902, its reads of every register include
-MIN_AREA, and its read of an address that is not in the map moves from 0x01C
-to 0x020.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what the new part checks
-   * - ``blobs``
-     - areas 6, 7 and 8 at MIN_AREA 7, in one row and over two rows, arms of
-       3 pixels that merge into 7 (one of them weak apart from a strong arm),
-       a merge that stays at 5, weak blobs of 32 and 288 pixels, areas 127,
-       128 and 129 at 128, areas 254, 255, 256 and 510 at 255 (the low byte
-       of 256 and 510 is below 255), a frame whose short first line puts its
-       first scored pixel in row 1, and a one-pixel blob after a return to 0
-   * - ``commit``
-     - a write with ``axil_wstrb[0]`` low changes nothing, bits 31:8 read 0,
-       a write and a read of MIN_AREA at the same edge, and a write while
-       STATUS.PENDING is set is refused with SLVERR and leaves both the read
-       value and the committed 6 as they were
-   * - ``resets``
-     - ``axil_rst_n`` alone in mid-frame at MIN_AREA 5 (staging reads 0, the
-       frame and the next keep 5 up to the next commit, also for the last row
-       that closes after it), ``rst_n`` alone (staging keeps 5, which the
-       next commit brings back) and both together (staging reads 0, and a new
-       value of 4 is committed)
-   * - ``overflow``
-     - 80 records with the stream stopped fill the record FIFO, the counters
-       are cleared, and then 10 blobs at MIN_AREA 4, 10 of 3 pixels and 5 weak
-       ones close while it is full. FIFO_OVERFLOW must then read exactly 10
-       and RECORDS 0, and no record of them may arrive.
-   * - ``frames``
-     - after 242 more clean two-row frames, commits at frame index 253 (16),
-       0 (3), 1 (16), 3 (3), 6 (16), 9 (3) and 13 (16) with blobs of 3, 5
-       and 16 pixels in the first and last rows of every frame, frames back
-       to back at two rows except frames 0, 1 and 9 (six rows, so that the
-       next commit can follow), and one-row frames from 10 to 19
-   * - ``random`` (seed 2)
-     - a MIN_AREA of 0 to 16 for each of the five frames, drawn from a source
-       of its own so that images and settings stay those of release 1.1
-   * - ``area`` (simulator only)
-     - a second preloaded frame at MIN_AREA 255, in which the saturated
-       rectangle and a blob of :math:`2^{24}-47` pixels are reported, and a
-       weak preloaded blob and a 9-pixel blob are not
-
-The ``frames`` part holds three cases of the interface description's section
-Where requests meet. The blobs of frame 255 close after the first row of
-frame 0 and must keep 16, which a choice by comparing wrapped frame indexes
-would get wrong. Frames 1, 2 and 3 are the specification's example, with
-MIN_AREA 16 committed at frame 1, none at frame 2 and 3 committed at frame 3,
-so the 5-pixel blobs of frame 2, which close after the first row of frame 3,
-must not be reported. In the one-row frames the 5-pixel blob of frame 12 is
-still open when frame 14 starts and is judged with frame 13's 16.
-
-The control thread waits for the camera before every commit of these parts.
-Without that it writes CTRL.COMMIT as soon as the previous commit has
-completed, and a frame start before the one that the case intends takes it.
-
-Each part was seen to fail on wrong expectations. We changed the patched
-model in five ways, wrote the cases again and ran them on the patched RTL in
-the simulator (copies not kept). Ignoring MIN_AREA failed every run with a
-new part, and the failing runs for the other changes are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - change to the model
-     - runs that failed
-   * - every blob judged with *current*
-     - ``frames``, ``blobs``, ``resets``
-   * - *previous* moved only when the value changes
-     - ``frames``
-   * - a blob judged with its own frame's value, also below two rows
-     - ``frames``
-   * - the compare on the low byte of the area
-     - ``blobs``, ``area``
-
-Results
-^^^^^^^
-
-Every run passes on the patched RTL, in the sign-off run
-build/signoff/eco-bench-final (``--only lock,design,bench``) and in ``make
-eco-sim``, which also runs ``area``. Run one after another from the
-sign-off's build of the bench, the twelve runs took 4.6 s together, against
-3.8 s for the cases of release 1.1 on the same RTL (build/signoff/eco-base).
-The cycles that the changed runs print are below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - cycles, release 1.1 cases
-     - cycles, release 1.2 cases
-   * - ``blobs``
-     - 9,838
-     - 22,970
-   * - ``commit``
-     - 53,566
-     - 54,080
-   * - ``resets``
-     - 40,290
-     - 43,696
-   * - ``overflow``
-     - 57,914
-     - 92,978
-   * - ``frames``
-     - 17,414
-     - 31,122
-   * - ``random`` (seed 2)
-     - 13,218
-     - 13,226
-
-With the cases of release 1.1 the ``resets`` run fails on the patched RTL at
-its first read of ID, which gives 0x5051_4902. The other eleven pass.
-
-The sign-off run build/signoff/eco-function (``--only
-lock,design,bench,coverage,mutants``) gave the figures below. As for
-release 1.1, the design's twelve runs bind at a release and ``scoresum``,
-``rowcount`` and ``clears`` come as a second bench.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - twelve runs
-     - fifteen runs
-     - bar
-   * - lines
-     - 99.7%
-     - 99.7% (1,143 of 1,146)
-     - 90%
-   * - branches
-     - 98.2%
-     - 98.75% (395 of 400)
-     - 90%
-   * - mutants, all modules
-     - 28 of 30
-     - 29 of 30
-     - 26 of 30
-   * - mutants, control logic
-     - 19 of 20
-     - 19 of 20
-     - 14 of 20
-
-The lines and branches missed are those of release 1.1, in the input stage
-and the saturation of the area, which only ``area`` reaches. Two mutants of
-the draw lie in the new logic, bit 7 of the reset value of *previous*
-(caught by ``random``, seed 1) and the score stage's new-epoch flag held at
-0 (caught by ``blobs``). The two survivors are those of release 1.1
-(section Coverage and mutants above), the reset value of bit 21 of the
-active weights in ``u_csr`` and ``joined_now[2]`` stuck at 0 in the run
-builder.
-
-Two more draws (``--seed 2`` and ``--seed 3``, mutants alone, in
-build/signoff/eco-mutants-seed2 and eco-mutants-seed3) caught 28 and 27 of
-30, and 17 and 19 of 20 in control logic. Their mutants in the new logic, a
-bit of the load of *current* and bit 2 of *previous* stuck at 0, were
-caught by ``gaps`` and ``blobs``. All of their survivors lie in logic of
-release 1.1 (run builder, labels, input stage, bit 20 of the line-length
-counter and the command pulses).
-
-Known weaknesses of release 1.2
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-* After ``rst_n`` alone the active MIN_AREA and the copies return to 0, but
-  the active thresholds and weights return to values that report nothing,
-  and the next commit loads the kept staging value. No port can show the 0,
-  so the ``resets`` part checks only the staging value and the commit that
-  follows.
-* Which records of the filling frame reach the stream depends on the FIFO's
-  timing, so they are optional and the exact counts start after it is full.
-* A nonzero MIN_AREA meets an area at or above :math:`2^{16}` only in the
-  ``area`` run, through its preload, and the sign-off bench does not run it.
+* The revision test builds the wrapper alone. Nothing checks yet that the
+  netlist keeps the eight tie cells, and the equivalence check compares the
+  ID's value, not the cells that make it.
