@@ -245,7 +245,9 @@ Release 1.2 plan
 ----------------
 
 The plan for MIN_AREA as an ECO on the routed layouts of release 1.1 was
-reviewed once before the patches were written.
+reviewed once before the patches were written. The covers below are runs of
+release 1.2 (commit 5a7c51d). Its patched bench is now the design's bench,
+and its ECO levels and chain table stay in that commit.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,81 @@ reviewed once before the patches were written.
      - The release DEF is kept aside (build/OUTLINE_eco/start) before the
        ECO runs and named as the start.
      - sign-off ``frozen`` on both ECO levels
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (new base layers, MIN_AREA in the RTL, spare
+cells for later metal changes) was reviewed once, with the requirements and
+the whole plan, before any of it was built. Only two covers exist so far.
+The others are planned with the work that they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Spare flip-flops in clusters of two every 60 um of height give about
+       34 clusters, one beside ``u_csr`` and one to three in the 55 um south
+       band, while channels A and B take about 22. A change like MIN_AREA
+       (8 ``axil_clk`` and 8 ``clk`` flip-flops beside ``u_csr``, 16 or more
+       beside ``u_blob``, an 8-bit compare and a 16-input OR) would gather
+       its flip-flops two at a time over 240 um. The ID's revision, folded
+       into the read mux, has no metal path at all.
+     - high
+     - The spare set is sized from that change, within about 30 um of its
+       loads: dense clusters of 6 to 8 flip-flops beside ``u_csr`` (both
+       clocks) and every 30 um in the south band, fewer in channels A and B.
+       The ID's low byte comes from kept tie cells.
+     - Revision: ``make revision-test`` and the ID read of the bench's
+       ``resets`` run. Spares: open, planned cover is the floorplan check
+       comparing every cluster with the spare table in both outlines, with
+       a bad case, and the metal-only trial of a change of that kind.
+   * - Spare flip-flops on no chain change the scan contract at every metal
+       change. Stitching a used spare lengthens a chain already at the
+       longer balanced length, needs a scan-enable tap and must pick the
+       same index in both outlines, each stitched by its own placement. A
+       used spare left unstitched passes a check that skips spares by name.
+     - high
+     - Every spare flip-flop is stitched now (data input tied low) and
+       counted in the chain map and the balance, and the scan check drops
+       its exclusion by name.
+     - Open, planned cover: the floorplan check's chain items with the
+       spares counted in both outlines, ``make scan-shift`` through every
+       chain, and a bad case with a spare left off its chain.
+   * - The ECO engine adds cells into free sites, replaces fill, buffers
+       touched nets and resizes listed cells, and none of its steps maps
+       logic onto spare cells, so a late change made with it changes the
+       base layers.
+     - high
+     - A metal-only mode: no instance added, removed, moved or resized
+       (fill included), logic and hold buffers taken from the spare table by
+       query, and a list of used spares. A metal change's sign-off level
+       keeps ``base_layers`` in ``[frozen]``.
+     - Open, planned cover: a trial of a change of the reference kind on a
+       copy of one new layout, with a run record, and the frozen check of
+       ``base_layers`` on it.
+   * - About 1,600 LVT spare cells counted as cells let the functional
+       logic reach about 33% SLVT while the share reads 32%.
+     - medium
+     - The SLVT limit is held on the functional cells, and the share with
+       the spares counted is reported beside it.
+     - Open, planned cover: ``make vt-share`` on the functional cells
+       against 32%, with a bad case whose functional cells exceed 32% while
+       the share with the spares counted stays below it.
+   * - A lock that holds release 1.2's bench after the fold fails the lock
+       check of a rebuild of release 1.2 from its own commit, whose tb/
+       holds release 1.1's bench (release 1.2's was a patch).
+     - medium
+     - The bench and the cases are not locked during this release. The
+       limits are unchanged, so every release rebuilds against the same
+       lock.
+     - Sign-off's lock check, a step of ``make ci``, compares the limit
+       files with the lock, which holds no bench or case file. The limit
+       files are unchanged since commit 5a7c51d.
+
+The review found the core size, the east strip of the second outline and
+the area of the spare cells sound.
