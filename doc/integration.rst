@@ -41,8 +41,8 @@ macros and the power grid are those of release 1.1 (sign-off's frozen check
 against release 1.1's DEF, run records "Release 1.2, pqi" and "Release 1.2,
 pqi_rev2"). The figures below come from ``make signoff``, the views and
 ``make input-hold`` of each outline in a clean checkout of 5a7c51d, where
-every sign-off level's whole run and release run ended in SIGNOFF PASS
-(same records). Release 1.1's figures stand beside them, because the other
+the whole runs of release 1.2's and release 1.1's levels and the release
+runs of release 1.2's levels ended in SIGNOFF PASS (same records). Release 1.1's figures stand beside them, because the other
 tables of this note are release 1.1's.
 
 .. list-table:: Release 1.2 against release 1.1, whole sign-off runs, views and ``make input-hold``
