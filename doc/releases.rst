@@ -4,9 +4,9 @@ Print-defect scoring unit: release history
 The print-defect scoring unit (``pqi``) is hardened as one flat ASAP7 block
 at 1.08 GHz with 21 SRAM macros, in two outlines, ``pqi`` and ``pqi_rev2``.
 Each release below covers both outlines. It was built from a clean
-checkout of its commit with an empty build folder, and signed off there by
-the whole run and the release run of the sign-off command for every level,
-one sign-off run at a time. Each release keeps its commit, what it changed,
+checkout of its commit with an empty build folder and signed off there by
+whole runs and release runs of the sign-off command, one sign-off run at a
+time. For each release this document keeps its commit, what it changed,
 its figures with the run that made each, and what its sign-off did not
 cover. Figures are at SS, 0.63 V, 100 C unless stated.
 
@@ -329,10 +329,9 @@ build/OUTLINE/orfs/results/asap7/OUTLINE/base/6_final.odb (``ECO_START``
 names another database, ``ECO_EDITS`` another list) in build/OUTLINE_eco,
 or in ``ECO_BUILD`` when it is given. The steps are in flow/eco/ and
 tools/eco.mk, each with its own database in the build's eco/ folder and its
-own log, and the record "ECO engine trials" gives what the
-trials on both outlines came to. The engine stays on main, where
-``ECO_EDITS`` must name the edit list, since ``make eco-patch`` left with
-the patches.
+own log, and the record "ECO engine trials" gives what the trials on both
+outlines came to. The engine stays on main, where ``ECO_EDITS`` must name
+the edit list, since ``make eco-patch`` left with the patches.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +403,8 @@ The cycles that the changed runs print are below.
 
 With the cases of release 1.1 the ``resets`` run failed on the patched RTL
 at its first read of ID, which gave 0x5051_4902. The other eleven passed.
-The coverage and mutant figures of the patched RTL are those of the
-verification plan (section Coverage and mutants).
+The coverage and mutant figures of the patched RTL are given in
+"Verification", section Coverage and mutants.
 
 Release 1.1
 -----------

@@ -98,8 +98,8 @@ keeps the same limits.
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout
 and Python 3 with numpy. The synthesis, layout, simulation and equivalence
-tools, their versions and the step that each one runs are listed in
-tools/README.rst.
+tools, their versions and the step that each one runs are listed in tools/
+(its document "Tools", sections Steps and Versions).
 
 | command | what it does |
 | --- | --- |
