@@ -24,10 +24,10 @@ dead, and kept every other cell in its place.
 MIN_AREA in all layers of release 1.1's routed layouts of both outlines. In
 a clean checkout of 5a7c51d the whole runs of all four sign-off levels
 (release 1.2's and release 1.1's, for both outlines) and the release runs
-of release 1.2's two levels ended in SIGNOFF PASS, every own check and its self-test passed on all four
-layouts, the hand-off views were written and read back, and the list of open
-items (signoff/pending) is empty (run records "Release 1.2, pqi" and
-"Release 1.2, pqi_rev2").
+of release 1.2's two levels ended in SIGNOFF PASS. Every own check and its
+self-test passed on all four layouts, the hand-off views were written and
+read back, and the list of open items (signoff/pending) is empty (run
+records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
 
 **Release 2.0 is in progress and nothing of it is signed off.** The chip's
 next tape-out takes new base layers, so both outlines are laid out afresh.
@@ -67,7 +67,8 @@ figures and runs, is in "Print-defect scoring unit: release history".
 Every figure is release 1.2's, from commit 5a7c51d in a clean checkout: the
 whole sign-off run of each outline's level, and the own checks, views and
 release run of the same build (records "Release 1.2, pqi" and "Release 1.2,
-pqi_rev2"). Figures are at SS, 0.63 V, 100 C unless stated. Release 2.0
+pqi_rev2"). The columns are that commit's levels `pqi_eco` and
+`pqi_rev2_eco`. Figures are at SS, 0.63 V, 100 C unless stated. Release 2.0
 keeps the same limits.
 
 | target | limit | `pqi` | `pqi_rev2` | run |
