@@ -315,8 +315,8 @@ The others are planned with the work that they check.
      - severity
      - fix
      - covered by
-   * - Spare flip-flops in clusters of two every 60 um of height give about
-       34 clusters, one beside ``u_csr`` and one to three in the 55 um south
+   * - The plan's clusters of two spare flip-flops every 60 um of height
+       give about 34 clusters, one beside ``u_csr`` and one to three in the 55 um south
        band, while channels A and B take about 22. A change like MIN_AREA
        (8 ``axil_clk`` and 8 ``clk`` flip-flops beside ``u_csr``, 16 or more
        beside ``u_blob``, an 8-bit compare and a 16-input OR) would gather
@@ -328,9 +328,10 @@ The others are planned with the work that they check.
        clocks) and every 30 um in the south band, fewer in channels A and B.
        The ID's low byte comes from kept tie cells.
      - Revision: ``make revision-test`` and the ID read of the bench's
-       ``resets`` run. Spares: open, planned cover is the floorplan check
-       comparing every cluster with the spare table in both outlines, with
-       a bad case, and the metal-only trial of a change of that kind.
+       ``resets`` run. Spares: open: planned cover by the floorplan check,
+       which compares every cluster with the spare table in both outlines
+       and fails on a bad case, and by the metal-only trial of a change of
+       that kind.
    * - Spare flip-flops on no chain change the scan contract at every metal
        change. Stitching a used spare lengthens a chain already at the
        longer balanced length, needs a scan-enable tap and must pick the
@@ -340,7 +341,7 @@ The others are planned with the work that they check.
      - Every spare flip-flop is stitched now (data input tied low) and
        counted in the chain map and the balance, and the scan check drops
        its exclusion by name.
-     - Open, planned cover: the floorplan check's chain items with the
+     - open: planned cover by the floorplan check's chain items with the
        spares counted in both outlines, ``make scan-shift`` through every
        chain, and a bad case with a spare left off its chain.
    * - The ECO engine adds cells into free sites, replaces fill, buffers
@@ -352,15 +353,15 @@ The others are planned with the work that they check.
        (fill included), logic and hold buffers taken from the spare table by
        query, and a list of used spares. A metal change's sign-off level
        keeps ``base_layers`` in ``[frozen]``.
-     - Open, planned cover: a trial of a change of the reference kind on a
-       copy of one new layout, with a run record, and the frozen check of
+     - open: planned cover by a trial of a change of the reference kind on
+       a copy of one new layout, with a run record, and the frozen check of
        ``base_layers`` on it.
    * - About 1,600 LVT spare cells counted as cells let the functional
        logic reach about 33% SLVT while the share reads 32%.
      - medium
      - The SLVT limit is held on the functional cells, and the share with
        the spares counted is reported beside it.
-     - Open, planned cover: ``make vt-share`` on the functional cells
+     - open: planned cover by ``make vt-share`` on the functional cells
        against 32%, with a bad case whose functional cells exceed 32% while
        the share with the spares counted stays below it.
    * - A lock that holds release 1.2's bench after the fold fails the lock
