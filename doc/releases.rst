@@ -42,8 +42,8 @@ Release 2.0, in progress
 Release 2.0 lays out both outlines afresh for the chip's next base layers.
 So far the RTL has had its second freeze at 256adba, with MIN_AREA in the
 RTL itself (specification, section RTL freeze), the ID's revision comes from
-kept tie cells (2d32b94, specification, section Revision), and synthesis
-keeps those cells and their nets (a3fbbd0). Spare cells in the base layers,
+kept tie cells (7be88ed, specification, section Revision), and synthesis
+keeps those cells and their nets (0ff2429). Spare cells in the base layers,
 a metal-only mode of the ECO engine, input hold for an ideal driver and the
 closure of both outlines are still to come. No layout of release 2.0 has
 been built or measured.

@@ -877,7 +877,7 @@ differs. On this RTL the design's bench covered 99.7% of lines and 98.2%
 of branches, and the mutant check caught 28 of 30 mutants and 19 of 20 in
 control logic (release run of release 1.2, run record "Release 1.2, pqi").
 
-One change has followed the second freeze. Commit 2d32b94 takes the ID's
+One change has followed the second freeze. Commit 7be88ed takes the ID's
 low byte from kept tie cells behind a wrapper (section Revision). The
 reason is a finding of the design review of the release 2.0 plan: a
 revision folded into the read mux as a constant has no metal path.

@@ -313,7 +313,7 @@ logic is needed.
 Listed misses
 -------------
 
-None. Every run of ``make sim`` passes on the RTL of commit a3fbbd0, with
+None. Every run of ``make sim`` passes on the RTL of commit 0ff2429, with
 the revision wrapper, in the simulator, and the twelve runs of the design's
 bench and the three further runs passed in sign-off's run above on the RTL
 of release 1.2.

@@ -32,8 +32,8 @@ records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
 **Release 2.0 is in progress and nothing of it is signed off.** The chip's
 next tape-out takes new base layers, so both outlines are laid out afresh.
 So far the RTL has had its second freeze (256adba), which makes MIN_AREA
-part of the RTL, and the ID's revision comes from kept tie cells (2d32b94,
-a3fbbd0). Still to come are spare cells in the base layers, a metal-only
+part of the RTL, and the ID's revision comes from kept tie cells (7be88ed,
+0ff2429). Still to come are spare cells in the base layers, a metal-only
 mode of the ECO engine so that a later change can be made in metal alone,
 input hold for an ideal driver, and the closure of both outlines. No layout
 of the current RTL has been built or measured.
