@@ -4,7 +4,11 @@ Spare cells in the base layers
 The next tape-out takes new base layers, so both outlines are laid out
 afresh from the netlist of the second RTL freeze, with spare cells in the
 base layers (specification, section Spare cells). The runs below are on
-commit 8eee7e4, from an empty build folder: ``make floorplan place``,
+the spare-cell commits as first made, from an empty build folder, before
+they were put on top of the input-hold and tree-bound commits 8a6c162 and
+77c5579. Their layouts have the tree builder's skew bound of 30 ps and hold
+repaired with a BUFx2 on every input, so their figures are not those of the
+release 2.0 flow: ``make floorplan place``,
 ``make place-congestion``, ``make grt`` and ``make gds`` of ``pqi`` and
 then of ``pqi_rev2``, and on each final layout the floorplan check, its
 bad cases, the SLVT share, the scan shift and sign-off's structure, design

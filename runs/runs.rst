@@ -332,7 +332,7 @@ without macros.
      - 0
      - 10,623
    * - :doc:`024-spare-cells`, ``pqi``
-     - 8eee7e4
+     - c064f26 to aed0e85 as first made
      - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
        sign-off's structure, design and equiv (flow's own timing)
      - +0.035
@@ -342,7 +342,7 @@ without macros.
      - 0
      - 10,767
    * - :doc:`024-spare-cells`, ``pqi_rev2``
-     - 8eee7e4
+     - c064f26 to aed0e85 as first made
      - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
        sign-off's structure, design and equiv (flow's own timing)
      - +0.032
