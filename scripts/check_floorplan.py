@@ -877,14 +877,18 @@ def read_spare_table(path, masters):
     return clusters
 
 
-def buffer_path(scan, net, port):
-    """Problem with the way from a net back to a port, which must run through buffers alone."""
+def buffer_path(scan, net, port, inverter_pairs=False):
+    """Problem with the way from a net back to a port, which must run through buffers alone, or also
+    through an even number of inverters where inverter_pairs is set."""
     root, cells, nets = scan.clock_path(net)
-    others = [cell for cell in cells if not scan.master_of(cell).name.startswith("BUF")]
+    inverters = [cell for cell in cells if scan.master_of(cell).name.startswith("INV")] if inverter_pairs else []
+    others = [cell for cell in cells if not scan.master_of(cell).name.startswith("BUF") and cell not in inverters]
     if root != port:
         return f"reaches {root or 'no port'}, not {port}", cells
     if others:
         return f"passes {scan.master_of(others[0]).name} {others[0]}", cells
+    if len(inverters) % 2:
+        return f"is inverted by {len(inverters)} inverters, the first {inverters[0]}", cells
     return None, cells
 
 
@@ -940,7 +944,8 @@ def check_spares(report, design, masters, table_path, strip_lx, tree):
                     elif way:
                         leaves.add(way[0])
                 elif cell["clock"] and pin == "SE":
-                    problem = buffer_path(scan, net, "scan_en")[0]
+                    # repair may drive a branch of the scan-enable tree through an inverter pair
+                    problem = buffer_path(scan, net, "scan_en", inverter_pairs=True)[0]
                     if problem:
                         problems.append(f"{name} SE {problem}")
                 elif cell["clock"] and pin in ("SI", "QN"):
