@@ -191,6 +191,7 @@ SIGNOFF_JOBS ?= 8
 signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png macro-libs
 	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || failed="$$failed floorplan-final"; \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
 	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)-full \
 	  || failed="$$failed signoff"; \
