@@ -24,6 +24,9 @@ VIEWS_FILES = $(VIEWS_DIR)/$(OUTLINE).gds $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_DI
 # prerequisite only while it exists.
 VIEWS_LAYOUT = $(VIEWS_DEF) $(wildcard $(LAYOUT_RESULTS)/6_final.odb)
 
+# Pins and size of release 1.1's LEF abstract, which every later layout keeps
+VIEWS_LEF_PINS = flow/views/lef_pins_$(OUTLINE).txt
+
 # $(call views_laypnr,SCRIPT,LOG,SETTINGS)
 define views_laypnr
 @mkdir -p $(VIEWS_CHECK)
@@ -124,6 +127,7 @@ $(call views_laypnr,scripts/views_netlist.tcl,$(VIEWS_CHECK)/netlist.log,VIEWS_C
 @if grep -n -E '^ *source|/opt/' $(VIEWS_SDCS); then echo "FAIL SDC views: they read files from outside"; exit 1; fi
 @echo "PASS SDC views: $(notdir $(VIEWS_SDCS)) stand alone"
 @python3 scripts/views_check_lef.py --lef $(VIEWS_DIR)/$(OUTLINE).lef --def $(VIEWS_DEF) --cell $(VIEWS_CELL)
+@python3 scripts/views_lef_pins.py --lef $(VIEWS_DIR)/$(OUTLINE).lef --reference $(VIEWS_LEF_PINS) --cell $(VIEWS_CELL)
 @python3 scripts/views_top.py --lef $(VIEWS_DIR)/$(OUTLINE).lef --cell $(VIEWS_CELL) --top $(VIEWS_CELL)_top \
   --out $(VIEWS_CHECK)/top.v
 $(call views_laypnr,flow/views/top.tcl,$(VIEWS_CHECK)/top.log,VIEWS_LEF=$(abspath $(VIEWS_DIR)/$(OUTLINE).lef) \
@@ -179,6 +183,16 @@ views-selftest:
 	@! cmp -s $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_SELFTEST)/m8.lef
 	$(call views_expect_failure,obstruction_on_M8,python3 scripts/views_check_lef.py --lef $(VIEWS_SELFTEST)/m8.lef \
 	  --def $(VIEWS_DEF) --cell $(VIEWS_CELL),obstruction on M8)
+
+	@# One pin shape of the LEF moved by a grid step
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index('PIN ref_data[0]'); found = re.compile(r'RECT\s+(\S+)').search(text, start); \
+	  moved = f'{float(found.group(1)) + 0.001:.3f}'; \
+	  open(sys.argv[2], 'w').write(text[:found.start(1)] + moved + text[found.end(1):])" \
+	  $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_SELFTEST)/moved_pin.lef
+	@! cmp -s $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_SELFTEST)/moved_pin.lef
+	$(call views_expect_failure,moved_pin,python3 scripts/views_lef_pins.py --lef $(VIEWS_SELFTEST)/moved_pin.lef \
+	  --reference $(VIEWS_LEF_PINS) --cell $(VIEWS_CELL),^FAIL LEF pins: .*ref_data\[0\] differs)
 
 	@if [ -f $(VIEWS_SELFTEST)/missed ]; then echo "views-selftest: $$(wc -l < $(VIEWS_SELFTEST)/missed) bad inputs passed or failed for another reason"; exit 1; fi
 	@echo "views-selftest: every bad input was caught"
