@@ -43,3 +43,6 @@ set worst [lindex $rows 0]
 set verdict [expr {$below == 0 ? "PASS" : "FAIL"}]
 puts [format "%s input hold %s %s: worst %.1f ps at %s, %d inputs below 0" \
   $verdict $::env(CHECK_MODE) $::env(CHECK_CORNER) [lindex $worst 1] [lindex $worst 0] $below]
+if {$below} {
+  exit 1
+}
