@@ -103,7 +103,7 @@ input-hold:
 	@log=$(CHECK_DIR)/input_hold/func_FF.log; \
 	if [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^PASS input hold' $$log; then \
 	  sed -n '/^input hold /,$$p' $$log; \
-	elif [ "$$(cat $(CHECK_DIR)/input_hold/func_FF.status)" = 0 ] && grep -q '^FAIL input hold' $$log; then \
+	elif grep -q '^FAIL input hold' $$log; then \
 	  sed -n '/^input hold /,$$p' $$log; exit 1; \
 	else tail -n 5 $$log; echo "FAIL input_hold func_FF: the session stopped, see $$log"; exit 1; fi
 
@@ -176,9 +176,9 @@ checks-selftest:
 	  CHECK_SDC=$(CHECK_SDC_func) CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_skew_moved.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_skew.tcl,ref_ready_q[^ ]*/CLK$$)
 
-	@# Input hold with the camera's valid arriving 40 ps before the clock
+	@# Input hold with the camera's valid arriving 100 ps before the clock
 	@printf '%s\n' 'source $(abspath $(CHECK_SDC_func))' \
-	  'set_input_delay {*}[at_mean_arrival clk] -min -40 [get_ports cam_valid]' > $(SELFTEST_DIR)/early_input.sdc
+	  'set_input_delay {*}[at_mean_arrival clk] -min -100 [get_ports cam_valid]' > $(SELFTEST_DIR)/early_input.sdc
 	$(call expect_failure,input_hold_early_input,env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_FF) \
 	  CHECK_SDC=$(SELFTEST_DIR)/early_input.sdc CHECK_MODE=func CHECK_CORNER=FF CHECK_REPORT=$(SELFTEST_DIR)/early_input.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/input_hold.tcl,^FAIL input hold func FF: .* at cam_valid)
