@@ -103,32 +103,17 @@ foreach root $roots {
 # a line-buffer macro are mostly behind read gates, and the nearest free
 # leaf can lie 150 um away.
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set ::buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set stage_delay 50.0
 set stage_length 40.0
 set cost_per_um 0.1
-set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry pin root
-  lassign [centre_of [$pin getBBox]] x y
-  set target [dict get $targets $root]
-  set best ""
-  foreach candidate [dict get $tree $root] {
-    lassign $candidate net arrival places
-    foreach place $places {
-      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
-      set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
-      set cost [expr {abs($arrival + $stages * $stage_delay - $target) + $cost_per_um * $distance}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $place $distance $arrival $stages]
-      }
-    }
-  }
-  lassign $best cost net place distance arrival stages
 
+proc macro_chain {pin net place stages index x y} {
+  set block [ord::get_db_block]
   lassign $place start_x start_y
+  set cells {}
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_${index}_$stage]
+    set buffer [odb::dbInst_create $block $::buffer_master macro_clock_buffer_${index}_$stage]
     set output [odb::dbNet_create $block macro_clock_${index}_$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -136,11 +121,73 @@ foreach entry $::macro_clock_pins {
     $buffer setLocation [expr {round($start_x + ($x - $start_x) * $stage / double($stages))}] \
       [expr {round($start_y + ($y - $start_y) * $stage / double($stages))}]
     $buffer setPlacementStatus PLACED
+    lappend cells $buffer
     set net $output
   }
   $pin connect $net
-  puts [format "post cts: %s from %s over %d buffers and %.1f um, driver at %.1f ps for %.1f ps" \
-    [[$pin getInst] getName] [[lindex $best 1] getName] $stages $distance $arrival $target]
+  return $cells
+}
+
+proc macro_chain_remove {pin cells} {
+  $pin disconnect
+  foreach buffer $cells {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# The trim below can only delay a macro, so a chain that brings its macro
+# more than 10 ps late is taken off again and the next candidate tree net
+# is tried. In pqi_rev2 the north-east macro came 87 ps late from the best
+# guess (a leaf at 484 ps, two stages), since no early net reached that
+# corner within the guessed cost.
+set late_limit 10.0
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry pin root
+  lassign [centre_of [$pin getBBox]] x y
+  set target [dict get $targets $root]
+  set name "[[$pin getInst] getName]/clk"
+  set best_of_net [dict create]
+  foreach candidate [dict get $tree $root] {
+    lassign $candidate net arrival places
+    foreach place $places {
+      set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
+      set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
+      set cost [expr {abs($arrival + $stages * $stage_delay - $target) + $cost_per_um * $distance}]
+      set key [$net getName]
+      if {![dict exists $best_of_net $key] || $cost < [lindex [dict get $best_of_net $key] 0]} {
+        dict set best_of_net $key [list $cost $net $place $distance $arrival $stages]
+      }
+    }
+  }
+  set choices [lrange [lsort -real -index 0 [dict values $best_of_net]] 0 7]
+
+  set tried {}
+  set kept ""
+  foreach choice $choices {
+    lassign $choice cost net place distance arrival stages
+    set cells [macro_chain $pin $net $place $stages $index $x $y]
+    estimate_parasitics -placement
+    set reached [get_property [get_pins $name] arrival_max_rise]
+    if {$reached <= $target + $late_limit} {
+      set kept [list $choice $reached]
+      break
+    }
+    lappend tried [list $choice $reached]
+    macro_chain_remove $pin $cells
+  }
+  if {$kept eq ""} {
+    set kept [lindex [lsort -real -index 1 $tried] 0]
+    lassign [lindex $kept 0] cost net place distance arrival stages
+    macro_chain $pin $net $place $stages $index $x $y
+  }
+  lassign $kept choice reached
+  lassign $choice cost net place distance arrival stages
+  puts [format "post cts: %s from %s over %d buffers and %.1f um, driver at %.1f ps, %.1f ps for %.1f ps%s" \
+    [[$pin getInst] getName] [$net getName] $stages $distance $arrival $reached $target \
+    [expr {[llength $tried] ? " after [llength $tried] later tries" : ""}]]
   incr index
 }
 detailed_placement
@@ -161,7 +208,7 @@ foreach entry $::macro_clock_pins {
   set added 0
   while {$target - $arrival > 5.0 && $added < 12} {
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_trim_buffer_${index}_$added]
+    set buffer [odb::dbInst_create $block $::buffer_master macro_clock_trim_buffer_${index}_$added]
     set output [odb::dbNet_create $block macro_clock_trim_${index}_$added]
     $output setSigType CLOCK
     $pin disconnect
