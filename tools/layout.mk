@@ -211,17 +211,19 @@ check-floorplan: $(LAYOUT_BUILD)/$(FLOORPLAN_STAGE)/$(OUTLINE).def
 # The check must reject floorplans that break its rules, each case on at
 # least the items that its .fail file lists. A run that stops before its
 # summary line counts as a failure of the self-test, not as a rejection.
-# A case is name:outline, with :tree for a DEF whose clock tree is built.
-FLOORPLAN_CASES = pqi_bad:pqi pqi_rev2_bad:pqi_rev2 spares_bad:pqi:tree
+# A case is its path under tests/ and its outline, with :tree for a DEF
+# whose clock tree is built. The spare cells' case stays out of
+# tests/cases, which holds the design's cases and the first outline cases.
+FLOORPLAN_CASES = cases/floorplan_bad/pqi_bad:pqi cases/floorplan_bad/pqi_rev2_bad:pqi_rev2 floorplan/spares_bad:pqi:tree
 
 check-floorplan-case:
 	@mkdir -p build/pqi
 	@for case in $(FLOORPLAN_CASES); do \
-	  name=$${case%%:*}; outline=$${case#*:}; tree=""; \
+	  path=tests/$${case%%:*}; name=$$(basename $$path); outline=$${case#*:}; tree=""; \
 	  case $$outline in *:tree) outline=$${outline%:tree}; tree=--tree;; esac; \
-	  log=build/pqi/check_floorplan_$$name.log; fail=tests/cases/floorplan_bad/$$name.fail; \
+	  log=build/pqi/check_floorplan_$$name.log; fail=$$path.fail; \
 	  [ -s $$fail ] || { echo "floorplan case $$name has no $$fail"; exit 1; }; \
-	  if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/$$name.def --outline $$outline $$tree \
+	  if python3 scripts/check_floorplan.py --def $$path.def --outline $$outline $$tree \
 	      --config tests/cases/floorplan_bad/config.mk --pins flow/pins.csv --spares flow/spares.csv > $$log 2>&1; then \
 	    echo "floorplan check passed the bad case $$name"; exit 1; \
 	  fi; \
