@@ -771,6 +771,23 @@ a tree sized at typical reaches about 90 ps at SS. The spread of the port
 registers around the mean clock arrival is budgeted at SS against 5% of the
 period (46 ps).
 
+The tree builder holds skew to 45 ps. With 30 ps it delayed the whole
+``clk`` tree of the release 2.0 netlist by about 90 ps to balance it, past
+the insertion target, where 45 ps left it with 26 ps of skew before
+routing. Each macro's clock pin hangs on a short chain of buffers from a
+tree net chosen so that the macro arrives near the registers' mean. A chain
+that brings its macro more than 10 ps late is taken off and the next tree
+net is tried, because the trim that follows can only delay a macro (run
+record "Input hold for an ideal driver, and the clock tree of the new
+netlist").
+
+Hold is repaired for a chip that drives the data inputs straight from its
+registers. The layout reads the mission-mode constraints with
+``ideal_hold_drivers`` set, which keeps the BUFx2 of the data inputs for
+setup only, so every hold repair sees an ideal driver. Sign-off still
+times the inputs behind a BUFx2, and ``make input-hold`` checks them at FF
+with no driver.
+
 Clock gates (ICG cells behind a wrapper, test enable on ``test_mode``) cover
 the settings copies, the AXI4-Lite register banks, the horizontal window and
 the line-buffer read registers.
