@@ -304,8 +304,9 @@ Release 2.0 plan
 
 The plan for release 2.0 (new base layers, MIN_AREA in the RTL, spare
 cells for later metal changes) was reviewed once, with the requirements and
-the whole plan, before any of it was built. Only two covers exist so far.
-The others are planned with the work that they check.
+the whole plan, before any of it was built. The covers below were run in
+the working build of release 2.0; the release's own runs are in its run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -328,10 +329,13 @@ The others are planned with the work that they check.
        clocks) and every 30 um in the south band, fewer in channels A and B.
        The ID's low byte comes from kept tie cells.
      - Revision: ``make revision-test`` and the ID read of the bench's
-       ``resets`` run. Spares: open: planned cover by the floorplan check,
-       which compares every cluster with the spare table in both outlines
-       and fails on a bad case, and by the metal-only trial of a change of
-       that kind.
+       ``resets`` run. Spares: the floorplan check compares all 31 clusters
+       with the spare table in both outlines and counts the flip-flops of
+       the MIN_AREA change within 30 um of ``u_csr`` and ``u_blob`` (12 of
+       each clock and 16), and rejects the bad case tests/floorplan/spares_bad
+       on all ten of its faults (run record "Spare cells in the base
+       layers"). The metal-only trial of a change of that kind is listed
+       under the third finding.
    * - Spare flip-flops on no chain change the scan contract at every metal
        change. Stitching a used spare lengthens a chain already at the
        longer balanced length, needs a scan-enable tap and must pick the
@@ -341,9 +345,13 @@ The others are planned with the work that they check.
      - Every spare flip-flop is stitched now (data input tied low) and
        counted in the chain map and the balance, and the scan check drops
        its exclusion by name.
-     - open: planned cover by the floorplan check's chain items with the
-       spares counted in both outlines, ``make scan-shift`` through every
-       chain, and a bad case with a spare left off its chain.
+     - The chain map counts the 136 spare flip-flops (flow/pins.csv), the
+       floorplan check's chain items pass in both outlines, and ``make
+       scan-shift`` shifts through all sixteen chains (13,107 flip-flops, 975
+       cycles). No check leaves spares out by name. A copy of the placed DEF
+       of ``pqi`` with ``spare_csr_west_0`` taken off its chain failed
+       "every scan flop on a chain" and chain 2's length (846 flip-flops for
+       the table's 847).
    * - The ECO engine adds cells into free sites, replaces fill, buffers
        touched nets and resizes listed cells, and none of its steps maps
        logic onto spare cells, so a late change made with it changes the
@@ -361,9 +369,11 @@ The others are planned with the work that they check.
      - medium
      - The SLVT limit is held on the functional cells, and the share with
        the spares counted is reported beside it.
-     - open: planned cover by ``make vt-share`` on the functional cells
-       against 32%, with a bad case whose functional cells exceed 32% while
-       the share with the spares counted stays below it.
+     - ``make vt-share`` holds 32% on the functional cells and reports the
+       share with the spares beside it, unjudged. A copy of the final DEF of
+       ``pqi`` with 13,964 functional LVT cells swapped to SLVT failed at
+       32.29% of the functional cells, where the share with the spares read
+       31.83%.
    * - A lock that holds release 1.2's bench after the fold fails the lock
        check of a rebuild of release 1.2 from its own commit, whose tb/
        holds release 1.1's bench (release 1.2's was a patch).
