@@ -66,6 +66,25 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# A functional change is kept as patches to copies of the design's sources
+# in eco/NAME/, and named on the command line, as in make eco-sim
+# ECO_NAME=NAME. Its change.mk may set ECO_MODE: all for new cells in every
+# layer, metal for a change on the spare cells alone.
+ECO_NAME ?=
+ECO_CHANGE = build/eco/$(ECO_NAME)
+ECO_SRC = $(ECO_CHANGE)/src
+ifneq ($(ECO_NAME),)
+-include eco/$(ECO_NAME)/change.mk
+endif
+ECO_MODE ?= all
+
+.PHONY: eco-name
+
+eco-name:
+	@test -n "$(ECO_NAME)" || { echo "eco: ECO_NAME names no change, such as ECO_NAME=NAME for eco/NAME/"; exit 1; }
+	@test -d eco/$(ECO_NAME) || { echo "eco: no change folder eco/$(ECO_NAME)"; exit 1; }
+	@case "$(ECO_MODE)" in all|metal) ;; *) echo "eco: ECO_MODE is $(ECO_MODE), not all or metal"; exit 1;; esac
+
 include $(sort $(wildcard tools/*.mk))
 
 # SRAM Liberty for sign-off, with internal power and leakage removed. The
@@ -156,3 +175,70 @@ clean:
 
 # The layout's netlist is written beside its final DEF, by the same stage
 build/$(OUTLINE)/final/$(OUTLINE).v: build/$(OUTLINE)/final/$(OUTLINE).def ;
+
+# The change's copies: rtl/, tb/, model/ and tests/cases/ under
+# build/eco/NAME/src with the patches applied in this order, and the cases
+# that the patched model writes there
+ECO_PATCHES = $(wildcard $(addprefix eco/$(ECO_NAME)/,rtl.patch model.patch tb.patch))
+ECO_RELEASED = $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv tests/cases/*.hex model/*.py) design.json
+
+.PHONY: eco-sources
+
+ifneq ($(ECO_NAME),)
+$(ECO_SRC)/inputs.sha256: FORCE | eco-name
+	$(call stamp,$@,$(ECO_RELEASED) $(ECO_PATCHES) eco/$(ECO_NAME)/design.json,$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: $$patch"; patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	if [ -f eco/$(ECO_NAME)/model.patch ]; then python3 $(ECO_SRC)/model/make_cases.py; fi
+	cp $< $@
+endif
+
+eco-sources: eco-name $(if $(ECO_NAME),$(ECO_SRC)/applied)
+
+# The change's edit list for one outline: the patched synthesis's changed
+# cones and added registers, cut at the layout's nets of equal function and
+# proved equal to the patched synthesis before it is written. In metal mode
+# every new cell is of a spare master, and the added flops keep the chains
+# of the spares that they take, so the change has no chain table.
+ECO_CHAINS = $(if $(filter all,$(ECO_MODE)),eco/$(ECO_NAME)/chains.csv)
+ECO_PATCH_INPUTS = build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v $(ECO_CHANGE)/synth/libraries.txt \
+  $(ECO_CHAINS) scripts/eco_patch.py
+ECO_PATCH_ARGS = --patched $(ECO_CHANGE)/synth/pqi.v --layout build/$(OUTLINE)/final/$(OUTLINE).v \
+  --liberty $(ECO_CHANGE)/synth/libraries.txt --outline $(OUTLINE) --mode $(ECO_MODE) \
+  $(if $(ECO_CHAINS),--chains $(ECO_CHAINS))
+
+.PHONY: eco-patch eco-patch-check
+
+ifneq ($(ECO_NAME),)
+$(ECO_BUILD)/patch/inputs.sha256: FORCE | eco-name build/$(OUTLINE)/final/$(OUTLINE).v $(ECO_CHANGE)/synth/pqi.v
+	$(call stamp,$@,$(ECO_PATCH_INPUTS),$(OUTLINE) $(ECO_MODE))
+
+$(ECO_BUILD)/patch/edits.json: $(ECO_BUILD)/patch/inputs.sha256
+	python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --out $@.new > $(@D)/patch.log 2>&1 \
+	  || { tail -n 5 $(@D)/patch.log; exit 1; }
+	mv $@.new $@
+	@grep -v '^  ' $(@D)/patch.log
+endif
+
+eco-patch: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
+
+# The proof must fail on an edit list that leaves one changed point on its
+# old cone
+eco-patch-check: eco-patch
+	@mkdir -p $(ECO_BUILD)/patch/selftest
+	@python3 -c "import json, sys; e = json.load(open(sys.argv[1])); e['rewire'] = e['rewire'][1:]; \
+	  json.dump(e, open(sys.argv[2], 'w'))" $(ECO_EDITS) $(ECO_BUILD)/patch/selftest/edits.json
+	@if python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_BUILD)/patch/selftest/edits.json \
+	    > $(ECO_BUILD)/patch/selftest/check.log 2>&1; then \
+	  echo "eco patch proof passed an edit list with one rewire dropped"; exit 1; \
+	fi
+	@grep '^FAIL eco patch' $(ECO_BUILD)/patch/selftest/check.log \
+	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_BUILD)/patch/selftest/check.log; exit 1; }
+	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_EDITS) | tee $(ECO_BUILD)/patch/check.log
