@@ -5,7 +5,7 @@ OUTLINE ?= pqi
 
 # The ECO builds in a folder of its own, so the release's outputs stay as
 # they are
-ECO_BUILD ?= build/$(OUTLINE)_eco
+ECO_BUILD ?= build/$(OUTLINE)_$(or $(ECO_NAME),eco)
 ECO_START ?= build/$(OUTLINE)/orfs/results/asap7/$(OUTLINE)/base/6_final.odb
 ECO_START_DIR = $(dir $(ECO_START))
 ECO_START_SDC ?= $(ECO_START_DIR)6_final.sdc

@@ -59,6 +59,28 @@ fourstate: $(SIM_DIR)/files.f
 	@test "$$(tail -n 1 $(SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(SIM_DIR)/fourstate.log; exit 1; }
 	@echo "fourstate: $(FOURSTATE_RUN) passed with no unknown control output"
 
+# The same runs on a change's patched copies (make eco-sources ECO_NAME=NAME),
+# whose testbench reads the cases that the patched model writes
+ECO_SIM_DIR = $(ECO_CHANGE)/sim
+ECO_SIM_FILES = $(addprefix $(ECO_SRC)/,$(SIM_FILES))
+ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SIM_DIR)/cache
+
+.PHONY: eco-sim eco-fourstate
+
+$(ECO_SIM_DIR)/files.f: FORCE | eco-name
+	@mkdir -p $(ECO_SIM_DIR)
+	@printf '%s\n' $(ECO_SIM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-sim: eco-sources $(ECO_SIM_DIR)/files.f
+	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS))
+
+eco-fourstate: eco-sources $(ECO_SIM_DIR)/files.f
+	$(POPPY) sim -f $(ECO_SIM_DIR)/files.f $(ECO_SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
+	  > $(ECO_SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
+	@test "$$(tail -n 1 $(ECO_SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
+	@echo "eco-fourstate: $(FOURSTATE_RUN) passed on the patched copies of $(ECO_NAME) with no unknown control output"
+
 # The revision wrapper alone, built for several revisions
 REVISION_TB_FILES = rtl/pqi_revision.sv tb/pqi_revision_tb.sv
 
