@@ -1,0 +1,2 @@
+# The trial change goes in on the spare cells alone
+ECO_MODE = metal
