@@ -160,9 +160,9 @@ $(ECO_FINAL)/timing_%.tsv: $(ECO_FINAL)/$(OUTLINE).def flow/eco/timing.tcl
 $(ECO_BUILD)/start/timing_%.tsv: $(ECO_BUILD)/start/inputs.sha256 flow/eco/timing.tcl
 	$(call eco_timing,$(ECO_START),$(ECO_START_SPEF),$*,$(ECO_BUILD)/start/timing_$*)
 
-# The ECO's report, which fails where a start cell moved, a start cell not
-# in ECO_RESIZE changed size, the router left violations or a slack is
-# negative
+# The ECO's report, which fails where the router left violations or a slack
+# is negative. Moved and resized start cells are left to sign-off's frozen
+# check.
 $(ECO_FINAL)/$(OUTLINE)_eco.rpt: $(ECO_FINAL)/$(OUTLINE).gds scripts/eco_report.py \
   $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv) $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
 	python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_FINAL)/$(OUTLINE).def --out $(ECO_FINAL)/compare.json
@@ -193,15 +193,10 @@ eco_bad_edit = python3 scripts/eco_edits.py tests/eco/$(1).json --outline pqi --
   && $(call eco_flow,$(ECO_SELFTEST)/$(1),run RUN_SCRIPT=$(abspath flow/eco/edit.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
   ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $(ECO_SELFTEST)/$(1)/eco/edits.tsv))
 
-# One start cell moved by a site in the COMPONENTS of the ECO's DEF
-ECO_MOVE_ONE = '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-  inside && !done && / PLACED \( / && $$3 !~ /^(FILLER|DECAP|TAP)/ { \
-  for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break }; done = 1 } { print }'
-
 eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	@test "$(OUTLINE)" = pqi || { echo "eco selftest: the bad edit lists are for pqi"; exit 1; }
 	@rm -rf $(ECO_SELFTEST)
-	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco moved/eco late/timing)
+	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco late/timing)
 	$(call eco_expect,bad_reference,python3 scripts/eco_edits.py tests/eco/bad_reference.json --outline pqi \
 	  --out $(ECO_SELFTEST)/bad_reference/edits.tsv,is not net:NAME)
 	$(call eco_expect,scan_not_new,python3 scripts/eco_edits.py tests/eco/scan_not_new.json --outline pqi \
@@ -211,13 +206,6 @@ eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	$(call eco_expect,wrong_chain,$(call eco_bad_edit,wrong_chain),is clocked by .axil_clk.. chain 0 by clk)
 	$(call eco_expect,open_input,$(call eco_bad_edit,open_input),input u_csr.selftest_nand/B is left open)
 	$(call eco_expect,two_drivers,$(call eco_bad_edit,two_drivers),is left with 2 drivers)
-	@awk $(ECO_MOVE_ONE) $(ECO_FINAL)/$(OUTLINE).def > $(ECO_SELFTEST)/moved/$(OUTLINE).def
-	@! cmp -s $(ECO_FINAL)/$(OUTLINE).def $(ECO_SELFTEST)/moved/$(OUTLINE).def
-	@python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_SELFTEST)/moved/$(OUTLINE).def \
-	  --out $(ECO_SELFTEST)/moved/compare.json > /dev/null
-	$(call eco_expect,moved,python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_SELFTEST)/moved/compare.json \
-	  --eco $(ECO_DIR) --timing $(ECO_FINAL) --start-timing $(ECO_BUILD)/start \
-	  --out $(ECO_SELFTEST)/moved/report.txt; status=$$?; cat $(ECO_SELFTEST)/moved/report.txt; exit $$status,1 start cells moved)
 	@cp $(ECO_FINAL)/timing_*.tsv $(ECO_FINAL)/flow.log $(ECO_FINAL)/gds.log $(ECO_SELFTEST)/late/timing/
 	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$5 = -1.0 } { print }' $(ECO_FINAL)/timing_func_FF.tsv \
 	  > $(ECO_SELFTEST)/late/timing/timing_func_FF.tsv
