@@ -6,8 +6,8 @@ import json
 import re
 import sys
 
-SECTIONS = ("outline", "remove", "nets", "add", "rewire", "clock", "scan")
-REFERENCE = re.compile(r"^(net|pin|port):(\S+)$")
+SECTIONS = ("outline", "mode", "remove", "disconnect", "nets", "add", "rewire", "clock", "scan")
+REFERENCE = re.compile(r"^(net|pin|port):(\S+)$|^tie:low$")
 NAME = re.compile(r"^\S+$")
 
 
@@ -26,7 +26,9 @@ def reference(value, where):
         raise EditError(f"{where}: {value!r} is not a reference")
     match = REFERENCE.match(value)
     if not match:
-        raise EditError(f"{where}: {value!r} is not net:NAME, pin:INST/PIN or port:NAME")
+        raise EditError(f"{where}: {value!r} is not net:NAME, pin:INST/PIN, port:NAME or tie:low")
+    if value == "tie:low":
+        return "tie", "low"
     kind, target = match.groups()
     if kind == "pin" and "/" not in target.strip("/"):
         raise EditError(f"{where}: {value!r} names no pin")
@@ -46,11 +48,19 @@ def records(edits, outline):
     keys(edits, ("outline",), "edit list", SECTIONS[1:])
     if edits["outline"] != outline:
         raise EditError(f"edit list is for outline {edits['outline']!r}, not {outline!r}")
-    for section in SECTIONS[1:]:
+    mode = edits.get("mode", "all")
+    if mode not in ("all", "metal"):
+        raise EditError(f"mode {mode!r} is not all or metal")
+    for section in SECTIONS[2:]:
         if not isinstance(edits.get(section, []), list):
             raise EditError(f"{section}: not a list")
+    # In metal mode no cell goes and no chain changes: the spare flops are on theirs
+    if mode == "metal" and (edits.get("remove") or edits.get("scan")):
+        raise EditError("a metal-only edit list removes cells or links chains")
+    if mode == "all" and edits.get("disconnect"):
+        raise EditError("disconnect is for metal mode, where no cell is removed")
 
-    lines = [("outline", outline)]
+    lines = [("outline", outline), ("mode", mode)]
     removed = [name_of(name, "remove") for name in edits.get("remove", [])]
     nets = [name_of(name, "nets") for name in edits.get("nets", [])]
     for group, names in (("remove", removed), ("nets", nets)):
@@ -58,6 +68,10 @@ def records(edits, outline):
         if repeated:
             raise EditError(f"{group}: named twice: {repeated}")
     lines += [("remove", name) for name in removed]
+    for number, point in enumerate(edits.get("disconnect", [])):
+        if not isinstance(point, str) or not re.match(r"^\S+/\w+$", point):
+            raise EditError(f"disconnect[{number}]: {point!r} is not INST/PIN")
+        lines.append(("disconnect", *point.rsplit("/", 1)))
     lines += [("net", name) for name in nets]
 
     added = {}
@@ -139,7 +153,8 @@ def main():
     with open(args.out, "w") as out:
         for line in lines:
             out.write("\t".join(line) + "\n")
-    counts = {kind: sum(1 for line in lines if line[0] == kind) for kind in ("remove", "net", "add", "rewire", "clock", "scan")}
+    counts = {kind: sum(1 for line in lines if line[0] == kind)
+              for kind in ("remove", "disconnect", "net", "add", "rewire", "clock", "scan")}
     print(f"edit list {args.edits}: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
     return 0
 
