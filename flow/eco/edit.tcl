@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source [file join [file dirname [info script]] trees.tcl]
 source [file join [file dirname [info script]] places.tcl]
+source [file join [file dirname [info script]] nets.tcl]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -18,55 +19,6 @@ set folder $::env(ECO_DIR)
 set report [open $folder/1_edit.rpt w]
 set ::touched [dict create]
 set ::new_cells [dict create]
-
-# Names as the netlist or the database writes them
-proc eco_variants {name} {
-  set plain [string map {\\[ [ \\] ]} $name]
-  set escaped [string map {[ \\[ ] \\]} $plain]
-  return [lsort -unique [list $name $escaped $plain]]
-}
-
-proc eco_find {kind name} {
-  foreach variant [eco_variants $name] {
-    set object [$::block find$kind $variant]
-    if {$object ne "NULL"} {
-      return $object
-    }
-  }
-  return ""
-}
-
-proc eco_new_name {name} {
-  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
-}
-
-# Pins of a net
-proc eco_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
-proc eco_touch {net} {
-  if {$net ne "NULL" && $net ne "" && ![dict exists $::touched [$net getName]]} {
-    dict set ::touched [$net getName] [eco_pins $net]
-  }
-}
-
-proc eco_connect {iterm net} {
-  eco_touch [$iterm getNet]
-  eco_touch $net
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
-
-proc eco_pin {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco edit: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
-  }
-  return $iterm
-}
 
 # Nets of net: and pin: references
 proc eco_reference {kind target} {

@@ -1,0 +1,50 @@
+# Names, pins and connections of the ECO steps
+
+# Names as the netlist or the database writes them
+proc eco_variants {name} {
+  set plain [string map {\\[ [ \\] ]} $name]
+  set escaped [string map {[ \\[ ] \\]} $plain]
+  return [lsort -unique [list $name $escaped $plain]]
+}
+
+proc eco_find {kind name} {
+  foreach variant [eco_variants $name] {
+    set object [$::block find$kind $variant]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return ""
+}
+
+proc eco_new_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+# Pins of a net
+proc eco_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && $net ne "" && ![dict exists $::touched [$net getName]]} {
+    dict set ::touched [$net getName] [eco_pins $net]
+  }
+}
+
+proc eco_connect {iterm net} {
+  eco_touch [$iterm getNet]
+  eco_touch $net
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc eco_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco edit: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+  }
+  return $iterm
+}
