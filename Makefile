@@ -242,3 +242,30 @@ eco-patch-check: eco-patch
 	@grep '^FAIL eco patch' $(ECO_BUILD)/patch/selftest/check.log \
 	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_BUILD)/patch/selftest/check.log; exit 1; }
 	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_EDITS) | tee $(ECO_BUILD)/patch/check.log
+
+# Floorplan, scan and spares of a metal-only ECO layout, with the stage's
+# list of used spares. The bad case leaves the first used spare off a copy
+# of the list, which the check must see in the spare's cluster.
+ECO_USED = $(ECO_BUILD)/final/spares_used.csv
+ECO_BAD_USED = $(ECO_BUILD)/floorplan/spares_used_short.csv
+
+.PHONY: eco-check-floorplan eco-check-floorplan-case
+
+eco-check-floorplan: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
+	  --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_USED)
+
+eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
+	@mkdir -p $(dir $(ECO_BAD_USED))
+	@sed 2d $(ECO_USED) > $(ECO_BAD_USED)
+	@spare=$$(sed -n '2s/,.*//p' $(ECO_USED)); cluster=$$(sed -n '2p' $(ECO_USED) | cut -d, -f2); \
+	if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
+	    --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_BAD_USED) \
+	    > $(ECO_BUILD)/floorplan/spares_used_short.log 2>&1; then \
+	  echo "floorplan check passed a list of used spares without $$spare"; exit 1; \
+	fi; \
+	tail -1 $(ECO_BUILD)/floorplan/spares_used_short.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "floorplan check stopped on the short list, see $(ECO_BUILD)/floorplan/spares_used_short.log"; exit 1; }; \
+	grep -q "^FAIL spares/$$cluster: .*$$spare .*not on the list of used spares" $(ECO_BUILD)/floorplan/spares_used_short.log \
+	  || { echo "floorplan check fails the short list, but not on $$spare"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log; exit 1; }; \
+	echo "floorplan check rejects the list of used spares without $$spare:"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log | cut -c1-200

@@ -877,6 +877,30 @@ def read_spare_table(path, masters):
     return clusters
 
 
+USED_SPARES_HEADER = "spare,cluster,master,patch_cell"
+
+
+def read_used_spares(path, clusters):
+    """The metal-only ECO's list of used spares: each spare by name, with the patch cell it stands for."""
+    table = {cell["name"]: (cluster, cell["master"]) for cluster, cells in clusters.items() for cell in cells}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != USED_SPARES_HEADER:
+        raise ValueError("first line is not the column header")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 4 or not all(fields):
+            raise ValueError(f"line {number} has {len(fields)} fields or an empty one")
+        spare, cluster, master, patch_cell = fields
+        if spare in used:
+            raise ValueError(f"line {number}: {spare} is used twice")
+        if table.get(spare) != (cluster, master):
+            raise ValueError(f"line {number}: {spare} is not a {master} of cluster {cluster} in the spare table")
+        used[spare] = patch_cell
+    return used
+
+
 def buffer_path(scan, net, port, inverter_pairs=False):
     """Problem with the way from a net back to a port, which must run through buffers alone, or also
     through an even number of inverters where inverter_pairs is set."""
@@ -892,12 +916,20 @@ def buffer_path(scan, net, port, inverter_pairs=False):
     return None, cells
 
 
-def check_spares(report, design, masters, table_path, strip_lx, tree):
+def check_spares(report, design, masters, table_path, strip_lx, tree, used_path=None):
     try:
         clusters = read_spare_table(table_path, masters)
     except (OSError, ValueError) as error:
         report.item("spares/table", False, f"spare table {table_path}: {error}")
-        return
+        return {}
+    used = {}
+    if used_path:
+        try:
+            used = read_used_spares(used_path, clusters)
+        except (OSError, ValueError) as error:
+            report.item("spares/used list", False, f"{used_path}: {error}")
+            return {}
+        report.item("spares/used list", True, f"{len(used)} spares used by the change, each in the spare table")
     listed = {cell["name"] for cells in clusters.values() for cell in cells}
     flops = sum(1 for cells in clusters.values() for cell in cells if cell["clock"])
     area = sum(masters[cell["master"]].width * masters[cell["master"]].height
@@ -918,11 +950,15 @@ def check_spares(report, design, masters, table_path, strip_lx, tree):
             if strangers:
                 problems.append(f"tie net {low} also reaches {strangers[0]}")
         leaves = set()
+        taken = 0
         for cell in cells:
             name = cell["name"]
             if name not in design.components:
                 problems.append(f"{name} missing")
                 continue
+            # A spare that a change took has left the tie-low or drives a
+            # net, and must be on the list of used spares
+            changed = []
             master, status, location = design.components[name]
             x, y = cell["place"]
             if master != cell["master"]:
@@ -950,15 +986,24 @@ def check_spares(report, design, masters, table_path, strip_lx, tree):
                         problems.append(f"{name} SE {problem}")
                 elif cell["clock"] and pin in ("SI", "QN"):
                     continue
-                elif direction == "INPUT" and (net is None or net != low):
-                    problems.append(f"{name} {pin} on {net or 'no net'}, not on the tie")
+                elif direction == "INPUT" and net is None:
+                    problems.append(f"{name} {pin} on no net")
+                elif direction == "INPUT" and net != low:
+                    changed.append(f"{name} {pin} on {net}, not on the tie")
                 elif direction == "OUTPUT" and pin != "L" and net is not None:
-                    problems.append(f"{name} {pin} drives {net}")
+                    changed.append(f"{name} {pin} drives {net}")
+            if changed and name not in used:
+                problems.append(changed[0] + ", and it is not on the list of used spares")
+            elif name in used and not changed:
+                problems.append(f"{name} is on the list of used spares for {used[name]}, but it is still free")
+            taken += bool(changed)
         xs = [cell["place"][0] for cell in cells] + [cell["place"][0] + masters[cell["master"]].width for cell in cells]
         ys = [cell["place"][1] for cell in cells] + [cell["place"][1] + masters[cell["master"]].height for cell in cells]
         detail = f"{len(cells)} cells in {min(xs):.3f} {min(ys):.3f} to {max(xs):.3f} {max(ys):.3f} um, tied to {low}"
         if leaves:
             detail += f", flops on {len(leaves)} ungated {'leaf' if len(leaves) == 1 else 'leaves'}"
+        if taken:
+            detail += f", {taken} used by the change"
         report.item(f"spares/{cluster}", not problems,
                     "; ".join(problems[:3]) + (f" ({len(problems)} problems)" if len(problems) > 3 else "") or detail)
 
@@ -989,16 +1034,24 @@ def check_spares(report, design, masters, table_path, strip_lx, tree):
         if name.startswith("spare_") and location and oriented_box(masters[master], location)[2] > strip_lx + 1e-3:
             east.append(name)
     report.item("spares/east strip", not east, ", ".join(sorted(east)[:5]) or f"every spare west of {strip_lx:.3f} um")
+    return used
 
 
-def check_revision(report, design):
-    """The revision's eight tie cells, each driving its bit of the ID."""
+def check_revision(report, design, used=None):
+    """The revision's eight tie cells, each driving its bit of the ID, or left open where a
+    metal change drives the bit from a used spare that stands for a tie of the other level."""
     pins_of = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
             pins_of[(instance, pin)] = net
+    moved = {}
+    for spare, patch_cell in (used or {}).items():
+        found = REVISION_TIE.match(patch_cell.replace("[", "\\[").replace("]", "\\]"))
+        if found:
+            moved[int(found.group(1))] = (spare, found.group(2))
     problems = []
     bits = {}
+    value = 0
     for name, (master, status, location) in design.components.items():
         found = REVISION_TIE.match(name)
         if not found:
@@ -1010,14 +1063,24 @@ def check_revision(report, design):
             problems.append(f"{name} is {master}")
         net = pins_of.get((name, pin))
         want = f"u_csr.revision\\[{bit}\\]"
-        if net != want:
+        if bit in moved:
+            spare, new_level = moved[bit]
+            driver = [(instance, spare_pin) for instance, spare_pin in design.nets.get(want, []) if instance == spare]
+            if net is not None or new_level == level or not driver:
+                problems.append(f"bit {bit}: {name} drives {net or 'no net'}, and {spare} for the {new_level} tie "
+                                f"{'drives' if driver else 'does not drive'} {want}")
+            level = new_level
+        elif net != want:
             problems.append(f"{name} drives {net or 'no net'}, not {want}")
         elif len(design.nets[net]) < 2:
             problems.append(f"{net} reaches nothing")
+        value |= (level == "one") << bit
     if sorted(bits) != list(range(8)):
         problems.insert(0, f"tie cells for bits {sorted(bits)}")
+    changed = f", {'bits' if len(moved) > 1 else 'bit'} {', '.join(str(bit) for bit in sorted(moved))} from used spares" \
+        if moved else ""
     report.item("revision tie cells", not problems, "; ".join(problems[:3]) or
-                "eight tie cells, each on its bit of u_csr.revision")
+                f"eight tie cells, each on its bit of u_csr.revision{changed}: revision 0x{value:02X}")
 
 
 def platform_lefs(extra):
@@ -1049,6 +1112,7 @@ def main():
     parser.add_argument("--eco-chains", help="chain table of the flops that an ECO adds")
     parser.add_argument("--spares", default="flow/spares.csv", help="spare table of the base placement")
     parser.add_argument("--tree", action="store_true", help="the clock tree is built: spare flops on its leaves")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only change used")
     arguments = parser.parse_args()
 
     masters, sites = read_lef(platform_lefs(arguments.lef))
@@ -1070,8 +1134,8 @@ def main():
     check_pin_table(report, design, core, sites[design.rows[0][3]][0], arguments.outline, arguments.pins)
     check_layers(report, design, settings, os.path.dirname(os.path.abspath(arguments.config)))
     check_scan(report, design, masters, arguments.pins, arguments.eco_chains)
-    check_spares(report, design, masters, arguments.spares, strip_lx, arguments.tree)
-    check_revision(report, design)
+    used = check_spares(report, design, masters, arguments.spares, strip_lx, arguments.tree, arguments.used_spares)
+    check_revision(report, design, used)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
