@@ -20,32 +20,6 @@ set report [open $folder/1_edit.rpt w]
 set ::touched [dict create]
 set ::new_cells [dict create]
 
-# Nets of net: and pin: references
-proc eco_reference {kind target} {
-  switch $kind {
-    net {
-      set net [eco_find Net $target]
-      if {$net eq ""} {
-        error "eco edit: no net $target"
-      }
-      return $net
-    }
-    pin {
-      set split [string last / $target]
-      set inst [eco_find Inst [string range $target 0 [expr {$split - 1}]]]
-      if {$inst eq ""} {
-        error "eco edit: no cell for pin $target"
-      }
-      set net [[eco_pin $inst [string range $target [expr {$split + 1}] end]] getNet]
-      if {$net eq "NULL"} {
-        error "eco edit: pin $target is on no net"
-      }
-      return $net
-    }
-  }
-  error "eco edit: reference kind $kind"
-}
-
 # Signal of an input port, behind the port's own buffer
 proc eco_port_signal {name point} {
   set bterm [eco_find BTerm $name]

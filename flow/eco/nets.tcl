@@ -48,3 +48,29 @@ proc eco_pin {inst pin} {
   }
   return $iterm
 }
+
+# Nets of net: and pin: references
+proc eco_reference {kind target} {
+  switch $kind {
+    net {
+      set net [eco_find Net $target]
+      if {$net eq ""} {
+        error "eco edit: no net $target"
+      }
+      return $net
+    }
+    pin {
+      set split [string last / $target]
+      set inst [eco_find Inst [string range $target 0 [expr {$split - 1}]]]
+      if {$inst eq ""} {
+        error "eco edit: no cell for pin $target"
+      }
+      set net [[eco_pin $inst [string range $target [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        error "eco edit: pin $target is on no net"
+      }
+      return $net
+    }
+  }
+  error "eco edit: reference kind $kind"
+}

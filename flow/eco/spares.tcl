@@ -96,10 +96,10 @@ proc eco_anchors {name placed} {
   set points {}
   foreach item [dict get $::pins_of $name] {
     lassign $item pin kind target
-    if {$kind ne "net"} {
+    if {$kind ni {net pin}} {
       continue
     }
-    set net [eco_find Net $target]
+    set net [expr {$kind eq "net" ? [eco_find Net $target] : [eco_reference pin $target]}]
     if {$net ne "" && [llength [$net getITerms]] <= 24} {
       foreach iterm [$net getITerms] {
         set cell [$iterm getInst]
@@ -183,17 +183,13 @@ proc eco_resolve {kind target spare} {
   if {$kind eq "tie"} {
     return [dict get $::low_of [lindex [dict get $::spares $spare] 0]]
   }
-  if {$kind ne "net"} {
-    error "eco spares: reference $kind:$target in a metal-only list"
-  }
-  if {[dict exists $::alias $target]} {
+  if {$kind eq "net" && [dict exists $::alias $target]} {
     set target [dict get $::alias $target]
   }
-  set net [eco_find Net $target]
-  if {$net eq ""} {
-    error "eco spares: no net $target"
+  if {$kind ni {net pin}} {
+    error "eco spares: reference $kind:$target in a metal-only list"
   }
-  return $net
+  return [eco_reference $kind $target]
 }
 
 # Spare pins from the tie-low onto the patch's nets

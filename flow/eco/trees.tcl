@@ -169,11 +169,14 @@ proc eco_chain_next {net} {
         lappend sinks $iterm
       }
     }
+    # Repair may end a chain on an inverter pair in place of the port's
+    # buffer (scan_out[8] of release 2.0), so the last repeater's input is
+    # the link either way
     foreach bterm [$current getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
         set driver [eco_driver $current]
-        if {$driver eq "" || [eco_repeater [$driver getInst]] ne "0"} {
-          error "scan chain: [$bterm getName] has no buffer of its own"
+        if {$driver eq "" || [eco_repeater [$driver getInst]] eq ""} {
+          error "scan chain: [$bterm getName] has no repeater of its own"
         }
         lappend sinks [[$driver getInst] findITerm A]
       }
