@@ -391,7 +391,7 @@ def roots(netlist):
                     points[f"{name}/{pin}"] = net
     for port in netlist.outputs:
         points[f"port:{port}"] = port
-    for net in netlist.kept:
+    for net in sorted(netlist.kept):
         points[f"tie:{net}"] = net + DRIVE
     return points
 
@@ -624,7 +624,7 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
         if live:
             continue
         dead.add(cell)
-        candidates.extend(pins[p] for p in functions[master]["inputs"] if p in pins)
+        candidates.extend(pins[p] for p in sorted(functions[master]["inputs"]) if p in pins)
 
     # Functions of the layout's live nets, by signature
     shared = {}
@@ -651,7 +651,7 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
                 net = driver[1]
                 continue
             master, pins = layout.cells[driver[0]]
-            inputs = [pin for pin in functions[master]["inputs"] if pin in pins]
+            inputs = [pin for pin in sorted(functions[master]["inputs"]) if pin in pins]
             if kind_of(master) != "logic" or len(inputs) != 1:
                 return depth, False
             depth += 1
@@ -713,7 +713,7 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
             if kind_of(master) in ("register", "gate", "macro"):
                 raise PatchError(f"{cell}/{pin} feeds the change but has no net in the layout")
             copied[cell] = (master, pins)
-            for input_pin in functions[master]["inputs"]:
+            for input_pin in sorted(functions[master]["inputs"]):
                 pending.append(pins[input_pin])
         return copied, boundary
 
@@ -740,7 +740,7 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
             driver = new.driver.get(net)
             if driver and driver[0] in copied:
                 master, pins = copied[driver[0]]
-                pending.extend(pins[pin] for pin in functions[master]["inputs"])
+                pending.extend(pins[pin] for pin in sorted(functions[master]["inputs"]))
         return {net for net in behind if isinstance(boundary.get(net), str) and net not in new.kept
                 and new.driver[net][0] != "port" and kind_of(new.cells[new.driver[net][0]][0]) == "logic"}
 
@@ -981,7 +981,7 @@ def cone_writer(netlist, network, source):
                 continue
             master, pins = netlist.cells[driver[0]]
             function = network.functions[master]["outputs"][driver[1]]
-            needed = [pins[pin] for pin in set(Signatures.tree_pins(compile_function(function)))
+            needed = [pins[pin] for pin in sorted(set(Signatures.tree_pins(compile_function(function))))
                       if pins[pin] not in names]
             if needed:
                 stack.extend(needed)
