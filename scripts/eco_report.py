@@ -2,12 +2,18 @@
 """Report of an ECO layout against its start, which fails on routing violations or a negative slack."""
 
 import argparse
+import collections
+import csv
 import json
 import pathlib
 import re
 import sys
 
 SESSIONS = ("func_SS", "func_FF", "shift_SS", "shift_FF")
+STEPS = {
+    "all": ("1_edit", "2_route", "3_repair_func", "4_repair_shift", "5_fill"),
+    "metal": ("1_edit", "2_route", "3_hold_func", "4_hold_shift"),
+}
 
 
 def names(path):
@@ -28,9 +34,21 @@ def count(path, pattern):
     return int(match.group(1))
 
 
+def used_spares(folder, stems):
+    rows = []
+    for stem in stems:
+        with open(folder / f"{stem}_spares.csv") as handle:
+            for row in csv.DictReader(handle):
+                if set(row) != {"spare", "cluster", "master", "patch_cell"}:
+                    raise ValueError(f"{folder / stem}_spares.csv: columns {sorted(row)}")
+                rows.append(row)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--mode", choices=tuple(STEPS), default="all", help="all-layer or metal-only ECO")
     parser.add_argument("--compare", required=True, type=pathlib.Path, help="eco_compare.py's result for the final DEF")
     parser.add_argument("--eco", required=True, type=pathlib.Path, help="folder of the ECO's steps")
     parser.add_argument("--timing", required=True, type=pathlib.Path, help="folder of the ECO's timing sessions")
@@ -38,23 +56,32 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
+    steps = STEPS[args.mode]
     failures = []
-    lines = [f"ECO of {args.outline}", ""]
+    lines = [f"ECO of {args.outline}" + (", metal only" if args.mode == "metal" else ""), ""]
     try:
         result = json.loads(args.compare.read_text())
         edit_cells = names(args.eco / "1_edit_cells.txt")
-        final_cells = names(args.eco / "4_repair_shift_cells.txt")
         edit_nets = names(args.eco / "1_edit_nets.txt")
         route_violations = count(args.eco / "2_route.log", r"^eco route: (\d+) violations left")
-        final_violations = count(args.eco / "5_fill.log", r"^eco fill: (\d+) violations")
+        if args.mode == "metal":
+            spares = used_spares(args.eco, ("1_edit", "3_hold_func", "4_hold_shift"))
+            final_cells = set()
+            final_violations = count(args.eco / "4_hold_shift.log", r"^eco hold shift: (\d+) violations")
+            repairs = [line for stem in ("3_hold_func", "4_hold_shift")
+                       for line in (args.eco / f"{stem}.rpt").read_text().splitlines()]
+        else:
+            spares = []
+            final_cells = names(args.eco / "4_repair_shift_cells.txt")
+            final_violations = count(args.eco / "5_fill.log", r"^eco fill: (\d+) violations")
+            repairs = [line for stem in ("3_repair_func", "4_repair_shift")
+                       for line in (args.eco / f"{stem}.rpt").read_text().splitlines()]
         eco_timing = {session: timing(args.timing, session) for session in SESSIONS}
         start_timing = {session: timing(args.start_timing, session) for session in SESSIONS}
-        repairs = [line for stem in ("3_repair_func", "4_repair_shift")
-                   for line in (args.eco / f"{stem}.rpt").read_text().splitlines()]
         edit_report = (args.eco / "1_edit.rpt").read_text().splitlines()
-        steps = [(stem, args.eco / f"{stem}.log") for stem in ("1_edit", "2_route", "3_repair_func", "4_repair_shift", "5_fill")]
-        steps += [("final report", args.timing / "flow.log"), ("GDS", args.timing / "gds.log")]
-        walls = [(stem, count(path, r"^wall (\d+) s$")) for stem, path in steps]
+        walls = [(stem, count(args.eco / f"{stem}.log", r"^wall (\d+) s$")) for stem in steps]
+        walls += [(stem, count(args.timing / log, r"^wall (\d+) s$"))
+                  for stem, log in (("final report", "flow.log"), ("GDS", "gds.log"))]
     except (OSError, ValueError, KeyError) as error:
         lines.append(f"FAIL the report cannot be made: {error}")
         args.out.write_text("\n".join(lines) + "\n")
@@ -65,18 +92,30 @@ def main():
     # they are counted here and not judged
     cells = result["cells"]
     added = {name for name, master in cells["added"]}
-    unlisted = sorted(added - final_cells)
+    unlisted = sorted(added - final_cells) if args.mode == "all" else []
     rerouted = set(result["nets"]["rerouted"])
-
     lines += [
         "Cells",
-        f"  added      {len(added)} ({len(added & edit_cells)} of the edit list, "
-        f"{len(added - edit_cells)} by repair)",
+        f"  added      {len(added)}" + (f" ({len(added & edit_cells)} of the edit list, "
+                                        f"{len(added - edit_cells)} by repair)" if args.mode == "all" else ""),
         f"  removed    {len(cells['removed'])}" + (f" ({', '.join(name for name, master in cells['removed'])})" if cells["removed"] else ""),
         f"  resized    {len(cells['resized'])}",
         f"  moved      {len(cells['moved'])}",
         f"  fill       {result['fill']['removed']} removed, {result['fill']['added']} added",
         "",
+    ]
+    if args.mode == "metal":
+        by_master = collections.Counter(row["master"] for row in spares)
+        by_cluster = collections.Counter(row["cluster"] for row in spares)
+        holds = sum(1 for row in spares if row["patch_cell"].startswith("hold:"))
+        lines += [
+            f"Spares used: {len(spares)} ({len(spares) - holds} for the edit list, {holds} hold "
+            + ("buffer)" if holds == 1 else "buffers)"),
+            "  by master  " + ", ".join(f"{master} {number}" for master, number in sorted(by_master.items())),
+            "  by cluster " + ", ".join(f"{cluster} {number}" for cluster, number in sorted(by_cluster.items())),
+            "",
+        ]
+    lines += [
         "Nets",
         f"  rerouted   {len(rerouted) + len(result['nets']['added']) + len(result['nets']['removed'])} in all, "
         "new and removed ones counted",
@@ -88,12 +127,13 @@ def main():
         f"Router violations: {route_violations} after the ECO's detailed route, {final_violations} in the final check",
         "",
     ]
-    chain_table = [line for line in edit_report if re.match(r"^\s+\d+\s+\d+\s+\d+$", line)]
-    grown = [line.split() for line in chain_table if line.split()[1] != line.split()[2]]
-    lines.append("Scan chains changed (chain, flops before, after): "
-                 + ", ".join(f"{index} {before}->{after}" for index, before, after in grown))
-    lines += [line.strip() for line in edit_report if line.strip().startswith("clock gate ")]
-    lines.append("")
+    if args.mode == "all":
+        chain_table = [line for line in edit_report if re.match(r"^\s+\d+\s+\d+\s+\d+$", line)]
+        grown = [line.split() for line in chain_table if line.split()[1] != line.split()[2]]
+        lines.append("Scan chains changed (chain, flops before, after): "
+                     + ", ".join(f"{index} {before}->{after}" for index, before, after in grown))
+        lines += [line.strip() for line in edit_report if line.strip().startswith("clock gate ")]
+        lines.append("")
     lines.append("Repair")
     lines += [f"  {line}" for line in repairs]
     lines.append("")
