@@ -43,7 +43,21 @@ endef
 eco_step = $(call eco_timed,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco/$(1)) \
   RUN_LOG_NAME_STEM=eco_$(basename $(notdir $(2))) $(3),$(2))
 
-ECO_COMMON = flow/config.mk flow/eco/config.mk flow/eco/places.tcl tools/eco.mk $(wildcard constraints/*.sdc)
+ECO_COMMON = flow/config.mk flow/eco/config.mk flow/eco/places.tcl flow/eco/nets.tcl tools/eco.mk \
+  $(wildcard constraints/*.sdc)
+
+# In metal mode the edit step takes spares and nothing is placed, the hold
+# repair takes spare buffers, and no fill step follows
+ECO_SPARES ?= flow/spares.csv
+ifeq ($(ECO_MODE),metal)
+ECO_EDIT_SCRIPT = spares.tcl
+ECO_EDIT_INPUTS = flow/eco/spares.tcl flow/eco/spare_cells.tcl $(ECO_SPARES)
+ECO_LAST = $(ECO_DIR)/4_hold_shift.odb
+else
+ECO_EDIT_SCRIPT = edit.tcl
+ECO_EDIT_INPUTS = flow/eco/edit.tcl
+ECO_LAST = $(ECO_DIR)/5_fill.odb
+endif
 ECO_VERSION = $(OUTLINE) $(shell $(LAYPNR) -version)
 ECO_TIMING_SESSIONS = func_SS func_FF shift_SS shift_FF
 
@@ -54,9 +68,9 @@ eco-layout: eco-report
 eco-start: $(ECO_BUILD)/start/$(OUTLINE).def
 eco-edit eco-grt: $(ECO_DIR)/1_edit.odb
 eco-route: $(ECO_DIR)/2_route.odb
-eco-repair: $(ECO_DIR)/4_repair_shift.odb
+eco-repair: $(if $(filter metal,$(ECO_MODE)),$(ECO_DIR)/4_hold_shift.odb,$(ECO_DIR)/4_repair_shift.odb)
 eco-fill: $(ECO_DIR)/5_fill.odb
-eco-final: $(ECO_FINAL)/$(OUTLINE).def
+eco-final: $(ECO_FINAL)/$(OUTLINE).def $(if $(filter metal,$(ECO_MODE)),$(ECO_FINAL)/spares_used.csv)
 eco-gds: $(ECO_FINAL)/$(OUTLINE).gds
 eco-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv)
 eco-start-timing: $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
@@ -81,14 +95,15 @@ $(ECO_BUILD)/start/$(OUTLINE).def: $(ECO_BUILD)/start/inputs.sha256
 # Edits, legal places and the incremental global route, judged by the
 # timing on the global routes before any detailed routing
 $(ECO_DIR)/edit.sha256: FORCE | eco-inputs
-	$(call stamp,$@,$(ECO_EDITS) $(ECO_START) flow/eco/edit.tcl flow/eco/trees.tcl scripts/eco_edits.py $(ECO_COMMON),$(ECO_VERSION))
+	$(call stamp,$@,$(ECO_EDITS) $(ECO_START) $(ECO_EDIT_INPUTS) flow/eco/trees.tcl scripts/eco_edits.py $(ECO_COMMON),$(ECO_VERSION) $(ECO_MODE))
 
 $(ECO_DIR)/edits.tsv: $(ECO_DIR)/edit.sha256
 	python3 scripts/eco_edits.py $(ECO_EDITS) --outline $(OUTLINE) --out $@
 
 $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/edits.tsv $(ECO_BUILD)/start/$(OUTLINE).def
-	$(call eco_step,edit.tcl,$(ECO_DIR)/1_edit.log,ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $<))
-	@grep -h '^eco edit:\|^global route:' $(ECO_DIR)/1_edit.log $(ECO_DIR)/1_edit.rpt
+	$(call eco_step,$(ECO_EDIT_SCRIPT),$(ECO_DIR)/1_edit.log,ECO_START=$(abspath $(ECO_START)) \
+	  ECO_EDITS_TSV=$(abspath $<) ECO_SPARES=$(abspath $(ECO_SPARES)))
+	@grep -h '^eco edit:\|^eco spares:\|^global route:' $(ECO_DIR)/1_edit.log $(ECO_DIR)/1_edit.rpt
 
 # Detailed routing, and the nets whose wires changed against the start
 $(ECO_DIR)/route.sha256: FORCE
@@ -119,6 +134,24 @@ $(ECO_DIR)/4_repair_shift.odb: $(ECO_DIR)/3_repair_func.odb
 	  ECO_REPAIR_NETS=$(abspath $(ECO_DIR)/3_repair_func_nets.txt))
 	@grep -h '^eco repair' $(ECO_DIR)/4_repair_shift.log
 
+# Hold repair with spare buffers in metal mode, first in mission mode, then
+# in scan shift
+$(ECO_DIR)/hold.sha256: FORCE
+	$(call stamp,$@,flow/eco/spare_hold.tcl flow/eco/spare_cells.tcl $(ECO_SPARES) $(ECO_COMMON),$(ECO_VERSION) \
+	  $(ECO_HOLD_MARGIN) $(ECO_REPAIR_ROUNDS))
+
+# $(call eco_hold,MODE,FROM,TO)
+eco_hold = $(call eco_step,spare_hold.tcl,$(ECO_DIR)/$(3).log,ECO_HOLD_MODE=$(1) ECO_HOLD_FROM=$(2) \
+  ECO_HOLD_TO=$(3) ECO_HOLD_SDC=$(abspath constraints/pqi_$(1).sdc) ECO_SPARES=$(abspath $(ECO_SPARES)))
+
+$(ECO_DIR)/3_hold_func.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/hold.sha256
+	$(call eco_hold,func,2_route,3_hold_func)
+	@grep -h '^eco hold' $(ECO_DIR)/3_hold_func.log
+
+$(ECO_DIR)/4_hold_shift.odb: $(ECO_DIR)/3_hold_func.odb
+	$(call eco_hold,shift,3_hold_func,4_hold_shift)
+	@grep -h '^eco hold' $(ECO_DIR)/4_hold_shift.log
+
 # Fill in the gaps, then the stock final report (database, DEF, netlist,
 # SPEF) and GDS merge in a flow variant of the ECO's own
 $(ECO_DIR)/fill.sha256: FORCE
@@ -128,13 +161,20 @@ $(ECO_DIR)/5_fill.odb: $(ECO_DIR)/4_repair_shift.odb $(ECO_DIR)/fill.sha256
 	$(call eco_step,fill.tcl,$(ECO_DIR)/5_fill.log,ECO_FILL_FROM=4_repair_shift ECO_FILL_TO=5_fill)
 	@grep -h '^eco fill:' $(ECO_DIR)/5_fill.log
 
-$(ECO_FINAL)/$(OUTLINE).def: $(ECO_DIR)/5_fill.odb
+$(ECO_FINAL)/$(OUTLINE).def: $(ECO_LAST)
 	mkdir -p $(@D) $(ECO_RESULTS)
-	cp $(ECO_DIR)/5_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_LAST) $(ECO_RESULTS)/6_1_fill.odb
 	for name in 5_route 6_1_fill; do cp $(ECO_START_SDC) $(ECO_RESULTS)/$$name.sdc; done
 	$(call eco_timed,$(ECO_FLOW) do-6_final.sdc do-6_report,$(@D)/flow.log)
 	for kind in v spef; do cp $(ECO_RESULTS)/6_final.$$kind $(@D)/$(OUTLINE).$$kind; done
 	cp $(ECO_RESULTS)/6_final.def $@
+
+# The spares that the change and its hold repair took, for the floorplan
+# check and the run record
+$(ECO_FINAL)/spares_used.csv: $(ECO_LAST)
+	mkdir -p $(@D)
+	{ head -n 1 $(ECO_DIR)/1_edit_spares.csv; \
+	  for stem in 1_edit 3_hold_func 4_hold_shift; do tail -n +2 $(ECO_DIR)/$${stem}_spares.csv; done; } > $@
 
 $(ECO_FINAL)/$(OUTLINE).gds: $(ECO_FINAL)/$(OUTLINE).def
 	$(call eco_timed,$(ECO_FLOW) do-gds,$(@D)/gds.log)
@@ -164,9 +204,10 @@ $(ECO_BUILD)/start/timing_%.tsv: $(ECO_BUILD)/start/inputs.sha256 flow/eco/timin
 # is negative. Moved and resized start cells are left to sign-off's frozen
 # check.
 $(ECO_FINAL)/$(OUTLINE)_eco.rpt: $(ECO_FINAL)/$(OUTLINE).gds scripts/eco_report.py \
+  $(if $(filter metal,$(ECO_MODE)),$(ECO_FINAL)/spares_used.csv) \
   $(ECO_TIMING_SESSIONS:%=$(ECO_FINAL)/timing_%.tsv) $(ECO_TIMING_SESSIONS:%=$(ECO_BUILD)/start/timing_%.tsv)
 	python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_FINAL)/$(OUTLINE).def --out $(ECO_FINAL)/compare.json
-	@if python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_FINAL)/compare.json --eco $(ECO_DIR) \
+	@if python3 scripts/eco_report.py --outline $(OUTLINE) --mode $(ECO_MODE) --compare $(ECO_FINAL)/compare.json --eco $(ECO_DIR) \
 	    --timing $(ECO_FINAL) --start-timing $(ECO_BUILD)/start --out $@.new; then \
 	  mv $@.new $@; cat $@; else cat $@.new; exit 1; fi
 
@@ -193,10 +234,16 @@ eco_bad_edit = python3 scripts/eco_edits.py tests/eco/$(1).json --outline pqi --
   && $(call eco_flow,$(ECO_SELFTEST)/$(1),run RUN_SCRIPT=$(abspath flow/eco/edit.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
   ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $(ECO_SELFTEST)/$(1)/eco/edits.tsv))
 
+# $(call eco_bad_spares,NAME): a metal-only list through the spares step
+eco_bad_spares = python3 scripts/eco_edits.py tests/eco/$(1).json --outline pqi --out $(ECO_SELFTEST)/$(1)/eco/edits.tsv \
+  && $(call eco_flow,$(ECO_SELFTEST)/$(1),run RUN_SCRIPT=$(abspath flow/eco/spares.tcl) RUN_LOG_NAME_STEM=eco_1_edit \
+  ECO_START=$(abspath $(ECO_START)) ECO_EDITS_TSV=$(abspath $(ECO_SELFTEST)/$(1)/eco/edits.tsv) \
+  ECO_SPARES=$(abspath $(ECO_SPARES)))
+
 eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	@test "$(OUTLINE)" = pqi || { echo "eco selftest: the bad edit lists are for pqi"; exit 1; }
 	@rm -rf $(ECO_SELFTEST)
-	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco late/timing)
+	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco no_spare/eco spare_open/eco late/timing)
 	$(call eco_expect,bad_reference,python3 scripts/eco_edits.py tests/eco/bad_reference.json --outline pqi \
 	  --out $(ECO_SELFTEST)/bad_reference/edits.tsv,is not net:NAME)
 	$(call eco_expect,scan_not_new,python3 scripts/eco_edits.py tests/eco/scan_not_new.json --outline pqi \
@@ -206,10 +253,14 @@ eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	$(call eco_expect,wrong_chain,$(call eco_bad_edit,wrong_chain),is clocked by .axil_clk.. chain 0 by clk)
 	$(call eco_expect,open_input,$(call eco_bad_edit,open_input),input u_csr.selftest_nand/B is left open)
 	$(call eco_expect,two_drivers,$(call eco_bad_edit,two_drivers),is left with 2 drivers)
+	$(call eco_expect,metal_remove,python3 scripts/eco_edits.py tests/eco/metal_remove.json --outline pqi \
+	  --out $(ECO_SELFTEST)/metal_remove.tsv,a metal-only edit list removes cells)
+	$(call eco_expect,no_spare,$(call eco_bad_spares,no_spare),no free spare of AND3x1_ASAP7_75t_L for u_csr.selftest_and3)
+	$(call eco_expect,spare_open,$(call eco_bad_spares,spare_open),/B for u_csr.selftest_nand has no net in the edit list)
 	@cp $(ECO_FINAL)/timing_*.tsv $(ECO_FINAL)/flow.log $(ECO_FINAL)/gds.log $(ECO_SELFTEST)/late/timing/
 	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$5 = -1.0 } { print }' $(ECO_FINAL)/timing_func_FF.tsv \
 	  > $(ECO_SELFTEST)/late/timing/timing_func_FF.tsv
-	$(call eco_expect,late,python3 scripts/eco_report.py --outline $(OUTLINE) --compare $(ECO_FINAL)/compare.json \
+	$(call eco_expect,late,python3 scripts/eco_report.py --outline $(OUTLINE) --mode $(ECO_MODE) --compare $(ECO_FINAL)/compare.json \
 	  --eco $(ECO_DIR) --timing $(ECO_SELFTEST)/late/timing --start-timing $(ECO_BUILD)/start \
 	  --out $(ECO_SELFTEST)/late/report.txt; status=$$?; cat $(ECO_SELFTEST)/late/report.txt; exit $$status,func FF misses timing)
 	@test ! -s $(ECO_SELFTEST)/missed
