@@ -351,3 +351,13 @@ without macros.
      - 0
      - 0
      - 10,705
+   * - :doc:`025-frame-mark-metal-trial`, ``pqi``
+     - 563eadc
+     - trial change in metal on 108 spares of release 2.0, to GDS; sign-off's
+       frozen, structure, equiv, rtl and slack
+     - +0.050
+     - 0
+     - +0.011
+     - n/a
+     - 0
+     - unchanged
