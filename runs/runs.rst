@@ -351,7 +351,7 @@ without macros.
      - 0
      - 0
      - 10,705
-   * - :doc:`025-frame-mark-metal-trial`, ``pqi``
+   * - :doc:`027-frame-mark-metal-trial`, ``pqi``
      - 563eadc
      - trial change in metal on 108 spares of release 2.0, to GDS; sign-off's
        frozen, structure, equiv, rtl and slack
