@@ -32,21 +32,26 @@ cover. Figures are at SS, 0.63 V, 100 C unless stated.
        layouts
      - "Release 1.2, pqi", "Release 1.2, pqi_rev2"
    * - 2.0
-     - in progress
-     - new base layers, with MIN_AREA in the RTL and spare cells
-     - none yet
+     - 5cc7d07
+     - new base layers, with MIN_AREA in the RTL, the revision from kept
+       tie cells, spare cells for metal-only changes and input hold for an
+       ideal driver
+     - "Release 2.0, pqi", "Release 2.0, pqi_rev2"
 
-Release 2.0, in progress
-------------------------
+Release 2.0
+-----------
 
-Release 2.0 lays out both outlines afresh for the chip's next base layers.
-So far the RTL has had its second freeze at 256adba, with MIN_AREA in the
-RTL itself (specification, section RTL freeze), the ID's revision comes from
-kept tie cells (7be88ed, specification, section Revision), and synthesis
-keeps those cells and their nets (0ff2429). Spare cells in the base layers,
-a metal-only mode of the ECO engine, input hold for an ideal driver and the
-closure of both outlines are still to come. No layout of release 2.0 has
-been built or measured.
+Release 2.0 is commit 5cc7d07. It lays out both outlines afresh for the
+chip's next base layers, from the RTL of the second freeze (256adba, with
+MIN_AREA in the RTL itself) and the revision wrapper (7be88ed), with 1,035
+spare cells in 31 clusters, hold repaired for an ideal input driver, a tree
+skew bound of 45 ps and timed macro clock chains. Its figures and what its
+sign-off does not cover are in the README and in the run records "Release
+2.0, pqi" and "Release 2.0, pqi_rev2"; the way there is in the records
+"Spare cells in the base layers", "Input hold for an ideal driver, and the
+clock tree of the new netlist" and "The second RTL freeze". A metal-only
+change was tried on a copy of its ``pqi`` layout (record "The frame mark, a
+metal-only trial").
 
 Release 1.2
 -----------
@@ -425,11 +430,11 @@ list of open items is empty. The RTL is frozen at commit de48e4e
 (specification, section RTL freeze), and ``git diff de48e4e dfc1fad --
 rtl`` is empty.
 
-.. image:: images/pqi_final.png
+.. image:: images/pqi_1.1_final.png
    :height: 400px
    :alt: routed pqi
 
-.. image:: images/pqi_rev2_final.png
+.. image:: images/pqi_rev2_1.1_final.png
    :height: 400px
    :alt: routed pqi_rev2
 

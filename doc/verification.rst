@@ -246,7 +246,10 @@ eco-function of release 1.2). The second column counts the design's twelve
 runs alone, which is what binds at a release, and the third adds
 ``scoresum``, ``rowcount`` and ``clears``. The release runs of release 1.2
 gave the same figures for the twelve runs (run record "Release 1.2, pqi").
-No record gives them yet for the RTL with the revision wrapper.
+On the RTL of release 2.0, with the wrapper, the whole runs and the release
+runs of both outlines gave the same figures again: 99.7% of lines and 98.2%
+of branches, and 93.3% of all mutants and 95.0% in control logic, for the
+twelve runs (run records "Release 2.0, pqi" and "Release 2.0, pqi_rev2").
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +390,7 @@ Known weaknesses
 * Scan shift and ``test_mode`` are held low in the testbench except for the
   short test-mode reset section; scan is checked on the netlist by the
   project's own scan shift simulation.
-* The revision test builds the wrapper alone. Nothing checks yet that the
-  netlist keeps the eight tie cells, and the equivalence check compares the
-  ID's value, not the cells that make it.
+* The revision test builds the wrapper alone. The floorplan check finds the
+  eight tie cells in the layout, each driving its bit of ``u_csr.revision``,
+  but the equivalence check compares the ID's value, not the cells that
+  make it.

@@ -9,18 +9,23 @@ added, removed, moved or resized, and is judged by the level ``pqi_trial``.
 The trial stays out of the release layouts, and ``make signoff`` never
 runs it.
 
-The start is our own build of release 2.0 (``make final gds OUTLINE=pqi``
-after the merge of dev-spares, 633047f, 2 min 50 s). The runs below are on
-the ECO engine of 563eadc with the level of this record's commit:
+The start is the release 2.0 layout of ``pqi``: the working build's
+``make final gds OUTLINE=pqi`` of the release flow, whose final DEF is byte
+for byte that of the release checkout of 5cc7d07 (record "Release 2.0,
+pqi"). The engine and the level are those of commit 049147c. The runs:
 
 .. code-block:: text
 
    make eco-sim eco-fourstate ECO_NAME=frame_mark
    make eco-patch eco-patch-check ECO_NAME=frame_mark
    make eco-layout eco-selftest eco-check-floorplan eco-check-floorplan-case ECO_NAME=frame_mark
+   signoff run signoff/pqi_trial.toml --only frozen,structure,equiv,rtl,slack -j 4 --out build/signoff/pqi_trial-own
    make eco-paths CHECK_DEF=build/pqi_frame_mark/final/pqi.def \
      CHECK_SPEF_DIR=build/signoff/pqi_trial-own/parasitics ECO_PATH_CELLS="the used spares"
-   signoff run signoff/pqi_trial.toml --only frozen,structure,equiv,rtl,slack --out build/signoff/pqi_trial-own
+
+The engine was first developed on an earlier build of release 2.0, before
+the timed macro clock chains (f4b1bc4), whose figures differ a little; the
+figures below are all from the release layout.
 
 The change
 ----------
@@ -64,17 +69,19 @@ The layout
 .. code-block:: text
 
    Spares used: 108 (108 for the edit list, 0 hold buffers)
+     by master  AND2x2 3, AOI21x1 2, INVx1 6, INVx2 9, NAND2x1 30, NOR2x1 23, OAI21x1 8, OR2x2 15,
+       SDFHx1 8, XNOR2x1 3, XOR2x1 1
      by cluster centre_5 16, centre_6 15, centre_7 9, centre_8 9, centre_9 6, channel_a_4 2,
        channel_b_3 11, channel_b_4 2, csr_east 12, csr_north 23, csr_west 3
+   Nets rerouted 178 in all (79 start nets changed, 99 added, 0 removed)
    Router violations: 0 after the ECO's detailed route, 0 in the final check
-   Wall time (s): 1_edit 7, 2_route 6, 3_hold_func 7, 4_hold_shift 7, final report 7, GDS 15, 49 in all
+   Wall time (s): 1_edit 7, 2_route 6, 3_hold_func 7, 4_hold_shift 6, final report 7, GDS 13, 46 in all
 
 The register block's three clusters gave 38 spares, and the rest came from
-the centre channel above them and from channel B. The farthest spare lies
-110.9 um from the middle of the cells that it connects to. The hold repair
-found nothing under its 10 ps margin. On a copy with a margin of 13 ps (and
-the 100-cell list of an earlier run) it put one spare BUFx4 of ``south_2``
-before ``u_blob.u_runs.g_list[1].u_list.u_macro/wd_in[4]``, 44.2 um away, and
+the centre channel above them and from channel B. The hold repair found
+nothing under its 10 ps margin in either mode. On the earlier build, a copy
+with a margin of 13 ps put one spare BUFx4 of ``south_2`` before
+``u_blob.u_runs.g_list[1].u_list.u_macro/wd_in[4]``, 44.2 um away, and
 hold at FF went from +12.5 to +13.3 ps.
 
 The floorplan check accepts the layout with the stage's list of used spares
@@ -92,7 +99,7 @@ Timing
 The ECO stage times start and result on the router's extraction, and
 sign-off's slack check times the result on its own. ``make eco-paths``
 reports the worst paths through the 108 used spares on sign-off's
-parasitics: setup from ``g_counter[6].count[6]`` (FRAMES) through the
+parasitics: setup from ``g_counter[6].count[1]`` (FRAMES) through the
 compare to ``axil_rdata[8]``, hold from ``write_data[4]`` into a mark flop.
 
 .. list-table::
@@ -102,23 +109,23 @@ compare to ``axil_rdata[8]``, hold from ``write_data[4]`` into a mark flop.
      - start
      - trial
    * - setup at SS, func (ECO stage)
-     - +44.7 ps
-     - +44.7 ps
+     - +49.6 ps
+     - +49.6 ps
    * - hold at FF, func (ECO stage)
-     - +12.5 ps
-     - +12.5 ps
+     - +11.9 ps
+     - +11.9 ps
    * - shift, setup at SS and hold at FF (ECO stage)
-     - +3,260.4 ps, +12.5 ps
-     - +3,260.0 ps, +12.5 ps
+     - +3,208.8 ps, +11.9 ps
+     - +3,207.5 ps, +11.9 ps
    * - setup at SS, hold at FF (sign-off's slack)
-     - +50.2 ps, +10.8 ps
-     - +50.2 ps, +10.8 ps
+     - +52.6 ps, +11.1 ps (whole run of the release)
+     - +52.7 ps, +11.1 ps
    * - shift, setup at SS (sign-off's slack)
-     - +3,349.2 ps
-     - +3,348.3 ps
+     - +3,295.1 ps
+     - +3,294.7 ps
    * - worst setup at SS and hold at FF through the used spares
      - none
-     - +89.6 ps, +29.5 ps
+     - +105.0 ps, +31.3 ps
 
 Sign-off
 --------
@@ -127,17 +134,16 @@ The level ``pqi_trial`` (signoff/pqi_trial.toml) includes the
 specification's limits and the power fragment of ``pqi``, names the changed
 copies as its design and the trial's synthesis, DEF and GDS as its files,
 and holds base layers, pins and outline to the start DEF that the ECO stage
-keeps aside. The start's slack is ``signoff run signoff/pqi.toml --only
-slack`` on our release 2.0 build.
+keeps aside. The start's slack is that of the release's whole run.
 
 .. code-block:: text
 
-   PASS  structure    7 of 7 items passed, 43 s
-   PASS  frozen       3 of 3 items passed, 178 s
-   PASS  slack        36 of 36 items passed, 183 s
-   PASS  rtl          7 of 7 items passed, 775 s
-           note: not a full proof: 788 of 40384 compare points rest on 20000 random cycles
-   PASS  equiv        6 of 6 items passed, 866 s
+   PASS  structure    7 of 7 items passed, 46 s
+   PASS  frozen       3 of 3 items passed, 130 s
+   PASS  slack        36 of 36 items passed, 313 s
+   PASS  rtl          7 of 7 items passed, 882 s
+           note: not a full proof: 784 of 40384 compare points rest on 20000 random cycles
+   PASS  equiv        6 of 6 items passed, 971 s
    SIGNOFF PARTIAL pqi_trial (not signed off): 5 passed
 
 .. list-table::
@@ -152,7 +158,7 @@ slack`` on our release 2.0 build.
    * - ``cells_removed``
      - 1
    * - ``nets_rerouted``
-     - 176
+     - 178
 
 The first run of the same groups, without ``patience``, ended in an error
 of equiv: 5 of 6 items passed, and 194 registers' next states were
@@ -190,8 +196,11 @@ Open
 - The trial ran on ``pqi`` alone, and no whole sign-off run of
   ``pqi_trial`` was made.
 - Sign-off's frozen figures give one removed cell, while its base-layer item
-  finds no change. The only cell that the final netlist writes with no pin
-  is the old tie of bit 0, which the final DEF still places; the figure was
-  not looked into further.
+  finds no change. The cell is the old tie of revision bit 0: the
+  engine takes its output off its net, the final DEF still places it, and
+  the netlist that the frozen check writes from the DEF lists it with no
+  pin. Leaving the tie on its net with no load (and the floorplan check's
+  rule for a changed revision bit following that) should clear the figure;
+  it was not tried.
 - The spares came from up to 300 um up the centre channel, because the
   register block's clusters hold 84 gates and the change took 100.

@@ -332,7 +332,7 @@ without macros.
      - 0
      - 10,623
    * - :doc:`024-spare-cells`, ``pqi``
-     - c064f26 to aed0e85 as first made
+     - the spare commits before 8a6c162
      - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
        sign-off's structure, design and equiv (flow's own timing)
      - +0.035
@@ -342,7 +342,7 @@ without macros.
      - 0
      - 10,767
    * - :doc:`024-spare-cells`, ``pqi_rev2``
-     - c064f26 to aed0e85 as first made
+     - the spare commits before 8a6c162
      - GDS with 1,035 spare cells; floorplan check, scan shift, SLVT share,
        sign-off's structure, design and equiv (flow's own timing)
      - +0.032
@@ -351,11 +351,60 @@ without macros.
      - 0
      - 0
      - 10,705
+   * - :doc:`025-input-hold-and-clock-tree`, ``pqi``
+     - between 8a6c162 and f4b1bc4
+     - GDS with spares, input hold repaired for ideal drivers, tree bound
+       45 ps; whole sign-off SIGNOFF PASS, own checks
+     - +0.050
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 10,685
+   * - :doc:`025-input-hold-and-clock-tree`, ``pqi_rev2``
+     - between 8a6c162 and f4b1bc4
+     - the same; whole sign-off SIGNOFF PASS, own checks
+     - +0.038
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,692
+   * - :doc:`026-second-rtl-freeze`
+     - 256adba to 0ff2429
+     - the folded sources and the revision wrapper: simulator runs, model
+       cases, CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`028-release-2.0-pqi`
+     - 5cc7d07
+     - GDS, ``make signoff`` from a clean checkout: SIGNOFF PASS, every own
+       check; views; release run SIGNOFF PASS
+     - +0.053
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 10,704
+   * - :doc:`029-release-2.0-pqi_rev2`
+     - 5cc7d07
+     - GDS, ``make signoff OUTLINE=pqi_rev2`` from a clean checkout: SIGNOFF
+       PASS, every own check; views, insertion comparison; release run
+     - +0.043
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 10,672
    * - :doc:`027-frame-mark-metal-trial`, ``pqi``
-     - 563eadc
+     - 049147c on the layout of 5cc7d07
      - trial change in metal on 108 spares of release 2.0, to GDS; sign-off's
        frozen, structure, equiv, rtl and slack
-     - +0.050
+     - +0.053
      - 0
      - +0.011
      - n/a

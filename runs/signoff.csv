@@ -1,19 +1,19 @@
 name,figure,value
 pqi,bench_cycles,72494
 pqi,bench_pixels_per_cycle,1
-pqi,cell_area_um2,10500.6
+pqi,cell_area_um2,10704.1
 pqi,core_area_um2,149503
 pqi,die_area_um2,154594
 pqi,excepted_endpoints,8
 pqi,exceptions,5
-pqi,hold_slack_ns,0.013625
+pqi,hold_slack_ns,0.011097
 pqi,max_delays_ns,0.926
 pqi,period_ns,0.926
-pqi,power_mw,60.9869
-pqi,setup_slack_ns,0.037034
-pqi,synth_cells,55987
-pqi,timed_endpoints,67227
-pqi,wire_length_um,536580
+pqi,power_mw,61.6151
+pqi,setup_slack_ns,0.052584
+pqi,synth_cells,55676
+pqi,timed_endpoints,67847
+pqi,wire_length_um,546381
 pqi_eco,bench_cycles,72494
 pqi_eco,bench_pixels_per_cycle,1
 pqi_eco,cell_area_um2,10551
@@ -31,19 +31,19 @@ pqi_eco,timed_endpoints,67439
 pqi_eco,wire_length_um,560510
 pqi_rev2,bench_cycles,72494
 pqi_rev2,bench_pixels_per_cycle,1
-pqi_rev2,cell_area_um2,10576.6
+pqi_rev2,cell_area_um2,10672
 pqi_rev2,core_area_um2,133895
 pqi_rev2,die_area_um2,138871
 pqi_rev2,excepted_endpoints,8
 pqi_rev2,exceptions,5
-pqi_rev2,hold_slack_ns,0.013046
+pqi_rev2,hold_slack_ns,0.012211
 pqi_rev2,max_delays_ns,0.926
 pqi_rev2,period_ns,0.926
-pqi_rev2,power_mw,61.2222
-pqi_rev2,setup_slack_ns,0.059828
-pqi_rev2,synth_cells,55987
-pqi_rev2,timed_endpoints,67227
-pqi_rev2,wire_length_um,539538
+pqi_rev2,power_mw,61.71
+pqi_rev2,setup_slack_ns,0.043109
+pqi_rev2,synth_cells,55676
+pqi_rev2,timed_endpoints,67847
+pqi_rev2,wire_length_um,539477
 pqi_rev2_eco,bench_cycles,72494
 pqi_rev2_eco,bench_pixels_per_cycle,1
 pqi_rev2_eco,cell_area_um2,10622.7

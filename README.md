@@ -9,36 +9,46 @@ of the record stream. It is hardened as one flat block in ASAP7 at 1.08 GHz,
 with 21 SRAM macros, in two outlines: `pqi`, and `pqi_rev2`, whose east edge
 is moved 21.3 um west.
 
-<img src="doc/images/pqi_final.png" alt="routed pqi" height="250">
+<img src="doc/images/pqi_final.png" alt="routed pqi" height="250"> <img src="doc/images/pqi_rev2_final.png" alt="routed pqi_rev2" height="250">
 
-The routed `pqi` of release 1.1, drawn by `make final-picture` at commit
-dfc1fad: four columns of line-buffer macros under the north edge, the
-filters and the register block in the centre channel, and the blob
-extractor with its five small macros in the south band. Release 1.2 added
-MIN_AREA's cells to this layout, removed the logic that the change left
-dead, and kept every other cell in its place.
+The routed blocks of release 2.0 (`make final-picture` in the release
+checkout of 5cc7d07), `pqi` on the left and `pqi_rev2` on the right: four
+columns of line-buffer macros under the north edge, the filters and the
+register block in the centre channel, and the blob extractor with its five
+small macros in the south band. The 31 clusters of spare cells are too
+small to show at this scale.
 
 ## Status
 
-**Release 1.2 (commit 5a7c51d) is the signed-off release.** It added
-MIN_AREA in all layers of release 1.1's routed layouts of both outlines. In
-a clean checkout of 5a7c51d the whole runs of all four sign-off levels
-(release 1.2's and release 1.1's, for both outlines) and the release runs
-of release 1.2's two levels ended in SIGNOFF PASS. Every own check and its
-self-test passed on all four layouts, the hand-off views were written and
-read back, and the list of open items (signoff/pending) is empty (run
-records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
+**Release 2.0 is commit 5cc7d07.** The chip's next tape-out takes new base
+layers, so both outlines were laid out afresh from the RTL of the second
+freeze, which holds MIN_AREA, with the ID's revision from kept tie cells
+and 1,035 spare cells in the base layers for later changes in metal alone
+(specification, sections Revision and Spare cells). From a clean checkout
+of 5cc7d07 with an empty build folder, `make signoff` of each outline
+(layout to GDS, the floorplan checks with the spare table, the power
+sources, the whole recorded sign-off run, every own check and its
+self-test), `make views` with its self-test for both, `make
+views-insertion` and the release runs ran one sign-off run at a time (run
+records "Release 2.0, pqi" and "Release 2.0, pqi_rev2").
 
-**Release 2.0 is in progress and nothing of it is signed off.** The chip's
-next tape-out takes new base layers, so both outlines are laid out afresh.
-So far the RTL has had its second freeze (256adba), which makes MIN_AREA
-part of the RTL, and the ID's revision comes from kept tie cells (7be88ed,
-0ff2429). Still to come are spare cells in the base layers, a metal-only
-mode of the ECO engine so that a later change can be made in metal alone,
-input hold for an ideal driver, and the closure of both outlines. No layout
-of the current RTL has been built or measured.
+**Both outlines are signed off.** The whole run and the release run of
+`pqi` and of `pqi_rev2` end in SIGNOFF PASS, every own check and its
+self-test passes on both, and the hand-off views are written and read back,
+each LEF with the pins and size of release 1.1's. `make views-insertion`
+finds both outlines' models within 12.7 ps of each other in clock
+insertion. With ideal drivers every input meets hold at FF, so the chip no
+longer needs a BUFx2 in front of the inputs (integration notes, section
+Port timing). The sign-off list of open items (signoff/pending) is empty,
+and `git diff 256adba 5cc7d07 -- rtl tb tests/cases` shows only the
+revision wrapper and its testbench.
 
-What the sign-off of release 1.2 does not cover:
+A metal-only change was tried on a copy of the `pqi` layout: a new 8-bit
+register with its compare and a new revision went in on 108 spare cells,
+with no cell added, removed, moved or resized (run record "The frame mark,
+a metal-only trial"). The trial is not part of the release.
+
+What the sign-off of release 2.0 does not cover:
 
 - The SRAM macros have typical-only timing views and a power figure from the
   specification with no activity behind it, so slack through them, the
@@ -47,50 +57,51 @@ What the sign-off of release 1.2 does not cover:
   has no LVS deck, so the GDS's metal and vias were traced to the cells'
   pins and no device was extracted.
 - The equivalence of the RTL and the routed netlist rests on random
-  simulation for 1,490 (`pqi`) and 1,494 (`pqi_rev2`) of 40,316 compare
-  points.
+  simulation for 1,507 (`pqi`) of 40,363 and 1,503 (`pqi_rev2`) of 40,348 compare points, and it is
+  proved with `scan_en` low and the scan outputs not compared. The chains
+  are checked by the own scan shift simulation.
 - At a release only the design's own bench counts, and three mutants
-  survive it, none of them in the logic of MIN_AREA. The `clears` run of
-  the second bench kills one, and the design review (section Mutant
-  survivors) records why the logic of the other two is kept.
-- With ideal drivers, inputs miss hold at FF by up to 2.2 ps (`pqi`) and
-  3.6 ps (`pqi_rev2`), so the chip must drive every input through at least
-  a BUFx2 (integration notes, section Port timing).
+  survive it, as in release 1.2. The `clears` run of the second bench kills
+  one, and the design review (section Mutant survivors) records why the
+  logic of the other two is kept.
 - The IR drop assumes the chip's M8 straps of the integration notes
   (section Power).
+- The metal-only trial ran on `pqi` alone, with the trial level's frozen,
+  structure, equivalence, RTL and slack checks, not a whole run.
 
 The history of releases 1.0 to 1.2, with each release's commit, changes,
 figures and runs, is in "Print-defect scoring unit: release history".
+Release 1.2 (5a7c51d) is rebuilt from its own commit (section Rebuilding
+release 1.2 below).
 
 ## Targets
 
-Every figure is release 1.2's, from commit 5a7c51d in a clean checkout: the
-whole sign-off run of each outline's level, and the own checks, views and
-release run of the same build (records "Release 1.2, pqi" and "Release 1.2,
-pqi_rev2"). The columns are that commit's levels `pqi_eco` and
-`pqi_rev2_eco`. Figures are at SS, 0.63 V, 100 C unless stated. Release 2.0
-keeps the same limits.
+Every figure is release 2.0's, from the clean checkout of 5cc7d07: the
+whole sign-off run of each outline, and the own checks, views and release
+run of the same build. Figures are at SS, 0.63 V, 100 C unless stated.
 
 | target | limit | `pqi` | `pqi_rev2` | run |
 | --- | --- | --- | --- | --- |
-| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +22.8 ps worst slack (TT +164.5, FF +222.5) | +59.8 ps (TT +181.3, FF +235.8) | whole sign-off, slack |
-| hold | 8 ps uncertainty, at FF | +13.4 ps | +13.0 ps | whole sign-off, slack |
-| scan shift and capture | 10 ns, 3 ns budgets | setup +3,268 ps, hold +29.1 ps at SS | setup +3,272 ps, hold +33.5 ps at SS | whole sign-off, slack |
-| max slew and load | 320 ps, 23.04 fF | 271.8 ps, 11.7 fF | 293.8 ps, 12.25 fF | whole sign-off, electrical |
-| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 19.9 ps (`rec_tready`) | met; 31.9 ps (`rec_tvalid`) | whole sign-off (sdc, slack, clocks), views |
-| port register spread | 5% of the period (46.3 ps) | `clk` 10.6 ps, `axil_clk` 3.2 ps | `clk` 15.1 ps, `axil_clk` 4.1 ps | `make clock-skew` |
-| clock insertion, mean | 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines | `clk` 462.4 and 281.0 ps, `axil_clk` 461.6 and 270.5 ps (SS and FF); skew 21.3 and 9.3 ps at SS | `clk` 457.1 and 275.1 ps, `axil_clk` 470.1 and 285.8 ps; skew 30.8 and 13.9 ps | whole sign-off, goals; `make clock-skew` |
-| clock-path slew | 60 ps at every corner and mode | 57.8 / 39.9 / 33.2 ps at SS / TT / FF, both modes | 55.8 / 38.5 / 33.6 ps, both modes | `make clock-slew` |
-| scan-enable tree | 320 ps slew | 176.7 / 121.1 / 93.3 ps at SS / TT / FF | 160.7 / 124.7 / 110.8 ps | `make scan-enable` |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +52.6 ps worst slack (TT +180.8, FF +236.6) | +43.1 ps (TT +165.0, FF +225.2) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +11.1 ps | +12.2 ps (scan shift; +13.3 ps in mission mode) | whole sign-off, slack |
+| input hold, ideal drivers | at FF, every timed input | +19.7 ps (`ref_data[19]`) | +19.9 ps (`axil_wdata[5]`) | `make input-hold` |
+| scan shift and capture | 10 ns, 3 ns budgets | setup +3,295 ps, hold +33.8 ps at SS | setup +3,254 ps, hold +27.6 ps at SS | whole sign-off, slack |
+| max slew and load | 320 ps, 23.04 fF | 229.1 ps, 10.94 fF | 223.5 ps, 11.89 fF | whole sign-off, electrical |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 52.4 ps (`rec_tready`) | met; 19.9 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), views |
+| port register spread | 5% of the period (46.3 ps) | `clk` 11.2 ps, `axil_clk` 4.9 ps | `clk` 9.2 ps, `axil_clk` 4.8 ps | `make clock-skew` |
+| clock insertion, mean | 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines | `clk` 453.2 and 276.2 ps, `axil_clk` 467.6 and 283.8 ps (SS and FF) | `clk` 456.3 and 277.1 ps, `axil_clk` 462.1 and 279.9 ps | whole sign-off, goals |
+| clock-path slew | 60 ps at every corner and mode | 47.7 / 41.6 / 38.7 ps at SS / TT / FF, both modes | 48.4 / 39.2 / 36.2 ps, both modes | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 138.9 / 99.9 / 82.4 ps at SS / TT / FF | 151.5 / 106.5 / 91.7 ps | `make scan-enable` |
 | throughput | 1 pixel per cycle | 1.0 (workload run) | 1.0 | whole sign-off, bench |
-| cells | about 52,000 | 56,213 synthesized; 70,802 placed | 56,213; 71,374 placed | whole sign-off, size |
+| cells | about 52,000 | 55,676 synthesized; 71,637 placed | 55,676; 71,527 placed | whole sign-off, size |
 | SRAM macros | 21 | 21 | 21 | whole sign-off, macros |
-| SLVT share | at most 32% | 11.8% routed | 14.7% routed | `make vt-share` |
-| outline and pins | release 1.1's, frozen at hand-off | die 209.196 x 738.990 um, pins unchanged | die 187.920 x 738.990 um, pins unchanged | whole sign-off, frozen; floorplan check; LEF pin comparison |
-| static IR drop | 3% per rail; the block 1.5% | VDD 0.92%, VSS 0.61% (estimate) | VDD 1.06%, VSS 0.55% (estimate) | whole sign-off, ir and goals |
-| power | | 61.1 mW, workload run at TT (estimate) | 61.3 mW (estimate) | whole sign-off, power |
+| SLVT share | at most 32% of the functional cells | 12.52% (12.33% with the spares) | 14.36% (14.16% with the spares) | `make vt-share` |
+| spare cells | about 2% of the cell area, none in the east strip | 1,035 cells with 136 flip-flops in 31 clusters, 136.8 um2 (1.65% of the synthesized cell area) | the same cells at the same places | floorplan check with the spare table |
+| outline and pins | release 1.1's, frozen | die 209.196 x 738.990 um; LEF pins and size equal release 1.1's | die 187.920 x 738.990 um; the same | floorplan check; `make views` |
+| static IR drop | 3% per rail; the block 1.5% | VDD 0.78%, VSS 0.74% (estimate) | VDD 0.84%, VSS 0.58% (estimate) | whole sign-off, ir and goals |
+| power | | 61.6 mW, workload run at TT (estimate) | 61.7 mW (estimate) | whole sign-off, power |
 | DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | clean; clean | whole sign-off, drc and lvs |
-| scan | 16 chains, balanced per domain, one map for both outlines | 4 x 839 and 11 x 838 (`clk`), 1 x 397 (`axil_clk`, chain 7); 967 shift cycles | the same | floorplan check, `make scan-shift` |
+| scan | 16 chains, balanced per domain, one map for both outlines | 8 x 847 and 7 x 846 (`clk`), 1 x 409 (`axil_clk`, chain 7), spares included; 975 shift cycles | the same | floorplan check, `make scan-shift` |
 | coverage | 90% of lines and branches | 99.7% and 98.2% (design's bench, release run); 98.7% of branches with every run | the same | release run and whole sign-off, coverage |
 | mutants | 85% of all, 70% in control | 93.3% and 95.0% (design's bench, release run); 96.7% and 95.0% with every run | the same | release run and whole sign-off, mutants |
 
