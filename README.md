@@ -123,15 +123,16 @@ tools, their versions and the step that each one runs are listed in tools/
 | `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the layout stage by stage: floorplan, placement and scan stitching, clock tree, global route, detailed routing with the post-route repair, fill and the final DEF and netlist, GDS |
 | `make spare-table` | the spare table flow/spares.csv from a floorplan of `pqi` (specification, section Spare cells) |
 | `make check-floorplan`, `make check-floorplan-case` | the floorplan check on the placed layout (`FLOORPLAN_STAGE=final` for the final one, with the clock tree); and the check failing on each bad floorplan |
-| `make signoff` | the layout to GDS, the floorplan and power-source checks, the whole recorded sign-off run, every own check and their self-test |
-| `make checks`, `make checks-selftest` | the own checks on the final layout with the whole run's parasitics: scan shift, clock-path slew, skew and insertion delay, the scan-enable tree, SLVT share; and each of them failing on a bad input |
+| `make signoff` | the layout to GDS, the floorplan check on the placed and the final DEF with its bad cases, the power-source check, the whole recorded sign-off run, every own check and their self-test |
+| `make checks`, `make checks-selftest` | the own checks on the final layout with the whole run's parasitics: scan shift, clock-path slew, skew and insertion delay, the scan-enable tree, SLVT share, input hold with ideal drivers; and each of them failing on a bad input |
 | `make views`, `make views-check`, `make views-selftest` | the hand-off views (GDS, LEF, Liberty models per mode and corner, netlists, SPEF, SDC), each read back; the read-back alone; and each read-back failing on a bad view |
 | `make views-insertion`, `make views-insertion-selftest` | both outlines' timing models compared for clock insertion at SS and FF (after `make views` of each); and the comparison failing on a late model |
-| `make input-hold`, `make clock-driver` | reports of input hold at FF with ideal port drivers, and of the clock ports' BUFx2 delay at SS and FF |
+| `make input-hold`, `make clock-driver` | input hold at FF with ideal port drivers, which every timed input must meet (also part of `make checks`); a report of the clock ports' BUFx2 delay at SS and FF |
 | `make macro-libs`, `make macro-libs-selftest` | the SRAM Liberty that the sign-off reads, without the macros' own power, compared with the kit's timing; and the comparison failing on bad copies |
 | `make power-sources`, `make check-power-sources` | the IR-drop sources from the final DEF's straps; and their comparison with the committed file |
 | `make place-picture`, `make final-picture`, `make congestion-picture`, `make place-congestion` | pictures of the placed and routed layout and of a global route's congestion; a congestion report of the placement |
-| `make eco-layout ECO_EDITS=FILE`, `make eco-selftest`, `make eco-picture`, `make eco-paths` | the ECO engine on a routed database, one target per step (release history, section The functional ECO); its checks failing on bad inputs; its picture; the worst paths through its cells |
+| `make eco-sources`, `make eco-sim`, `make eco-synth`, `make eco-patch`, `make eco-patch-check` with `ECO_NAME=NAME` | a change kept as patches in eco/NAME/: the changed copies under build/eco/NAME/src, their testbench runs, their synthesis, the edit list against the release layout and its proof |
+| `make eco-layout`, `make eco-selftest`, `make eco-check-floorplan`, `make eco-check-floorplan-case`, `make eco-paths` with `ECO_NAME=NAME` | the ECO engine on the routed database, one target per step, in metal-only mode where eco/NAME/change.mk sets `ECO_MODE = metal` (run record "The frame mark, a metal-only trial"); its checks failing on bad inputs; the floorplan check with the list of used spares; the worst paths through the ECO's cells |
 | `make clean`, `make clean-layout` | remove the build of `pqi`; remove one outline's floorplan and placement |
 | `OUTLINE=pqi_rev2` | any of the above for the second outline |
 
