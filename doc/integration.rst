@@ -13,8 +13,10 @@ chip's new base layers. Its figures come from a clean clone of that commit
 with an empty build folder. There ``make signoff`` ran the whole sign-off
 run of each outline, which ended in SIGNOFF PASS, and then the project's own
 checks on that run's layout and parasitics. ``make views`` and ``make
-views-insertion`` followed on the same build (run records "Release 2.0,
-pqi" and "Release 2.0, pqi_rev2"). Each table names the run that made its
+views-insertion`` followed on the same build, and the release run of each
+outline ended in SIGNOFF PASS as well (29 passed, the record check against
+the whole run's figures among them). The run records are "Release 2.0,
+pqi" and "Release 2.0, pqi_rev2". Each table names the run that made its
 figures. Setup figures are at SS (0.63 V, 100 C) and hold figures at FF.
 
 Changes for the chip
@@ -365,11 +367,39 @@ pins, so their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 count from the pin itself and leave the BUFx2's delay out. ``make
 clock-driver`` measures that delay on the whole run's parasitics, at SS and
 FF, as the difference between the mean register arrival with the
-constraints' port drivers and with ideal drivers. A chip that drives the
-pins through its own buffers adds their delay to the models' arcs. Read at
-the slew that the BUFx2 gives the pin, the arcs are the earliest and latest
-register arrival from the pin. ``make views-insertion`` compared both
-outlines' models of release 2.0 as follows:
+constraints' port drivers and with ideal drivers:
+
+.. list-table:: Delay of the BUFx2 in the mean register arrival (ps), ``make clock-driver`` on the whole runs of release 2.0
+   :header-rows: 1
+
+   * - outline
+     - clock
+     - SS
+     - FF
+   * - ``pqi``
+     - ``clk``
+     - 21.4
+     - 8.8
+   * - ``pqi``
+     - ``axil_clk``
+     - 22.6
+     - 9.2
+   * - ``pqi_rev2``
+     - ``clk``
+     - 22.0
+     - 9.1
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - 23.0
+     - 9.3
+
+The means are taken midway between the early and the late arrival, as
+``make clock-skew`` takes them. On the late arrivals alone the delay is 0.6
+to 1.8 ps larger (23.1 ps at SS for ``clk`` of ``pqi``, from 487.7 against
+464.6 ps). A chip that drives the pins through its own buffers adds their
+delay to the models' arcs. Read at the slew that the BUFx2 gives the pin,
+the arcs are the earliest and latest register arrival from the pin. ``make
+views-insertion`` compared both outlines' models of release 2.0 as follows:
 
 .. code-block:: text
 
