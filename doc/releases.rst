@@ -498,8 +498,8 @@ know:
   mutant checks pass at 93.3% and 95.0% against limits of 85% and 70%.
 * With ideal drivers, inputs miss hold at FF by up to 2.8 ps (``pqi``, one
   input) and 3.1 ps (``pqi_rev2``, three inputs), so the chip must drive
-  every input through at least a BUFx2 (integration notes, section Port
-  timing).
+  every input through at least a BUFx2 (integration notes of release
+  1.1, section Port timing).
 * The IR drop assumes the chip's M8 straps of the integration notes
   (section Power). A chip grid with fewer or narrower straps over the block
   must be checked against the block's supply pins.

@@ -39,7 +39,7 @@ each LEF with the pins and size of release 1.1's. `make views-insertion`
 finds both outlines' models within 12.7 ps of each other in clock
 insertion. With ideal drivers every input meets hold at FF, so the chip no
 longer needs a BUFx2 in front of the inputs (integration notes, section
-Port timing). The sign-off list of open items (signoff/pending) is empty,
+Input hold). The sign-off list of open items (signoff/pending) is empty,
 and `git diff 256adba 5cc7d07 -- rtl tb tests/cases` shows only the
 revision wrapper and its testbench.
 
