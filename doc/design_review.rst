@@ -361,9 +361,15 @@ records.
        (fill included), logic and hold buffers taken from the spare table by
        query, and a list of used spares. A metal change's sign-off level
        keeps ``base_layers`` in ``[frozen]``.
-     - open: planned cover by a trial of a change of the reference kind on
-       a copy of one new layout, with a run record, and the frozen check of
-       ``base_layers`` on it.
+     - The trial of record "The frame mark, a metal-only trial": an 8-bit
+       register with its compare beside ``u_csr`` and revision 0x03 went into
+       a copy of the release layout of ``pqi`` on 108 spare cells, with no
+       cell added, moved or resized and no fill changed. The trial level's
+       frozen check found base layers, pins and outline unchanged, with one
+       cell counted as removed (the old revision tie, left unconnected),
+       which stays open there. The engine's self-test rejects a metal-only
+       edit list that removes a cell, one that needs a master no cluster
+       holds and one that leaves a spare input open.
    * - About 1,600 LVT spare cells counted as cells let the functional
        logic reach about 33% SLVT while the share reads 32%.
      - medium
