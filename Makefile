@@ -244,8 +244,9 @@ eco-patch-check: eco-patch
 	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_EDITS) | tee $(ECO_BUILD)/patch/check.log
 
 # Floorplan, scan and spares of a metal-only ECO layout, with the stage's
-# list of used spares. The bad case leaves the first used spare off a copy
-# of the list, which the check must see in the spare's cluster.
+# list of used spares. The bad cases leave the first used spare off a copy
+# of the list, which the check must see in the spare's cluster, and put the
+# read mux back on the old revision tie's stub net.
 ECO_USED = $(ECO_BUILD)/final/spares_used.csv
 ECO_BAD_USED = $(ECO_BUILD)/floorplan/spares_used_short.csv
 
@@ -269,3 +270,14 @@ eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	grep -q "^FAIL spares/$$cluster: .*$$spare .*not on the list of used spares" $(ECO_BUILD)/floorplan/spares_used_short.log \
 	  || { echo "floorplan check fails the short list, but not on $$spare"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log; exit 1; }; \
 	echo "floorplan check rejects the list of used spares without $$spare:"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log | cut -c1-200
+	@python3 scripts/eco_revision_case.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out $(ECO_BUILD)/floorplan/old_tie.def
+	@if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/floorplan/old_tie.def --config flow/config.mk \
+	    --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_USED) \
+	    > $(ECO_BUILD)/floorplan/old_tie.log 2>&1; then \
+	  echo "floorplan check passed a layout whose old revision tie reaches the read mux"; exit 1; \
+	fi; \
+	tail -1 $(ECO_BUILD)/floorplan/old_tie.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+	  || { echo "floorplan check stopped on the old tie case, see $(ECO_BUILD)/floorplan/old_tie.log"; exit 1; }; \
+	grep -q '^FAIL revision tie cells: bit [0-7]: the old tie .* still reaches ' $(ECO_BUILD)/floorplan/old_tie.log \
+	  || { echo "floorplan check fails the old tie case, but not on the revision"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log; exit 1; }; \
+	echo "floorplan check rejects the old revision tie on the read mux:"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log | cut -c1-200

@@ -1038,8 +1038,8 @@ def check_spares(report, design, masters, table_path, strip_lx, tree, used_path=
 
 
 def check_revision(report, design, used=None):
-    """The revision's eight tie cells, each driving its bit of the ID, or left open where a
-    metal change drives the bit from a used spare that stands for a tie of the other level."""
+    """The revision's eight tie cells, each driving its bit of the ID, or on a stub net with no
+    load where a metal change drives the bit from a used spare that stands for a tie of the other level."""
     pins_of = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -1066,9 +1066,15 @@ def check_revision(report, design, used=None):
         if bit in moved:
             spare, new_level = moved[bit]
             driver = [(instance, spare_pin) for instance, spare_pin in design.nets.get(want, []) if instance == spare]
-            if net is not None or new_level == level or not driver:
-                problems.append(f"bit {bit}: {name} drives {net or 'no net'}, and {spare} for the {new_level} tie "
+            if new_level == level or not driver:
+                problems.append(f"bit {bit}: {spare} for the {new_level} tie "
                                 f"{'drives' if driver else 'does not drive'} {want}")
+            # The old tie stays in the netlist on a stub net of its own
+            loads = [f"{instance}/{load_pin}" for instance, load_pin in design.nets.get(net, []) if instance != name]
+            if net is None:
+                problems.append(f"bit {bit}: {name} drives no net and leaves the netlist")
+            elif net == want or loads:
+                problems.append(f"bit {bit}: the old tie {name} still reaches {', '.join(loads[:3]) or want} on {net}")
             level = new_level
         elif net != want:
             problems.append(f"{name} drives {net or 'no net'}, not {want}")

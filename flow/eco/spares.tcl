@@ -54,6 +54,15 @@ foreach record $records {
   $inst setDoNotTouch 0
   $iterm disconnect
   puts $report "disconnected $name/$pin"
+
+  # A tie with its only pin open would leave the netlist, which counts as a
+  # removed cell: its output goes onto a stub net with no load instead
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set stub [odb::dbNet_create $::block [eco_new_name "[$inst getName]_stub"]]
+    $iterm connect $stub
+    $inst setDoNotTouch 1
+    puts $report "stub net [$stub getName] on $name/$pin"
+  }
 }
 
 # New nets, and the patch's cells with their pins
