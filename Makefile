@@ -281,3 +281,29 @@ eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	grep -q '^FAIL revision tie cells: bit [0-7]: the old tie .* still reaches ' $(ECO_BUILD)/floorplan/old_tie.log \
 	  || { echo "floorplan check fails the old tie case, but not on the revision"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log; exit 1; }; \
 	echo "floorplan check rejects the old revision tie on the read mux:"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log | cut -c1-200
+
+# The change's need by spare master against the free spares near the record
+# FIFO's write-data pins, and the timing from a spare flop of the nearest
+# south-band clusters straight to one of those pins, on wires estimated from
+# the placement. Both are for the plan before any layout run.
+ECO_SUPPLY_MACRO ?= u_recout.u_fifo.u_macro
+ECO_SUPPLY_PINS ?= wd_in[56:63]
+ECO_SUPPLY_PIN ?= wd_in[56]
+ECO_SUPPLY_CLUSTERS ?= south_5 south_4 south_3
+ECO_SUPPLY_HOLD_BUFFERS ?= 8
+ECO_SUPPLY = $(ECO_BUILD)/patch/supply.txt
+
+.PHONY: eco-supply
+
+eco-supply: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
+	python3 scripts/eco_supply.py --edits $(ECO_EDITS) --def build/$(OUTLINE)/final/$(OUTLINE).def --spares flow/spares.csv \
+	  --macro $(ECO_SUPPLY_MACRO) --pins '$(ECO_SUPPLY_PINS)' --hold-buffers $(ECO_SUPPLY_HOLD_BUFFERS) > $(ECO_SUPPLY)
+	@for corner in SS FF; do \
+	  log=$(ECO_BUILD)/patch/supply_timing_$$corner.log; \
+	  CHECK_DEF=build/$(OUTLINE)/final/$(OUTLINE).def CHECK_SPEF= CHECK_SDC=constraints/pqi_func.sdc CHECK_MODE=func \
+	    CHECK_CORNER=$$corner ECO_SUPPLY_PIN='$(ECO_SUPPLY_MACRO)/$(ECO_SUPPLY_PIN)' ECO_SUPPLY_CLUSTERS='$(ECO_SUPPLY_CLUSTERS)' \
+	    openroad -no_init -no_splash -exit scripts/eco_supply_timing.tcl > $$log 2>&1; \
+	  grep -q '^REPORT eco supply timing' $$log || { tail -n 5 $$log; echo "eco supply timing $$corner: the session stopped"; exit 1; }; \
+	  grep '^eco supply timing' $$log >> $(ECO_SUPPLY); \
+	done
+	@cat $(ECO_SUPPLY)
