@@ -30,10 +30,10 @@ $(SIM_DIR)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A run passes when the simulator exits cleanly and the last line is BENCH PASS.
-#   $(call sim_runs,FILE LIST,LOG FOLDER,FLAGS)
+#   $(call sim_runs,FILE LIST,LOG FOLDER,FLAGS,RUNS)
 define sim_runs
 @failed=""; \
-for run in $(RUN); do \
+for run in $(4); do \
   case $$run in random_*) args="+test=random +seed=$${run#random_}";; *) args="+test=$$run";; esac; \
   start=$$(date +%s.%N); \
   $(POPPY) sim -f $(1) $(3) $$args +period_ns=0.926 > $(2)/$$run.log 2>&1; \
@@ -50,7 +50,7 @@ if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 endef
 
 sim: $(SIM_DIR)/files.f
-	$(call sim_runs,$(SIM_DIR)/files.f,$(SIM_DIR),$(SIM_FLAGS))
+	$(call sim_runs,$(SIM_DIR)/files.f,$(SIM_DIR),$(SIM_FLAGS),$(RUN))
 
 # Four states from power-up: no control output may be unknown once reset has acted
 fourstate: $(SIM_DIR)/files.f
@@ -60,8 +60,11 @@ fourstate: $(SIM_DIR)/files.f
 	@echo "fourstate: $(FOURSTATE_RUN) passed with no unknown control output"
 
 # The same runs on a change's patched copies (make eco-sources ECO_NAME=NAME),
-# whose testbench reads the cases that the patched model writes
+# whose testbench reads the cases that the patched model writes. A change
+# adds runs of its own in its change.mk (ECO_SIM_RUNS), and RUN given to make
+# picks runs as for make sim.
 ECO_SIM_DIR = $(ECO_CHANGE)/sim
+ECO_RUN = $(if $(filter file,$(origin RUN)),$(SIM_RUNS) $(ECO_SIM_RUNS),$(RUN))
 ECO_SIM_FILES = $(addprefix $(ECO_SRC)/,$(SIM_FILES))
 ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SIM_DIR)/cache
 
@@ -73,13 +76,63 @@ $(ECO_SIM_DIR)/files.f: FORCE | eco-name
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-sim: eco-sources $(ECO_SIM_DIR)/files.f
-	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS))
+	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS),$(ECO_RUN))
 
 eco-fourstate: eco-sources $(ECO_SIM_DIR)/files.f
 	$(POPPY) sim -f $(ECO_SIM_DIR)/files.f $(ECO_SIM_FLAGS) $(call sim_plusargs,$(FOURSTATE_RUN)) \
 	  > $(ECO_SIM_DIR)/fourstate.log 2>&1 || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
 	@test "$$(tail -n 1 $(ECO_SIM_DIR)/fourstate.log)" = "BENCH PASS" || { tail -n 20 $(ECO_SIM_DIR)/fourstate.log; exit 1; }
 	@echo "eco-fourstate: $(FOURSTATE_RUN) passed on the patched copies of $(ECO_NAME) with no unknown control output"
+
+# Self-test of a change's testbench: the change's run ECO_SELFTEST_RUN must
+# fail on the released RTL and on each mutant of the patched RTL
+# (eco/NAME/mutant_CASE.patch), and for the reason that change.mk gives in
+# ECO_SELFTEST_EXPECT_CASE. That is a line of the testbench's log, or
+# "assertion LABEL" for the RTL assertion of that label, which poppy reports
+# by the line of its assert.
+ECO_SELFTEST_DIR = $(ECO_CHANGE)/sim-selftest
+ECO_SELFTEST_CASES = released \
+  $(patsubst eco/$(ECO_NAME)/mutant_%.patch,%,$(wildcard eco/$(ECO_NAME)/mutant_*.patch))
+ECO_SELFTEST_RESULTS = $(ECO_SELFTEST_CASES:%=$(ECO_SELFTEST_DIR)/%/result)
+ECO_SELFTEST_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_SELFTEST_DIR)/cache
+ECO_SELFTEST_RTL = $(filter rtl/%,$(SIM_FILES))
+ECO_SELFTEST_TB = $(addprefix $(ECO_SRC)/,$(filter-out rtl/%,$(SIM_FILES)))
+
+.PHONY: eco-sim-selftest
+
+ifneq ($(ECO_NAME),)
+$(ECO_SELFTEST_DIR)/%/result: FORCE | eco-sources
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(if $(filter released,$*),rtl,$(ECO_SRC)/rtl) $(@D)/rtl
+	@if [ -f eco/$(ECO_NAME)/mutant_$*.patch ]; then \
+	  patch -s -p1 -d $(@D) --no-backup-if-mismatch < eco/$(ECO_NAME)/mutant_$*.patch || exit 1; fi
+	@printf '%s\n' $(addprefix $(@D)/,$(ECO_SELFTEST_RTL)) $(ECO_SELFTEST_TB) > $(@D)/files.f
+	@expect='$(ECO_SELFTEST_EXPECT_$*)'; log=$(@D)/$(ECO_SELFTEST_RUN).log; \
+	case "$$expect" in \
+	  "") echo "eco-sim-selftest $*: eco/$(ECO_NAME)/change.mk gives no ECO_SELFTEST_EXPECT_$*"; \
+	      echo missed > $@; exit 0;; \
+	  assertion\ *) \
+	    where=$$(grep -rn "^ *$${expect#assertion }:" $(@D)/rtl | head -n 1); \
+	    line=$$(echo "$$where" | cut -d: -f2); \
+	    pattern="$$(basename "$${where%%:*}"):($$line|$$((line + 1))): \[ProcAssertFail\]"; mode=-E;; \
+	  *) pattern=$$expect; mode=-F;; \
+	esac; \
+	if $(POPPY) sim -f $(@D)/files.f $(ECO_SELFTEST_FLAGS) $(call sim_plusargs,$(ECO_SELFTEST_RUN)) > $$log 2>&1 \
+	    && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	  echo "eco-sim-selftest $*: $(ECO_SELFTEST_RUN) passed a wrong design"; echo missed > $@; \
+	elif grep -q $$mode -e "$$pattern" $$log; then \
+	  echo "eco-sim-selftest $*: fails as it should"; grep -m 1 $$mode -e "$$pattern" $$log | sed 's/^/  /'; \
+	  echo failed > $@; \
+	else \
+	  echo "eco-sim-selftest $*: failed, but not on the planted fault"; \
+	  grep -m 3 -e 'BENCH FAIL' -e 'ERROR' $$log | sed 's/^/  /'; echo missed > $@; \
+	fi
+endif
+
+eco-sim-selftest: eco-name $(if $(ECO_NAME),$(ECO_SELFTEST_RESULTS))
+	@test -n "$(ECO_SELFTEST_RUN)" || { echo "eco-sim-selftest: eco/$(ECO_NAME)/change.mk names no ECO_SELFTEST_RUN"; exit 1; }
+	@! grep -l missed $(ECO_SELFTEST_RESULTS) > /dev/null
 
 # The revision wrapper alone, built for several revisions
 REVISION_TB_FILES = rtl/pqi_revision.sv tb/pqi_revision_tb.sv
