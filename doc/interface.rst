@@ -186,7 +186,31 @@ Record stream
 
 AXI4-Stream rules hold: once ``rec_tvalid`` is high, it and ``rec_tdata`` and
 ``rec_tlast`` hold until ``rec_tready`` is high at an edge. Records are two
-beats; ``rec_tkeep`` and ``rec_tuser`` are not used.
+beats; ``rec_tkeep`` and ``rec_tuser`` are not used. The record layout is
+in the specification (section Record output).
+
+The top byte of beat 1 reads zero in revision 2. Revision 3 fills it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of beat 1
+     - revision 2
+     - revision 3
+   * - 62:56
+     - 0
+     - SEQUENCE, the number of blobs reported before this one since the end
+       of ``rst_n``, modulo 128, those dropped at a full FIFO included
+   * - 63
+     - 0
+     - LOSS, set when a reported blob was dropped since the previous record
+       was written
+
+A collector that sees SEQUENCE skip, or LOSS set, knows that records were
+dropped and counted in FIFO_OVERFLOW. Records leave in the order in which
+they were written, so a record without LOSS carries the SEQUENCE of the one
+before it plus one, modulo 128. The specification (section Record sequence)
+gives the counting and the reset.
 
 AXI4-Lite slave
 ^^^^^^^^^^^^^^^
@@ -231,8 +255,9 @@ after ``rst_n`` for the others.
      - ID
      - RO
      - 31:8 block, 7:0 revision
-     - 0x5051_4902
-     - block identifier (0x5051_49) and revision (0x02)
+     - 0x5051_4902, 0x5051_4903
+     - block identifier (0x5051_49) and revision (0x02, or 0x03 with the
+       record sequence)
    * - 0x004
      - CTRL
      - WO
@@ -352,8 +377,10 @@ for which that holds.
 Software tells the block's function by the revision in ID. Revision 2 is
 the first with MIN_AREA. A block of revision 1 (ID 0x5051_4901) has no
 register at 0x01C, answers a read or a write there with SLVERR and reports
-every strong blob. A later change made in metal alone gives the block a
-revision of its own (specification, section Revision).
+every strong blob. Revision 3 (ID 0x5051_4903) is the first with SEQUENCE
+and LOSS in beat 1 of every record, whose bits 63:56 read zero in revision
+2. A later change made in metal alone gives the block a revision of its own
+(specification, section Revision).
 
 Where requests meet
 -------------------
@@ -418,3 +445,21 @@ Where requests meet
      - they close after the new frame's first row has been scored
    * - ``rec_tready`` high for one cycle, then low
      - exactly one beat is taken
+   * - a record's beat 1 is written in the cycle that the FIFO becomes full,
+       and a closing blob finds it full (revision 3)
+     - the record takes the SEQUENCE before the drop, and the drop counts in
+       a later cycle. A write and a drop never count in one cycle.
+   * - a multiple of 128 reported blobs dropped between two records written
+       (revision 3)
+     - SEQUENCE shows no gap, and the next record written has LOSS set
+   * - reported blobs dropped after the last record written (revision 3)
+     - FIFO_OVERFLOW counts them as they are dropped, and the next record
+       written shows the gap and LOSS
+   * - COUNTER_CLEAR of RECORDS or FIFO_OVERFLOW (revision 3)
+     - SEQUENCE and LOSS are unchanged, so the next SEQUENCE no longer equals
+       RECORDS + FIFO_OVERFLOW modulo 128
+   * - ``rst_n`` alone while records wait in the record FIFO, with LOSS set
+       (revision 3)
+     - the waiting records are discarded and counted nowhere. SEQUENCE and
+       LOSS return to 0, and the first record after the reset carries
+       SEQUENCE 0 without LOSS.

@@ -108,7 +108,7 @@ into its enable, so the gated registers see the reset edge.
      - 6 ``clk`` cycles (3 ``axil_clk`` cycles)
      - pixel pipeline, line-buffer row flags, blob tables, record FIFO,
        counters, commit request and status, active settings (to their reset
-       values), frame and epoch counters
+       values), frame and epoch counters, and in revision 3 SEQUENCE and LOSS
      - AXI4-Lite stays responsive. Counters read 0, STATUS reads 0. Staging
        registers keep their values.
    * - ``axil_rst_n`` alone
@@ -470,11 +470,67 @@ the output register directly, so no beat is repeated or lost.
      - 55:32
      - area in pixels
    * - 1
-     - 63:56
-     - zero
+     - 62:56
+     - zero in revision 2, SEQUENCE in revision 3
+   * - 1
+     - 63
+     - zero in revision 2, LOSS in revision 3
 
 The order of records is not specified: records of blobs that close after the
 same row, or close while earlier records wait, may leave in any order.
+
+Record sequence
+~~~~~~~~~~~~~~~
+
+Revision 3 is the change of release 2.1, made in metal alone on the layouts
+of release 2.0. It fills the top byte of beat 1 so that a collector can see
+records that were dropped at a full FIFO. A *reported* blob is one that is
+written to the FIFO or dropped because the FIFO is full and counted in
+FIFO_OVERFLOW. A blob below MIN_AREA is not reported (section Minimum
+area).
+
+* SEQUENCE (bits 62:56) is the number of blobs reported before this one
+  since the end of ``rst_n``, modulo 128. A dropped record therefore leaves a
+  gap.
+* LOSS (bit 63) is set when at least one reported blob was dropped since the
+  previous record was written, or since the end of ``rst_n`` for the first
+  record.
+
+LOSS is needed because SEQUENCE wraps. With ``rec_tready`` held low, the FIFO
+and the output stage keep 65 records, which carry SEQUENCE 0 to 64. If 193
+blobs close meanwhile, 128 are dropped, and the next record written carries
+193 modulo 128 = 65 with LOSS set: the numbers show no gap, but the flag
+does. With neither counter cleared nor saturated, the next SEQUENCE equals
+RECORDS + FIFO_OVERFLOW modulo 128 once the FIFO has drained. COUNTER_CLEAR
+changes neither SEQUENCE nor LOSS.
+
+Implementation. A 7-bit counter and a flag at the FIFO's write port
+(``sequence_q``, ``loss_q``) change on the cycle that writes beat 1 into the
+macro and on the registered FIFO_OVERFLOW event of the blob unit. Each adds
+one to the counter, a drop sets the flag and a write clears it. The beat-1
+write takes both through a select on the macro's write-data pins 63:56 in
+that cycle, so the record path gains no register stage.
+
+A write and a drop never fall in one cycle, which matters because the
+counter would then add one for two blobs. Both follow from the FIFO count
+two cycles earlier, with opposite conditions. A beat-1 write in cycle *n*
+belongs to a record accepted in cycle *n-1*, which needs ``push_ready``, and
+that is set at the end of cycle *n-2* only if the count is below 64. A drop
+event in cycle *n* is registered from a close in cycle *n-1* that saw
+``fifo_full``, and that is set at the end of cycle *n-2* only if the count
+is 64. A counter that took the drop in the cycle where the close is decided
+would meet the write: a record accepted at a count of 63 writes beat 1 in the
+cycle in which ``fifo_full`` first reads 1. An assertion in ``pqi_recout``
+checks in every testbench run that the two events never coincide.
+
+``rst_n`` resets SEQUENCE and LOSS with the FIFO. Records that wait in the
+FIFO or the output stage when it asserts are discarded. They are counted
+nowhere and set no LOSS, and RECORDS and FIFO_OVERFLOW return to 0 as
+well. The first record written after the reset carries SEQUENCE 0 without
+LOSS, also when a drop had set LOSS before it. A collector thus sees the
+stream start again but cannot tell from the records how many were lost, and
+learns of the reset from the software that issued it. ``axil_rst_n``
+touches neither.
 
 Settings and commit
 -------------------
@@ -520,9 +576,10 @@ counter at 1.
 Revision
 --------
 
-The ID register reads 0x5051_4902. Its upper three bytes (0x5051_49) name
-the block and are constants in the read mux. The low byte is the revision
-(0x02), and it comes from ``u_csr.u_revision`` (``pqi_revision``), which
+The ID register reads 0x5051_4902, and 0x5051_4903 with the record
+sequence of revision 3. Its upper three bytes (0x5051_49) name the block and
+are constants in the read mux. The low byte is the revision (0x02 or 0x03),
+and it comes from ``u_csr.u_revision`` (``pqi_revision``), which
 places one tie cell per bit, TIEHIx1_ASAP7_75t_R for a 1 and
 TIELOx1_ASAP7_75t_R for a 0. Synthesis keeps the eight tie cells and their
 nets, so each bit reaches the read mux on a net of its own.

@@ -236,6 +236,97 @@ The design's bench reads the whole ID in the ``resets`` run and expects
 1.1, which expect 0x5051_4901, the run failed at its first read of ID on
 the RTL of release 1.2.
 
+Record sequence (revision 3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change of release 2.1 is verified on its patched copies of the RTL,
+model and testbench (``make eco-sim ECO_NAME=record_sequence``). The patched
+model raises the ID to 0x5051_4903 and writes one more case, ``sequence``.
+It keeps bits 63:56 of beat 1 at zero in its records, because SEQUENCE
+follows the order in which records are written, which the model leaves
+open. The testbench leaves those bits out of the set compare and checks
+them along the stream instead:
+
+* the first record after ``rst_n`` carries SEQUENCE 0 without LOSS,
+* a record without LOSS carries the SEQUENCE of the record before it plus
+  one, modulo 128,
+* at the end of every run, and where a case asks for it, the next SEQUENCE
+  (the last one plus one) equals RECORDS + FIFO_OVERFLOW modulo 128, both
+  read over AXI4-Lite after the stream has been idle for 600 cycles.
+
+The last check is left out after a clear of either counter, until the next
+``rst_n``. It also takes the last record as the last reported blob, so a
+case must not end on a drop. Only ``overflow`` drops records after its last
+record, and it clears both counters first. Where a case asks for the check,
+it also gives the number of records with LOSS since the last ``rst_n``,
+which must match exactly. In every run an assertion in ``pqi_recout``
+(``write_and_drop_apart``) checks that a beat-1 write and a drop never fall
+in one cycle, in the simulator and in sign-off's Verilator build.
+
+The ``sequence`` run stops the stream three times with ``rec_tready`` low.
+Each time the FIFO and the output stage keep 65 records, and the records of
+those frames are optional in the set compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - blobs while stopped
+     - dropped
+     - checked afterwards
+   * - 1
+     - 193 (128 and 65 on two rows)
+     - 128
+     - FIFO_OVERFLOW reads 128, the first record after the stream resumes
+       carries SEQUENCE 65 after 64 with LOSS, and one record since
+       ``rst_n`` has LOSS
+   * - 2
+     - 70
+     - 5
+     - FIFO_OVERFLOW reads 133, the next record skips 5 numbers (11 after
+       5) with LOSS, and two records have LOSS
+   * - 3
+     - 70
+     - 5
+     - FIFO_OVERFLOW reads 138, then ``rst_n`` alone with 65 records waiting
+       and LOSS pending, and the first record after it carries 0 without
+       LOSS
+
+Part 1 is the loss of a multiple of 128, which SEQUENCE alone cannot show.
+The run takes about 52,000 cycles, 1.1 s in the simulator. The check at the
+end of the runs also crosses the wrap of SEQUENCE, for example in
+``close128`` with 555 records (next SEQUENCE 43).
+
+The sign-off bench holds twelve runs at most, so in the levels ``pqi_eco``
+and ``pqi_rev2_eco`` the design's bench lists ``sequence`` in place of
+``random`` with seed 2, and that run moves to the second bench.
+
+``make eco-sim-selftest ECO_NAME=record_sequence`` runs ``sequence`` with the
+patched testbench on three wrong designs, and passes only if each fails on
+its own line of the log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - first failure
+   * - the released RTL
+     - ``record without LOSS carries SEQUENCE 0 after 0``
+   * - the patched RTL with the drop input of ``pqi_recout`` tied to 0
+     - ``0 records with LOSS since the core reset, expected 1``
+   * - the patched RTL with the drop taken in the cycle it is decided
+       (the hazard of the section Record sequence of the specification)
+     - the assertion ``write_and_drop_apart``, and one count short at each
+       sequence check
+
+We also ran ``sequence`` in the simulator on four more copies of the
+patched RTL (not kept). LOSS without its reset and SEQUENCE without its
+reset gave unknown bits 63:56 on the first record, LOSS never cleared by a
+write gave 4 records with LOSS where 1 was expected, and SEQUENCE counting
+writes alone gave next SEQUENCE 10 where the counters give 15. Sign-off's
+Verilator build of the bench, run by hand on the copy that takes the drop
+where it is decided, stopped on the assertion as well.
+
 Coverage and mutants
 --------------------
 
@@ -274,6 +365,16 @@ twelve runs (run records "Release 2.0, pqi" and "Release 2.0, pqi_rev2").
      - 19 of 20
      - 19 of 20
      - 14 of 20
+
+On the patched copies of release 2.1 (level ``pqi_eco``, sign-off run
+eco-function of the record sequence change) the design's twelve runs, with
+``sequence`` in place of the second random seed, covered 99.7% of lines and
+98.3% of branches and caught 28 of 30 mutants and 19 of 20 in control
+logic. With the four runs of the second bench that is 99.74% of lines (1,149
+of 1,152), 98.75% of branches (396 of 401), 29 of 30 and 19 of 20. The two
+survivors are the two of the first draw described below. One mutant of the
+draw lies in the new logic, bit 1 of ``sequence_q``'s next value inverted,
+and ``gaps`` caught it.
 
 The lines and branches missed are in the input stage and in the saturation
 of the area, which only ``area`` reaches. Two mutants of the draw lie in
