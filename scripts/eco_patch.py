@@ -594,11 +594,20 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
 
     added_registers = sorted(name for name, (master, _) in new.cells.items()
                              if kind_of(master) in ("register", "gate") and name not in layout.cells)
+    # A register that the patched synthesis drops, since nothing reads it
+    # any more, stays placed in metal mode. The proof then shows that no
+    # point of the patched synthesis reads it.
+    dropped = set()
     for point in layout_points:
         if point not in new_points and not point.startswith("port:"):
             owner = point.split("/")[0]
             if kind_of(layout.cells[owner][0]) in ("register", "gate") and owner not in new.cells:
-                raise PatchError(f"the change removes {owner}")
+                if mode != "metal":
+                    raise PatchError(f"the change removes {owner}")
+                dropped.add(owner)
+    if dropped:
+        print(f"eco patch: {len(dropped)} registers that the patched synthesis drops stay in place unread: "
+              + ", ".join(sorted(dropped)[:4]) + (" and more" if len(dropped) > 4 else ""))
     changed = differing_points(layout, new, layout_points, new_points, functions, work)
     if any(point.startswith("port:") for point in changed):
         raise PatchError(f"outputs change: {[p for p in changed if p.startswith('port:')]}")
