@@ -140,7 +140,9 @@ macro-libs-selftest: $(MACRO_LIBS)
 # FF. Run after `make views` for each outline. The self-test makes one
 # model's clk 20 ps later and expects the comparison to fail.
 INSERTION_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-INSERTION_MODEL = --model $(2)=build/$(2)/views/$(2)_func_$(1).lib
+# An ECO's models with INSERTION_SUFFIX=_NAME
+INSERTION_SUFFIX ?=
+INSERTION_MODEL = --model $(2)=build/$(2)$(INSERTION_SUFFIX)/views/$(2)_func_$(1).lib
 INSERTION_SELFTEST := build/views-insertion-selftest
 
 .PHONY: views-insertion views-insertion-selftest
@@ -307,3 +309,31 @@ eco-supply: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
 	  grep '^eco supply timing' $$log >> $(ECO_SUPPLY); \
 	done
 	@cat $(ECO_SUPPLY)
+
+# The release's metal-only ECO on the layout of this outline, then the whole
+# sign-off run of its level and the project's checks on its layout, each
+# step run even after an earlier one failed
+RELEASE_ECO ?= record_sequence
+RELEASE_ECO_BUILD = build/$(OUTLINE)_$(RELEASE_ECO)
+RELEASE_ECO_LEVEL = $(OUTLINE)_eco
+RELEASE_ECO_CHECKS = CHECK_DEF=$(RELEASE_ECO_BUILD)/final/$(OUTLINE).def CHECK_DIR=build/checks/$(RELEASE_ECO_LEVEL) \
+  CHECK_SPEF_DIR=build/signoff/$(RELEASE_ECO_LEVEL)-full/parasitics
+
+.PHONY: signoff-eco
+
+signoff-eco: macro-libs
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-sim eco-sim-selftest ECO_NAME=$(RELEASE_ECO) || failed="$$failed eco-sim"; \
+	$(MAKE) --no-print-directory eco-patch-check eco-supply ECO_NAME=$(RELEASE_ECO) || failed="$$failed eco-patch"; \
+	if $(MAKE) --no-print-directory eco-layout ECO_NAME=$(RELEASE_ECO); then \
+	  $(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-case ECO_NAME=$(RELEASE_ECO) \
+	    || failed="$$failed eco-floorplan"; \
+	  if [ $(OUTLINE) = pqi ]; then $(MAKE) --no-print-directory eco-selftest ECO_NAME=$(RELEASE_ECO) \
+	    || failed="$$failed eco-selftest"; fi; \
+	  signoff run signoff/$(RELEASE_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(RELEASE_ECO_LEVEL)-full \
+	    || failed="$$failed signoff"; \
+	  $(MAKE) --no-print-directory checks $(RELEASE_ECO_CHECKS) || failed="$$failed checks"; \
+	  $(MAKE) --no-print-directory checks-selftest $(RELEASE_ECO_CHECKS) || failed="$$failed checks-selftest"; \
+	else failed="$$failed eco-layout"; fi; \
+	if [ -n "$$failed" ]; then echo "signoff $(RELEASE_ECO_LEVEL): failed:$$failed"; exit 1; fi; \
+	echo "signoff $(RELEASE_ECO_LEVEL): every step passed"
