@@ -2,9 +2,11 @@
 # models, netlists, SPEF and SDC), written by laypnr and read back as the chip
 # would read them
 
-VIEWS_DIR = $(LAYOUT_BUILD)/views
+# An ECO's layout gives its build folder (VIEWS_BUILD=build/pqi_NAME)
+VIEWS_BUILD ?= $(LAYOUT_BUILD)
+VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_CHECK = $(VIEWS_DIR)/check
-VIEWS_DEF = $(LAYOUT_BUILD)/final/$(OUTLINE).def
+VIEWS_DEF = $(VIEWS_BUILD)/final/$(OUTLINE).def
 VIEWS_CELL = pqi
 VIEWS_MODES = func shift
 VIEWS_CORNERS = SS TT FF
@@ -22,7 +24,7 @@ VIEWS_FILES = $(VIEWS_DIR)/$(OUTLINE).gds $(VIEWS_DIR)/$(OUTLINE).lef $(VIEWS_DI
 # The final database lives in the flow's work folder, which a new floorplan
 # clears, so the views are written from the final DEF. The database is a
 # prerequisite only while it exists.
-VIEWS_LAYOUT = $(VIEWS_DEF) $(wildcard $(LAYOUT_RESULTS)/6_final.odb)
+VIEWS_LAYOUT = $(VIEWS_DEF) $(if $(filter $(LAYOUT_BUILD),$(VIEWS_BUILD)),$(wildcard $(LAYOUT_RESULTS)/6_final.odb))
 
 # Pins and size of release 1.1's LEF abstract, which every later layout keeps
 VIEWS_LEF_PINS = flow/views/lef_pins_$(OUTLINE).txt
@@ -42,7 +44,7 @@ views: $(VIEWS_FILES)
 	$(views_checks)
 
 # GDS of the final stage
-$(VIEWS_DIR)/$(OUTLINE).gds: $(LAYOUT_BUILD)/final/$(OUTLINE).gds
+$(VIEWS_DIR)/$(OUTLINE).gds: $(VIEWS_BUILD)/final/$(OUTLINE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
