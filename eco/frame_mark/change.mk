@@ -1,2 +1,0 @@
-# The trial change goes in on the spare cells alone
-ECO_MODE = metal
