@@ -19,3 +19,11 @@ $(ECO_SYNTH_OUTPUTS) &: $(ECO_SYNTH_DIR)/inputs.sha256
 endif
 
 eco-synth: eco-name $(if $(ECO_NAME),$(ECO_SYNTH_OUTPUTS))
+
+# The ECO's final netlist against the patched RTL, by eqcheck, with the
+# release synthesis's hints, since every cell but the spares comes from it
+.PHONY: eco-equiv
+
+eco-equiv: eco-name
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) NETLIST=$(ECO_BUILD)/final/$(OUTLINE).v STAGES=$(SYNTH_DIR)/stages \
+	  LIBRARIES=$(SYNTH_DIR)/libraries.txt BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(ECO_BUILD)/equiv $(ECO_SYNTH_RTL)
