@@ -1,6 +1,13 @@
 include = ["signoff/pqi.limits.toml", "signoff/pqi.power.toml"]
 design = "design.json"
 
+# At the usual budgets the RTL comparison left 1,510 registers' next states
+# to random cycles, nearly all of them bits of the filters' multipliers,
+# which synthesis builds in another form than the RTL. Four times the
+# budgets halve that, and sixteen times proved no more (run record
+# "Equivalence proved in full").
+patience = 4
+
 # axil_clk is clk divided by two, with its edges on clk's
 related_clocks = [["clk", "axil_clk"]]
 
