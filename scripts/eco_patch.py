@@ -1147,7 +1147,7 @@ def metal_patch(layout, new, functions, changed, new_points, added_registers, co
         network.output(("point", point), fixed)
     network.save(f"{work}/patch.blif")
     run_abc(f"read_genlib {work}/spares.genlib; read_blif {work}/patch.blif; collapse; sop; fx; strash; "
-            f"dc2; dch; map -a; topo; write_blif {work}/patch_mapped.blif", work, "abc_patch")
+            f"dc2; dch; map; topo; write_blif {work}/patch_mapped.blif", work, "abc_patch")
     gates, nodes, outputs = read_mapped(f"{work}/patch_mapped.blif")
 
     # Names of the patch's cells and nets. ABC leaves a plain node only for

@@ -99,14 +99,30 @@ foreach record $records {
   }
 }
 
+# Start cells that the list rewires onto each net
+set ::rewired_on [dict create]
+foreach record $records {
+  lassign $record kind name pin ref_kind target
+  if {$kind eq "rewire" && $ref_kind eq "net"} {
+    set inst [eco_find Inst $name]
+    if {$inst ne ""} {
+      dict lappend ::rewired_on $target [eco_centre $inst]
+    }
+  }
+}
+
 # Places of the cells that each patch cell connects to, through nets of the
-# start layout with 24 pins or fewer
+# start layout with 24 pins or fewer, and of the start cells rewired onto
+# its nets
 proc eco_anchors {name placed} {
   set points {}
   foreach item [dict get $::pins_of $name] {
     lassign $item pin kind target
     if {$kind ni {net pin}} {
       continue
+    }
+    if {[dict exists $::rewired_on $target]} {
+      lappend points {*}[dict get $::rewired_on $target]
     }
     set net [expr {$kind eq "net" ? [eco_find Net $target] : [eco_reference pin $target]}]
     if {$net ne "" && [llength [$net getITerms]] <= 24} {
@@ -167,6 +183,137 @@ while {[dict size $spare_of] < [dict size $patch]} {
   dict set placed $name [eco_centre [lindex [dict get $free $spare] 3]]
   dict unset free $spare
   dict set distances $name $distance
+}
+
+# The greedy pass leaves chains of patch cells strung across clusters, so
+# swaps between spares of a kind follow, each kept if it shortens the patch's
+# nets (half perimeter, with the start cells on them held in place)
+set fixed_of [dict create]
+set members [dict create]
+dict for {name master} $patch {
+  foreach item [dict get $::pins_of $name] {
+    lassign $item pin kind target
+    if {$kind ni {net pin}} {
+      continue
+    }
+    if {![dict exists $members $target] || $name ni [dict get $members $target]} {
+      dict lappend members $target $name
+    }
+    if {[dict exists $fixed_of $target]} {
+      continue
+    }
+    set points {}
+    if {[dict exists $::rewired_on $target]} {
+      set points [dict get $::rewired_on $target]
+    }
+    set net [expr {$kind eq "net" ? [eco_find Net $target] : [eco_reference pin $target]}]
+    if {$net ne "" && [llength [$net getITerms]] <= 24} {
+      foreach iterm [$net getITerms] {
+        if {![dict exists $::spares [[$iterm getInst] getName]]} {
+          lappend points [eco_centre [$iterm getInst]]
+        }
+      }
+    }
+    dict set fixed_of $target $points
+  }
+}
+
+proc eco_net_length {target fixed cells placed} {
+  set xs {}
+  set ys {}
+  foreach point $fixed {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  foreach cell $cells {
+    lappend xs [lindex [dict get $placed $cell] 0]
+    lappend ys [lindex [dict get $placed $cell] 1]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc eco_cells_length {names placed fixed_of members} {
+  set targets {}
+  foreach name $names {
+    foreach item [dict get $::pins_of $name] {
+      lassign $item pin kind target
+      if {[dict exists $members $target] && $target ni $targets} {
+        lappend targets $target
+      }
+    }
+  }
+  set total 0
+  foreach target $targets {
+    incr total [eco_net_length $target [dict get $fixed_of $target] [dict get $members $target] $placed]
+  }
+  return $total
+}
+
+set holder [dict create]
+dict for {name spare} $spare_of {
+  dict set holder $spare $name
+}
+set before [eco_cells_length [dict keys $patch] $placed $fixed_of $members]
+set swaps 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set improved 0
+  foreach name [lsort [dict keys $spare_of]] {
+    set spare [dict get $spare_of $name]
+    lassign [dict get $::spares $spare] cluster master clock
+    foreach other [dict keys $::spares] {
+      lassign [dict get $::spares $other] other_cluster other_master other_clock inst
+      if {$other eq $spare || [eco_kind $other_master] ne [eco_kind $master] || $other_clock ne $clock} {
+        continue
+      }
+      set partner ""
+      if {[dict exists $holder $other]} {
+        set partner [dict get $holder $other]
+      } elseif {![dict exists $free $other]} {
+        continue
+      }
+      set moved [concat [list $name] [expr {$partner eq "" ? {} : [list $partner]}]]
+      set old_length [eco_cells_length $moved $placed $fixed_of $members]
+      set trial $placed
+      dict set trial $name [eco_centre $inst]
+      if {$partner ne ""} {
+        dict set trial $partner [dict get $placed $name]
+      }
+      if {[eco_cells_length $moved $trial $fixed_of $members] < $old_length} {
+        set placed $trial
+        dict set spare_of $name $other
+        dict unset holder $spare
+        dict set holder $other $name
+        if {$partner ne ""} {
+          dict set spare_of $partner $spare
+          dict set holder $spare $partner
+        } else {
+          dict set free $spare [dict get $::spares $spare]
+          dict unset free $other
+          dict unset ::taken $spare
+          dict set ::taken $other 1
+        }
+        set spare $other
+        incr swaps
+        incr improved
+      }
+    }
+  }
+  if {!$improved} {
+    break
+  }
+}
+set after [eco_cells_length [dict keys $patch] $placed $fixed_of $members]
+puts $report [format "placement of the patch: %d swaps, nets %.1f um before, %.1f um after" $swaps \
+  [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
+dict for {name spare} $spare_of {
+  set points [eco_anchors $name $placed]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  dict set distances $name [eco_distance [dict get $placed $name] $centre]
 }
 
 # A flop's patch output is the chain net that its spare already drives
