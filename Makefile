@@ -15,7 +15,7 @@ signoff:
 
 # The test command. Every step runs, even after an earlier one failed, and
 # the last line counts them.
-CI_STEPS := cases macro-libs function revision synth place equiv early floorplan fourstate
+CI_STEPS := cases macro-libs function eco-function revision synth place equiv early floorplan fourstate
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -39,6 +39,11 @@ ci-macro-libs: macro-libs macro-libs-selftest
 # Sign-off's checks of the sources: bench, coverage and mutants
 ci-function: macro-libs
 	signoff run signoff/pqi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+# The release's change: its patched copies, bench and the bench's self-test
+ci-eco-function: macro-libs
+	$(MAKE) --no-print-directory eco-sources eco-sim-selftest ECO_NAME=$(RELEASE_ECO)
+	signoff run signoff/pqi_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
 
 ci-revision: revision-test
 
