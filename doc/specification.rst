@@ -793,6 +793,16 @@ scan-enable tree is drawn again before repair. Their SE pins are on
 builder hangs each one on an ungated leaf of its own clock and the stitch
 puts it on a chain like every other scan flip-flop.
 
+The record sequence change of release 2.1 showed where the mix falls short.
+Its 7-bit counter with an enable and a synchronous clear, and the selects
+on the record FIFO's write-data pins, took 8 ``clk`` flip-flops and 58
+gates, 11 of them AOI21, 12 OAI21 and 8 XNOR2, mapped for depth. The two
+south clusters within 70 um of the pins hold 4 of each of those three, so
+the change took gates from seven clusters (run record "The record sequence
+change, mapped before layout"). For the next base layers, ``south_3`` to
+``south_5`` should each hold 4 AOI21x1, 4 OAI21x1, 4 XOR2x1 and 4 XNOR2x1
+instead of 2, which adds 8 cells and 1.17 um2 to each of the three.
+
 The spare table (flow/spares.csv, one row per cell with its name,
 cluster, master, clock, lower left corner and orientation) is written by
 ``make spare-table`` from the floorplan of ``pqi``. Both outlines must come
