@@ -20,10 +20,13 @@ endif
 
 eco-synth: eco-name $(if $(ECO_NAME),$(ECO_SYNTH_OUTPUTS))
 
-# The ECO's final netlist against the patched RTL, by eqcheck, with the
-# release synthesis's hints, since every cell but the spares comes from it
+# The change's synthesis against its patched RTL, by eqcheck with that
+# synthesis's hints. Sign-off's equiv proves the ECO's final netlist equal
+# to the same synthesis, so the two proofs join the layout to the RTL. The
+# final netlist against the RTL directly ended with no answer (no relation
+# between the registers found, with the release's hints or the change's).
 .PHONY: eco-equiv
 
-eco-equiv: eco-name
-	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) NETLIST=$(ECO_BUILD)/final/$(OUTLINE).v STAGES=$(SYNTH_DIR)/stages \
-	  LIBRARIES=$(SYNTH_DIR)/libraries.txt BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(ECO_BUILD)/equiv $(ECO_SYNTH_RTL)
+eco-equiv: eco-name $(if $(ECO_NAME),$(ECO_SYNTH_OUTPUTS))
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) NETLIST=$(ECO_SYNTH_DIR)/pqi.v STAGES=$(ECO_SYNTH_DIR)/stages \
+	  LIBRARIES=$(ECO_SYNTH_DIR)/libraries.txt BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(ECO_CHANGE)/equiv $(ECO_SYNTH_RTL)
