@@ -7,9 +7,11 @@ design = "eco/record_sequence/design.json"
 
 # Synthesis of the changed copies builds the filters' multipliers in
 # another form than the start's synthesis did, and the equivalence check
-# of the ECO's netlist against it needs four times the usual budgets
-# (run record "The frame mark, a metal-only trial").
-patience = 4
+# of the ECO's netlist against it needs four times the usual budgets (run
+# record "The frame mark, a metal-only trial"). The RTL comparison, as on
+# the base levels, leaves fewer registers to random cycles at sixteen times
+# (run record "Equivalence proved in full").
+patience = 16
 
 # axil_clk is clk divided by two, with its edges on clk's
 related_clocks = [["clk", "axil_clk"]]

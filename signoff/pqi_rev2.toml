@@ -2,12 +2,13 @@
 include = ["signoff/pqi_rev2.limits.toml", "signoff/pqi_rev2.power.toml"]
 design = "design.json"
 
-# At the usual budgets the RTL comparison left 1,510 registers' next states
-# to random cycles, nearly all of them bits of the filters' multipliers,
-# which synthesis builds in another form than the RTL. Four times the
-# budgets halve that, and sixteen times proved no more (run record
-# "Equivalence proved in full").
-patience = 4
+# The RTL comparison leaves to random cycles the registers whose proof runs
+# out of time, nearly all of them bits of the filters' multipliers, which
+# synthesis builds in another form than the RTL: 1,510 in a whole run at the
+# usual budgets, 796 in a run of that check alone at sixteen times. The
+# budgets only bound the time a check may take (run record "Equivalence
+# proved in full").
+patience = 16
 
 # axil_clk is clk divided by two, with its edges on clk's
 related_clocks = [["clk", "axil_clk"]]
