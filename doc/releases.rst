@@ -46,12 +46,158 @@ chip's next base layers, from the RTL of the second freeze (256adba, with
 MIN_AREA in the RTL itself) and the revision wrapper (7be88ed), with 1,035
 spare cells in 31 clusters, hold repaired for an ideal input driver, a tree
 skew bound of 45 ps and timed macro clock chains. Its figures and what its
-sign-off does not cover are in the README and in the run records "Release
+sign-off does not cover are below, with more in the run records "Release
 2.0, pqi" and "Release 2.0, pqi_rev2"; the way there is in the records
 "Spare cells in the base layers", "Input hold for an ideal driver, and the
 clock tree of the new netlist" and "The second RTL freeze". A metal-only
 change was tried on a copy of its ``pqi`` layout (record "The frame mark, a
 metal-only trial").
+
+Its figures are from the clean checkout of 5cc7d07: the whole sign-off run
+of each outline, and the own checks, views and release run of the same
+build. Figures are at SS, 0.63 V, 100 C unless stated.
+
+.. list-table:: Release 2.0, both outlines
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``pqi``
+     - ``pqi_rev2``
+     - run
+   * - core clock, setup
+     - 0.926 ns, 30 ps uncertainty, 5% OCV
+     - +52.6 ps worst slack (TT +180.8, FF +236.6)
+     - +43.1 ps (TT +165.0, FF +225.2)
+     - whole sign-off, slack
+   * - hold
+     - 8 ps uncertainty, at FF
+     - +11.1 ps
+     - +12.2 ps (scan shift; +13.3 ps in mission mode)
+     - whole sign-off, slack
+   * - input hold, ideal drivers
+     - at FF, every timed input
+     - +19.7 ps (``ref_data[19]``)
+     - +19.9 ps (``axil_wdata[5]``)
+     - ``make input-hold``
+   * - scan shift and capture
+     - 10 ns, 3 ns budgets
+     - setup +3,295 ps, hold +33.8 ps at SS
+     - setup +3,254 ps, hold +27.6 ps at SS
+     - whole sign-off, slack
+   * - max slew and load
+     - 320 ps, 23.04 fF
+     - 229.1 ps, 10.94 fF
+     - 223.5 ps, 11.89 fF
+     - whole sign-off, electrical
+   * - port budgets
+     - 330, 460 and 1,020 ps from the mean arrival
+     - met; tightest model margin 52.4 ps (``rec_tready``)
+     - met; 19.9 ps (``rec_tready``)
+     - whole sign-off (sdc, slack, clocks), views
+   * - port register spread
+     - 5% of the period (46.3 ps)
+     - ``clk`` 11.2 ps, ``axil_clk`` 4.9 ps
+     - ``clk`` 9.2 ps, ``axil_clk`` 4.8 ps
+     - ``make clock-skew``
+   * - clock insertion, mean
+     - 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines
+     - ``clk`` 453.2 and 276.2 ps, ``axil_clk`` 467.6 and 283.8 ps (SS and FF)
+     - ``clk`` 456.3 and 277.1 ps, ``axil_clk`` 462.1 and 279.9 ps
+     - whole sign-off, goals
+   * - clock-path slew
+     - 60 ps at every corner and mode
+     - 47.7 / 41.6 / 38.7 ps at SS / TT / FF, both modes
+     - 48.4 / 39.2 / 36.2 ps, both modes
+     - ``make clock-slew``
+   * - scan-enable tree
+     - 320 ps slew
+     - 138.9 / 99.9 / 82.4 ps at SS / TT / FF
+     - 151.5 / 106.5 / 91.7 ps
+     - ``make scan-enable``
+   * - throughput
+     - 1 pixel per cycle
+     - 1.0 (workload run)
+     - 1.0
+     - whole sign-off, bench
+   * - cells
+     - about 52,000
+     - 55,676 synthesized; 71,637 placed
+     - 55,676; 71,527 placed
+     - whole sign-off, size
+   * - SRAM macros
+     - 21
+     - 21
+     - 21
+     - whole sign-off, macros
+   * - SLVT share
+     - at most 32% of the functional cells
+     - 12.52% (12.33% with the spares)
+     - 14.36% (14.16% with the spares)
+     - ``make vt-share``
+   * - spare cells
+     - about 2% of the cell area, none in the east strip
+     - 1,035 cells with 136 flip-flops in 31 clusters, 136.8 um2 (1.65% of the synthesized cell area)
+     - the same cells at the same places
+     - floorplan check with the spare table
+   * - outline and pins
+     - release 1.1's, frozen
+     - die 209.196 x 738.990 um; LEF pins and size equal release 1.1's
+     - die 187.920 x 738.990 um; the same
+     - floorplan check; ``make views``
+   * - static IR drop
+     - 3% per rail; the block 1.5%
+     - VDD 0.78%, VSS 0.74% (estimate)
+     - VDD 0.84%, VSS 0.58% (estimate)
+     - whole sign-off, ir and goals
+   * - power
+     - 
+     - 61.6 mW, workload run at TT (estimate)
+     - 61.7 mW (estimate)
+     - whole sign-off, power
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - clean on the drawn windows; LVS clean (metal traced)
+     - clean; clean
+     - whole sign-off, drc and lvs
+   * - scan
+     - 16 chains, balanced per domain, one map for both outlines
+     - 8 x 847 and 7 x 846 (``clk``), 1 x 409 (``axil_clk``, chain 7), spares included; 975 shift cycles
+     - the same
+     - floorplan check, ``make scan-shift``
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% and 98.2% (design's bench, release run); 98.7% of branches with every run
+     - the same
+     - release run and whole sign-off, coverage
+   * - mutants
+     - 85% of all, 70% in control
+     - 93.3% and 95.0% (design's bench, release run); 96.7% and 95.0% with every run
+     - the same
+     - release run and whole sign-off, mutants
+
+What the sign-off of release 2.0 does not cover:
+
+- The SRAM macros have typical-only timing views and a power figure from the
+  specification with no activity behind it, so slack through them, the
+  power and the IR drop are estimates.
+- The DRC deck ran on the windows that the sign-off command draws. The kit
+  has no LVS deck, so the GDS's metal and vias were traced to the cells'
+  pins and no device was extracted.
+- The equivalence of the RTL and the routed netlist rests on random
+  simulation for 1,507 (``pqi``) of 40,363 and 1,503 (``pqi_rev2``) of
+  40,348 compare points, and it is proved with ``scan_en`` low and the scan outputs not compared. The chains
+  are checked by the own scan shift simulation.
+- At a release only the design's own bench counts, and three mutants
+  survive it, as in release 1.2. The ``clears`` run of the second bench kills
+  one, and the design review (section Mutant survivors) records why the
+  logic of the other two is kept.
+- The IR drop assumes the chip's M8 straps of the integration notes
+  (section Power).
+- The metal-only trial ran on ``pqi`` alone, with the trial level's frozen,
+  structure, equivalence, RTL and slack checks, not a whole run. Its level
+  and change left main for release 2.1, which also claims revision 3, and
+  are rebuilt from 080703f.
 
 Release 1.2
 -----------
