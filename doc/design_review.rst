@@ -393,3 +393,85 @@ records.
 
 The review found the core size, the east strip of the second outline and
 the area of the spare cells sound.
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1 (the record sequence number, in metal alone on the
+release 2.0 layouts) was reviewed once, with the requirements, the whole
+plan and the design as released. The covers below ran in the working build
+of release 2.1; the release's own runs are in its run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An old revision tie left on its net breaks the revision: either the
+       read mux keeps reading it, or the net has two drivers. A tie taken
+       off every net leaves the netlist, and the frozen check counts a
+       removed cell.
+     - high
+     - The old tie stays placed, its output on a stub net of its own with
+       no load. The floorplan check accepts that and fails a layout whose
+       old tie still reaches the read mux.
+     - The ECO stage writes the stub net (``..._u_tie_stub``), and sign-off's
+       frozen check counts no cell removed in either ECO level. ``make
+       eco-check-floorplan-case`` moves the read mux onto the stub net of a
+       copy of the final DEF, and the check fails it on the revision item
+       ("the old tie ... still reaches u_csr._4853_/A3").
+   * - An 8-bit SEQUENCE hides a loss of 256 records: 64 records fill the
+       FIFO, 256 more are dropped, and the next record follows its
+       predecessor with no gap.
+     - high
+     - Bits 62:56 carry a 7-bit SEQUENCE and bit 63 a LOSS flag that any
+       drop since the previous record sets.
+     - The ``sequence`` run drops exactly 128 records with ``rec_tready``
+       low and sees LOSS on the next record, whose SEQUENCE shows no gap.
+       The bench fails a design that never sees a drop (``make
+       eco-sim-selftest``, case ``drops_unseen``).
+   * - A drop and a beat-1 write in one cycle lose a count: a record
+       accepted at a count of 63 writes beat 1 in the cycle in which a close
+       issued two cycles earlier is dropped.
+     - high
+     - Writes are counted on the beat-1 write and drops on the registered
+       overflow event, which follow from one FIFO count with opposite
+       conditions, and an assertion checks that they never meet.
+     - The assertion ``write_and_drop_apart`` in ``pqi_recout`` holds in
+       every run of the patched bench, and it fails the case
+       ``drop_decided`` of ``make eco-sim-selftest``, which takes the drop
+       where it is decided. The specification (section Record sequence)
+       gives the argument.
+   * - A set compare of records cannot check SEQUENCE: blobs that close
+       after one row leave in an order that the model does not fix, and the
+       dropped records of the overflow runs are unknown.
+     - medium
+     - The set compare masks bits 63:56, and SEQUENCE and LOSS are checked
+       along the stream, with one run that drops at least 128 records.
+     - Every run of the patched bench checks the stream (first record 0
+       without LOSS, previous plus one without LOSS) and, at its end, the
+       next SEQUENCE against RECORDS + FIFO_OVERFLOW modulo 128. The bench
+       fails the released RTL (case ``released``).
+   * - The spare cells near the record FIFO barely hold the change, and at
+       FF the path to the macro's write-data pins leaves about -4 to +8 ps
+       of the macro's 50 ps hold before skew.
+     - medium
+     - Map the patch first and compare its need by master with the free
+       spares within 40 and 70 um, budget a spare hold buffer for each of
+       the eight pins, time the wires to the second and third clusters at
+       SS, and correct the spare table of the next base layers.
+     - ``make eco-supply`` before layout (run record "The record sequence
+       change, mapped before layout"): 66 cells, 20 short within 70 um,
+       flip-flop to pin at FF -19.0 to +16.6 ps, wires 23.0 and 41.4 ps at
+       SS to ``south_4`` and ``south_3``. The specification's section Spare
+       cells gives the correction. See the ECO records for the hold buffers
+       that the layouts took.
+   * - The trial cannot be rebuilt from 5cc7d07, which holds neither its
+       change nor its level nor the engine's metal mode.
+     - low
+     - The trial is rebuilt from 080703f.
+     - The level ``pqi_trial`` and eco/frame_mark/ left main in 2569bfe, and
+       the README and the release history name 080703f for the trial.
