@@ -14,21 +14,21 @@ pqi,setup_slack_ns,0.052584
 pqi,synth_cells,55676
 pqi,timed_endpoints,67847
 pqi,wire_length_um,546381
-pqi_eco,bench_cycles,72494
+pqi_eco,bench_cycles,72510
 pqi_eco,bench_pixels_per_cycle,1
-pqi_eco,cell_area_um2,10551
+pqi_eco,cell_area_um2,10704.1
 pqi_eco,core_area_um2,149503
 pqi_eco,die_area_um2,154594
 pqi_eco,excepted_endpoints,8
 pqi_eco,exceptions,5
-pqi_eco,hold_slack_ns,0.013435
+pqi_eco,hold_slack_ns,0.011103
 pqi_eco,max_delays_ns,0.926
 pqi_eco,period_ns,0.926
-pqi_eco,power_mw,61.0606
-pqi_eco,setup_slack_ns,0.022798
-pqi_eco,synth_cells,56213
-pqi_eco,timed_endpoints,67439
-pqi_eco,wire_length_um,560510
+pqi_eco,power_mw,61.6134
+pqi_eco,setup_slack_ns,0.037099
+pqi_eco,synth_cells,55080
+pqi_eco,timed_endpoints,67863
+pqi_eco,wire_length_um,549775
 pqi_rev2,bench_cycles,72494
 pqi_rev2,bench_pixels_per_cycle,1
 pqi_rev2,cell_area_um2,10672
@@ -44,18 +44,18 @@ pqi_rev2,setup_slack_ns,0.043109
 pqi_rev2,synth_cells,55676
 pqi_rev2,timed_endpoints,67847
 pqi_rev2,wire_length_um,539477
-pqi_rev2_eco,bench_cycles,72494
+pqi_rev2_eco,bench_cycles,72510
 pqi_rev2_eco,bench_pixels_per_cycle,1
-pqi_rev2_eco,cell_area_um2,10622.7
+pqi_rev2_eco,cell_area_um2,10672
 pqi_rev2_eco,core_area_um2,133895
 pqi_rev2_eco,die_area_um2,138871
 pqi_rev2_eco,excepted_endpoints,8
 pqi_rev2_eco,exceptions,5
-pqi_rev2_eco,hold_slack_ns,0.013039
+pqi_rev2_eco,hold_slack_ns,0.012209
 pqi_rev2_eco,max_delays_ns,0.926
 pqi_rev2_eco,period_ns,0.926
-pqi_rev2_eco,power_mw,61.2974
-pqi_rev2_eco,setup_slack_ns,0.05982
-pqi_rev2_eco,synth_cells,56213
-pqi_rev2_eco,timed_endpoints,67439
-pqi_rev2_eco,wire_length_um,559023
+pqi_rev2_eco,power_mw,61.7074
+pqi_rev2_eco,setup_slack_ns,0.042893
+pqi_rev2_eco,synth_cells,55080
+pqi_rev2_eco,timed_endpoints,67863
+pqi_rev2_eco,wire_length_um,542869
