@@ -467,8 +467,11 @@ of release 2.1; the release's own runs are in its run records.
        change, mapped before layout"): 66 cells, 20 short within 70 um,
        flip-flop to pin at FF -19.0 to +16.6 ps, wires 23.0 and 41.4 ps at
        SS to ``south_4`` and ``south_3``. The specification's section Spare
-       cells gives the correction. See the ECO records for the hold buffers
-       that the layouts took.
+       cells gives the correction. Neither layout took a hold buffer: the
+       worst hold through the used spares at FF is +17.7 ps (``pqi``) and
+       +20.8 ps (``pqi_rev2``), both at the write-data pins (records
+       "Release 2.1, the ECO on pqi" and "Release 2.1, the ECO on
+       pqi_rev2").
    * - The trial cannot be rebuilt from 5cc7d07, which holds neither its
        change nor its level nor the engine's metal mode.
      - low

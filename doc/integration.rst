@@ -5,8 +5,9 @@ The chip places twelve copies of the print-defect scoring unit side by side,
 one per 4,096-column camera segment. Each copy is a flat hard block with 21
 SRAM macros inside, in one of two outlines: ``pqi``, and ``pqi_rev2``, whose
 east edge is moved west to 48% starting utilization. This note is the
-hand-off of release 2.0 for both. It lists what the chip gets, what it must
-provide, and the figures behind both.
+hand-off of release 2.0 for both, with the changes that release 2.1 makes
+in metal alone. It lists what the chip gets, what it must provide, and the
+figures behind both.
 
 Release 2.0 is commit 5cc7d07. It lays both outlines out afresh on the
 chip's new base layers. Its figures come from a clean clone of that commit
@@ -19,8 +20,65 @@ the whole run's figures among them). The run records are "Release 2.0,
 pqi" and "Release 2.0, pqi_rev2". Each table names the run that made its
 figures. Setup figures are at SS (0.63 V, 100 C) and hold figures at FF.
 
-Changes for the chip
---------------------
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes the release 2.0 layouts of both outlines in metal alone:
+no cell is added, removed, moved or resized, and the pins, the outlines,
+the chain map and the clock insertion contract stay. Its figures below are
+from the working build (records "Release 2.1, the ECO on pqi" and "Release
+2.1, the ECO on pqi_rev2"); the release runs from a clean checkout have not
+been made yet.
+
+* Each record's beat 1 carries SEQUENCE in bits 62:56 and LOSS in bit 63,
+  which read zero before (interface, section Record stream; specification,
+  section Record sequence). The ID reads 0x5051_4903 (revision 3), so
+  software tells a revision 2 block, whose top byte of beat 1 is zero, by
+  the ID. No port, register address or timing budget changes.
+* The change takes 66 spare cells in each outline, 8 of them flip-flops on
+  ``clk``. The flip-flops keep their places on the clock tree and the scan
+  chains, so the chains keep their lengths and the 975 shift cycles, but
+  the patterns must be generated again for the changed logic.
+* The timing models differ from release 2.0's in three arcs, each through
+  the core reset, whose root now also drives the change's eight reset
+  gates. The table gives them at SS; every other arc moved by
+  0.6 ps or less, and the mean insertion by 0.1 ps. Both outlines' ECO
+  models stay within the insertion contract (``make views-insertion
+  INSERTION_SUFFIX=_record_sequence``: ``clk`` 12.7 ps apart at the minimum
+  at SS, 1.1 ps at the maximum at FF).
+
+.. list-table:: Timing model arcs at SS, release 2.0 against 2.1
+   :header-rows: 1
+
+   * - arc
+     - ``pqi``, 2.0
+     - ``pqi``, 2.1
+     - ``pqi_rev2``, 2.0
+     - ``pqi_rev2``, 2.1
+   * - ``clk`` to ``rec_tvalid``, func
+     - 700.8 ps (margin 132.5)
+     - 753.7 ps (79.6)
+     - 733.3 ps (101.4)
+     - 751.7 ps (83.1)
+   * - ``clk`` to ``ref_ready``, func
+     - 784.7 ps (178.5)
+     - 814.5 ps (148.8)
+     - 855.9 ps (108.8)
+     - 868.6 ps (96.2)
+   * - tightest port margin, func
+     - 52.4 ps (``rec_tready``)
+     - 52.4 ps (``rec_tready``)
+     - 19.9 ps (``rec_tready``)
+     - 20.3 ps (``rec_tready``)
+
+The spare cells left after the change, in the clusters that it touched
+(``scripts/spares_left.py``; flip-flops and gates apart, tie cells not
+counted):
+
+.. include:: spares_left.rst
+
+Changes in release 2.0
+----------------------
 
 Nothing changes in function from release 1.2. The ports, the register map
 with MIN_AREA at 0x01C, the ID 0x5051_4902, the pins, the outlines and the

@@ -590,7 +590,10 @@ move, so a new revision would need new base layers. With the tie cells
 kept, a bit is changed by moving its net in metal to a tie of the other
 level. For example, to reach revision 0x03 a metal change cuts bit 0's net
 from its TIELO cell and connects it to the output of a spare inverter whose
-input is on a tie-low cell, or to the TIEHI cell of bit 1. An RTL change
+input is on a tie-low cell, or to the TIEHI cell of bit 1. The old TIELO
+stays placed with its output on a stub net of its own that nothing reads,
+so it stays in the netlist and the change removes no cell. Release 2.1
+does it this way, with the inverter of a spare cluster. An RTL change
 sets the revision in ``pqi_csr`` (``REVISION``), which the wrapper turns into
 tie cells.
 
