@@ -410,3 +410,43 @@ without macros.
      - n/a
      - 0
      - unchanged
+   * - :doc:`030-record-sequence-mapping`
+     - 3010f3b (first layouts before it)
+     - the record sequence patch mapped onto spares before layout; first
+       ECO layouts missed setup (-148.3 and -333.6 ps), met after the fixes
+     - +0.041 (ECO stage, both outlines)
+     - 0
+     - +0.012 (ECO stage, pqi)
+     - n/a
+     - 0
+     - unchanged
+   * - :doc:`031-release-2.1-eco-pqi`
+     - bcdaecf, working build
+     - ECO of ``pqi`` in metal to GDS; whole run of ``pqi_eco`` SIGNOFF
+       PASS, every own check; views
+     - +0.037
+     - 0
+     - +0.011
+     - n/a
+     - 0
+     - unchanged
+   * - :doc:`032-release-2.1-eco-pqi_rev2`
+     - bcdaecf, working build
+     - ECO of ``pqi_rev2`` in metal to GDS; whole run of ``pqi_rev2_eco``
+       SIGNOFF PASS, every own check; views, insertion comparison
+     - +0.043
+     - 0
+     - +0.012
+     - n/a
+     - 0
+     - unchanged
+   * - :doc:`033-equivalence-in-full`
+     - bcdaecf, working build
+     - sign-off's rtl check at sixteen times the budgets; equivalence of the
+       final netlists and of the change's synthesis with the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
