@@ -326,6 +326,11 @@ RELEASE_ECO_CHECKS = CHECK_DEF=$(RELEASE_ECO_BUILD)/final/$(OUTLINE).def CHECK_D
 
 .PHONY: signoff-eco
 
+# Whole runs take the build folder's sign-off slot, so that the two
+# outlines' `make signoff` may go side by side with one sign-off run at a
+# time (scripts/signoff_slot.sh)
+SIGNOFF_SLOT = build/signoff/slot
+
 signoff-eco: macro-libs
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-sim eco-sim-selftest ECO_NAME=$(RELEASE_ECO) || failed="$$failed eco-sim"; \
@@ -335,8 +340,10 @@ signoff-eco: macro-libs
 	    || failed="$$failed eco-floorplan"; \
 	  if [ $(OUTLINE) = pqi ]; then $(MAKE) --no-print-directory eco-selftest ECO_NAME=$(RELEASE_ECO) \
 	    || failed="$$failed eco-selftest"; fi; \
+	  scripts/signoff_slot.sh acquire $(SIGNOFF_SLOT); \
 	  signoff run signoff/$(RELEASE_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(RELEASE_ECO_LEVEL)-full \
 	    || failed="$$failed signoff"; \
+	  scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	  $(MAKE) --no-print-directory checks $(RELEASE_ECO_CHECKS) || failed="$$failed checks"; \
 	  $(MAKE) --no-print-directory checks-selftest $(RELEASE_ECO_CHECKS) || failed="$$failed checks-selftest"; \
 	else failed="$$failed eco-layout"; fi; \

@@ -142,7 +142,11 @@ Build results go to build/, which is never committed.
 
 In a clean checkout with an empty build folder, one sign-off run at a time,
 `make signoff` of each outline builds the release 2.0 layout and the ECO on
-it, and runs the whole sign-off of both levels with their own checks:
+it, and runs the whole sign-off of both levels with their own checks. Each
+whole run first takes the build folder's sign-off slot
+(scripts/signoff_slot.sh), so the two outlines' `make signoff` may go side
+by side; the release runs are started by hand once the whole runs have
+ended:
 
 ```
 make signoff
