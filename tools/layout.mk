@@ -194,8 +194,10 @@ signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_f
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || failed="$$failed floorplan-final"; \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
+	scripts/signoff_slot.sh acquire $(SIGNOFF_SLOT); \
 	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)-full \
 	  || failed="$$failed signoff"; \
+	scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
