@@ -67,8 +67,8 @@ ci-fourstate: fourstate
 #   $(call stamp,STAMP,INPUT FILES,SETTINGS)
 define stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d ' ' -f 1 > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d ' ' -f 1 > $$new; \
+  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # A functional change is kept as patches to copies of the design's sources
