@@ -26,8 +26,8 @@ sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random
 
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf '%s\n' $(SIM_FILES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # A run passes when the simulator exits cleanly and the last line is BENCH PASS.
 #   $(call sim_runs,FILE LIST,LOG FOLDER,FLAGS,RUNS)
@@ -72,8 +72,8 @@ ECO_SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(ECO_S
 
 $(ECO_SIM_DIR)/files.f: FORCE | eco-name
 	@mkdir -p $(ECO_SIM_DIR)
-	@printf '%s\n' $(ECO_SIM_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; printf '%s\n' $(ECO_SIM_FILES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 eco-sim: eco-sources $(ECO_SIM_DIR)/files.f
 	$(call sim_runs,$(ECO_SIM_DIR)/files.f,$(ECO_SIM_DIR),$(ECO_SIM_FLAGS),$(ECO_RUN))
