@@ -450,3 +450,26 @@ without macros.
      - n/a
      - n/a
      - n/a
+   * - :doc:`034-release-2.1-pqi`
+     - e0ea1a5
+     - ``make signoff`` from a clean checkout: ``pqi`` SIGNOFF PASS (figures
+       of release 2.0), ECO in metal, ``pqi_eco`` SIGNOFF PASS, every own
+       check of both; views; release run of ``pqi_eco``
+     - +0.037
+     - 0
+     - +0.011
+     - n/a
+     - 0
+     - 10,704
+   * - :doc:`035-release-2.1-pqi_rev2`
+     - e0ea1a5
+     - ``make signoff OUTLINE=pqi_rev2`` from a clean checkout: ``pqi_rev2``
+       SIGNOFF PASS (figures of release 2.0), ECO in metal,
+       ``pqi_rev2_eco`` SIGNOFF PASS, every own check of both; views,
+       insertion comparison; release run of ``pqi_rev2_eco``
+     - +0.043
+     - 0
+     - +0.012
+     - n/a
+     - 0
+     - 10,672
