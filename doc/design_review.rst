@@ -400,7 +400,9 @@ Release 2.1 plan
 The plan for release 2.1 (the record sequence number, in metal alone on the
 release 2.0 layouts) was reviewed once, with the requirements, the whole
 plan and the design as released. The covers below ran in the working build
-of release 2.1; the release's own runs are in its run records.
+of release 2.1 and again in the release checkout of e0ea1a5, in ``make
+signoff`` of each outline, with the same results (records "Release 2.1,
+pqi" and "Release 2.1, pqi_rev2").
 
 .. list-table::
    :header-rows: 1

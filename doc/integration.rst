@@ -27,8 +27,10 @@ Release 2.1 changes the release 2.0 layouts of both outlines in metal alone:
 no cell is added, removed, moved or resized, and the pins, the outlines,
 the chain map and the clock insertion contract stay. Its figures below are
 from the working build (records "Release 2.1, the ECO on pqi" and "Release
-2.1, the ECO on pqi_rev2"); the release runs from a clean checkout have not
-been made yet.
+2.1, the ECO on pqi_rev2"), whose ECO layouts are byte for byte those of
+the release checkout of e0ea1a5; the release's whole runs, views and
+release runs there gave the same figures (records "Release 2.1, pqi" and
+"Release 2.1, pqi_rev2").
 
 * Each record's beat 1 carries SEQUENCE in bits 62:56 and LOSS in bit 63,
   which read zero before (interface, section Record stream; specification,

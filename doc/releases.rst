@@ -37,6 +37,12 @@ cover. Figures are at SS, 0.63 V, 100 C unless stated.
        tie cells, spare cells for metal-only changes and input hold for an
        ideal driver
      - "Release 2.0, pqi", "Release 2.0, pqi_rev2"
+   * - 2.1
+     - e0ea1a5
+     - the record sequence number and loss flag (revision 3), as a
+       metal-only ECO on spare cells of release 2.0's layouts; its figures
+       are in the README
+     - "Release 2.1, pqi", "Release 2.1, pqi_rev2"
 
 Release 2.0
 -----------

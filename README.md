@@ -13,7 +13,8 @@ east edge is moved 21.3 um west.
 <img src="doc/images/pqi_2.1_final.png" alt="routed pqi with the record sequence change" height="250">
 
 `pqi` with the record sequence change (`make eco-picture
-ECO_NAME=record_sequence` in the working build of bcdaecf): four columns of
+ECO_NAME=record_sequence` in the working build of bcdaecf, whose ECO DEF is
+byte for byte release 2.1's): four columns of
 line-buffer macros under the north edge, the filters and the register block
 in the centre channel, and the blob extractor and record FIFO in the south
 band. The 66 spare cells that the change took lie in the south band and the
@@ -21,23 +22,27 @@ lower centre channel, too small to show at this scale.
 
 ## Status
 
-**Release 2.1 is not yet released.** It puts the record sequence number
-(eco/record_sequence/, revision 3, ID 0x5051_4903) into the release 2.0
-layouts of both outlines in metal alone, on spare cells, with no cell
-added, removed, moved or resized (specification, section Record sequence).
-The levels `pqi_eco` and `pqi_rev2_eco` hold base layers, pins and outline
-to the release 2.0 layouts that make rebuilds from the same commit. In the
-working build of bcdaecf, whose base layouts are byte for byte those of
-the release 2.0 checkout, the whole recorded run of each ECO level ended in
-SIGNOFF PASS, with frozen counting no cell added, removed, moved or resized,
-and the own checks, their self-tests, the views and their self-tests passed
-(run records "Release 2.1, the ECO on pqi" and "Release 2.1, the ECO on
-pqi_rev2"). The release itself, `make signoff` of both outlines, the views
-and the release runs from one clean checkout, has not run yet, so no figure
-below is a release figure. `git diff 5cc7d07 -- rtl tb tests/cases` is
-empty.
+**Release 2.1 (e0ea1a5) is the signed-off release of both outlines.** It
+puts the record sequence number (eco/record_sequence/, revision 3, ID
+0x5051_4903) into the release 2.0 layouts of both outlines in metal alone,
+on spare cells, with no cell added, removed, moved or resized
+(specification, section Record sequence). The levels `pqi_eco` and
+`pqi_rev2_eco` hold base layers, pins and outline to the release 2.0
+layouts that make rebuilds from the same commit. In a clean checkout of
+e0ea1a5 with an empty build folder, `make signoff` of each outline ended
+with every step passed: the whole runs of `pqi` and `pqi_rev2` (SIGNOFF
+PASS, 28 passed, figures equal to release 2.0's) and of `pqi_eco` and
+`pqi_rev2_eco` (SIGNOFF PASS, 29 passed, frozen counting no cell added,
+removed, moved or resized), with every own check and its self-test; the
+views of both ECO layouts and their self-tests, the insertion comparison
+of both ECO models, and the release runs of `pqi_eco` and `pqi_rev2_eco`
+(SIGNOFF PASS, 30 passed) followed in the same folder (run records
+"Release 2.1, pqi" and "Release 2.1, pqi_rev2"). The base layouts' final
+DEFs are byte for byte the release 2.0 checkout's, and the ECO layouts'
+those of the working build that developed the change. `git diff 5cc7d07
+e0ea1a5 -- rtl tb tests/cases` is empty.
 
-**Release 2.0 (5cc7d07) is the signed-off release of both outlines.** Its
+**Release 2.0 (5cc7d07) is the release before.** Its
 targets, figures and what its sign-off does not cover are in "Print-defect
 scoring unit: release history", section Release 2.0, and it is rebuilt from
 its own commit (below).
@@ -78,10 +83,11 @@ What the sign-off of the release 2.1 layouts does not cover:
 
 ## Targets
 
-Figures of the ECO levels are from the working build of bcdaecf: the whole
-sign-off runs of `pqi_eco` and `pqi_rev2_eco` and the own checks, views
-and ECO reports of the same layouts. Figures are at SS, 0.63 V, 100 C
-unless stated.
+Figures are from the release checkout of e0ea1a5: the whole sign-off runs
+of `pqi_eco` and `pqi_rev2_eco` in `make signoff` of each outline, and the
+own checks, ECO reports, views and `make eco-paths` of the same build (run
+records "Release 2.1, pqi" and "Release 2.1, pqi_rev2"). The release runs
+gave the same figures. Figures are at SS, 0.63 V, 100 C unless stated.
 
 | target | limit | `pqi_eco` | `pqi_rev2_eco` | run |
 | --- | --- | --- | --- | --- |
@@ -140,15 +146,16 @@ Build results go to build/, which is never committed.
 
 ### Building release 2.1
 
-In a clean checkout with an empty build folder, one sign-off run at a time,
-`make signoff` of each outline builds the release 2.0 layout and the ECO on
-it, and runs the whole sign-off of both levels with their own checks. Each
+Release 2.1 is commit e0ea1a5. In a clean checkout of it with an empty
+build folder, one sign-off run at a time, `make signoff` of each outline
+builds the release 2.0 layout and the ECO on it, and runs the whole sign-off of both levels with their own checks. Each
 whole run first takes the build folder's sign-off slot
 (scripts/signoff_slot.sh), so the two outlines' `make signoff` may go side
 by side; the release runs are started by hand once the whole runs have
 ended:
 
 ```
+git clone REPOSITORY pqi-2.1 && cd pqi-2.1 && git checkout e0ea1a5
 make signoff
 make signoff OUTLINE=pqi_rev2
 make views views-selftest VIEWS_BUILD=build/pqi_record_sequence
@@ -157,6 +164,12 @@ make views-insertion INSERTION_SUFFIX=_record_sequence
 signoff run signoff/pqi_eco.toml --release -j 8 --out build/signoff/pqi_eco-release
 signoff run signoff/pqi_rev2_eco.toml --release -j 8 --out build/signoff/pqi_rev2_eco-release
 ```
+
+At e0ea1a5 two makes that start in the same second in one build folder
+can stop on a stamp's temporary file (seen once in the release build, on
+a step built ahead of `make signoff`); start the second outline's `make
+signoff` a few seconds after the first. Later commits give each stamp
+writer a file of its own.
 
 ### Rebuilding release 2.0
 
