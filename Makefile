@@ -15,7 +15,7 @@ signoff:
 
 # The test command. Every step runs, even after an earlier one failed, and
 # the last line counts them.
-CI_STEPS := cases macro-libs function eco-function revision synth place equiv early floorplan fourstate
+CI_STEPS := cases macro-libs function revision synth place equiv early floorplan fourstate
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
 ci:
@@ -39,11 +39,6 @@ ci-macro-libs: macro-libs macro-libs-selftest
 # Sign-off's checks of the sources: bench, coverage and mutants
 ci-function: macro-libs
 	signoff run signoff/pqi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
-
-# The release's change: its patched copies, bench and the bench's self-test
-ci-eco-function: macro-libs
-	$(MAKE) --no-print-directory eco-sources eco-sim-selftest ECO_NAME=$(RELEASE_ECO)
-	signoff run signoff/pqi_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-function
 
 ci-revision: revision-test
 
@@ -315,37 +310,7 @@ eco-supply: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
 	done
 	@cat $(ECO_SUPPLY)
 
-# The release's metal-only ECO on the layout of this outline, then the whole
-# sign-off run of its level and the project's checks on its layout, each
-# step run even after an earlier one failed
-RELEASE_ECO ?= record_sequence
-RELEASE_ECO_BUILD = build/$(OUTLINE)_$(RELEASE_ECO)
-RELEASE_ECO_LEVEL = $(OUTLINE)_eco
-RELEASE_ECO_CHECKS = CHECK_DEF=$(RELEASE_ECO_BUILD)/final/$(OUTLINE).def CHECK_DIR=build/checks/$(RELEASE_ECO_LEVEL) \
-  CHECK_SPEF_DIR=build/signoff/$(RELEASE_ECO_LEVEL)-full/parasitics
-
-.PHONY: signoff-eco
-
 # Whole runs take the build folder's sign-off slot, so that the two
 # outlines' `make signoff` may go side by side with one sign-off run at a
 # time (scripts/signoff_slot.sh)
 SIGNOFF_SLOT = build/signoff/slot
-
-signoff-eco: macro-libs
-	@failed=""; \
-	$(MAKE) --no-print-directory eco-sim eco-sim-selftest ECO_NAME=$(RELEASE_ECO) || failed="$$failed eco-sim"; \
-	$(MAKE) --no-print-directory eco-patch-check eco-supply ECO_NAME=$(RELEASE_ECO) || failed="$$failed eco-patch"; \
-	if $(MAKE) --no-print-directory eco-layout ECO_NAME=$(RELEASE_ECO); then \
-	  $(MAKE) --no-print-directory eco-check-floorplan eco-check-floorplan-case ECO_NAME=$(RELEASE_ECO) \
-	    || failed="$$failed eco-floorplan"; \
-	  if [ $(OUTLINE) = pqi ]; then $(MAKE) --no-print-directory eco-selftest ECO_NAME=$(RELEASE_ECO) \
-	    || failed="$$failed eco-selftest"; fi; \
-	  scripts/signoff_slot.sh acquire $(SIGNOFF_SLOT); \
-	  signoff run signoff/$(RELEASE_ECO_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(RELEASE_ECO_LEVEL)-full \
-	    || failed="$$failed signoff"; \
-	  scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
-	  $(MAKE) --no-print-directory checks $(RELEASE_ECO_CHECKS) || failed="$$failed checks"; \
-	  $(MAKE) --no-print-directory checks-selftest $(RELEASE_ECO_CHECKS) || failed="$$failed checks-selftest"; \
-	else failed="$$failed eco-layout"; fi; \
-	if [ -n "$$failed" ]; then echo "signoff $(RELEASE_ECO_LEVEL): failed:$$failed"; exit 1; fi; \
-	echo "signoff $(RELEASE_ECO_LEVEL): every step passed"

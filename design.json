@@ -80,7 +80,7 @@
       "+test=refalign",
       "+test=shortline",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ CTL_END = 0x00
 CTL_WRITE, CTL_READ, CTL_POLL, CTL_WAITCAM, CTL_MARK, CTL_DELAY = 0x21, 0x22, 0x23, 0x24, 0x25, 0x26
 CTL_RESET, CTL_TREADY, CTL_WAITREC, CTL_WAITRST, CTL_PROBE, CTL_WAITIDLE = 0x27, 0x28, 0x29, 0x2A, 0x2B, 0x2C
 CTL_SIMUL, CTL_FIGURE, CTL_TESTMODE, CTL_COMMAND, CTL_SWEEPEND = 0x2D, 0x2E, 0x2F, 0x30, 0x31
-CTL_CLEARREAD = 0x32
+CTL_CLEARREAD, CTL_SEQUENCE = 0x32, 0x33
 
 # Test-mode steps
 TEST_ENTER, TEST_CORE_PULSE, TEST_AXIL_PULSE, TEST_LEAVE = 0, 1, 2, 3
@@ -247,6 +247,10 @@ class Case:
         """A counter clear with two reads of that counter, the first `read_delay` steps later."""
         self.ctl_ops.append(dict(op=CTL_CLEARREAD, mask=1 << pm.COUNTER_NAMES.index(counter),
                                  addr=pm.counter_address(counter), read_delay=read_delay))
+
+    def sequence_check(self, loss_records):
+        """The next SEQUENCE against RECORDS + FIFO_OVERFLOW, and the records with LOSS since the core reset."""
+        self.ctl_ops.append(dict(op=CTL_SEQUENCE, loss=loss_records))
 
     def poll(self, addr, value, mask, tries=20000):
         self.ctl_ops.append(dict(op=CTL_POLL, addr=addr, value=value, mask=mask, tries=tries))
@@ -515,6 +519,8 @@ class Case:
         if code == CTL_CLEARREAD:
             return pack((code, 120, 8), (op["mask"], 0, 7), (op["addr"], 8, 12),
                         (op["read_delay"], 20, 8))
+        if code == CTL_SEQUENCE:
+            return pack((code, 120, 8), (op["loss"], 0, 16))
         if code == CTL_POLL:
             return pack((code, 120, 8), (op["addr"], 108, 12), (op["value"], 76, 32),
                         (op["mask"], 44, 32), (op["tries"], 28, 16))

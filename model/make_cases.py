@@ -1048,6 +1048,77 @@ def clears():
     return c
 
 
+def sequence():
+    c = Case("sequence")
+    width = 256
+    idle = 300
+    c.label_limit = 128
+    c.commit(blob_settings(width))
+    c.applied()
+    # A clean frame takes the commit
+    c.frame(8, width=width)
+    overflow = pm.counter_address("FIFO_OVERFLOW")
+
+    # 193 blobs close while the stream is stopped. The FIFO keeps 64 records
+    # and the output stage one more, so 128 are dropped, and the next record
+    # written carries the last kept SEQUENCE plus one: only LOSS shows the gap.
+    record_stop(c, width, idle, {2: [span(0, 254, STRONG, step=2)], 6: [span(0, 128, STRONG, step=2)]})
+    c.read(overflow, 128)
+    c.set_tready(TREADY_HIGH)
+    c.cam_waits_for_ctl(hold_ref=False)
+    few_records(c, width, idle)
+    sequence_settled(c, 1)
+
+    # 70 blobs: 5 dropped, so the next record has LOSS and skips 5 numbers
+    record_stop(c, width, idle, {3: [span(0, 138, STRONG, step=2)]})
+    c.read(overflow, 133)
+    c.set_tready(TREADY_HIGH)
+    c.cam_waits_for_ctl(hold_ref=False)
+    few_records(c, width, idle)
+    sequence_settled(c, 2)
+
+    # Again 5 dropped, and then a core reset alone while 65 records wait and
+    # LOSS is pending: the first record after it carries 0 without LOSS
+    record_stop(c, width, idle, {3: [span(0, 138, STRONG, step=2)]})
+    c.read(overflow, 138)
+    c.core_reset()
+    c.set_tready(TREADY_HIGH)
+    c.commit()
+    c.applied()
+    few_records(c, width, idle)
+    sequence_settled(c, 0)
+    c.finish()
+    c.expect_records_min = 12
+    return c
+
+
+def record_stop(c, width, idle, defects):
+    """Blobs that close while rec_tready is low, then a clean frame; their records are optional."""
+    c.ctl_waits_for_cam()
+    c.set_tready(TREADY_LOW)
+    c.cam_waits_for_ctl(hold_ref=False)
+    c.frame(12, width=width, idle=idle, defects=defects)
+    c.optional_fseq.add(c.frame_seq)
+    c.frame(6, width=width, idle=idle)
+    c.ctl_waits_for_cam()
+
+
+def few_records(c, width, idle):
+    c.frame(10, width=width, idle=idle, defects={2: [span(20 * k, 20 * k + 2) for k in range(4)]})
+
+
+def sequence_settled(c, loss_records):
+    """The camera waits until the stream has drained, then the sequence check."""
+    c.ctl_waits_for_cam()
+    c.ctl_marker += 1
+    c.cam_ops.append(("wait", c.ctl_marker))
+    c.cam_events.append(pm.Unknown())
+    c.ctl_ops.append(dict(op=CTL_WAITIDLE, cycles=600))
+    c.read(pm.counter_address("RECORDS"), mode=READ_RECEIVED)
+    c.sequence_check(loss_records)
+    c.ctl_ops.append(dict(op=CTL_MARK, marker=c.ctl_marker))
+
+
 def random_case(seed):
     rng = rng_for("random", seed)
     c = Case(f"random_{seed}", seed=seed)
@@ -1134,6 +1205,7 @@ RUNS = {
     "rowcount": rowcount,
     "area": area,
     "clears": clears,
+    "sequence": sequence,
     "random_1": lambda: random_case(1),
     "random_2": lambda: random_case(2),
 }

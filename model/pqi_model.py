@@ -36,7 +36,7 @@ REG_MIN_AREA = 0x01C
 REG_KERNEL = 0x040
 REG_COUNTERS = 0x100
 REG_COUNTER_CLEAR = 0x180
-ID_VALUE = 0x50514902
+ID_VALUE = 0x50514904
 
 COUNTER_NAMES = ("REF_MISSING", "LINE_LENGTH", "RUN_OVERFLOW",
                  "BLOB_OVERFLOW", "FIFO_OVERFLOW", "RECORDS", "FRAMES")
@@ -206,6 +206,9 @@ def find_runs(weak):
     return list(zip(starts.tolist(), ends.tolist()))
 
 
+# Beat 1 bits 63:56 (SEQUENCE, LOSS) stay 0 here: they follow the order in
+# which records are written, which the model leaves open, and the testbench
+# checks them along the stream
 def record_word(frame, col_min, col_max, row_first, row_last, score, area):
     beat0 = (col_min & 0xFFF) | (col_max & 0xFFF) << 12 | (row_first & 0xFFFF) << 24 \
         | (row_last & 0xFFFF) << 40 | (frame & 0xFF) << 56

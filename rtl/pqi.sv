@@ -288,17 +288,18 @@ module pqi
   logic rec_tvalid_q;
 
   pqi_recout u_recout (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .push_valid   (push_valid),
-    .push_ready   (push_ready),
-    .fifo_full    (fifo_full),
-    .push_record  (push_record),
-    .rec_tvalid_q (rec_tvalid_q),
-    .rec_tready   (rec_tready),
-    .rec_tdata    (rec_tdata),
-    .rec_tlast    (rec_tlast),
-    .ev_record    (events[EV_RECORDS])
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .push_valid       (push_valid),
+    .push_ready       (push_ready),
+    .fifo_full        (fifo_full),
+    .push_record      (push_record),
+    .ev_fifo_overflow (events[EV_FIFO_OVERFLOW]),
+    .rec_tvalid_q     (rec_tvalid_q),
+    .rec_tready       (rec_tready),
+    .rec_tdata        (rec_tdata),
+    .rec_tlast        (rec_tlast),
+    .ev_record        (events[EV_RECORDS])
   );
 
   assign rec_tvalid = rec_tvalid_q & rst_core_n;

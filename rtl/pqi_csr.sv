@@ -64,7 +64,7 @@ module pqi_csr
   // The ID's upper three bytes; the low byte is the revision, from kept
   // tie cells (pqi_revision)
   localparam logic [23:0] ID_BASE = 24'h5051_49;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h04;
 
   // Reset values of the settings
   localparam logic [WIDTH_W-1:0] ACTIVE_WIDTH_RESET = WIDTH_W'(4096);

@@ -2,7 +2,10 @@
 // two words. A four-cycle frame writes one record (beat 0 from the push
 // register at once, beat 1 from a holding register in the next cycle) and
 // reads one record into a two-beat buffer, from which the pin registers load
-// whenever rec_tready (or an empty pin register) allows.
+// whenever rec_tready (or an empty pin register) allows. Beat 1 takes the
+// sequence number and the loss flag on its way into the macro: we count every
+// beat-1 write and every drop of a full FIFO, and a drop sets the flag until
+// the next write.
 module pqi_recout (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,6 +13,7 @@ module pqi_recout (
   output logic         push_ready,
   output logic         fifo_full,
   input  logic [127:0] push_record,
+  input  logic         ev_fifo_overflow,
   output logic         rec_tvalid_q,
   input  logic         rec_tready,
   output logic [63:0]  rec_tdata,
@@ -87,6 +91,20 @@ module pqi_recout (
     end
   end
 
+  // Sequence and loss
+  logic [6:0]           sequence_q;
+  logic                 loss_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sequence_q <= '0;
+      loss_q <= 1'b0;
+    end else if (write_high_q || ev_fifo_overflow) begin
+      sequence_q <= sequence_q + 1'b1;
+      loss_q <= ev_fifo_overflow;
+    end
+  end
+
   // Macro port
   logic                 mem_read;
   logic                 mem_write;
@@ -96,7 +114,7 @@ module pqi_recout (
   assign mem_read = read_start | read_done;
   assign mem_write = accept | write_high_q;
   assign mem_addr = mem_write ? {write_ptr_q, write_high_q} : {read_ptr_q, read_done};
-  assign mem_data = write_high_q ? high_word_q : push_record[63:0];
+  assign mem_data = write_high_q ? {loss_q, sequence_q, high_word_q[55:0]} : push_record[63:0];
 
   pqi_sram_128x64 u_fifo (
     .clk        (clk),
@@ -159,5 +177,10 @@ module pqi_recout (
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !accept || count_q < (POINTER_W+1)'(RECORDS));
+
+  // A write and a drop in one cycle would count once. They cannot meet, since
+  // both follow from one FIFO count two cycles earlier, a drop needing it full.
+  write_and_drop_apart:
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_high_q && ev_fifo_overflow));
 
 endmodule

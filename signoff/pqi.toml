@@ -79,14 +79,15 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both resp
 registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
 reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"
 
-# Runs past the twelve of the design's bench: saturation and command pulses.
+# Runs past the twelve of the design's bench: saturation, command pulses,
+# and the second random seed, whose place the sequence run takes.
 # The area run needs a preload that reaches inside the design, so it stays
 # in the simulator's run list only.
 [[extra_bench]]
 top = "pqi_tb"
 files = ["tb/axil_checker.sv", "tb/axis_checker.sv", "tb/ref_checker.sv", "tb/pqi_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears"]
+plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears", "+test=random +seed=2"]
 
 # Mean clock insertion at the registers, behind the ports' BUFx2 drivers:
 # one figure a corner for both clocks and both outlines, 460 ps at SS and

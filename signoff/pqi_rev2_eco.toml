@@ -1,129 +1,0 @@
-# Release 2.1: the record sequence number as a metal-only ECO on the
-# release 2.0 layout of pqi_rev2. The design is the patched copy under
-# build/eco/record_sequence/src, and [frozen] holds the ECO to the start DEF that
-# the ECO stage keeps aside.
-include = ["signoff/pqi_rev2.limits.toml", "signoff/pqi_rev2.power.toml"]
-design = "eco/record_sequence/design.json"
-
-# Synthesis of the changed copies builds the filters' multipliers in
-# another form than the start's synthesis did, and the equivalence check
-# of the ECO's netlist against it needs four times the usual budgets (run
-# record "The frame mark, a metal-only trial"). The RTL comparison, as on
-# the base levels, leaves fewer registers to random cycles at sixteen times
-# (run record "Equivalence proved in full").
-patience = 16
-
-# axil_clk is clk divided by two, with its edges on clk's
-related_clocks = [["clk", "axil_clk"]]
-
-[files]
-synth = "build/eco/record_sequence/synth/pqi.v"
-def = "build/pqi_rev2_record_sequence/final/pqi_rev2.def"
-gds = "build/pqi_rev2_record_sequence/final/pqi_rev2.gds"
-
-# A change in metal alone: the base layers, pins and outline of the release
-# 2.0 layout that make builds from the same commit
-[frozen]
-start = "build/pqi_rev2_record_sequence/start/pqi_rev2.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "the change takes spare cells in their places and reconnects them in metal, and the revision bit moves to a spare inverter while the old tie stays placed on a net of its own"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/pqi_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pqi_shift.sdc"]
-
-# Macros: the kit's views, with our own simulation models. Their Liberty
-# (the kit's typical view) is built without internal power and leakage by
-# make macro-libs, since power.macro_mw gives their power.
-[[macro]]
-name = "fakeram7_2048x39"
-lib = "build/macros/fakeram7_2048x39.lib"
-model = ["build/eco/record_sequence/src/tb/macros/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-lib = "build/macros/fakeram7_256x32.lib"
-model = ["build/eco/record_sequence/src/tb/macros/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-lib = "build/macros/fakeram7_128x64.lib"
-model = ["build/eco/record_sequence/src/tb/macros/fakeram7_128x64.sv"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched during placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer"
-
-# AXI4-Lite bits that the register map does not use
-[[allow]]
-what = "unread_input"
-names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
-reason = "registers are 32-bit words and address bits 1:0 are ignored (Print-defect scoring unit: interface, section AXI4-Lite slave)"
-
-[[allow]]
-what = "unread_input"
-names = ["axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
-reason = "no writable register has bits above 23 (WEIGHTS is the widest), so the top byte and its strobe are never stored (Print-defect scoring unit: interface, section Register map)"
-
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp[0]", "axil_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both responses is always 0 (Print-defect scoring unit: interface, section AXI4-Lite slave)"
-
-# Tap masks
-[[retimed]]
-registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
-reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"
-
-# Runs past the twelve of the design's bench: saturation, command pulses,
-# and the second random seed, whose place the change's sequence run takes.
-# The area run needs a preload that reaches inside the design, so it stays
-# in the simulator's run list only.
-[[extra_bench]]
-top = "pqi_tb"
-files = [
-  "build/eco/record_sequence/src/tb/axil_checker.sv",
-  "build/eco/record_sequence/src/tb/axis_checker.sv",
-  "build/eco/record_sequence/src/tb/ref_checker.sv",
-  "build/eco/record_sequence/src/tb/pqi_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears", "+test=random +seed=2"]
-
-# Mean clock insertion at the registers, behind the ports' BUFx2 drivers:
-# one figure a corner for both clocks and both outlines, 460 ps at SS and
-# 275 ps at FF, within 15 ps (integration notes, section Clocks)
-[[goal]]
-figure = "clock_arrival_clk_func_SS_ns"
-min = 0.445
-max = 0.475
-
-[[goal]]
-figure = "clock_arrival_axil_clk_func_SS_ns"
-min = 0.445
-max = 0.475
-
-[[goal]]
-figure = "clock_arrival_clk_func_FF_ns"
-min = 0.260
-max = 0.290
-
-[[goal]]
-figure = "clock_arrival_axil_clk_func_FF_ns"
-min = 0.260
-max = 0.290
