@@ -183,7 +183,6 @@ check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 
 # The whole sign-off run, recorded in runs/signoff.csv, beside the project's
 # own checks, which then time the layout on the run's extracted parasitics.
-# The release's ECO follows on the layout just built (signoff-eco).
 # Every step runs even after one has failed, and the target fails if any
 # did. The run takes over 20 minutes and up to 36 GB, so only one goes at a
 # time.
@@ -200,7 +199,6 @@ signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_f
 	scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
-	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(OUTLINE): every step passed"
 

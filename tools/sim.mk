@@ -16,8 +16,8 @@ SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/
 # Runs as the sign-off bench lists them, then the area run, which needs the
 # preload module and is left out of the sign-off bench; random_N stands for
 # +test=random +seed=N
-SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 random_2 \
-  scoresum rowcount clears area
+SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 sequence \
+  scoresum rowcount clears random_2 area
 RUN ?= $(SIM_RUNS)
 FOURSTATE_RUN ?= gaps
 sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=0.926
