@@ -85,6 +85,12 @@ eco-name:
 	@test -d eco/$(ECO_NAME) || { echo "eco: no change folder eco/$(ECO_NAME)"; exit 1; }
 	@case "$(ECO_MODE)" in all|metal) ;; *) echo "eco: ECO_MODE is $(ECO_MODE), not all or metal"; exit 1;; esac
 
+# Levels. Both nine-tap outlines are laid out from one netlist of pqi; the
+# derivative pqi7 is built from the same RTL at seven taps.
+OUTLINE ?= pqi
+DESIGN_TOP = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
+RTL_DEFINES = $(if $(filter pqi7,$(OUTLINE)),PQI_KERNEL_TAPS=7 PQI_TOP=pqi7)
+
 include $(sort $(wildcard tools/*.mk))
 
 # SRAM Liberty for sign-off, with internal power and leakage removed. The

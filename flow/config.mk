@@ -1,15 +1,15 @@
-# pqi, flat block in ASAP7
+# pqi and pqi7, flat blocks in ASAP7
 
-export DESIGN_NAME     = pqi
 export PLATFORM        = asap7
 export OUTLINE        ?= pqi
+export DESIGN_NAME     = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
 export DESIGN_NICKNAME = $(OUTLINE)
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/pqi/synth/pqi.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
 export SDC_FILE             = $(PROJECT_DIR)/constraints/pqi_layout_func.sdc
 
 # Slow corner, LVT first with SLVT beside it. RVT stays loaded for the
