@@ -1,7 +1,13 @@
 #!/usr/bin/env bash
-# Equivalence of a pqi netlist with the RTL, by eqcheck
-#   NETLIST=.. STAGES=.. LIBRARIES=.. BUDGET=.. tools/equiv.sh OUT_DIR RTL..
+# Equivalence of a pqi or pqi7 netlist with the RTL, by eqcheck
+#   NETLIST=.. STAGES=.. LIBRARIES=.. BUDGET=.. [TOP=.. DEFINES='N=V ..'] tools/equiv.sh OUT_DIR RTL..
 set -euo pipefail
+
+top=${TOP:-pqi}
+define_args=()
+for define in ${DEFINES:-}; do
+  define_args+=("+define+$define")
+done
 
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # it runs in the resolved folder with everything one level below.
@@ -21,12 +27,12 @@ done
 remove_args=()
 if grep -q 'SDF[HL]x' "$NETLIST"; then
   remove_args=(--remove-port scan_out)
-  python3 - "$NETLIST" "$out/net/pqi.v" <<'END'
+  python3 - "$NETLIST" "$out/net/$top.v" "$top" <<'END'
 import re
 import sys
 
 text = open(sys.argv[1]).read()
-start = re.search(r"^module pqi\s*\(", text, re.M).end()
+start = re.search(r"^module " + sys.argv[3] + r"\s*\(", text, re.M).end()
 end = text.index(");", start)
 ports = [port.strip() for port in text[start:end].split(",")]
 text = text[:start] + ", ".join(port for port in ports if port != "scan_out") + text[end:]
@@ -34,19 +40,19 @@ text = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_o
 open(sys.argv[2], "w").write(text)
 END
 else
-  cp "$NETLIST" "$out/net/pqi.v"
+  cp "$NETLIST" "$out/net/$top.v"
 fi
 
-"${GATESYN:-gatesyn}" ref --top pqi "${lib_args[@]}" "${remove_args[@]}" \
-  --findings "$out/ref/findings.txt" -o "$out/ref/pqi_ref.v" "$@" > "$out/ref.log" 2>&1
+"${GATESYN:-gatesyn}" ref --top "$top" "${lib_args[@]}" "${remove_args[@]}" \
+  --findings "$out/ref/findings.txt" -o "$out/ref/${top}_ref.v" "${define_args[@]}" "$@" > "$out/ref.log" 2>&1
 
 cp -r "$STAGES" "$out/stages"
 
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s#@LIBERTY@#${liberty%, }#" -e "s#@BUDGET@#$BUDGET#" tools/eqcheck.job > "$out/job.yaml"
+sed -e "s#@LIBERTY@#${liberty%, }#" -e "s#@BUDGET@#$BUDGET#" -e "s#@TOP@#$top#g" tools/eqcheck.job > "$out/job.yaml"
 
 # Tap and filler cells of a placed netlist have no function
-if grep -q -E '^ *(TAPCELL|FILLER|DECAP)' "$out/net/pqi.v"; then
+if grep -q -E '^ *(TAPCELL|FILLER|DECAP)' "$out/net/$top.v"; then
   echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']" >> "$out/job.yaml"
 fi
 

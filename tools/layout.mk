@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 OUTLINE ?= pqi
 
 LAYOUT_BUILD ?= build/$(OUTLINE)
-LAYOUT_NETLIST ?= build/pqi/synth/pqi.v
+LAYOUT_NETLIST ?= build/$(DESIGN_TOP)/synth/$(DESIGN_TOP).v
 LAYOUT_WORK = $(abspath $(LAYOUT_BUILD))/orfs
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(OUTLINE)/base
 CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl

@@ -1,6 +1,16 @@
-# gatesyn script for pqi: gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
+# gatesyn script for pqi and pqi7: [SYNTH_TOP=T SYNTH_DEFINES='N=V ..'] gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
 lassign $argv out_dir sdc_file
 set sources [lrange $argv 2 end]
+set top pqi
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
 file mkdir $out_dir
 
 set_thread_count 8
@@ -57,7 +67,7 @@ set_design_rules -same_polarity
 set units {pqi_input pqi_linebuf pqi_vfilter pqi_hfilter pqi_score pqi_blob pqi_recout pqi_csr}
 set_keep_hierarchy $units
 
-read_rtl -top pqi {*}$sources
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Every clock gate of the RTL stays, also one whose enable is constant (the
@@ -107,7 +117,7 @@ puts $report [format "SLVT %d of %d cells (%.1f%%)" $slvt $total [expr {100.0 * 
 close $report
 
 # Netlist, flat, with the unit path in front of every cell name
-write_netlist -flat -paths $out_dir/pqi.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # The constraints as one file, with every sourced part written in place
 proc expand_sdc {path} {
@@ -125,6 +135,6 @@ proc expand_sdc {path} {
     return $text
 }
 
-set channel [open $out_dir/pqi.sdc w]
+set channel [open $out_dir/$top.sdc w]
 puts -nonewline $channel [expand_sdc $sdc_file]
 close $channel
