@@ -90,6 +90,11 @@ eco-name:
 OUTLINE ?= pqi
 DESIGN_TOP = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
 RTL_DEFINES = $(if $(filter pqi7,$(OUTLINE)),PQI_KERNEL_TAPS=7 PQI_TOP=pqi7)
+# The derivative has its own outline, pin table and spare table; the second
+# nine-tap outline takes the base outline's
+BASE_OUTLINE = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
+PIN_TABLE_FILE = flow/$(if $(filter pqi7,$(OUTLINE)),pins_pqi7.csv,pins.csv)
+SPARE_TABLE_FILE = flow/$(if $(filter pqi7,$(OUTLINE)),spares_pqi7.csv,spares.csv)
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -262,14 +267,14 @@ ECO_BAD_USED = $(ECO_BUILD)/floorplan/spares_used_short.csv
 
 eco-check-floorplan: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
-	  --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_USED)
+	  --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_USED)
 
 eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	@mkdir -p $(dir $(ECO_BAD_USED))
 	@sed 2d $(ECO_USED) > $(ECO_BAD_USED)
 	@spare=$$(sed -n '2s/,.*//p' $(ECO_USED)); cluster=$$(sed -n '2p' $(ECO_USED) | cut -d, -f2); \
 	if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
-	    --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_BAD_USED) \
+	    --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_BAD_USED) \
 	    > $(ECO_BUILD)/floorplan/spares_used_short.log 2>&1; then \
 	  echo "floorplan check passed a list of used spares without $$spare"; exit 1; \
 	fi; \
@@ -280,7 +285,7 @@ eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	echo "floorplan check rejects the list of used spares without $$spare:"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log | cut -c1-200
 	@python3 scripts/eco_revision_case.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out $(ECO_BUILD)/floorplan/old_tie.def
 	@if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/floorplan/old_tie.def --config flow/config.mk \
-	    --outline $(OUTLINE) --pins flow/pins.csv --tree --used-spares $(ECO_USED) \
+	    --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_USED) \
 	    > $(ECO_BUILD)/floorplan/old_tie.log 2>&1; then \
 	  echo "floorplan check passed a layout whose old revision tie reaches the read mux"; exit 1; \
 	fi; \
@@ -304,7 +309,7 @@ ECO_SUPPLY = $(ECO_BUILD)/patch/supply.txt
 .PHONY: eco-supply
 
 eco-supply: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
-	python3 scripts/eco_supply.py --edits $(ECO_EDITS) --def build/$(OUTLINE)/final/$(OUTLINE).def --spares flow/spares.csv \
+	python3 scripts/eco_supply.py --edits $(ECO_EDITS) --def build/$(OUTLINE)/final/$(OUTLINE).def --spares $(SPARE_TABLE_FILE) \
 	  --macro $(ECO_SUPPLY_MACRO) --pins '$(ECO_SUPPLY_PINS)' --hold-buffers $(ECO_SUPPLY_HOLD_BUFFERS) > $(ECO_SUPPLY)
 	@for corner in SS FF; do \
 	  log=$(ECO_BUILD)/patch/supply_timing_$$corner.log; \

@@ -8,6 +8,11 @@ export DESIGN_NICKNAME = $(OUTLINE)
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
+# Pin table and spare table of the level. The derivative has its own,
+# the second nine-tap outline the base outline's.
+export PIN_TABLE   = $(FLOW_DIR)/$(if $(filter pqi7,$(OUTLINE)),pins_pqi7.csv,pins.csv)
+export SPARE_TABLE = $(FLOW_DIR)/$(if $(filter pqi7,$(OUTLINE)),spares_pqi7.csv,spares.csv)
+
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(DESIGN_NAME)/synth/$(DESIGN_NAME).v
 export SDC_FILE             = $(PROJECT_DIR)/constraints/pqi_layout_func.sdc

@@ -239,13 +239,29 @@ set x [expr {$x - $fifo_gap - $table_width}]
 place [lindex $feature_table 1] $x $y [facing $table_master west]
 set x [expr {$x - $table_gap - $table_width}]
 place [lindex $feature_table 0] $x $y [facing $table_master east]
-set y [on_tracks $list_master $core_ly up]
-set x [expr {$x - $back_gap - $list_width}]
-place [lindex $run_lists 1] $x $y [facing $list_master west]
-set x [expr {$x - $list_gap - $list_width}]
-place [lindex $run_lists 0] $x $y [facing $list_master east]
-set west_room [expr {$x - $core_lx}]
-puts [format "macros: %.3f um free west of the run lists" $west_room]
+# The run lists follow in the same row where it has room for them and for
+# logic west of them. Otherwise they stand over the feature-table halves,
+# pins facing each other across the table gap, one strap period above them
+# so that wires can pass between the tiers.
+set tier_gap 5.4
+set table_x $x
+set row_x [expr {$x - $back_gap - $list_width - $list_gap - $list_width}]
+if {$row_x - $core_lx >= $back_gap} {
+  set y [on_tracks $list_master $core_ly up]
+  set x [expr {$x - $back_gap - $list_width}]
+  place [lindex $run_lists 1] $x $y [facing $list_master west]
+  set x [expr {$x - $list_gap - $list_width}]
+  place [lindex $run_lists 0] $x $y [facing $list_master east]
+  set west_room [expr {$x - $core_lx}]
+  puts [format "macros: %.3f um free west of the run lists" $west_room]
+} else {
+  set y [on_tracks $list_master [expr {$y + $table_height + $tier_gap}] up]
+  place [lindex $run_lists 0] [expr {$table_x + $table_width - $list_width}] $y [facing $list_master east]
+  place [lindex $run_lists 1] [expr {$table_x + $table_width + $table_gap}] $y [facing $list_master west]
+  set west_room [expr {$table_x - $core_lx}]
+  puts [format "macros: run lists over the feature table, %.3f um free west of it (one row would leave %.3f um)" \
+    $west_room [expr {$row_x - $core_lx}]]
+}
 if {$west_room < $back_gap} {
   error "macros: the south band is too narrow"
 }

@@ -1,6 +1,6 @@
 # Pin placement from the pin table of the base placement
 
-set ::pin_table_file [file join [file dirname [file normalize [info script]]] pins.csv]
+set ::pin_table_file $::env(PIN_TABLE)
 
 proc pin_table_rows {label} {
   set channel [open $::pin_table_file]
