@@ -48,7 +48,7 @@ ECO_COMMON = flow/config.mk flow/eco/config.mk flow/eco/places.tcl flow/eco/nets
 
 # In metal mode the edit step takes spares and nothing is placed, the hold
 # repair takes spare buffers, and no fill step follows
-ECO_SPARES ?= flow/spares.csv
+ECO_SPARES ?= $(SPARE_TABLE_FILE)
 ifeq ($(ECO_MODE),metal)
 ECO_EDIT_SCRIPT = spares.tcl
 ECO_EDIT_INPUTS = flow/eco/spares.tcl flow/eco/spare_cells.tcl $(ECO_SPARES)

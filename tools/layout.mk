@@ -12,7 +12,7 @@ LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/$(OUTLINE)/base
 CTS_INPUTS = flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 ROUTE_INPUTS = flow/global_route.tcl
 FINAL_INPUTS = flow/final_picture.tcl flow/congestion_picture.tcl
-LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk flow/spares.csv \
+LAYOUT_INPUTS = $(LAYOUT_NETLIST) flow/config.mk $(SPARE_TABLE_FILE) \
   $(filter-out $(CTS_INPUTS) $(ROUTE_INPUTS) $(FINAL_INPUTS),$(wildcard flow/*.tcl)) \
   $(wildcard constraints/*.sdc) tools/layout.mk
 
@@ -60,7 +60,7 @@ $(LAYOUT_BUILD)/floorplan/inputs.sha256: FORCE | $(LAYOUT_NETLIST)
 # place.
 # Both outlines place their pins from the pin table of the base placement
 $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha256 \
-  flow/pins.csv
+  $(PIN_TABLE_FILE)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -73,12 +73,12 @@ $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/inputs.sha25
 
 # The spare table comes from a floorplan of the base outline of its own, in
 # which flow/spares.tcl writes the table in place of reading it back
-SPARE_TABLE_BUILD = build/spare-table
+SPARE_TABLE_BUILD = build/spare-table$(if $(filter pqi7,$(BASE_OUTLINE)),-pqi7)
 
 spare-table:
 	rm -rf $(SPARE_TABLE_BUILD)
-	$(MAKE) --no-print-directory OUTLINE=pqi LAYOUT_BUILD=$(SPARE_TABLE_BUILD) SPARE_TABLE_OUT=$(abspath flow/spares.csv) \
-	  $(SPARE_TABLE_BUILD)/floorplan/pqi.def
+	$(MAKE) --no-print-directory OUTLINE=$(BASE_OUTLINE) LAYOUT_BUILD=$(SPARE_TABLE_BUILD) \
+	  SPARE_TABLE_OUT=$(abspath $(SPARE_TABLE_FILE)) $(SPARE_TABLE_BUILD)/floorplan/$(BASE_OUTLINE).def
 
 $(LAYOUT_BUILD)/place/$(OUTLINE).def: $(LAYOUT_BUILD)/floorplan/$(OUTLINE).def
 	mkdir -p $(@D)
@@ -208,7 +208,7 @@ FLOORPLAN_STAGE ?= place
 
 check-floorplan: $(LAYOUT_BUILD)/$(FLOORPLAN_STAGE)/$(OUTLINE).def
 	python3 scripts/check_floorplan.py --def $< --config flow/config.mk --outline $(OUTLINE) --netlist $(LAYOUT_NETLIST) \
-	  --pins flow/pins.csv --spares flow/spares.csv $(if $(filter floorplan place,$(FLOORPLAN_STAGE)),,--tree)
+	  --pins $(PIN_TABLE_FILE) --spares $(SPARE_TABLE_FILE) $(if $(filter floorplan place,$(FLOORPLAN_STAGE)),,--tree)
 
 # The check must reject floorplans that break its rules, each case on at
 # least the items that its .fail file lists. A run that stops before its
