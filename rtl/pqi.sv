@@ -1,5 +1,11 @@
-// Print-defect scoring unit, one 4,096-column camera segment
-module pqi
+// Print-defect scoring unit, one 4,096-column camera segment. The module
+// takes its name from the level (PQI_TOP), since pqi7 is this RTL at seven
+// taps.
+`ifndef PQI_TOP
+`define PQI_TOP pqi
+`endif
+
+module `PQI_TOP
   import pqi_pkg::*;
 (
   input  logic        clk,

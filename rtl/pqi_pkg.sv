@@ -1,7 +1,12 @@
+// The kernel length is set per level (pqi7 builds with PQI_KERNEL_TAPS=7)
+`ifndef PQI_KERNEL_TAPS
+`define PQI_KERNEL_TAPS 9
+`endif
+
 package pqi_pkg;
 
   // Sizing
-  parameter int KERNEL_TAPS = 9;
+  parameter int KERNEL_TAPS = `PQI_KERNEL_TAPS;
   parameter int KERNEL_HALF = KERNEL_TAPS / 2;
   parameter int KERNEL_COEFS = KERNEL_HALF + 1;
   parameter int STORED_ROWS = KERNEL_TAPS - 1;
