@@ -6,6 +6,7 @@ must not run ahead of the control thread is a marker pair, so the model can
 place commits and resets exactly in the camera stream.
 """
 
+import dataclasses
 import random
 
 import pqi_model as pm
@@ -59,20 +60,23 @@ def span(col0, col1=None, delta=(600, 600, 600), step=1, absolute=False):
 WEAK = (260, 260, 260)
 STRONG = (600, 600, 600)
 
-IDENTITY = ((1024, 0, 0, 0, 0),) * 3
+# Nine-tap kernels; a seven-tap case takes c0 to c3 of each channel
+IDENTITY = pm.identity_kernel(9)
 SMOOTH = ((300, 220, 90, 20, -10), (260, 200, 110, 40, 10), (240, 190, 120, 50, 20))
 
 
 class Case:
-    def __init__(self, name, seed=1):
+    def __init__(self, name, seed=1, taps=9):
         self.name = name
+        self.taps = taps
+        self.half = taps // 2
         self.ref_seed = pm.mix32(sum(ord(c) * 131 ** i for i, c in enumerate(name)) ^ seed)
         self.cam_ops = []
         self.cam_events = []
         self.ref_ops = []
         self.ctl_ops = []
         self.defects = []
-        self.staging = pm.staging_reset_values()
+        self.staging = pm.staging_reset_values(taps)
         self.commit_state = None
         self.line_id = 0
         self.frame_seq = 0
@@ -261,10 +265,18 @@ class Case:
     def set_tready(self, mode, param=0):
         self.ctl_ops.append(dict(op=CTL_TREADY, mode=mode, param=param))
 
+    def fit(self, settings):
+        """The settings with the kernel cut to this case's length."""
+        return dataclasses.replace(settings, kernel=pm.fit_kernel(settings.kernel, self.taps))
+
+    def staged(self):
+        """The settings that the staging registers hold now."""
+        return Settings.from_registers(self.staging, self.taps)
+
     def program(self, settings):
         if self.commit_state is not None:
             raise RuntimeError("staging registers written while a commit is in flight")
-        for addr, value in settings.registers():
+        for addr, value in self.fit(settings).registers():
             if self.staging[addr] != value:
                 self.write(addr, value)
 
@@ -273,7 +285,7 @@ class Case:
         if settings is not None:
             self.program(settings)
         self.write(pm.REG_CTRL, 1, amb=amb)
-        committed = Settings.from_registers(self.staging)
+        committed = self.staged()
         self.commit_state = "pending"
         if wait:
             self.cam_waits_for_ctl(lead=lead, hold_ref=hold_ref)
@@ -306,24 +318,26 @@ class Case:
         self.ctl_ops.append(dict(op=CTL_RESET, core_len=0, axil_len=length, core_delay=0,
                                  axil_delay=0))
         self.ctl_ops.append(dict(op=CTL_WAITRST))
-        self.staging = pm.staging_reset_values()
+        self.staging = pm.staging_reset_values(self.taps)
 
     def arm_reset(self, core_len=0, axil_len=0, core_delay=0, axil_delay=0):
         self.ctl_ops.append(dict(op=CTL_RESET, core_len=core_len, axil_len=axil_len,
                                  core_delay=core_delay, axil_delay=axil_delay))
         if axil_len:
-            self.staging = pm.staging_reset_values()
+            self.staging = pm.staging_reset_values(self.taps)
 
     def wait_resets(self):
         self.ctl_ops.append(dict(op=CTL_WAITRST))
 
     def read_all_registers(self, core_fresh=True):
-        """Reads every register: ID, commands, status, staging and counters."""
-        self.read(pm.REG_ID, pm.ID_VALUE)
+        """Reads every register: ID, commands, status, staging, absent coefficients and counters."""
+        self.read(pm.REG_ID, self.id_value())
         self.read(pm.REG_CTRL, 0)
         self.read(pm.REG_STATUS, 0)
         for addr, value in sorted(self.staging.items()):
             self.read(addr, value)
+        for addr in pm.absent_coefficients(self.taps):
+            self.read(addr, 0)
         for name in pm.COUNTER_NAMES:
             if core_fresh:
                 self.read(pm.counter_address(name), 0)
@@ -340,13 +354,16 @@ class Case:
         self.final_reads_at = len(self.ctl_ops)
         self.cycles += idle_wait + 2000
 
+    def id_value(self):
+        return pm.id_value(self.taps)
+
     # Model and encoding
 
     def run_model(self):
         results = {}
         choices = ["new", "old"] if self.amb_count else ["new"]
         for choice in choices:
-            model = pm.Model(self.ref_seed, amb_choice=choice)
+            model = pm.Model(self.ref_seed, amb_choice=choice, taps=self.taps)
             model.run(self.cam_events, [op[1] for op in self.ref_ops if op[0] == "line"])
             results[choice] = model.results()
         return results

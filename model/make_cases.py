@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases to tests/cases/ (one file per run)."""
+"""Writes the testbench cases, one file per run: the nine-tap cases to
+tests/cases/ and the seven-tap cases of pqi7 to tests/cases7/."""
 
 import argparse
 import dataclasses
@@ -16,7 +17,8 @@ from cases import (Case, Settings, span, WEAK, STRONG, IDENTITY, SMOOTH, SLVERR,
                    TEST_LEAVE, rng_for)
 
 COMMAND = "python3 model/make_cases.py"
-CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+TESTS_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests")
+CASE_DIRS = {9: os.path.join(TESTS_DIR, "cases"), 7: os.path.join(TESTS_DIR, "cases7")}
 
 
 BRIGHT = (1100, 1000, 900)
@@ -42,8 +44,8 @@ def merge_rows(*maps):
 
 # Runs
 
-def workload():
-    c = Case("workload")
+def workload(taps):
+    c = Case("workload", taps=taps)
     c.figure = True
     settings = Settings(width=4096, thresh_low=100, thresh_high=300, weights=(40, 24, 16),
                         kernel=SMOOTH)
@@ -63,8 +65,8 @@ def workload():
     return c
 
 
-def gaps():
-    c = Case("gaps")
+def gaps(taps):
+    c = Case("gaps", taps=taps)
     width = 20
     c.tready = (TREADY_PATTERN, 0)
     c.commit(blob_settings(width, kernel=SMOOTH, low=60, high=250, weights=(24, 16, 16)))
@@ -94,8 +96,8 @@ def gaps():
     return c
 
 
-def blobs():
-    c = Case("blobs")
+def blobs(taps):
+    c = Case("blobs", taps=taps)
     width = 32
     c.commit(blob_settings(width))
     c.applied()
@@ -231,8 +233,8 @@ def min_area_sizes(c, width, idle):
     c.frame(8, width=width, idle=idle, defects=merge_rows(rect([2], 4, 4), rect([4], 12, 13, WEAK)))
 
 
-def close128():
-    c = Case("close128")
+def close128(taps):
+    c = Case("close128", taps=taps)
     width = 256
     c.label_limit = 128
     c.commit(blob_settings(width))
@@ -277,8 +279,8 @@ def close128():
     return c
 
 
-def commit():
-    c = Case("commit")
+def commit(taps):
+    c = Case("commit", taps=taps)
     first = Settings(width=24, thresh_low=80, thresh_high=300, weights=(16, 16, 16), kernel=SMOOTH)
     a = dataclasses.replace(first, width=16)
     b = dataclasses.replace(a, thresh_low=100, thresh_high=250, weights=(24, 12, 8))
@@ -308,9 +310,13 @@ def commit():
         c.program(new)
         c.write(pm.REG_CTRL, 1, amb=amb)
         c.commit_state = "pending"
-        c.cam_events.append(pm.Commit(Settings.from_registers(c.staging), amb=amb))
-        # A staging write while the commit is pending is refused and changes nothing
+        c.cam_events.append(pm.Commit(c.staged(), amb=amb))
+        # A staging write while the commit is pending is refused and changes
+        # nothing. An absent coefficient is no staging register and answers OKAY.
         c.write(pm.REG_THRESH_LOW, 0x1234, resp=SLVERR)
+        absent = pm.absent_coefficients(c.taps)
+        if absent:
+            c.write(absent[i % len(absent)], 0x0FFF)
         if i % 4 == 1:
             c.write(pm.REG_CTRL, 1)
         c.read(pm.REG_THRESH_LOW, new.thresh_low)
@@ -324,12 +330,13 @@ def commit():
         c.read(pm.REG_STATUS, 0, 3)
 
     # STATUS.APPLIED cleared as the commit completes: the completion wins, so
-    # APPLIED reads 1 while the clear comes first or meets it, and 0 after
+    # APPLIED reads 1 while the clear comes first or meets it, and 0 after.
+    # The first centre row reaches the score stage as line `half` arrives.
     for offset in range(8, 40):
         c.commit()
         c.start_frame()
         for r in range(8):
-            if r == 4:
+            if r == c.half:
                 c.ctl_waits_for_cam()
                 c.delay(offset)
                 c.write(pm.REG_STATUS, 2)
@@ -340,10 +347,12 @@ def commit():
         c.commit_state = None
     c.sweep_end()
 
-    # Settings change between frames, including the width
+    # Settings change between frames, including the width. The new width
+    # empties the line buffer, so the last `half` rows of the frame before
+    # are never scored, and the defect lies two rows above them.
     c.commit(dataclasses.replace(first, thresh_low=90))
     c.applied()
-    c.frame(9, width=24, defects=rect(range(3, 5), 17, 22, BRIGHT))
+    c.frame(9, width=24, defects=rect(range(7 - c.half, 9 - c.half), 17, 22, BRIGHT))
     c.commit(dataclasses.replace(b, width=20))
     c.write(pm.REG_CTRL, 1)
     c.read(pm.REG_STATUS, 1, 3)
@@ -400,8 +409,8 @@ def min_area_register(c, settings):
     c.read(pm.REG_MIN_AREA, 6)
 
 
-def resets():
-    c = Case("resets")
+def resets(taps):
+    c = Case("resets", taps=taps)
     width = 16
     # Every staging register away from its reset value, so every reset shows
     settings = blob_settings(width, kernel=SMOOTH)
@@ -410,7 +419,11 @@ def resets():
         c.read(addr, 0, resp=SLVERR)
     for addr in (pm.REG_ID, pm.counter_address("RECORDS"), 0x0FC, 0x184):
         c.write(addr, 0xFFFFFFFF, resp=SLVERR)
-    c.read(pm.REG_ID, pm.ID_VALUE)
+    # Coefficients past a seven-tap kernel take writes with OKAY and still read 0
+    for addr in pm.absent_coefficients(c.taps):
+        c.write(addr, 0xFFFFFFFF)
+        c.read(addr, 0)
+    c.read(pm.REG_ID, c.id_value())
     c.write(pm.REG_STATUS, 0)
     c.commit(settings)
     c.applied()
@@ -481,7 +494,7 @@ def resets():
             c.wait_resets()
             c.cam_events.append(pm.CoreReset())
             c.commit_state = None
-    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.read(pm.REG_ID, c.id_value())
     c.read_all_registers()
     c.commit(settings)
     c.applied()
@@ -513,9 +526,9 @@ def resets():
         c.read(pm.REG_THRESH_LOW, 0xFFFF)
     for k in range(8):
         c.arm_reset(axil_len=12, axil_delay=k)
-        c.read(pm.REG_ID, pm.ID_VALUE, check=False, r_delay=k % 3)
+        c.read(pm.REG_ID, c.id_value(), check=False, r_delay=k % 3)
         c.wait_resets()
-        c.read(pm.REG_ID, pm.ID_VALUE)
+        c.read(pm.REG_ID, c.id_value())
     # A commit cut by the AXI4-Lite reset is cancelled if it got through
     for k in range(8):
         c.arm_reset(axil_len=12, axil_delay=k)
@@ -577,7 +590,7 @@ def resets():
     c.ctl_waits_for_cam()
     c.read(pm.counter_address("FRAMES"), mode=READ_NONZERO)
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_ENTER))
-    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.read(pm.REG_ID, c.id_value())
     c.read(pm.counter_address("FRAMES"), mode=READ_NONZERO)
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_CORE_PULSE))
     c.cam_events.append(pm.CoreReset())
@@ -586,7 +599,7 @@ def resets():
     for name in pm.COUNTER_NAMES:
         c.read(pm.counter_address(name), 0)
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_AXIL_PULSE))
-    c.read(pm.REG_ID, pm.ID_VALUE)
+    c.read(pm.REG_ID, c.id_value())
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_LEAVE))
     c.arm_reset(core_len=6, axil_len=12)
     c.wait_resets()
@@ -655,8 +668,8 @@ def min_area_resets(c, width):
     c.frame(10, defects=pairs([2, 6], small=(1, 3), large=(8, 11)))
 
 
-def overflow():
-    c = Case("overflow")
+def overflow(taps):
+    c = Case("overflow", taps=taps)
     wide = 600
     c.check_budget = True
     c.commit(blob_settings(wide))
@@ -781,8 +794,8 @@ def min_area_fifo_full(c):
     c.applied()
 
 
-def frames():
-    c = Case("frames")
+def frames(taps):
+    c = Case("frames", taps=taps)
     width = 16
     c.commit(blob_settings(width, kernel=PEAKED, low=80, high=300))
     c.applied()
@@ -856,8 +869,8 @@ def min_area_copies(c):
         c.frame(1)
 
 
-def refalign():
-    c = Case("refalign")
+def refalign(taps):
+    c = Case("refalign", taps=taps)
     width = 32
     c.commit(blob_settings(width))
     c.applied()
@@ -902,8 +915,8 @@ def refalign():
     return c
 
 
-def shortline():
-    c = Case("shortline")
+def shortline(taps):
+    c = Case("shortline", taps=taps)
     width = 32
     c.commit(blob_settings(width))
     c.applied()
@@ -932,8 +945,8 @@ def shortline():
     return c
 
 
-def scoresum():
-    c = Case("scoresum")
+def scoresum(taps):
+    c = Case("scoresum", taps=taps)
     width = 4096
     # Weights of 255 and a camera pixel far from the reference give every
     # defect pixel the largest score, 65535, so 65,538 such pixels pass 2^32.
@@ -956,8 +969,8 @@ def scoresum():
     return c
 
 
-def rowcount():
-    c = Case("rowcount")
+def rowcount(taps):
+    c = Case("rowcount", taps=taps)
     width = 16
     # Every pixel is weak and strong, and the reference stops after the frame
     # start, so every scored row is one run of zero score and the row numbers
@@ -983,8 +996,8 @@ def rowcount():
     return c
 
 
-def area():
-    c = Case("area")
+def area(taps):
+    c = Case("area", taps=taps)
     width = 32
     c.commit(blob_settings(width))
     c.applied()
@@ -1000,8 +1013,8 @@ def area():
     c.start_frame()
     for r in range(16):
         c.line(r, width, sof=(r == 0), defects=defects.get(r, ()))
-        # Row 4 is scored while line 8 arrives
-        if r == 8:
+        # Row 4 is scored while line 4 + half arrives
+        if r == 4 + c.half:
             c.idle(300)
             c.area_preload((1 << 24) - 1 - 50)
 
@@ -1017,7 +1030,7 @@ def area():
     c.start_frame()
     for r in range(16):
         c.line(r, width, sof=(r == 0), defects=defects.get(r, ()))
-        if r == 8:
+        if r == 4 + c.half:
             c.idle(300)
             c.area_preload((1 << 24) - 1 - 50)
     c.finish(width=width)
@@ -1025,8 +1038,8 @@ def area():
     return c
 
 
-def clears():
-    c = Case("clears")
+def clears(taps):
+    c = Case("clears", taps=taps)
     width = 4096
     # Full lines with no reference: REF_MISSING counts in every cycle of a
     # line. Within each line the first read moves one AXI4-Lite cycle at a
@@ -1048,8 +1061,8 @@ def clears():
     return c
 
 
-def sequence():
-    c = Case("sequence")
+def sequence(taps):
+    c = Case("sequence", taps=taps)
     width = 256
     idle = 300
     c.label_limit = 128
@@ -1119,9 +1132,9 @@ def sequence_settled(c, loss_records):
     c.ctl_ops.append(dict(op=CTL_MARK, marker=c.ctl_marker))
 
 
-def random_case(seed):
+def random_case(seed, taps):
     rng = rng_for("random", seed)
-    c = Case(f"random_{seed}", seed=seed)
+    c = Case(f"random_{seed}", seed=seed, taps=taps)
     c.tready = (TREADY_RANDOM, 160)
     kernels = []
     for f in range(5):
@@ -1158,7 +1171,7 @@ def random_case(seed):
                     ref_opts=ref_opts, idle=[idle(r) for r in range(rows)],
                     mode=[mode(r) for r in range(rows)])
         # Thresholds from the model's own scores of this frame: a few percent weak
-        low, high = pick_thresholds(c.ref_seed, settings, plan, rng)
+        low, high = pick_thresholds(c, settings, plan, rng)
         settings = dataclasses.replace(settings, thresh_low=low, thresh_high=high)
         if area_rng is not None:
             settings = dataclasses.replace(settings, min_area=area_rng.choice([0, 1, 2, 3, 4, 6, 9, 16]))
@@ -1171,15 +1184,16 @@ def random_case(seed):
     return c
 
 
-def pick_thresholds(seed, settings, plan, rng):
-    probe = Case("probe")
+def pick_thresholds(case, settings, plan, rng):
+    seed = case.ref_seed
+    probe = Case("probe", taps=case.taps)
     probe.ref_seed = seed
-    probe.cam_events.append(pm.Commit(dataclasses.replace(settings, thresh_low=0, thresh_high=0)))
+    probe.cam_events.append(pm.Commit(case.fit(dataclasses.replace(settings, thresh_low=0, thresh_high=0))))
     probe.frame_seq = 0
     probe.frame(plan["rows"], width=plan["width"], defects=plan["defects"], noise=plan["noise"],
                 mode=lambda r: plan["mode"][r])
     probe.frame(6, width=plan["width"])
-    model = pm.Model(seed)
+    model = pm.Model(seed, taps=case.taps)
     model.run(probe.cam_events, [op[1] for op in probe.ref_ops if op[0] == "line"])
     scores = sorted(model.all_scores)
     if not scores:
@@ -1206,44 +1220,48 @@ RUNS = {
     "area": area,
     "clears": clears,
     "sequence": sequence,
-    "random_1": lambda: random_case(1),
-    "random_2": lambda: random_case(2),
+    "random_1": lambda taps: random_case(1, taps),
+    "random_2": lambda taps: random_case(2, taps),
 }
 
 
-def write_case(name, words, directory):
-    path = os.path.join(directory, f"{name}.hex")
-    with open(path, "w") as f:
-        f.write(f"// generated by {COMMAND}\n")
-        for w in words:
-            f.write(f"{w:032x}\n")
-    return path
+def case_text(words, taps):
+    # The first line names the command that writes this folder
+    command = COMMAND if taps == 9 else f"{COMMAND} --taps {taps}"
+    return f"// generated by {command}\n" + "".join(f"{w:032x}\n" for w in words)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
-    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("--taps", type=int, choices=sorted(CASE_DIRS), action="append",
+                        help="kernel length (default: 9 and 7, each to its own folder)")
+    parser.add_argument("--out", help="output folder, for a single kernel length")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in the output folder instead of writing")
     args = parser.parse_args()
+    lengths = args.taps or [9, 7]
+    if args.out and len(lengths) > 1:
+        parser.error("--out needs a single --taps")
     names = args.runs or list(RUNS)
     stale = []
-    for name in names:
-        case = RUNS[name]()
-        words = case.build()
-        s = case.summary
-        print(f"{name:10s} lines {s['lines']:4d}  cycles ~{s['cycles']:7d}  records {s['records']:4d} "
-              f"({s['mandatory']} mandatory)  counters "
-              + " ".join(f"{k}={v}" for k, v in s["counters"].items()))
-        if args.check:
-            path = os.path.join(args.out, f"{name}.hex")
-            text = f"// generated by {COMMAND}\n" + "".join(f"{w:032x}\n" for w in words)
-            if not os.path.exists(path) or open(path).read() != text:
-                stale.append(name)
-        else:
-            os.makedirs(args.out, exist_ok=True)
-            write_case(name, words, args.out)
+    for taps in lengths:
+        out = args.out or CASE_DIRS[taps]
+        for name in names:
+            case = RUNS[name](taps)
+            text = case_text(case.build(), taps)
+            s = case.summary
+            print(f"{taps} taps {name:10s} lines {s['lines']:4d}  cycles ~{s['cycles']:7d}  "
+                  f"records {s['records']:4d} ({s['mandatory']} mandatory)  counters "
+                  + " ".join(f"{k}={v}" for k, v in s["counters"].items()))
+            path = os.path.join(out, f"{name}.hex")
+            if args.check:
+                if not os.path.exists(path) or open(path).read() != text:
+                    stale.append(os.path.relpath(path))
+            else:
+                os.makedirs(out, exist_ok=True)
+                with open(path, "w") as f:
+                    f.write(text)
     if stale:
         print("out of date: " + " ".join(stale))
         return 1

@@ -3,7 +3,8 @@
 The model follows one testbench case line by line, from position tracking and
 reference pairing to blob records and counters. It is not cycle accurate, so
 it also reports where a result would hang on timing, and the case generator
-keeps clear of those places.
+keeps clear of those places. It takes the kernel length of the level, nine
+taps (pqi) or seven (pqi7).
 """
 
 from dataclasses import dataclass, field
@@ -36,7 +37,10 @@ REG_MIN_AREA = 0x01C
 REG_KERNEL = 0x040
 REG_COUNTERS = 0x100
 REG_COUNTER_CLEAR = 0x180
-ID_VALUE = 0x50514904
+
+# Each channel has five coefficient addresses at every kernel length
+COEF_SLOTS = 5
+ID_VALUES = {9: 0x50514904, 7: 0x50513701}
 
 COUNTER_NAMES = ("REF_MISSING", "LINE_LENGTH", "RUN_OVERFLOW",
                  "BLOB_OVERFLOW", "FIFO_OVERFLOW", "RECORDS", "FRAMES")
@@ -44,6 +48,23 @@ COUNTER_NAMES = ("REF_MISSING", "LINE_LENGTH", "RUN_OVERFLOW",
 
 def counter_address(name):
     return REG_COUNTERS + 4 * COUNTER_NAMES.index(name)
+
+
+def id_value(taps):
+    return ID_VALUES[taps]
+
+
+def kernel_coefs(taps):
+    return taps // 2 + 1
+
+
+def kernel_address(channel, k):
+    return REG_KERNEL + 4 * (COEF_SLOTS * channel + k)
+
+
+def absent_coefficients(taps):
+    """Coefficient addresses past a shorter kernel: they read 0 and take writes with OKAY."""
+    return [kernel_address(ch, k) for ch in range(3) for k in range(kernel_coefs(taps), COEF_SLOTS)]
 
 
 # Hashes shared with the testbench image generator
@@ -124,13 +145,24 @@ def sign12(v):
     return v - 4096 if v & 0x800 else v
 
 
+def identity_kernel(taps):
+    """The reset kernel: all of the gain (1024 in units of 1/1,024) on the centre tap."""
+    return ((1024,) + (0,) * (kernel_coefs(taps) - 1),) * 3
+
+
+def fit_kernel(kernel, taps):
+    """A kernel cut to the coefficients that a level of `taps` has."""
+    return tuple(tuple(channel[:kernel_coefs(taps)]) for channel in kernel)
+
+
 @dataclass(frozen=True)
 class Settings:
+    """Settings as the registers hold them; the kernel has one tuple of c0 to cN per channel."""
     width: int = 4096
     thresh_low: int = 0xFFFF
     thresh_high: int = 0xFFFF
     weights: tuple = (0, 0, 0)
-    kernel: tuple = ((1024, 0, 0, 0, 0),) * 3
+    kernel: tuple = identity_kernel(9)
     min_area: int = 0
 
     def registers(self):
@@ -140,14 +172,14 @@ class Settings:
                 (REG_WEIGHTS, self.weights[0] | self.weights[1] << 8 | self.weights[2] << 16),
                 (REG_MIN_AREA, self.min_area & 0xFF)]
         for ch in range(3):
-            for k in range(5):
-                regs.append((REG_KERNEL + 4 * (5 * ch + k), self.kernel[ch][k] & 0xFFF))
+            for k, coef in enumerate(self.kernel[ch]):
+                regs.append((kernel_address(ch, k), coef & 0xFFF))
         return regs
 
     @staticmethod
-    def from_registers(regs):
+    def from_registers(regs, taps=9):
         w = regs[REG_WEIGHTS]
-        kernel = tuple(tuple(sign12(regs[REG_KERNEL + 4 * (5 * ch + k)]) for k in range(5))
+        kernel = tuple(tuple(sign12(regs[kernel_address(ch, k)]) for k in range(kernel_coefs(taps)))
                        for ch in range(3))
         return Settings(width=regs[REG_ACTIVE_WIDTH] & 0x1FFF,
                         thresh_low=regs[REG_THRESH_LOW] & 0xFFFF,
@@ -156,11 +188,12 @@ class Settings:
                         kernel=kernel, min_area=regs[REG_MIN_AREA] & 0xFF)
 
 
-RESET_SETTINGS = Settings()
+def reset_settings(taps=9):
+    return Settings(kernel=identity_kernel(taps))
 
 
-def staging_reset_values():
-    return dict(RESET_SETTINGS.registers())
+def staging_reset_values(taps=9):
+    return dict(reset_settings(taps).registers())
 
 
 # Arithmetic of the pixel pipeline
@@ -173,22 +206,26 @@ def opponent(diff):
     return saturate((diff @ OPPONENT.T + 128) >> 8, 13)
 
 
+# The kernel's length gives the window: c0 to cH serve 2H + 1 taps
+
 def vertical_filter(taps, kernel):
     k = np.array(kernel, dtype=np.int64)
-    s = k[:, 0] * taps[4]
-    for j in range(1, 5):
-        s = s + k[:, j] * (taps[4 - j] + taps[4 + j])
+    half = k.shape[1] - 1
+    s = k[:, 0] * taps[half]
+    for j in range(1, half + 1):
+        s = s + k[:, j] * (taps[half - j] + taps[half + j])
     return saturate((s + 512) >> 10, 15)
 
 
 def horizontal_filter(v, kernel):
     k = np.array(kernel, dtype=np.int64)
+    half = k.shape[1] - 1
     n = len(v)
-    p = np.zeros((n + 8, 3), dtype=np.int64)
-    p[4:4 + n] = v
-    s = k[:, 0] * p[4:4 + n]
-    for j in range(1, 5):
-        s = s + k[:, j] * (p[4 - j:4 - j + n] + p[4 + j:4 + j + n])
+    p = np.zeros((n + 2 * half, 3), dtype=np.int64)
+    p[half:half + n] = v
+    s = k[:, 0] * p[half:half + n]
+    for j in range(1, half + 1):
+        s = s + k[:, j] * (p[half - j:half - j + n] + p[half + j:half + j + n])
     return saturate((s + 512) >> 10, 15)
 
 
@@ -510,24 +547,27 @@ class BlobExtractor:
 # The line buffer with its memory, as the specification describes it
 
 class LineBuffer:
-    def __init__(self):
-        self.mem = np.zeros((8, 4096, 3), dtype=np.int64)
-        self.known = np.zeros((8, 4096), dtype=bool)
-        self.slots = [None] * 8
+    def __init__(self, taps=9):
+        self.taps = taps
+        self.stored = taps - 1
+        self.centre = taps // 2 - 1
+        self.mem = np.zeros((self.stored, 4096, 3), dtype=np.int64)
+        self.known = np.zeros((self.stored, 4096), dtype=bool)
+        self.slots = [None] * self.stored
 
     def reset(self):
-        self.slots = [None] * 8
+        self.slots = [None] * self.stored
 
     def process(self, line):
         """Reads the window for every pixel of an input line, then writes it back."""
         n = len(line.diffs)
-        centre = self.slots[3]
+        centre = self.slots[self.centre]
         out = None
         if centre is not None and n:
-            taps = np.zeros((9, n, 3), dtype=np.int64)
+            taps = np.zeros((self.taps, n, 3), dtype=np.int64)
             if line.frame_key == centre["frame_key"]:
                 taps[0] = line.diffs
-            for k in range(8):
+            for k in range(self.stored):
                 slot = self.slots[k]
                 if slot is None or slot["frame_key"] != centre["frame_key"]:
                     continue
@@ -548,9 +588,9 @@ class LineBuffer:
     def line_end(self, line, complete):
         if complete:
             self.slots = [dict(frame=line.frame, frame_key=line.frame_key, row=line.row,
-                               settings=line.settings)] + self.slots[:7]
+                               settings=line.settings)] + self.slots[:-1]
         else:
-            self.slots = [None] * 8
+            self.slots = [None] * self.stored
 
 
 @dataclass
@@ -570,15 +610,16 @@ class Model:
 
     IDLE_DROP_CYCLES = 24
 
-    def __init__(self, ref_seed, amb_choice="new"):
+    def __init__(self, ref_seed, amb_choice="new", taps=9):
         self.seed = ref_seed
         self.amb_choice = amb_choice
+        self.taps = taps
         self.records = []
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.row_notes = []
         self.frames = {}
         self.amb_frames = {}
-        self.linebuf = LineBuffer()
+        self.linebuf = LineBuffer(taps)
         self.blobs = BlobExtractor(self)
         self.core_epoch = 0
         self.deferred = set()
@@ -613,9 +654,9 @@ class Model:
         self.row = 0
         self.col = -1
         self.line = None
-        self.active = RESET_SETTINGS
+        self.active = reset_settings(self.taps)
         self.pending = None
-        self.frame_settings = RESET_SETTINGS
+        self.frame_settings = self.active
         self.frame_key = None
         self.ref_tracking = False
         self.ref_frame = None
