@@ -46,7 +46,13 @@ module pqi_csr
   input  logic [COUNTERS-1:0]              events
 );
 
+  // Each channel keeps five coefficient addresses at every kernel length, so
+  // that its c0 stays where software expects it. The addresses past a shorter
+  // kernel are no staging registers: they read 0 and answer every write with
+  // OKAY, also while a commit is pending, and store nothing.
   localparam int KERNEL_REGS = 3 * KERNEL_COEFS;
+  localparam int COEF_SLOTS = 5;
+  localparam int ABSENT_COEFS = COEF_SLOTS - KERNEL_COEFS;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -61,16 +67,20 @@ module pqi_csr
   localparam logic [11:0] ADDR_COUNTERS = 12'h100;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h180;
 
-  // The ID's upper three bytes; the low byte is the revision, from kept
-  // tie cells (pqi_revision)
-  localparam logic [23:0] ID_BASE = 24'h5051_49;
-  localparam logic [7:0] REVISION = 8'h04;
+  // The ID's upper three bytes name the level by its kernel length; the low
+  // byte is the revision, from kept tie cells (pqi_revision)
+  localparam logic [23:0] ID_BASE = KERNEL_TAPS == 7 ? 24'h5051_37 : 24'h5051_49;
+  localparam logic [7:0] REVISION = KERNEL_TAPS == 7 ? 8'h01 : 8'h04;
 
   // Reset values of the settings
   localparam logic [WIDTH_W-1:0] ACTIVE_WIDTH_RESET = WIDTH_W'(4096);
   localparam logic [SCORE_W-1:0] THRESH_RESET = '1;
   localparam logic [3*WEIGHT_W-1:0] WEIGHTS_RESET = '0;
   localparam logic [COEF_W-1:0] CENTRE_RESET = COEF_W'(1024);
+
+  function automatic logic [9:0] kernel_word(int channel, int k);
+    return ADDR_KERNEL[11:2] + 10'(COEF_SLOTS * channel + k);
+  endfunction
 
   function automatic logic [KERNEL_REGS-1:0][COEF_W-1:0] kernel_reset();
     for (int index = 0; index < KERNEL_REGS; index++) begin
@@ -151,7 +161,28 @@ module pqi_csr
   assign write_min_area = write_address == ADDR_MIN_AREA[11:2];
 
   for (genvar index = 0; index < KERNEL_REGS; index++) begin : g_write_kernel
-    assign write_kernel[index] = write_address == ADDR_KERNEL[11:2] + 10'(index);
+    assign write_kernel[index] = write_address == kernel_word(index / KERNEL_COEFS, index % KERNEL_COEFS);
+  end
+
+  // Coefficients past the kernel length
+  logic write_absent;
+  logic read_absent;
+
+  if (ABSENT_COEFS > 0) begin : g_absent
+    logic [3*ABSENT_COEFS-1:0] write_match;
+    logic [3*ABSENT_COEFS-1:0] read_match;
+
+    for (genvar index = 0; index < 3 * ABSENT_COEFS; index++) begin : g_coef
+      localparam logic [9:0] WORD = kernel_word(index / ABSENT_COEFS, KERNEL_COEFS + index % ABSENT_COEFS);
+      assign write_match[index] = write_address == WORD;
+      assign read_match[index] = read_address == WORD;
+    end
+
+    assign write_absent = |write_match;
+    assign read_absent = |read_match;
+  end else begin : g_full
+    assign write_absent = 1'b0;
+    assign read_absent = 1'b0;
   end
 
   assign write_ctrl = write_address == ADDR_CTRL[11:2];
@@ -161,7 +192,8 @@ module pqi_csr
                        | (|write_kernel);
 
   // PENDING comes from the clk domain over the synchronous crossing
-  assign write_error = !(write_staging || write_ctrl || write_status || write_counter_clear) || (write_staging && pending);
+  assign write_error = !(write_staging || write_ctrl || write_status || write_counter_clear || write_absent)
+                     || (write_staging && pending);
   assign stage_enable = write_fire & ~pending;
 
   // Staging registers
@@ -398,9 +430,9 @@ module pqi_csr
         read_data[7:0] = stage_min_area;
       end
       default: begin
-        read_error = 1'b1;
+        read_error = !read_absent;
         for (int index = 0; index < KERNEL_REGS; index++) begin
-          if (read_address == ADDR_KERNEL[11:2] + 10'(index)) begin
+          if (read_address == kernel_word(index / KERNEL_COEFS, index % KERNEL_COEFS)) begin
             read_data[COEF_W-1:0] = stage_kernel[index];
             read_error = 1'b0;
           end
