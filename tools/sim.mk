@@ -2,7 +2,17 @@
 
 POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
-SIM_DIR := build/sim
+
+# LEVEL=pqi7 builds the RTL and testbench at seven taps and runs them on the
+# seven-tap cases, in a folder of its own
+LEVEL ?= pqi
+ifeq ($(filter $(LEVEL),pqi pqi7),)
+$(error LEVEL is $(LEVEL); the simulator runs pqi or pqi7)
+endif
+SIM_DIR_pqi := build/sim
+SIM_DIR_pqi7 := build/pqi7/sim
+SIM_LEVEL_pqi7 := -DPQI_KERNEL_TAPS=7 -DPQI_TOP=pqi7 +cases=tests/cases7
+SIM_DIR := $(SIM_DIR_$(LEVEL))
 
 # The clock gate and revision wrappers instantiate kit cells, whose models
 # come from the platform
@@ -11,7 +21,7 @@ SIM_CELLS := $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIM_CELL_DIR)/
 SIM_FILES = rtl/pqi_pkg.sv $(filter-out rtl/pqi_pkg.sv,$(sort $(wildcard rtl/pqi*.sv))) \
   $(sort $(wildcard tb/macros/*.sv)) tb/axil_checker.sv tb/axis_checker.sv tb/ref_checker.sv tb/pqi_tb.sv \
   tb/area_preload.sv
-SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/cache
+SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/cache $(SIM_LEVEL_$(LEVEL))
 
 # Runs as the sign-off bench lists them, then the area run, which needs the
 # preload module and is left out of the sign-off bench; random_N stands for
