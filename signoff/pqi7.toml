@@ -1,8 +1,6 @@
 # The seven-tap derivative: the same RTL built with KERNEL_TAPS = 7, its own
-# design description, cases and layout. Its power fragment
-# (signoff/pqi7.power.toml) is not written yet and joins this list when the
-# layout has run.
-include = ["signoff/pqi7.limits.toml"]
+# design description, cases and layout
+include = ["signoff/pqi7.limits.toml", "signoff/pqi7.power.toml"]
 design = "designs/pqi7.json"
 
 # The budgets only bound the time a check may take. The nine-tap levels
