@@ -13,10 +13,17 @@ sim:
 layout:
 signoff:
 
-# The test command. Every step runs, even after an earlier one failed, and
-# the last line counts them.
-CI_STEPS := cases macro-libs function revision synth place equiv early floorplan fourstate
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+# The test command. The steps common to every level run first, then the
+# nine-tap base outline and the derivative side by side, each with four
+# threads and its own log, then the early check of the second outline.
+# Every step runs, even after an earlier one failed, and the last line
+# counts them.
+CI_STEPS := cases macro-libs revision fourstate levels early-pqi_rev2
+CI_LEVELS := pqi pqi7
+CI_LEVEL_STEPS := function synth place equiv early floorplan
+CI_THREADS := 4
+CI_LOGS := build/ci
+.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-level $(addprefix ci-level-,$(CI_LEVEL_STEPS))
 
 ci:
 	@passed=0; failed=0; \
@@ -30,32 +37,62 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The committed cases equal what the model writes now
+# The committed cases equal what the model writes now, at both lengths
 ci-cases:
 	python3 model/make_cases.py --check
 
 ci-macro-libs: macro-libs macro-libs-selftest
 
-# Sign-off's checks of the sources: bench, coverage and mutants
-ci-function: macro-libs
-	signoff run signoff/pqi.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
-
 ci-revision: revision-test
 
-ci-synth: synth
+ci-fourstate: fourstate
 
-ci-place: place
+# Both levels at once; each one's log is printed when both have ended
+ci-levels: macro-libs
+	@mkdir -p $(CI_LOGS)
+	@for level in $(CI_LEVELS); do \
+	  { $(MAKE) --no-print-directory ci-level OUTLINE=$$level > $(CI_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/$$level.status; } & \
+	done; wait
+	@failed=0; for level in $(CI_LEVELS); do \
+	  echo "ci: level $$level, log $(CI_LOGS)/$$level.log"; grep -E '^ci $$level: ' $(CI_LOGS)/$$level.log; \
+	  [ "$$(cat $(CI_LOGS)/$$level.status)" = 0 ] || failed=1; \
+	done; exit $$failed
+
+ci-level:
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_LEVEL_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-level-$$step NUM_CORES=$(CI_THREADS); then \
+	    passed=$$((passed + 1)); echo "ci $(OUTLINE): $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci $(OUTLINE): $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci $(OUTLINE): $$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
+	test $$failed -eq 0
+
+# Sign-off's checks of the sources: bench, coverage and mutants
+ci-level-function:
+	signoff run signoff/$(OUTLINE).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out build/signoff/ci-function-$(OUTLINE)
+
+ci-level-synth: synth
+
+ci-level-place: place
 
 # The placed netlist, with scan chains and repair, against the RTL
-ci-equiv:
-	$(MAKE) --no-print-directory equiv NETLIST=build/pqi/place/pqi.v EQUIV_BUDGET=900
+ci-level-equiv:
+	$(MAKE) --no-print-directory equiv NETLIST=build/$(OUTLINE)/place/$(DESIGN_TOP).v EQUIV_BUDGET=900
 
-ci-early: macro-libs
-	signoff run signoff/pqi.toml --early build/pqi/place/pqi.def --out build/signoff/ci-early
+ci-level-early:
+	signoff run signoff/$(OUTLINE).toml --early build/$(OUTLINE)/place/$(DESIGN_TOP).def --out build/signoff/ci-early-$(OUTLINE)
 
-ci-floorplan: check-floorplan check-floorplan-case
+ci-level-floorplan: check-floorplan check-floorplan-case
 
-ci-fourstate: fourstate
+# The second outline shares the base outline's netlist, which CI does not
+# place again
+ci-early-pqi_rev2: macro-libs
+	signoff run signoff/pqi_rev2.toml --early build/pqi/synth/pqi.v --out build/signoff/ci-early-pqi_rev2
 
 # A stamp holds a hash of its stage's inputs and is rewritten only when that
 # hash changes, so stages follow content rather than dates.
