@@ -14,6 +14,23 @@ the interface description ("Print-defect scoring unit: interface"). This documen
 function, the pipeline, the memories, the clocking and the floorplan, with
 the sizes and margins derived.
 
+Seven-tap derivative
+--------------------
+
+``pqi7`` is a derivative of the block with a seven-tap kernel
+(``KERNEL_TAPS`` = 7) in place of the nine-tap one. It is built from the same
+RTL files, in which a define picks the kernel length per level, and its top
+module, netlist and views are named ``pqi7``. The shorter kernel needs two
+stored rows fewer, so the line buffer has four macros fewer (section
+Memories). The clocks, the ports and their budgets, the register addresses
+and every other behaviour are those of ``pqi``. Software tells the two apart
+by the ID (section Revision). In ``pqi7`` the registers of the fifth
+coefficient read as zero (interface, section Register map).
+
+Where a figure below depends on the kernel length, the section gives the
+value for ``pqi7`` beside the nine-tap one, mostly in a table with a column
+for each length. A figure that is derived from the RTL is marked as such.
+
 Operation
 ---------
 
@@ -26,7 +43,8 @@ For each camera pixel the block
    transform, giving 13-bit luminance (L), red-green (RG) and blue-yellow
    (BY) differences,
 2. filters each channel with a separable, symmetric 9-tap contrast-sensitivity
-   kernel, vertically over nine rows and then horizontally over nine columns,
+   kernel, vertically over nine rows and then horizontally over nine columns
+   (seven rows and seven columns in ``pqi7``),
 3. forms a weighted sum of squares of the three filtered channels, the pixel
    score, and compares it with a low and a high threshold,
 4. joins pixels at or above the low threshold into runs and runs into blobs
@@ -108,7 +126,7 @@ into its enable, so the gated registers see the reset edge.
      - 6 ``clk`` cycles (3 ``axil_clk`` cycles)
      - pixel pipeline, line-buffer row flags, blob tables, record FIFO,
        counters, commit request and status, active settings (to their reset
-       values), frame and epoch counters, and in revision 3 SEQUENCE and LOSS
+       values), frame and epoch counters, SEQUENCE and LOSS
      - AXI4-Lite stays responsive. Counters read 0, STATUS reads 0. Staging
        registers keep their values.
    * - ``axil_rst_n`` alone
@@ -215,12 +233,31 @@ Line buffer (``u_linebuf``)
 ---------------------------
 
 The line buffer stores the last eight rows of the three channels (39 bits a
-column). Slot *k* (0 to 7) holds row *r-1-k* while row *r* arrives. Each slot
-is split into an even and an odd bank by column parity, which gives 16
-single-port macros of 2,048 x 39; the word address is the column divided by
-two.
+column), one row fewer than the kernel has taps. Slot *k* (0 to 7) holds row
+*r-1-k* while row *r* arrives. Each slot is split into an even and an odd
+bank by column parity, which gives 16 single-port macros of 2,048 x 39 (12
+in ``pqi7``); the word address is the column divided by two.
 
-At each column the bank of that parity reads all eight slots. The read data
+.. list-table:: Line buffer and vertical window by kernel length
+   :header-rows: 1
+
+   * - item
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
+   * - ``KERNEL_TAPS``, ``KERNEL_HALF``
+     - 9, 4
+     - 7, 3
+   * - stored rows (``STORED_ROWS``)
+     - 8, slots 0 to 7
+     - 6, slots 0 to 5
+   * - taps
+     - *t0* (row *r*) to *t8* (row *r-8*, slot 7)
+     - *t0* (row *r*) to *t6* (row *r-6*, slot 5)
+   * - centre
+     - *t4*, row *r-4*, slot 3
+     - *t3*, row *r-3*, slot 2
+
+At each column the bank of that parity reads every slot. The read data
 is registered at the macro pins. The bank then writes back the shifted word
 in its first free cycle after the read data is registered: the new row into
 slot 0, and the read register of slot *k* into slot *k+1*. Because
@@ -246,19 +283,32 @@ scored while the first four lines of the next frame arrive, with zero taps
 below them. Rows written before a frame start are never mixed with the new
 frame's rows, and power-up contents never reach a score.
 
+In ``pqi7`` each of these edge counts of four rows or lines is three
+(``KERNEL_HALF``). For example, the last three rows of a frame before a width
+change are not scored, and the first three rows of a frame are scored with
+zero taps above them.
+
 Vertical filter (``u_vfilter``)
 -------------------------------
 
 Each channel has its own kernel of five coefficients *c0* (centre) to *c4*,
-12-bit signed, in units of 1/1,024. The same kernel serves the vertical and
-the horizontal filter of that channel. With *t0* to *t8* the masked taps,
+12-bit signed, in units of 1/1,024. In ``pqi7`` it has four, *c0* to *c3*.
+The same kernel serves the vertical and the horizontal filter of that
+channel. With *t0* to *t8* the masked taps,
 
 .. math::
 
    S_V = c_0 t_4 + \sum_{k=1}^{4} c_k (t_{4-k} + t_{4+k})
 
-and ``V = sat15((S_V + 512) >>> 10)``, limited to -16,384 to 16,383. The
-folded sums are 14 bits, the products 26 bits and the sum 29 bits.
+and ``V = sat15((S_V + 512) >>> 10)``, limited to -16,384 to 16,383. In
+``pqi7``, with *t0* to *t6* the masked taps,
+
+.. math::
+
+   S_V = c_0 t_3 + \sum_{k=1}^{3} c_k (t_{3-k} + t_{3+k})
+
+The folded sums are 14 bits, the products 26 bits and the sum 29 bits at
+both lengths. The seven-tap sum has one product fewer.
 
 Horizontal filter (``u_hfilter``)
 ---------------------------------
@@ -267,14 +317,126 @@ The horizontal window holds the last nine vertical outputs of each channel,
 in stream order, with their row. Its centre is the fifth. A tap is used only
 if it lies in the same row as the centre; otherwise it reads as zero. So the
 columns beyond both ends of a row read as zero, and the last four columns of
-a row leave the window as the next row's first four pixels arrive.
+a row leave the window as the next row's first four pixels arrive. In
+``pqi7`` the window holds the last seven outputs with the fourth as its
+centre, and the last three columns of a row leave as the next row's first
+three pixels arrive.
 
 .. math::
 
    S_H = c_0 v_0 + \sum_{k=1}^{4} c_k (v_{-k} + v_{+k})
 
-and ``H = sat15((S_H + 512) >>> 10)``. The folded sums are 16 bits, the
-products 28 bits and the sum 31 bits.
+and ``H = sat15((S_H + 512) >>> 10)``. In ``pqi7`` the sum runs to *k* = 3.
+The folded sums are 16 bits, the products 28 bits and the sum 31 bits at
+both lengths.
+
+Reset kernel
+------------
+
+After ``axil_rst_n`` the staging kernel of every channel is *c0* = 1,024 with
+every other coefficient 0. After ``rst_n`` the active bank and the filters'
+own copies hold the same kernel. A commit that writes no coefficient
+therefore installs it.
+
+The value comes from the kernel's DC gain. A flat field of value *t* leaves
+one filter pass as
+
+.. math::
+
+   V = \frac{c_0 + 2 \sum_{k=1}^{h} c_k}{1024} \, t
+
+with *h* = ``KERNEL_HALF``. The separable kernel makes two passes with the
+same coefficients, vertically and then horizontally, so its gain is the
+square of that. A kernel of unit gain therefore has
+:math:`c_0 + 2 \sum c_k = 1024`. The reset kernel spreads nothing, so the
+whole gain sits in the centre coefficient: *c0* = 1,024 and every other
+coefficient 0. Each pass then gives ``sat15((1024 t + 512) >>> 10)`` = *t* for
+every centre value *t*, 13-bit in the vertical filter and 15-bit in the
+horizontal, so the score is formed from the differences themselves.
+
+The same method gives the seven-tap reset kernel. Only the centre carries
+gain, and the coefficient that seven taps drop (*c4*) is zero at nine taps
+too.
+
+.. list-table:: Reset kernel by kernel length
+   :header-rows: 1
+
+   * - item
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
+   * - coefficients per channel (``KERNEL_COEFS``)
+     - 5, *c0* to *c4*
+     - 4, *c0* to *c3*
+   * - reset kernel, every channel
+     - *c0* = 1,024, *c1* to *c4* = 0
+     - *c0* = 1,024, *c1* to *c3* = 0
+   * - DC gain of one pass
+     - (1,024 + 2 x 0) / 1,024 = 1
+     - (1,024 + 2 x 0) / 1,024 = 1
+   * - DC gain of the separable kernel
+     - 1
+     - 1
+
+Filter pipeline
+---------------
+
+Both filters use one ``pqi_fir_channel`` per colour channel, with six
+register stages from its taps to its result: the fold of the symmetric taps,
+the two stages of the multiplier (partial products, then their weighted
+sum), two stages of adder tree, and the shift by ten with the saturation.
+The tree's first stage adds the products in groups of up to four, and its
+second adds the group sums and the rounding constant 512.
+
+The tree takes one pipeline stage per two adder levels, and a group of four
+products is exactly two levels. Counted alone, five products need three
+levels and four products need two, which would leave the seven-tap tree
+with one stage. The rounding constant is an operand of the tree as well,
+though, so the sums have six and five operands, three levels each, and both
+lengths take two tree stages. At seven taps the second stage adds only the
+constant to the one group sum.
+
+.. list-table:: Adder tree by kernel length
+   :header-rows: 1
+
+   * - item
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
+   * - products per sum
+     - 5
+     - 4
+   * - operands with the rounding constant
+     - 6
+     - 5
+   * - adder levels of a balanced tree
+     - 3
+     - 3
+   * - first tree stage
+     - the products of *c0* to *c3* in one group (two levels), that of *c4*
+       alone
+     - the products of *c0* to *c3* in one group (two levels)
+   * - second tree stage
+     - two group sums and 512 (two levels)
+     - one group sum and 512 (one level)
+   * - tree stages
+     - 2
+     - 2
+   * - register stages per filter
+     - 6
+     - 6
+   * - group sum and sum, vertical
+     - 28 and 29 bits
+     - 28 and 29 bits
+   * - group sum and sum, horizontal
+     - 30 and 31 bits
+     - 30 and 31 bits
+
+These figures are derived from the RTL (``pqi_fir_channel``, ``pqi_mult``,
+``pqi_vfilter`` and ``pqi_hfilter``), not measured. Note that the position
+pipelines beside the filters have a fixed depth (``LATENCY`` = 6 in
+``pqi_vfilter`` and ``pqi_hfilter``) that does not follow the kernel length.
+They match the channel at both lengths because the tree keeps its two
+stages, so a change that shortens the seven-tap tree must shorten both
+pipelines with it.
 
 Score (``u_score``)
 -------------------
@@ -471,10 +633,10 @@ the output register directly, so no beat is repeated or lost.
      - area in pixels
    * - 1
      - 62:56
-     - zero in revision 2, SEQUENCE in revision 3
+     - SEQUENCE, zero in revision 2
    * - 1
      - 63
-     - zero in revision 2, LOSS in revision 3
+     - LOSS, zero in revision 2
 
 The order of records is not specified: records of blobs that close after the
 same row, or close while earlier records wait, may leave in any order.
@@ -482,9 +644,10 @@ same row, or close while earlier records wait, may leave in any order.
 Record sequence
 ~~~~~~~~~~~~~~~
 
-Revision 3 is the change of release 2.1, made in metal alone on the layouts
-of release 2.0. It fills the top byte of beat 1 so that a collector can see
-records that were dropped at a full FIFO. A *reported* blob is one that is
+The record sequence fills the top byte of beat 1 so that a collector can see
+records that were dropped at a full FIFO. It came as revision 3, the change
+of release 2.1, made in metal alone on the layouts of release 2.0. Revision
+4 and ``pqi7`` have it in the RTL. A *reported* blob is one that is
 written to the FIFO or dropped because the FIFO is full and counted in
 FIFO_OVERFLOW. A blob below MIN_AREA is not reported (section Minimum
 area).
@@ -552,15 +715,16 @@ request clears and STATUS.APPLIED is set.
 
 So every pixel of a frame is scored with one consistent set of settings,
 even though the vertical filter reaches a frame's first centre row about four
-lines after the frame started. Writes to staging registers while
-STATUS.PENDING is set are refused with SLVERR, so the set that is copied is
-the one that was committed.
+lines after the frame started (three in ``pqi7``). Writes to staging
+registers while STATUS.PENDING is set are refused with SLVERR, so the set
+that is copied is the one that was committed.
 
 The reset values of the active kernel, weights and thresholds never reach a
 score. After ``rst_n`` every epoch is 0 and each stage holds its own reset
 copy, and a stage reloads only for a new epoch, which comes from a commit
 that loads the whole active bank in the cycle after the frame start took it.
-The first pixel of that epoch reaches the vertical filter four lines later.
+The first pixel of that epoch reaches the vertical filter four lines later
+(three in ``pqi7``).
 Only the reset value of the active width acts, in the input stage and in the
 comparison that empties the line buffer on a width change.
 
@@ -576,26 +740,48 @@ counter at 1.
 Revision
 --------
 
-The ID register reads 0x5051_4902, and 0x5051_4903 with the record
-sequence of revision 3. Its upper three bytes (0x5051_49) name the block and
-are constants in the read mux. The low byte is the revision (0x02 or 0x03),
-and it comes from ``u_csr.u_revision`` (``pqi_revision``), which
+The ID register's upper three bytes name the block and are constants in the
+read mux. Its low byte is the revision, and it comes from
+``u_csr.u_revision`` (``pqi_revision``) at both kernel lengths. The wrapper
 places one tie cell per bit, TIEHIx1_ASAP7_75t_R for a 1 and
 TIELOx1_ASAP7_75t_R for a 0. Synthesis keeps the eight tie cells and their
 nets, so each bit reaches the read mux on a net of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - block bytes
+     - revision
+     - ID
+   * - ``pqi``, ``pqi_rev2``
+     - 0x5051_49 ("PQI" in ASCII)
+     - 0x04
+     - 0x5051_4904
+   * - ``pqi7``
+     - 0x5051_37 ("PQ7")
+     - 0x01
+     - 0x5051_3701
+
+Revision 4 has the function of revision 3, the record sequence of release
+2.1 (section Record sequence), which is now in the RTL for new base layers.
+``pqi7`` counts its revisions on its own, from 0x01, and has the function of
+revision 4 with the seven-tap kernel. Every ID that a release has read, and
+what it tells software, is listed in the interface (section Register map).
 
 This lets a change made in metal alone give the changed design its own
 revision. A constant folded into the read mux leaves no net that metal can
 move, so a new revision would need new base layers. With the tie cells
 kept, a bit is changed by moving its net in metal to a tie of the other
-level. For example, to reach revision 0x03 a metal change cuts bit 0's net
-from its TIELO cell and connects it to the output of a spare inverter whose
-input is on a tie-low cell, or to the TIEHI cell of bit 1. The old TIELO
-stays placed with its output on a stub net of its own that nothing reads,
-so it stays in the netlist and the change removes no cell. Release 2.1
-does it this way, with the inverter of a spare cluster. An RTL change
-sets the revision in ``pqi_csr`` (``REVISION``), which the wrapper turns into
-tie cells.
+level. For example, to reach revision 0x05 from 0x04 a metal change cuts
+bit 0's net from its TIELO cell and connects it to the output of a spare
+inverter whose input is on a tie-low cell, or to the TIEHI cell of bit 2.
+The old TIELO stays placed with its output on a stub net of its own that
+nothing reads, so it stays in the netlist and the change removes no cell.
+Release 2.1 went from 0x02 to 0x03 this way, with the inverter of a spare
+cluster. An RTL change sets the revision in ``pqi_csr`` (``REVISION``),
+which the wrapper turns into tie cells. The same holds for ``pqi7``, whose
+tie cells are kept in the same way.
 
 Memories
 --------
@@ -605,34 +791,42 @@ Memories
 
    * - group
      - macro
-     - count
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
      - use
    * - line buffer
      - ``fakeram7_2048x39``
      - 16
-     - 8 slots x 2 banks, one column of L, RG and BY a word
+     - 12
+     - one per slot and bank (8 or 6 slots x 2 banks), one column of L, RG
+       and BY a word
    * - run lists
      - ``fakeram7_256x32``
+     - 2
      - 2
      - one per row parity: start (11:0), end (23:12), label (30:24), strong
        (31)
    * - feature table
      - ``fakeram7_128x64``
      - 2
+     - 2
      - one 128-bit entry per label
    * - record FIFO
      - ``fakeram7_128x64``
      - 1
+     - 1
      - 64 records of two words
+   * - all macros
+     -
+     - 21
+     - 17
+     -
 
 Each macro stands behind a wrapper. The macros' timing views are typical
 only, so every figure that rests on them is an estimate, with a 10% derate at
 the other corners. The read delay is 218 ps and the setup 50 ps at
 typical, so a read registered at the macro pins has about 600 ps of the
 926 ps cycle to spare.
-
-With ``KERNEL_TAPS = 7`` the same scheme uses 6 slots, 12 line-buffer
-macros and a 4-coefficient kernel.
 
 Pipeline summary
 ----------------
@@ -650,7 +844,7 @@ Pipeline summary
      - 3 x 13
      - 3
    * - line-buffer read, register at macro pins, tap mask
-     - 9 taps x 39
+     - 9 taps x 39 (7 in ``pqi7``)
      - 3
    * - vertical fold, multiply (2 stages), adder tree, round
      - 3 x 15
@@ -666,7 +860,59 @@ Pipeline summary
      - 5
 
 Multipliers get two pipeline stages and every adder tree one stage per two
-levels.
+levels. The registers are the same at both kernel lengths (section Filter
+pipeline).
+
+Latency
+~~~~~~~
+
+The stages up to the score hold 26 registers (2 + 3 + 3 + 6 + 6 + 6). A
+pixel that is on the camera pins in cycle *n* has passed all of them in
+cycle *n* + 26, when it is at the score stage's outputs (``sc_valid``). The
+score that
+leaves then belongs to an earlier pixel, because both windows wait for the
+taps beyond their centre. The vertical centre lags the input by
+``KERNEL_HALF`` rows, and the horizontal centre lags the newest vertical
+output by ``KERNEL_HALF`` valid samples. The window shifts only on valid
+samples, so the last columns of a row are scored as the first pixels of the
+following line arrive, after the camera's idle cycles.
+
+.. list-table:: Latency by kernel length
+   :header-rows: 1
+
+   * - item
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
+   * - camera pins to the score register
+     - 26 cycles
+     - 26 cycles
+   * - vertical centre behind the input
+     - 4 rows
+     - 3 rows
+   * - horizontal centre behind the newest vertical output
+     - 4 samples
+     - 3 samples
+   * - score of pixel (*r*, *c*) inside a row
+     - 26 cycles after pixel (*r+4*, *c+4*)
+     - 26 cycles after pixel (*r+3*, *c+3*)
+   * - last score of row *r*
+     - 26 cycles after the fourth pixel of line *r+5*
+     - 26 cycles after the third pixel of line *r+4*
+   * - from the last pixel of row *r* to its last score, at full width with a
+       line every 4,500 cycles and its pixels in one burst
+     - 18,434 cycles (17.1 us)
+     - 13,933 cycles (12.9 us)
+
+For example, at nine taps the last pixel of row *r* is on the pins 4,095
+cycles into its line, and the fourth pixel of line *r+5* comes
+5 x 4,500 + 3 cycles after the start of line *r*, so the last score leaves
+22,503 - 4,095 + 26 = 18,434 cycles after the last pixel. At seven taps the
+third pixel of line *r+4* comes 4 x 4,500 + 2 cycles after the start of line
+*r*, which gives 18,002 - 4,095 + 26 = 13,933 cycles. A frame's last rows
+wait for the next frame's lines in the same way (section Line buffer).
+
+These figures are derived from the RTL, not measured. In ``pqi7`` they
+rest on the six-stage filters of section Filter pipeline.
 
 Floorplan
 ---------
@@ -697,6 +943,19 @@ Channel A serves slots 0 to 3 of both banks and channel B slots 4 to 7.
 Column A1 is flush with the west core edge, and the camera pins are routed
 over it on M6. The south band, about 55 um tall, holds the five small macros
 and the blob extractor, with the record FIFO nearest the record pins.
+
+``pqi7`` is sized by the same rule over about 7,500 um2 of cells and
+42,429 um2 of macros, which is 55,977 um2 less four line-buffer macros of
+3,387 um2 (20.33 x 166.6 um). The cell area comes from a trial synthesis of
+the first RTL at seven taps, which gave 7,443 um2 (run record "First
+synthesis and the kernel length"). At 43% and 3.6 times as tall as wide the
+core is about 180 x 647 um, and with the margin of ten rows (2.7 um) on
+each side the die is about 185 x 652 um, under the 121,500 um2 that its
+sign-off allows. Channel A serves slots 0 to 2 of both banks and channel B
+slots 3 to 5. Each channel sends one word of its slots to the centre, 117
+bits (three slots of 39) in ``pqi7`` and 156 bits (four slots) at nine taps.
+The macro columns, pins and spare clusters of this section and the next are
+those of ``pqi`` and ``pqi_rev2``.
 
 The second outline moves the east edge west by the strip that takes starting
 utilization from 43% to 48%, about 21 um. No macro, no north or south pin and
@@ -868,9 +1127,9 @@ the sixteen chains by its flip-flop count, and the chains of a domain are
 balanced to within one flip-flop. Chains are stitched by location after
 the first global placement, and the index, domain and length of each chain
 come from the pin table, so both outlines have the base outline's map
-(``axil_clk`` on chain 7). ``scan_en`` reaches the 13,107 scan flip-flops, 136 of them spares,
-through a two-level tree of buffers (BUFx4 leaves for 24 flip-flops each,
-BUFx8 above them). The second global placement moves the flip-flops, so the
+(``axil_clk`` on chain 7). ``scan_en`` reaches the 13,107 scan flip-flops
+of ``pqi``, 136 of them spares, through a two-level tree of buffers (BUFx4
+leaves for 24 flip-flops each, BUFx8 above them). The second global placement moves the flip-flops, so the
 tree is drawn again from their final places before repair, and repair may
 buffer any of its nets.
 
@@ -907,6 +1166,8 @@ in mission mode (``u_score.valid_pipe[2]`` to ``valid_pipe[3]``).
 
 Sizes and margins
 -----------------
+
+These figures hold at both kernel lengths.
 
 .. list-table::
    :header-rows: 1
