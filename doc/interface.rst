@@ -1,8 +1,10 @@
 Print-defect scoring unit: interface
 =====================================
 
-This is what is seen at the ports and in the registers of ``pqi``. The
-function behind them is in the specification ("Print-defect scoring unit: specification").
+This is what is seen at the ports and in the registers of ``pqi`` and
+``pqi_rev2``, and of the seven-tap derivative ``pqi7``, which has the same
+ports. Where ``pqi7`` differs, the tables give both. The function behind
+them is in the specification ("Print-defect scoring unit: specification").
 
 Ports
 -----
@@ -189,14 +191,21 @@ AXI4-Stream rules hold: once ``rec_tvalid`` is high, it and ``rec_tdata`` and
 beats; ``rec_tkeep`` and ``rec_tuser`` are not used. The record layout is
 in the specification (section Record output).
 
-The top byte of beat 1 reads zero in revision 2. Revision 3 fills it:
+A blob closes when the row after its last row has passed (specification,
+section Blobs). Its record therefore leaves at the earliest after that
+row's last score, which comes four lines and four pixels after the row has
+entered at the camera pins, or three lines and three pixels in ``pqi7``
+(specification, section Latency).
+
+The top byte of beat 1 reads zero in revision 2. Revision 3 fills it, and
+so do revision 4 and ``pqi7``:
 
 .. list-table::
    :header-rows: 1
 
    * - bits of beat 1
      - revision 2
-     - revision 3
+     - revisions 3 and 4, ``pqi7``
    * - 62:56
      - 0
      - SEQUENCE, the number of blobs reported before this one since the end
@@ -255,9 +264,9 @@ after ``rst_n`` for the others.
      - ID
      - RO
      - 31:8 block, 7:0 revision
-     - 0x5051_4902, 0x5051_4903
-     - block identifier (0x5051_49) and revision (0x02, or 0x03 with the
-       record sequence)
+     - 0x5051_4904, 0x5051_3701 in ``pqi7``
+     - block identifier (0x5051_49, 0x5051_37 in ``pqi7``) and revision
+       (0x04, 0x01 in ``pqi7``)
    * - 0x004
      - CTRL
      - WO
@@ -309,7 +318,8 @@ after ``rst_n`` for the others.
      - 11:0
      - 1024 for k = 0, else 0
      - coefficient *k* (0 centre to 4) of channel *ch* (0 L, 1 RG, 2 BY),
-       signed, in units of 1/1,024; 0x040 to 0x078
+       signed, in units of 1/1,024; 0x040 to 0x078. In ``pqi7`` *k* = 4 reads
+       0 (table below)
    * - 0x100
      - REF_MISSING
      - RO
@@ -362,6 +372,34 @@ after ``rst_n`` for the others.
 The reset values of the settings give an identity kernel, zero weights and
 thresholds that no pixel reaches, so a block that has not been set up
 reports nothing. MIN_AREA resets to 0, which reports every strong blob.
+The identity kernel is *c0* = 1,024 with every other coefficient 0 at both
+kernel lengths, a DC gain of 1 that passes each difference through
+unchanged (specification, section Reset kernel).
+
+The coefficient registers keep a spacing of five per channel at both
+lengths. A spacing of four, from the seven-tap kernel, would move
+channel 1's *c0* from 0x054 to 0x050, the address of channel 0's *c4* at
+nine taps. Software therefore writes *c0* to *c3* at the same addresses on
+either block and tells the kernel length by the ID.
+
+.. list-table:: Coefficient registers by kernel length
+   :header-rows: 1
+
+   * - registers
+     - ``pqi``, ``pqi_rev2``
+     - ``pqi7``
+   * - *c0* to *c3* of each channel
+     - staging registers
+     - staging registers
+   * - *c4* (0x050, 0x064, 0x078), read
+     - the staging value, OKAY
+     - 0, OKAY
+   * - *c4*, write
+     - written, OKAY (refused with SLVERR while STATUS.PENDING is set)
+     - ignored, OKAY
+   * - coefficients per channel that a commit copies
+     - 5
+     - 4
 
 MIN_AREA is a staging register like WEIGHTS. Its byte is written when
 ``axil_wstrb[0]`` is set, a write while STATUS.PENDING is set is refused with
@@ -374,12 +412,36 @@ frame that its rows belong to, also when it closes after the next frame has
 started. The specification (section Minimum area) gives the shortest frame
 for which that holds.
 
-Software tells the block's function by the revision in ID. Revision 2 is
-the first with MIN_AREA. A block of revision 1 (ID 0x5051_4901) has no
-register at 0x01C, answers a read or a write there with SLVERR and reports
-every strong blob. Revision 3 (ID 0x5051_4903) is the first with SEQUENCE
-and LOSS in beat 1 of every record, whose bits 63:56 read zero in revision
-2. A later change made in metal alone gives the block a revision of its own
+Software tells the block's function by the ID. The block bytes tell the
+kernel length, and each kernel length counts its own revisions, so a
+revision number means something only together with the block bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - kernel
+     - function
+   * - 0x5051_4901
+     - nine taps
+     - revision 1. No register at 0x01C, where a read or a write gets
+       SLVERR, and every strong blob is reported
+   * - 0x5051_4902
+     - nine taps
+     - revision 2, the first with MIN_AREA. Bits 63:56 of beat 1 read zero
+   * - 0x5051_4903
+     - nine taps
+     - revision 3, the first with SEQUENCE and LOSS in beat 1 of every
+       record, made in metal alone
+   * - 0x5051_4904
+     - nine taps
+     - revision 4, the function of revision 3 on new base layers
+   * - 0x5051_3701
+     - seven taps
+     - ``pqi7`` revision 1, the function of revision 4 with the seven-tap
+       kernel and the *c4* registers read as 0
+
+A later change made in metal alone gives the block a revision of its own
 (specification, section Revision).
 
 Where requests meet
@@ -406,6 +468,18 @@ Where requests meet
        ``axil_clk`` edge)
    * - a staging write while STATUS.PENDING is set
      - ignored, SLVERR; the committed set is unchanged
+   * - a write of a *c4* register (0x050, 0x064, 0x078) in ``pqi`` or
+       ``pqi_rev2``
+     - written with OKAY, or ignored with SLVERR while STATUS.PENDING is
+       set, as for every staging register
+   * - a write of a *c4* register in ``pqi7``, with or without
+       STATUS.PENDING
+     - ignored, OKAY. A read of it returns 0 with OKAY, and no commit
+       takes it
+   * - a nine-tap kernel written to ``pqi7``
+     - *c0* to *c3* are taken at their nine-tap addresses and *c4* is
+       dropped, every write with OKAY. The responses do not tell the kernel
+       length, the ID does
    * - STATUS.APPLIED cleared in the cycle that a commit completes
      - APPLIED reads 1 afterwards; the completion wins
    * - ``axil_rst_n`` while a commit is pending and not yet taken
@@ -446,20 +520,20 @@ Where requests meet
    * - ``rec_tready`` high for one cycle, then low
      - exactly one beat is taken
    * - a record's beat 1 is written in the cycle that the FIFO becomes full,
-       and a closing blob finds it full (revision 3)
+       and a closing blob finds it full (from revision 3)
      - the record takes the SEQUENCE before the drop, and the drop counts in
        a later cycle. A write and a drop never count in one cycle.
    * - a multiple of 128 reported blobs dropped between two records written
-       (revision 3)
+       (from revision 3)
      - SEQUENCE shows no gap, and the next record written has LOSS set
-   * - reported blobs dropped after the last record written (revision 3)
+   * - reported blobs dropped after the last record written (from revision 3)
      - FIFO_OVERFLOW counts them as they are dropped, and the next record
        written shows the gap and LOSS
-   * - COUNTER_CLEAR of RECORDS or FIFO_OVERFLOW (revision 3)
+   * - COUNTER_CLEAR of RECORDS or FIFO_OVERFLOW (from revision 3)
      - SEQUENCE and LOSS are unchanged, so the next SEQUENCE no longer equals
        RECORDS + FIFO_OVERFLOW modulo 128
    * - ``rst_n`` alone while records wait in the record FIFO, with LOSS set
-       (revision 3)
+       (from revision 3)
      - the waiting records are discarded and counted nowhere. SEQUENCE and
        LOSS return to 0, and the first record after the reset carries
        SEQUENCE 0 without LOSS.
