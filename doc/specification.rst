@@ -19,13 +19,15 @@ Seven-tap derivative
 
 ``pqi7`` is a derivative of the block with a seven-tap kernel
 (``KERNEL_TAPS`` = 7) in place of the nine-tap one. It is built from the same
-RTL files, in which a define picks the kernel length per level, and its top
-module, netlist and views are named ``pqi7``. The shorter kernel needs two
-stored rows fewer, so the line buffer has four macros fewer (section
-Memories). The clocks, the ports and their budgets, the register addresses
-and every other behaviour are those of ``pqi``. Software tells the two apart
-by the ID (section Revision). In ``pqi7`` the registers of the fifth
-coefficient read as zero (interface, section Register map).
+RTL files, in which a define picks the kernel length per level
+(``PQI_KERNEL_TAPS``, 9 when it is not set) and another the top module's name
+(``PQI_TOP``). Its top module, netlist and views are named ``pqi7``. The
+shorter kernel needs two stored rows fewer, so the line buffer has four
+macros fewer (section Memories). The clocks, the ports and their budgets,
+the register addresses and every other behaviour are those of ``pqi``.
+Software tells the two apart by the ID (section Revision). In ``pqi7`` the
+registers of the fifth coefficient read as zero (interface, section
+Register map).
 
 Where a figure below depends on the kernel length, the section gives the
 value for ``pqi7`` beside the nine-tap one, mostly in a table with a column
