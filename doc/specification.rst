@@ -946,18 +946,24 @@ Column A1 is flush with the west core edge, and the camera pins are routed
 over it on M6. The south band, about 55 um tall, holds the five small macros
 and the blob extractor, with the record FIFO nearest the record pins.
 
-``pqi7`` is sized by the same rule over about 7,500 um2 of cells and
-42,429 um2 of macros, which is 55,977 um2 less four line-buffer macros of
-3,387 um2 (20.33 x 166.6 um). The cell area comes from a trial synthesis of
-the first RTL at seven taps, which gave 7,443 um2 (run record "First
-synthesis and the kernel length"). At 43% and 3.6 times as tall as wide the
-core is about 180 x 647 um, and with the margin of ten rows (2.7 um) on
-each side the die is about 185 x 652 um, under the 121,500 um2 that its
-sign-off allows. Channel A serves slots 0 to 2 of both banks and channel B
-slots 3 to 5. Each channel sends one word of its slots to the centre, 117
-bits (three slots of 39) in ``pqi7`` and 156 bits (four slots) at nine taps.
-The macro columns, pins and spare clusters of this section and the next are
-those of ``pqi`` and ``pqi_rev2``.
+``pqi7`` is sized by the same rule over its first synthesis, 7,425.3 um2 of
+cells and 42,429.4 um2 of macros (55,977.3 um2 less four line-buffer macros
+of 20.33 x 166.6 um), run record "First synthesis of pqi7 and its outline".
+At 43% and 3.6 times as tall as wide, with each side rounded up to whole
+sites and rows, the core is 179.496 x 646.110 um, and with the margin of
+ten rows (2.7 um) on each side the die is 184.896 x 651.510 um
+(120,462 um2, under the 121,500 um2 that its sign-off allows). Its pin
+table freezes that outline. Channel A serves slots 0 to 2 of both banks and
+channel B slots 3 to 5. Each channel sends one word of its slots to the
+centre, 117 bits (three slots of 39) in ``pqi7`` and 156 bits (four slots)
+at nine taps. The line buffer stands in four columns of three (about
+500 um), so the south band is about 146 um tall. That band is too narrow
+for the five small macros in one row west of the east strip (one row
+would leave 11.0 um west of the run lists, where 16.2 um are needed for
+logic), so the run lists stand over the feature-table halves, 5.4 um above
+them, with the record FIFO at the east end nearest the record pins. The
+macro columns, pins and spare clusters of this section and the next are
+otherwise those of ``pqi`` and ``pqi_rev2``.
 
 The second outline moves the east edge west by the strip that takes starting
 utilization from 43% to 48%, about 21 um. No macro, no north or south pin and
