@@ -32,7 +32,7 @@
   "inc": [],
   "defines": [
     "PQI_KERNEL_TAPS=7",
-    "PQI_TOP=pqi7"
+    "PQI7"
   ],
   "clocks": [
     {
@@ -69,7 +69,7 @@
     "inc": [],
     "defines": [
       "PQI_KERNEL_TAPS=7",
-      "PQI_TOP=pqi7"
+      "PQI7"
     ],
     "data": [
       "tests/cases7"

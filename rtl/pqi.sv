@@ -1,11 +1,11 @@
-// Print-defect scoring unit, one 4,096-column camera segment. The module
-// takes its name from the level (PQI_TOP), since pqi7 is this RTL at seven
-// taps.
-`ifndef PQI_TOP
-`define PQI_TOP pqi
+// Print-defect scoring unit, one 4,096-column camera segment. The seven-tap
+// level builds it as pqi7 (define PQI7). Both names are written out, because
+// sign-off's mutant check finds the top module by its literal name.
+`ifdef PQI7
+module pqi7
+`else
+module pqi
 `endif
-
-module `PQI_TOP
   import pqi_pkg::*;
 (
   input  logic        clk,

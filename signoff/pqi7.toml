@@ -89,6 +89,6 @@ reason = "synthesis builds the tap masks from frame and flag registers that equa
 [[extra_bench]]
 top = "pqi_tb"
 files = ["tb/axil_checker.sv", "tb/axis_checker.sv", "tb/ref_checker.sv", "tb/pqi_tb.sv"]
-defines = ["PQI_KERNEL_TAPS=7", "PQI_TOP=pqi7"]
+defines = ["PQI_KERNEL_TAPS=7", "PQI7"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scoresum +cases=tests/cases7", "+test=rowcount +cases=tests/cases7", "+test=clears +cases=tests/cases7", "+test=random +seed=2 +cases=tests/cases7"]
