@@ -11,7 +11,7 @@ $(error LEVEL is $(LEVEL); the simulator runs pqi or pqi7)
 endif
 SIM_DIR_pqi := build/sim
 SIM_DIR_pqi7 := build/pqi7/sim
-SIM_LEVEL_pqi7 := -DPQI_KERNEL_TAPS=7 -DPQI_TOP=pqi7 +cases=tests/cases7
+SIM_LEVEL_pqi7 := -DPQI_KERNEL_TAPS=7 -DPQI7 +cases=tests/cases7
 SIM_DIR := $(SIM_DIR_$(LEVEL))
 
 # The clock gate and revision wrappers instantiate kit cells, whose models
