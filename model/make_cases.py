@@ -156,10 +156,14 @@ def blobs(taps):
 
     # A run that ends in the last column of a frame's last row is reported only
     # when the next frame's first scored row starts. Camera gaps in the first
-    # columns of the line that scores that row leave bubbles between the two rows.
+    # columns of the line that scores that row (line `half`) leave bubbles
+    # between the two rows. The gap after column half - 1 of that line is the
+    # bubble in which the horizontal window already holds the new row's first
+    # pixel at its centre but has not yet scored it.
     c.frame(6, width=width, defects=merge_rows(rect([5], 26, 31), rect([4], 0, 3)), idle=idle)
+    h = c.half
     c.frame(6, width=width, defects=merge_rows(rect([0], 28, 31), rect([0, 1], 0, 1)), idle=idle,
-            gaps={r: ((pos, 5), 0) for r, pos in ((3, 2), (4, 4), (5, 6))})
+            gaps={r: ((pos, 5), 0) for r, pos in ((h - 1, h - 2), (h, h), (h + 1, h + 2))})
     # Frame F has four rows and the next one starts with a short line: F's row 0
     # is followed by the next frame's row 1, which must not connect to it
     c.frame(4, width=width, defects=rect([0], 4, 9), idle=idle)
