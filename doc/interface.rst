@@ -255,9 +255,9 @@ after ``rst_n`` for the others.
      - ID
      - RO
      - 31:8 block, 7:0 revision
-     - 0x5051_4902, 0x5051_4903
-     - block identifier (0x5051_49) and revision (0x02, or 0x03 with the
-       record sequence)
+     - 0x5051_4904; 0x5051_3701 in ``pqi7``
+     - block identifier (0x5051_49, or 0x5051_37 for the seven-tap
+       ``pqi7``) and revision (0x04, or 0x01 in ``pqi7``)
    * - 0x004
      - CTRL
      - WO
@@ -309,7 +309,9 @@ after ``rst_n`` for the others.
      - 11:0
      - 1024 for k = 0, else 0
      - coefficient *k* (0 centre to 4) of channel *ch* (0 L, 1 RG, 2 BY),
-       signed, in units of 1/1,024; 0x040 to 0x078
+       signed, in units of 1/1,024; 0x040 to 0x078. ``pqi7`` has *k* = 0
+       to 3, and its *k* = 4 addresses read 0 and take every write with
+       OKAY
    * - 0x100
      - REF_MISSING
      - RO
@@ -380,7 +382,10 @@ register at 0x01C, answers a read or a write there with SLVERR and reports
 every strong blob. Revision 3 (ID 0x5051_4903) is the first with SEQUENCE
 and LOSS in beat 1 of every record, whose bits 63:56 read zero in revision
 2. A later change made in metal alone gives the block a revision of its own
-(specification, section Revision).
+(specification, section Revision). Revision 4 (ID 0x5051_4904) has the
+record sequence in the RTL itself. The seven-tap block reads 0x5051_3701:
+its block bytes tell software that each channel has four coefficients, and
+its revision 1 has every function of revision 4.
 
 Where requests meet
 -------------------

@@ -597,6 +597,12 @@ does it this way, with the inverter of a spare cluster. An RTL change
 sets the revision in ``pqi_csr`` (``REVISION``), which the wrapper turns into
 tie cells.
 
+The RTL with the record sequence folded in gives revision 0x04, so ``pqi``
+and ``pqi_rev2`` read 0x5051_4904. ``pqi_csr`` takes both parts of the ID
+from the kernel length. ``pqi7`` reads 0x5051_3701: its block bytes
+(0x5051_37) differ from the nine-tap ones, and its first revision, 0x01,
+comes through the same eight tie cells.
+
 Memories
 --------
 
@@ -631,8 +637,56 @@ the other corners. The read delay is 218 ps and the setup 50 ps at
 typical, so a read registered at the macro pins has about 600 ps of the
 926 ps cycle to spare.
 
-With ``KERNEL_TAPS = 7`` the same scheme uses 6 slots, 12 line-buffer
-macros and a 4-coefficient kernel.
+Seven-tap level (``pqi7``)
+--------------------------
+
+``pqi7`` is the same RTL built with ``KERNEL_TAPS`` = 7. Its top module,
+netlist and views are named ``pqi7``, and it has the same clocks, ports,
+pipeline depths and register map as ``pqi``. The build sets the length per
+level with the define ``PQI_KERNEL_TAPS`` (9 when it is not given), and the
+define ``PQI7`` names the top module ``pqi7``. Without either define the RTL
+elaborates as it always has, and the nine-tap synthesis is unchanged.
+
+The units follow ``KERNEL_HALF`` (3) and ``STORED_ROWS`` (6), so the rules of
+the sections above hold with three rows and three columns in place of four:
+
+* The line buffer keeps six rows. Slot *k* (0 to 5) holds row *r-1-k*, and
+  the vertical window for row *r* has taps *t0* (row *r*) to *t6* (row
+  *r-6*, slot 5) with its centre *t3*, row *r-3* (slot 2).
+* The first three rows of a frame are scored with zero taps above them, and
+  the last three while the first three lines of the next frame arrive. A
+  frame start that takes a new active width leaves the last three rows of
+  the frame before it unscored.
+* The horizontal window holds the last seven vertical outputs with the
+  fourth as its centre, and the last three columns of a row leave it as the
+  next row's first three pixels arrive.
+* A commit reaches the vertical filter three lines after the frame start
+  that took it.
+
+Each channel has four coefficients, *c0* (centre) to *c3*:
+
+.. math::
+
+   S_V = c_0 t_3 + \sum_{k=1}^{3} c_k (t_{3-k} + t_{3+k}), \qquad
+   S_H = c_0 v_0 + \sum_{k=1}^{3} c_k (v_{-k} + v_{+k})
+
+with the rounding, saturation and widths of nine taps. The kernel's gain
+for a flat difference is :math:`c_0 + 2 \sum c_k` in units of 1/1,024. The
+reset kernel puts the whole gain of 1,024 on the centre tap and 0 on every
+other, so a filter with its reset copy passes each difference unchanged.
+That is the nine-tap rule, and at seven taps it gives *c0* = 1,024 and *c1*
+to *c3* = 0.
+
+The coefficient registers keep five addresses per channel at both lengths,
+so the *c0* of the three channels stays at 0x040, 0x054 and 0x068. In ``pqi7`` the three *c4*
+addresses (0x050, 0x064 and 0x078) hold no register: they read 0 and answer
+every write with OKAY, also while STATUS.PENDING is set, and store nothing.
+The ID reads 0x5051_3701 (section Revision).
+
+The line buffer uses 12 macros of 2,048 x 39, 6 slots in 2 banks, and with
+the five small macros ``pqi7`` has 17. In the floorplan channel A serves
+slots 0 to 2 of both banks and channel B slots 3 to 5, so each channel takes
+one 117-bit word from each bank.
 
 Pipeline summary
 ----------------

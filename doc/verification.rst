@@ -10,11 +10,13 @@ Model and cases
 ---------------
 
 model/pqi_model.py follows the specification from position tracking and
-reference alignment to the blob records and counters. model/make_cases.py
-builds sixteen cases (camera, reference and register programs) and writes each
-one, with its expected records and counters, to tests/cases/ as a memory file
-that the testbench reads. ``python3 model/make_cases.py --check`` compares the
-committed files with what the generator writes now; CI runs it.
+reference alignment to the blob records and counters, at the kernel length
+it is given. model/make_cases.py builds seventeen cases (camera, reference
+and register programs) and writes each one, with its expected records and
+counters, as a memory file that the testbench reads: the nine-tap cases to
+tests/cases/ and the seven-tap cases of ``pqi7`` to tests/cases7/. ``python3
+model/make_cases.py --check`` compares the committed files of both folders
+with what the generator writes now; CI runs it.
 
 The model is not cycle accurate. Where an outcome depends on timing that the
 specification leaves open (which frame start takes a commit that arrives
@@ -327,6 +329,111 @@ writes alone gave next SEQUENCE 10 where the counters give 15. Sign-off's
 Verilator build of the bench, run by hand on the copy that takes the drop
 where it is decided, stopped on the assertion as well.
 
+Kernel length
+-------------
+
+One testbench and one set of case descriptions serve both lengths. For
+``pqi7`` the RTL and the testbench are built with ``PQI_KERNEL_TAPS=7`` and
+``PQI7``, and every run reads its case from tests/cases7/
+(``+cases=tests/cases7``). designs/pqi7.json lists the same twelve runs as
+design.json, and signoff/pqi7.toml the same four runs of the second bench.
+``make sim LEVEL=pqi7`` runs all seventeen.
+
+At seven taps the generator cuts every kernel to *c0* to *c3*, leaves *c4*
+out of the register programs and expects the ID 0x5051_3701. Four parts of
+the cases sit at a point that moves with the kernel half *H* (4 or 3), so
+they are placed from *H*. At nine taps they give the files of before.
+
+* ``blobs``: the line that scores a frame's first row (line *H*) has a
+  camera gap just after column *H* - 1. In that bubble the horizontal
+  window holds the new row's first pixel at its centre but has not scored
+  it, so the score stage shows the new frame with no valid pixel. At seven
+  taps the gap stood after column 1, and sign-off's mutant check left alive
+  a run builder whose ``frame_q`` loads in every cycle, which the nine-tap
+  ``blobs`` run catches.
+
+* ``commit``: the clear of STATUS.APPLIED is swept from line *H* of the
+  frame, where the commit completes. From line 4 the seven-tap sweep never
+  met the completion and failed.
+* ``commit``: the frame before the width change has its defect two rows
+  above its last *H* rows, which the change leaves unscored. At rows 3 and 4
+  the seven-tap kernel did not carry the defect into those rows, and the
+  run passed on a copy of the RTL that keeps the line buffer at a width
+  change.
+* ``area``: the preload comes as line 4 + *H* arrives, when row 4 is scored.
+
+The seven-tap ``resets`` run writes 0xFFFF_FFFF to each *c4* address,
+expects OKAY and reads 0 back, and reads them again with every other
+register after each reset. In the frame-start sweep of ``commit`` one *c4*
+address is written while the commit is pending, which must be answered
+OKAY where the staging write beside it is refused with SLVERR.
+
+To see that the twelve runs reach each case in which the kernel length
+matters, we broke one rule at a time in a copy of the RTL and ran the
+design's twelve runs on it at both lengths in the simulator (copies not
+kept). The table lists the runs that failed. Every copy failed at least one
+run at each length, and the unchanged RTL passes all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - broken in the copy
+     - runs that failed, nine taps
+     - runs that failed, seven taps
+   * - frame start
+     - taps above the centre also take rows of the frame before
+     - ``gaps``, ``commit``, ``frames``, ``random`` (seed 1)
+     - ``gaps``, ``commit``, ``frames``, ``random`` (seed 1)
+   * - frame end
+     - the current input and the taps below the centre also take rows of
+       the next frame
+     - ``gaps``, ``frames``, ``random`` (seed 1)
+     - ``gaps``, ``commit``, ``frames``, ``random`` (seed 1)
+   * - tap masks
+     - a short line (or a width change) leaves the stored rows marked
+       written
+     - ``commit``, ``overflow``, ``shortline``
+     - ``commit``, ``overflow``, ``shortline``
+   * - line-buffer write-back and slot shift
+     - the oldest slot (7 or 5) is written from the slot two above it
+     - ``gaps``, ``commit``, ``resets``, ``random`` (seed 1)
+     - ``workload``, ``gaps``, ``commit``, ``resets``, ``random`` (seed 1)
+   * - width change
+     - a frame start that takes a new width keeps the stored rows
+     - ``commit``, ``overflow``
+     - ``commit``, ``overflow``
+   * - row end, next row
+     - the taps after the centre also take the next row's first pixels
+     - ``workload``, ``gaps``, ``commit``, ``random`` (seed 1)
+     - ``workload``, ``gaps``, ``frames``, ``random`` (seed 1)
+   * - row end, previous row
+     - the taps before the centre also take the last row's last pixels
+     - ``commit``, ``resets``, ``frames``, ``random`` (seed 1)
+     - ``commit``, ``resets``, ``frames``, ``random`` (seed 1)
+   * - outermost coefficient
+     - writes to the outermost coefficient (*c4*, or *c3* at seven taps)
+       are ignored
+     - ``workload``, ``gaps``, ``commit``, ``resets``, ``frames``,
+       ``random`` (seed 1)
+     - ``workload``, ``gaps``, ``commit``, ``resets``, ``frames``,
+       ``random`` (seed 1)
+   * - *c4* at seven taps
+     - the *c4* addresses answer SLVERR
+     - (no such address)
+     - ``commit``, ``resets``
+   * - coefficient spacing
+     - four addresses per channel, as in the RTL before ``pqi7``
+     - (the same map)
+     - ``workload``, ``gaps``, ``commit``, ``resets``, ``frames``,
+       ``random`` (seed 1)
+
+Two rougher copies, one whose oldest slot writes back its own word and one
+that uses a tap whether its slot is written or not, failed nearly every run
+at both lengths. They failed on an assertion of the run builder, which
+unknown scores from memory that was never written trip, so the table gives
+copies whose taps stay known.
+
 Coverage and mutants
 --------------------
 
@@ -414,13 +521,71 @@ show either of them:
 The design review (section Mutant survivors) records whether either piece of
 logic is needed.
 
+Both kernel lengths
+^^^^^^^^^^^^^^^^^^^
+
+Sign-off's runs fn9 (signoff/pqi.toml) and fn7 (signoff/pqi7.toml) of
+``--only lock,design,bench,coverage,mutants`` with ``-j 4`` passed every
+check on the RTL of commit c159bc4. Both levels count the same 1,154 lines
+and 401 branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pqi``, twelve runs
+     - ``pqi``, sixteen runs
+     - ``pqi7``, twelve runs
+     - ``pqi7``, sixteen runs
+     - bar
+   * - lines
+     - 99.7%
+     - 99.74% (1,151 of 1,154)
+     - 99.7%
+     - 99.74% (1,151 of 1,154)
+     - 90%
+   * - branches
+     - 98.3%
+     - 98.75% (396 of 401)
+     - 98.3%
+     - 98.75% (396 of 401)
+     - 90%
+   * - mutants, all modules
+     - 28 of 30
+     - 29 of 30
+     - 28 of 30
+     - 29 of 30
+     - 26 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+     - 14 of 20
+
+At both lengths the survivors are the two described above, the reset value
+of bit 21 of the active weights and ``joined_now[2]`` stuck at 0, and
+``clears`` of the second bench alone catches the pulse-edge mutant. Each
+level's draw also held two mutants that the proof found to change no
+output (the score stage's reload pipe and the horizontal window's valid
+flags). The first seven-tap run also left ``frame_q`` loading in every
+cycle alive, which the change to ``blobs`` above now catches (mutant 98 of
+fn7, by ``blobs``).
+
+The mutant check finds the top module by its literal name in the RTL and
+renames it, so that the mutated copy stands in its place. While
+rtl/pqi.sv took its module name from a define, the unmutated RTL stayed in
+place, every mutant run passed and the check counted 0 of 30 (the first
+fn9 run, on commit db953f3). The names are therefore written out under the
+define ``PQI7``.
+
 Listed misses
 -------------
 
-None. Every run of ``make sim`` passes on the RTL of commit 0ff2429, with
-the revision wrapper, in the simulator, and the twelve runs of the design's
-bench and the three further runs passed in sign-off's run above on the RTL
-of release 1.2.
+None. Every run of ``make sim`` and of ``make sim LEVEL=pqi7`` passes in
+the simulator on the RTL of commit c159bc4, and the twelve runs of each
+design's bench and the four of each second bench passed in the sign-off
+runs fn9 and fn7 above.
 
 Own checks
 ----------
@@ -491,6 +656,13 @@ Known weaknesses
 * Scan shift and ``test_mode`` are held low in the testbench except for the
   short test-mode reset section; scan is checked on the netlist by the
   project's own scan shift simulation.
+* ``pqi7`` has been run on its RTL alone. Its synthesis, layout and gate
+  runs, and the equivalence checks that its ``[[retimed]]`` entry rests on,
+  belong to the flow and have not run yet.
+* The seven-tap cases take the nine-tap kernels cut to four coefficients,
+  so their filters have other gains than the nine-tap ones. Random kernels
+  draw five coefficients and drop the fifth, which keeps the draws of the
+  other settings the same at both lengths.
 * The revision test builds the wrapper alone. The floorplan check finds the
   eight tie cells in the layout, each driving its bit of ``u_csr.revision``,
   but the equivalence check compares the ID's value, not the cells that
