@@ -264,9 +264,9 @@ after ``rst_n`` for the others.
      - ID
      - RO
      - 31:8 block, 7:0 revision
-     - 0x5051_4904, 0x5051_3701 in ``pqi7``
-     - block identifier (0x5051_49, 0x5051_37 in ``pqi7``) and revision
-       (0x04, 0x01 in ``pqi7``)
+     - 0x5051_4904; 0x5051_3701 in ``pqi7``
+     - block identifier (0x5051_49, or 0x5051_37 for the seven-tap
+       ``pqi7``) and revision (0x04, or 0x01 in ``pqi7``)
    * - 0x004
      - CTRL
      - WO
@@ -318,8 +318,9 @@ after ``rst_n`` for the others.
      - 11:0
      - 1024 for k = 0, else 0
      - coefficient *k* (0 centre to 4) of channel *ch* (0 L, 1 RG, 2 BY),
-       signed, in units of 1/1,024; 0x040 to 0x078. In ``pqi7`` *k* = 4 reads
-       0 (table below)
+       signed, in units of 1/1,024; 0x040 to 0x078. ``pqi7`` has *k* = 0
+       to 3, and its *k* = 4 addresses read 0 and take every write with
+       OKAY
    * - 0x100
      - REF_MISSING
      - RO

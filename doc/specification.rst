@@ -20,8 +20,10 @@ Seven-tap derivative
 ``pqi7`` is a derivative of the block with a seven-tap kernel
 (``KERNEL_TAPS`` = 7) in place of the nine-tap one. It is built from the same
 RTL files, in which a define picks the kernel length per level
-(``PQI_KERNEL_TAPS``, 9 when it is not set) and another the top module's name
-(``PQI_TOP``). Its top module, netlist and views are named ``pqi7``. The
+(``PQI_KERNEL_TAPS``, 9 when it is not set) and another, ``PQI7``, names the
+top module ``pqi7``. The module name is spelled out for each level rather
+than taken from a define, because the mutant check finds the top module by
+its name in the RTL text. Its netlist and views are named ``pqi7`` too. The
 shorter kernel needs two stored rows fewer, so the line buffer has four
 macros fewer (section Memories). The clocks, the ports and their budgets,
 the register addresses and every other behaviour are those of ``pqi``.
@@ -784,6 +786,12 @@ Release 2.1 went from 0x02 to 0x03 this way, with the inverter of a spare
 cluster. An RTL change sets the revision in ``pqi_csr`` (``REVISION``),
 which the wrapper turns into tie cells. The same holds for ``pqi7``, whose
 tie cells are kept in the same way.
+
+The RTL with the record sequence folded in gives revision 0x04, so ``pqi``
+and ``pqi_rev2`` read 0x5051_4904. ``pqi_csr`` takes both parts of the ID
+from the kernel length. ``pqi7`` reads 0x5051_3701: its block bytes
+(0x5051_37) differ from the nine-tap ones, and its first revision, 0x01,
+comes through the same eight tie cells.
 
 Memories
 --------
