@@ -126,7 +126,7 @@ eco-name:
 # derivative pqi7 is built from the same RTL at seven taps.
 OUTLINE ?= pqi
 DESIGN_TOP = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
-RTL_DEFINES = $(if $(filter pqi7,$(OUTLINE)),PQI_KERNEL_TAPS=7 PQI_TOP=pqi7)
+RTL_DEFINES = $(if $(filter pqi7,$(OUTLINE)),PQI_KERNEL_TAPS=7 PQI7)
 # The derivative has its own outline, pin table and spare table; the second
 # nine-tap outline takes the base outline's
 BASE_OUTLINE = $(if $(filter pqi7,$(OUTLINE)),pqi7,pqi)
