@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed pqi DEF."""
+"""Floorplan and scan check of a placed DEF of pqi or pqi7."""
 
 import argparse
 import glob
@@ -15,6 +15,12 @@ CHAIN_COUNT = 16
 SIGNAL_TOP_LAYER = 7
 
 LINE_BUFFER = "fakeram7_2048x39"
+RECORD_FIFO = re.compile(r"^u_recout\.")
+# Each of the line buffer's two banks stores one line fewer than the
+# kernel has taps, and the banks stand in four columns
+KERNEL_TAPS = {"pqi": 9, "pqi_rev2": 9, "pqi7": 7}
+LINE_BUFFER_COLUMNS = 4
+NUMBER_WORDS = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight")
 CLOCK_PORTS = ("clk", "axil_clk")
 SYNCHRONIZER = re.compile(r"^u_rst_(core|axil)\.")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
@@ -304,7 +310,7 @@ def check_outline(report, design, masters, core, strip, outline, netlist):
                     f"({synth_cells:.0f} um2 of cells, {synth_macros:.0f} um2 of macros), want {100 * want:.0f}%")
 
 
-def check_macros(report, design, masters, core, strip_lx):
+def check_macros(report, design, masters, core, strip_lx, outline):
     macros = []
     cells = []
     for name, (master_name, status, location) in design.components.items():
@@ -366,14 +372,17 @@ def check_macros(report, design, masters, core, strip_lx):
     report.item("keep-outs respected", not intruders,
                 ", ".join(intruders[:5]) or "no cell on a macro or in a keep-out")
 
-    # Line buffer: four columns of four under the north edge, A1 on the west edge
+    # Line buffer under the north edge, A1 on the west edge
     line_buffer = [(name, master, location, box) for name, master, location, box in macros if master.name == LINE_BUFFER]
+    rows = 2 * (KERNEL_TAPS[outline] - 1) // LINE_BUFFER_COLUMNS
+    want_shape = [rows] * LINE_BUFFER_COLUMNS
     columns = {}
     for entry in line_buffer:
         columns.setdefault(round(entry[3][0], 2), []).append(entry)
     shape = sorted(len(column) for column in columns.values())
-    report.item("line buffer in four columns of four", shape == [4, 4, 4, 4], f"columns of {shape}")
-    if shape == [4, 4, 4, 4]:
+    report.item(f"line buffer in {NUMBER_WORDS[LINE_BUFFER_COLUMNS]} columns of {NUMBER_WORDS[rows]}",
+                shape == want_shape, f"columns of {shape}")
+    if shape == want_shape:
         ordered = [columns[x] for x in sorted(columns)]
         tops = [max(entry[3][3] for entry in column) for column in ordered]
         report.item("line buffer under the north edge", all(core[3] - top < 0.05 for top in tops),
@@ -384,6 +393,46 @@ def check_macros(report, design, masters, core, strip_lx):
         sides = [sorted({pin_side(entry[1], entry[2][2]) for entry in column}) for column in ordered]
         report.item("column pins face A and B", sides == [[side] for side in want],
                     f"A1, A2, B1, B2 pins face {sides}")
+
+    # The nine-tap outlines keep the items that they were signed off with,
+    # so only the seven-tap one has its south band checked here
+    if outline == "pqi7":
+        check_south_band(report, design, masters, core, macros, line_buffer)
+
+
+def check_south_band(report, design, masters, core, macros, line_buffer):
+    small = [(name, master, location, box) for name, master, location, box in macros if master.name != LINE_BUFFER]
+    band_top = min((box[1] for name, master, location, box in line_buffer), default=core[3])
+    outside = [name for name, master, location, box in small if box[1] < core[1] - 1e-3 or box[3] > band_top + 1e-3]
+    fifos = [name for name, master, location, box in small if RECORD_FIFO.match(name)]
+    good = bool(line_buffer) and len(small) == 5 and len(fifos) == 1 and not outside
+    detail = f"{len(small)} macros, {len(fifos)} of them the record FIFO, in a band {band_top - core[1]:.3f} um high"
+    if outside:
+        detail = "above the band: " + ", ".join(outside[:5]) + f"; {detail}"
+    elif small:
+        detail += f", the highest reaching {max(box[3] for name, master, location, box in small):.3f} um"
+    report.item("small macros in the south band", good, detail)
+
+    # Pin-edge distance to the middle of the record pins
+    records = [location for name, (layer, status, location) in design.pins.items() if location and SOUTH.match(name)]
+    if not records or len(fifos) != 1:
+        report.item("record FIFO nearest the record pins", False,
+                    f"{len(records)} record pins placed, {len(fifos)} record FIFO macros")
+        return
+    target = (sum(place[0] for place in records) / len(records), sum(place[1] for place in records) / len(records))
+    distances = {}
+    for name, master, location, box in small:
+        edge = box[2] if pin_side(master, location[2]) == "east" else box[0]
+        distances[name] = math.hypot(edge - target[0], (box[1] + box[3]) / 2 - target[1])
+    fifo = fifos[0]
+    nearest = min(distances, key=distances.get)
+    easternmost = max(small, key=lambda entry: entry[3][2])[0]
+    runner_up = min((distance for name, distance in distances.items() if name != fifo), default=float("inf"))
+    report.item("record FIFO nearest the record pins", nearest == fifo and easternmost == fifo,
+                f"{fifo} pin edge {distances[fifo]:.3f} um from the middle of {len(records)} record pins "
+                f"at {target[0]:.3f} um, the next macro {runner_up:.3f} um"
+                + ("" if nearest == fifo else f"; {nearest} is nearer")
+                + ("" if easternmost == fifo else f"; {easternmost} stands east of it"))
 
 
 def check_pins(report, design, core, strip_lx):
@@ -839,6 +888,12 @@ SPARE_TABLE_HEADER = "name,cluster,master,clock,x,y,orient"
 SPARE_REACH = 30.0
 SPARE_NEEDS = {"u_csr": {"clk": 8, "axil_clk": 8}, "u_blob": {"clk": 16}}
 SPARE_NAME = re.compile(r"^spare_(\w+)_(\d+)$")
+# The three easternmost south clusters, nearest the record FIFO, hold four
+# of each of these gates, and every other cluster two
+FIFO_MIX = ("AOI21x1", "OAI21x1", "XOR2x1", "XNOR2x1")
+FIFO_MIX_COUNTS = (2, 4)
+FIFO_CLUSTERS = 3
+SOUTH_CLUSTER = re.compile(r"^south_\d+$")
 REVISION_TIE = re.compile(r"^u_csr\.u_revision\.g_bit\\\[(\d+)\\\]\.g_(zero|one)\.u_tie$")
 
 
@@ -936,6 +991,10 @@ def check_spares(report, design, masters, table_path, strip_lx, tree, used_path=
                for cells in clusters.values() for cell in cells)
     report.item("spares/table", True, f"{len(listed)} cells with {flops} flops in {len(clusters)} clusters, {area:.1f} um2")
 
+    south = sorted((sum(cell["place"][0] for cell in cells) / len(cells), cluster)
+                   for cluster, cells in clusters.items() if SOUTH_CLUSTER.match(cluster))
+    near_fifo = {cluster for x, cluster in south[-FIFO_CLUSTERS:]}
+
     scan = ScanChains(design, masters)
     pins_of = scan.pins_of
     for cluster, cells in clusters.items():
@@ -943,6 +1002,12 @@ def check_spares(report, design, masters, table_path, strip_lx, tree, used_path=
         tie = next(cell["name"] for cell in cells if cell["master"].startswith("TIELO"))
         low = pins_of.get((tie, "L")) if tie in design.components else None
         problems = []
+        want = FIFO_MIX_COUNTS[cluster in near_fifo]
+        for gate in FIFO_MIX:
+            count = sum(1 for cell in cells if cell["master"].split("_ASAP7")[0] == gate)
+            if count != want:
+                problems.append(f"the table gives {count} {gate} for {want}"
+                                + (", being nearest the record FIFO" if cluster in near_fifo else ""))
         if low is None:
             problems.append(f"tie {tie} drives no net")
         else:
@@ -1111,7 +1176,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
-    parser.add_argument("--outline", default="pqi", choices=("pqi", "pqi_rev2"))
+    parser.add_argument("--outline", default="pqi", choices=sorted(KERNEL_TAPS))
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF")
     parser.add_argument("--pins", default="flow/pins.csv", help="pin table of the base placement")
@@ -1135,7 +1200,7 @@ def main():
 
     report = Report()
     check_outline(report, design, masters, core, strip, arguments.outline, arguments.netlist)
-    check_macros(report, design, masters, core, strip_lx)
+    check_macros(report, design, masters, core, strip_lx, arguments.outline)
     check_pins(report, design, core, strip_lx)
     check_pin_table(report, design, core, sites[design.rows[0][3]][0], arguments.outline, arguments.pins)
     check_layers(report, design, settings, os.path.dirname(os.path.abspath(arguments.config)))
