@@ -214,9 +214,10 @@ check-floorplan: $(LAYOUT_BUILD)/$(FLOORPLAN_STAGE)/$(OUTLINE).def
 # least the items that its .fail file lists. A run that stops before its
 # summary line counts as a failure of the self-test, not as a rejection.
 # A case is its path under tests/ and its outline, with :tree for a DEF
-# whose clock tree is built. The spare cells' case stays out of
+# whose clock tree is built. Each case is checked against the pin and spare
+# tables of its outline's level. The spare cells' case stays out of
 # tests/cases, which holds the design's cases and the first outline cases.
-FLOORPLAN_CASES = cases/floorplan_bad/pqi_bad:pqi cases/floorplan_bad/pqi_rev2_bad:pqi_rev2 floorplan/spares_bad:pqi:tree
+FLOORPLAN_CASES = cases/floorplan_bad/pqi_bad:pqi cases/floorplan_bad/pqi_rev2_bad:pqi_rev2 floorplan/spares_bad:pqi:tree cases/floorplan_bad/pqi7_bad:pqi7
 
 check-floorplan-case:
 	@mkdir -p build/pqi
@@ -225,8 +226,10 @@ check-floorplan-case:
 	  case $$outline in *:tree) outline=$${outline%:tree}; tree=--tree;; esac; \
 	  log=build/pqi/check_floorplan_$$name.log; fail=$$path.fail; \
 	  [ -s $$fail ] || { echo "floorplan case $$name has no $$fail"; exit 1; }; \
+	  tables=$$($(MAKE) -s --no-print-directory OUTLINE=$$outline floorplan-case-tables) && [ -n "$$tables" ] \
+	    || { echo "floorplan case $$name: no tables for outline $$outline"; exit 1; }; \
 	  if python3 scripts/check_floorplan.py --def $$path.def --outline $$outline $$tree \
-	      --config tests/cases/floorplan_bad/config.mk --pins flow/pins.csv --spares flow/spares.csv > $$log 2>&1; then \
+	      --config tests/cases/floorplan_bad/config.mk $$tables > $$log 2>&1; then \
 	    echo "floorplan check passed the bad case $$name"; exit 1; \
 	  fi; \
 	  tail -1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "floorplan check stopped on $$name, see $$log"; exit 1; }; \
@@ -235,6 +238,11 @@ check-floorplan-case:
 	  echo "floorplan check rejects $$name: $$(grep -c '^FAIL' $$log) items fail"; \
 	  grep '^FAIL' $$log | cut -d: -f1 | sed 's/^FAIL /  /'; \
 	done
+
+.PHONY: floorplan-case-tables
+
+floorplan-case-tables:
+	@echo --pins $(PIN_TABLE_FILE) --spares $(SPARE_TABLE_FILE)
 
 clean-layout:
 	rm -rf $(LAYOUT_BUILD)/orfs $(LAYOUT_BUILD)/floorplan $(LAYOUT_BUILD)/place
