@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of a placed or routed pqi netlist."""
+"""Scan shift through every chain of a placed or routed netlist."""
 
 import argparse
 import glob
@@ -22,6 +22,7 @@ class Model:
 
 class Netlist:
     def __init__(self):
+        self.top = None
         self.ports = {}
         self.instances = {}
         self.aliases = {}
@@ -59,12 +60,19 @@ def net_name(words, index):
 
 
 def read_netlist(path, top):
+    """The top module's ports and instances. Without a name, the top is the one module that no other instantiates."""
     netlist = Netlist()
     words = tokens_of(path)
-    index = words.index("module")
-    while words[index + 1] != top:
-        index = words.index("module", index + 1)
-    index = words.index(";", index) + 1
+    starts = {words[index + 1]: index for index, word in enumerate(words[:-1]) if word == "module"}
+    if top is None:
+        tops = [name for name in starts if words.count(name) == 1]
+        if len(tops) != 1:
+            sys.exit(f"FAIL scan shift: {path} has {len(tops)} top modules ({', '.join(tops[:3])}), name one with --top")
+        top = tops[0]
+    if top not in starts:
+        sys.exit(f"FAIL scan shift: {path} has no module {top}")
+    netlist.top = top
+    index = words.index(";", starts[top]) + 1
 
     while words[index] != "endmodule":
         word = words[index]
@@ -263,6 +271,17 @@ def trace_chains(netlist, models, count, scan_in, scan_out):
     return chains
 
 
+def def_design(path):
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["DESIGN"] and len(words) > 1:
+                return words[1]
+            if words[:1] in (["COMPONENTS"], ["END"]):
+                break
+    sys.exit(f"FAIL scan shift: {path} names no DESIGN")
+
+
 def write_netlist_from_def(def_path, netlist_path, work):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -347,7 +366,7 @@ def main():
     source.add_argument("--netlist", help="placed or routed Verilog netlist")
     source.add_argument("--def", dest="def_file", help="placed or routed DEF, written out as a netlist first")
     parser.add_argument("--work", default="build/checks/scan_shift")
-    parser.add_argument("--top", default="pqi")
+    parser.add_argument("--top", help="top module, by default the DEF's design or the netlist's top")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--period-ns", type=float, default=10.0, help="scan shift period, both clocks")
     parser.add_argument("--extra-cycles", type=int, default=128, help="cycles shifted beyond the longest chain")
@@ -366,16 +385,19 @@ def main():
     netlist_path = arguments.netlist
     if not os.path.isfile(arguments.netlist or arguments.def_file):
         sys.exit(f"FAIL scan shift: no file {arguments.netlist or arguments.def_file}")
+    top = arguments.top
     if arguments.def_file:
-        netlist_path = os.path.join(work, f"{arguments.top}.v")
+        top = top or def_design(arguments.def_file)
+        netlist_path = os.path.join(work, f"{top}.v")
         write_netlist_from_def(arguments.def_file, netlist_path, work)
         if arguments.netlist_only:
             print(f"netlist {netlist_path} written from {arguments.def_file}")
             return 0
-    netlist = read_netlist(netlist_path, arguments.top)
+    netlist = read_netlist(netlist_path, top)
+    top = netlist.top
     for port in clocks + tuple(hold) + ("scan_in", "scan_out"):
         if port not in netlist.ports:
-            sys.exit(f"FAIL scan shift: {arguments.top} has no port {port}")
+            sys.exit(f"FAIL scan shift: {top} has no port {port}")
     masters = {master for master, _ in netlist.instances.values()}
     print(f"netlist {netlist_path}: {len(netlist.instances)} instances of {len(masters)} cells")
 
@@ -408,7 +430,7 @@ def main():
 
     # Build and run
     bench = os.path.join(work, "scan_shift_tb.sv")
-    write_testbench(bench, netlist, arguments.top, arguments.chains, cycles, arguments.period_ns,
+    write_testbench(bench, netlist, top, arguments.chains, cycles, arguments.period_ns,
                     hold, clocks, "scan_in", "scan_out")
     build = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", str(arguments.jobs), "--top-module", "scan_shift_tb",

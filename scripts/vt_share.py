@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT share of the functional standard cells in a pqi netlist or DEF, spare cells aside."""
+"""SLVT share of the functional standard cells in a netlist or DEF, spare cells aside."""
 
 import argparse
 import glob
