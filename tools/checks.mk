@@ -41,7 +41,7 @@ checks: $(CHECK_DEF)
 
 scan-shift:
 	python3 scripts/scan_shift.py $(if $(CHECK_NETLIST),--netlist $(CHECK_NETLIST),--def $(CHECK_DEF)) \
-	  --work $(CHECK_DIR)/scan_shift --jobs $(CHECK_JOBS)
+	  --top $(DESIGN_TOP) --work $(CHECK_DIR)/scan_shift --jobs $(CHECK_JOBS)
 
 vt-share:
 	python3 scripts/vt_share.py --def $(CHECK_DEF)
@@ -115,7 +115,7 @@ clock-driver: $(DRIVER_RUNS)
 # Self-test: each check is given a bad input and must fail on it. The bad
 # netlists start from the flow's netlist, or from one written from the DEF.
 SELFTEST_DIR := $(CHECK_DIR)/selftest
-SELFTEST_NETLIST = $(or $(CHECK_NETLIST),$(SELFTEST_DIR)/netlist/pqi.v)
+SELFTEST_NETLIST = $(or $(CHECK_NETLIST),$(SELFTEST_DIR)/netlist/$(DESIGN_TOP).v)
 SELFTEST_SPEF = $(or $(CHECK_SPEF),$(CHECK_SPEF_DIR)/SS.spef)
 
 # $(call expect_failure,NAME,COMMAND,PATTERN): the command must exit non-zero
@@ -133,19 +133,19 @@ endef
 checks-selftest:
 	@rm -rf $(SELFTEST_DIR)
 	@mkdir -p $(SELFTEST_DIR)
-	$(if $(CHECK_NETLIST),,python3 scripts/scan_shift.py --def $(CHECK_DEF) --work $(SELFTEST_DIR)/netlist --netlist-only)
+	$(if $(CHECK_NETLIST),,python3 scripts/scan_shift.py --def $(CHECK_DEF) --top $(DESIGN_TOP) --work $(SELFTEST_DIR)/netlist --netlist-only)
 
 	@# A chain link cut: one scan input tied low
 	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/cut_link.v
 	@! cmp -s $(SELFTEST_NETLIST) $(SELFTEST_DIR)/cut_link.v
 	$(call expect_failure,scan_cut_link,python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/cut_link.v \
-	  --work $(SELFTEST_DIR)/scan_cut_link --jobs $(CHECK_JOBS),wiring tied to)
+	  --top $(DESIGN_TOP) --work $(SELFTEST_DIR)/scan_cut_link --jobs $(CHECK_JOBS),wiring tied to)
 
 	@# Wiring intact, but one flop loses scan_en and captures its functional input
 	@sed "0,/\.SE(scan_en[^)]*)/s//.SE(1'b0)/" $(SELFTEST_NETLIST) > $(SELFTEST_DIR)/scan_enable_cut.v
 	@! cmp -s $(SELFTEST_NETLIST) $(SELFTEST_DIR)/scan_enable_cut.v
 	$(call expect_failure,scan_enable_cut,python3 scripts/scan_shift.py --netlist $(SELFTEST_DIR)/scan_enable_cut.v \
-	  --work $(SELFTEST_DIR)/scan_enable_cut --jobs $(CHECK_JOBS),pattern)
+	  --top $(DESIGN_TOP) --work $(SELFTEST_DIR)/scan_enable_cut --jobs $(CHECK_JOBS),pattern)
 
 	@# A 20 ps clock-path limit
 	@printf '%s\n' 'source $(abspath $(CHECK_SDC_func))' 'set_max_transition -clock_path 20 [all_clocks]' \
@@ -211,8 +211,9 @@ checks-selftest:
 	  CHECK_SDC=$(SELFTEST_DIR)/stray_clock.sdc CHECK_MODE=func CHECK_CORNER=SS CHECK_REPORT=$(SELFTEST_DIR)/clock_driver_stray.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_driver.tcl,^FAIL clock driver func SS: stray$$)
 
-	@# Both filters swapped from LVT to SLVT
-	@sed '/^ *- u_[hv]filter/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(SELFTEST_DIR)/slvt.def
+	@# Both filters and the score unit swapped from LVT to SLVT. At seven taps
+	@# the filters alone leave the share under the limit.
+	@sed '/^ *- u_\([hv]filter\|score\)\./s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(CHECK_DEF) > $(SELFTEST_DIR)/slvt.def
 	$(call expect_failure,vt_share_slvt,python3 scripts/vt_share.py --def $(SELFTEST_DIR)/slvt.def,FAIL SLVT share: [0-9.]*% of cells)
 
 	@# A DEF cut short cannot be read
