@@ -612,6 +612,18 @@ def build_edits(layout, new, functions, chains, outline, work, mode="all", maste
     if any(point.startswith("port:") for point in changed):
         raise PatchError(f"outputs change: {[p for p in changed if p.startswith('port:')]}")
 
+    # Nothing differs and nothing is added: the list is empty, and the
+    # comparison above covers every point
+    if not changed and not added_registers:
+        print(f"eco patch {outline}: every one of {len(new_points)} points equals the layout's and no register "
+              "is added, so the edit list is empty")
+        edits = {"outline": outline, "remove": [], "nets": [], "add": [], "rewire": [], "clock": [], "scan": []}
+        if mode == "metal":
+            edits.update(mode="metal", disconnect=[])
+        summary = {"changed": [], "added_registers": [], "copied_cells": 0, "removed_cells": 0, "new_nets": 0,
+                   "reused_nets": 0, "spares": {}}
+        return edits, summary
+
     # Logic of the layout that only the changed pins read is dead
     rewired = {tuple(point.split("/")) for point in changed if "/" in point}
     dead = set()
@@ -1146,9 +1158,13 @@ def metal_patch(layout, new, functions, changed, new_points, added_registers, co
             fixed = network.gate(["10 1", "01 1"], here, difference)
         network.output(("point", point), fixed)
     network.save(f"{work}/patch.blif")
-    run_abc(f"read_genlib {work}/spares.genlib; read_blif {work}/patch.blif; collapse; sop; fx; strash; "
-            f"dc2; dch; map; topo; write_blif {work}/patch_mapped.blif", work, "abc_patch")
-    gates, nodes, outputs = read_mapped(f"{work}/patch_mapped.blif")
+    # A change of revision ties alone leaves the patch with no output, on
+    # which ABC stops on an assertion
+    gates, nodes, outputs = [], {}, []
+    if network.outputs:
+        run_abc(f"read_genlib {work}/spares.genlib; read_blif {work}/patch.blif; collapse; sop; fx; strash; "
+                f"dc2; dch; map; topo; write_blif {work}/patch_mapped.blif", work, "abc_patch")
+        gates, nodes, outputs = read_mapped(f"{work}/patch_mapped.blif")
 
     # Names of the patch's cells and nets. ABC leaves a plain node only for
     # a constant or for an output that is another net.
