@@ -34,6 +34,14 @@ def count(path, pattern):
     return int(match.group(1))
 
 
+def empty_list(path):
+    """True where the edit records hold no more than the outline and the mode."""
+    kinds = [line.split("\t")[0] for line in path.read_text().splitlines() if line.strip()]
+    if kinds[:2] != ["outline", "mode"]:
+        raise ValueError(f"{path}: the records do not start with the outline and the mode")
+    return len(kinds) == 2
+
+
 def used_spares(folder, stems):
     rows = []
     for stem in stems:
@@ -51,6 +59,7 @@ def main():
     parser.add_argument("--mode", choices=tuple(STEPS), default="all", help="all-layer or metal-only ECO")
     parser.add_argument("--compare", required=True, type=pathlib.Path, help="eco_compare.py's result for the final DEF")
     parser.add_argument("--eco", required=True, type=pathlib.Path, help="folder of the ECO's steps")
+    parser.add_argument("--edits", type=pathlib.Path, help="edit records, by default edits.tsv of --eco")
     parser.add_argument("--timing", required=True, type=pathlib.Path, help="folder of the ECO's timing sessions")
     parser.add_argument("--start-timing", required=True, type=pathlib.Path, help="folder of the start's timing sessions")
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -61,6 +70,7 @@ def main():
     lines = [f"ECO of {args.outline}" + (", metal only" if args.mode == "metal" else ""), ""]
     try:
         result = json.loads(args.compare.read_text())
+        empty = empty_list(args.edits or args.eco / "edits.tsv")
         edit_cells = names(args.eco / "1_edit_cells.txt")
         edit_nets = names(args.eco / "1_edit_nets.txt")
         route_violations = count(args.eco / "2_route.log", r"^eco route: (\d+) violations left")
@@ -111,8 +121,10 @@ def main():
         lines += [
             f"Spares used: {len(spares)} ({len(spares) - holds} for the edit list, {holds} hold "
             + ("buffer)" if holds == 1 else "buffers)"),
-            "  by master  " + ", ".join(f"{master} {number}" for master, number in sorted(by_master.items())),
-            "  by cluster " + ", ".join(f"{cluster} {number}" for cluster, number in sorted(by_cluster.items())),
+            "  by master  " + (", ".join(f"{master} {number}" for master, number in sorted(by_master.items()))
+                               or "none"),
+            "  by cluster " + (", ".join(f"{cluster} {number}" for cluster, number in sorted(by_cluster.items()))
+                               or "none"),
             "",
         ]
     lines += [
@@ -151,6 +163,17 @@ def main():
             failures.append(f"{mode} {corner} misses timing")
     lines.append("")
 
+    # An empty edit list must leave the start as it was, repair included
+    if empty:
+        changes = [f"{len(value)} cells {kind}" for kind, value in cells.items() if value]
+        changes += [f"{value} fill cells {kind}" for kind, value in result["fill"].items() if value]
+        changes += [f"{len(value)} nets {kind}" for kind, value in result["nets"].items() if value]
+        if spares:
+            changes.append(f"{len(spares)} spares used")
+        lines.insert(2, "Edit list: empty, so the layout must stay as the start")
+        lines.insert(3, "")
+        if changes:
+            failures.append("the edit list is empty, but the layout changed: " + ", ".join(changes))
     if unlisted:
         failures.append(f"{len(unlisted)} new cells came from no step, such as {unlisted[0]}")
     if final_violations:
