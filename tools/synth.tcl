@@ -13,7 +13,8 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
 }
 file mkdir $out_dir
 
-set_thread_count 8
+# SYNTH_THREADS caps the threads where runs share the machine
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # Slow-corner Liberty, one set of five files per threshold flavour
 set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
