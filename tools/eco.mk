@@ -112,8 +112,8 @@ $(ECO_DIR)/route.sha256: FORCE
 $(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb $(ECO_DIR)/route.sha256
 	$(call eco_step,route.tcl,$(ECO_DIR)/2_route.log,ECO_ROUTE_FROM=1_edit ECO_ROUTE_TO=2_route)
 	python3 scripts/eco_compare.py $(ECO_BUILD)/start/$(OUTLINE).def $(ECO_DIR)/2_route.def \
-	  --out $(ECO_DIR)/2_route_compare.json --rerouted $(ECO_DIR)/2_route_rerouted.txt | tee -a $(ECO_DIR)/2_route.log
-	@grep -h '^eco route:' $(ECO_DIR)/2_route.log
+	  --out $(ECO_DIR)/2_route_compare.json --rerouted $(ECO_DIR)/2_route_rerouted.txt >> $(ECO_DIR)/2_route.log
+	@grep -h '^eco route:\|^eco compare:' $(ECO_DIR)/2_route.log
 
 # Repair on extracted wires, first in mission mode, then hold in scan shift
 $(ECO_DIR)/repair.sha256: FORCE
@@ -214,7 +214,9 @@ $(ECO_FINAL)/$(OUTLINE)_eco.rpt: $(ECO_FINAL)/$(OUTLINE).gds scripts/eco_report.
 # Self-test: each check of the stage must fail on a bad input, and on the
 # fault planted in it. The edit lists in tests/eco are for pqi; the layout
 # cases run the edit step on the pqi start database, and the report cases
-# change a copy of a finished ECO's DEF and timing.
+# change a copy of a finished ECO's comparison and timing. The empty case
+# gives the report an empty edit list and a comparison with one more
+# rerouted net.
 ECO_SELFTEST = build/eco-selftest
 
 # $(call eco_expect,NAME,COMMAND,PATTERN)
@@ -243,7 +245,8 @@ eco_bad_spares = python3 scripts/eco_edits.py tests/eco/$(1).json --outline pqi 
 eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	@test "$(OUTLINE)" = pqi || { echo "eco selftest: the bad edit lists are for pqi"; exit 1; }
 	@rm -rf $(ECO_SELFTEST)
-	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco no_spare/eco spare_open/eco late/timing)
+	@mkdir -p $(addprefix $(ECO_SELFTEST)/,bad_reference wrong_chain/eco open_input/eco two_drivers/eco no_spare/eco spare_open/eco \
+	  late/timing not_frozen)
 	$(call eco_expect,bad_reference,python3 scripts/eco_edits.py tests/eco/bad_reference.json --outline pqi \
 	  --out $(ECO_SELFTEST)/bad_reference/edits.tsv,is not net:NAME)
 	$(call eco_expect,scan_not_new,python3 scripts/eco_edits.py tests/eco/scan_not_new.json --outline pqi \
@@ -263,6 +266,13 @@ eco-selftest: $(ECO_FINAL)/$(OUTLINE)_eco.rpt
 	$(call eco_expect,late,python3 scripts/eco_report.py --outline $(OUTLINE) --mode $(ECO_MODE) --compare $(ECO_FINAL)/compare.json \
 	  --eco $(ECO_DIR) --timing $(ECO_SELFTEST)/late/timing --start-timing $(ECO_BUILD)/start \
 	  --out $(ECO_SELFTEST)/late/report.txt; status=$$?; cat $(ECO_SELFTEST)/late/report.txt; exit $$status,func FF misses timing)
+	@head -n 2 $(ECO_DIR)/edits.tsv > $(ECO_SELFTEST)/not_frozen/edits.tsv
+	@python3 -c "import json, sys; c = json.load(open(sys.argv[1])); c['nets']['rerouted'].append('selftest_net'); \
+	  json.dump(c, open(sys.argv[2], 'w'))" $(ECO_FINAL)/compare.json $(ECO_SELFTEST)/not_frozen/compare.json
+	$(call eco_expect,not_frozen,python3 scripts/eco_report.py --outline $(OUTLINE) --mode $(ECO_MODE) \
+	  --compare $(ECO_SELFTEST)/not_frozen/compare.json --eco $(ECO_DIR) --edits $(ECO_SELFTEST)/not_frozen/edits.tsv \
+	  --timing $(ECO_FINAL) --start-timing $(ECO_BUILD)/start --out $(ECO_SELFTEST)/not_frozen/report.txt; \
+	  status=$$?; cat $(ECO_SELFTEST)/not_frozen/report.txt; exit $$status,the edit list is empty. but the layout changed)
 	@test ! -s $(ECO_SELFTEST)/missed
 
 # Picture of the ECO layout, drawn by OpenROAD as the release's is
