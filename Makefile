@@ -280,18 +280,28 @@ endif
 eco-patch: eco-name $(if $(ECO_NAME),$(ECO_EDITS))
 
 # The proof must fail on an edit list that leaves one changed point on its
-# old cone
+# old cone, and name that point. An empty list has no rewire to drop, so its
+# bad copy ties the data input of a register of the layout low instead.
+ECO_PATCH_BAD_POINT = u_csr.u_slave.pin_wdata[10]$$_DFF_P_/D
+ECO_PATCH_SELFTEST = $(ECO_BUILD)/patch/selftest
+
 eco-patch-check: eco-patch
-	@mkdir -p $(ECO_BUILD)/patch/selftest
-	@python3 -c "import json, sys; e = json.load(open(sys.argv[1])); e['rewire'] = e['rewire'][1:]; \
-	  json.dump(e, open(sys.argv[2], 'w'))" $(ECO_EDITS) $(ECO_BUILD)/patch/selftest/edits.json
-	@if python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_BUILD)/patch/selftest/edits.json \
-	    > $(ECO_BUILD)/patch/selftest/check.log 2>&1; then \
-	  echo "eco patch proof passed an edit list with one rewire dropped"; exit 1; \
+	@mkdir -p $(ECO_PATCH_SELFTEST)
+	@python3 -c "import json, sys; e = json.load(open(sys.argv[1])); inst, pin = sys.argv[3].rsplit('/', 1); \
+	  planted = e['rewire'][0] if e['rewire'] else {'inst': inst, 'pin': pin, 'net': 'tie:low'}; \
+	  e['rewire'] = e['rewire'][1:] if e['rewire'] else [planted]; json.dump(e, open(sys.argv[2], 'w')); \
+	  print(planted['inst'] + '/' + planted['pin'])" \
+	  $(ECO_EDITS) $(ECO_PATCH_SELFTEST)/edits.json '$(ECO_PATCH_BAD_POINT)' > $(ECO_PATCH_SELFTEST)/point.txt
+	@if python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_PATCH_SELFTEST)/edits.json \
+	    > $(ECO_PATCH_SELFTEST)/check.log 2>&1; then \
+	  echo "eco patch proof passed an edit list with one rewire dropped or one register tied low"; exit 1; \
 	fi
-	@grep '^FAIL eco patch' $(ECO_BUILD)/patch/selftest/check.log \
-	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_BUILD)/patch/selftest/check.log; exit 1; }
-	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_EDITS) | tee $(ECO_BUILD)/patch/check.log
+	@grep '^FAIL eco patch' $(ECO_PATCH_SELFTEST)/check.log \
+	  || { echo "eco patch proof stopped without its verdict"; tail -n 3 $(ECO_PATCH_SELFTEST)/check.log; exit 1; }
+	@grep '^FAIL eco patch' $(ECO_PATCH_SELFTEST)/check.log | grep -q -F "$$(cat $(ECO_PATCH_SELFTEST)/point.txt)" \
+	  || { echo "eco patch proof fails the bad list, but not at $$(cat $(ECO_PATCH_SELFTEST)/point.txt)"; exit 1; }
+	python3 scripts/eco_patch.py --check $(ECO_PATCH_ARGS) --out $(ECO_EDITS) > $(ECO_BUILD)/patch/check.log; \
+	  status=$$?; cat $(ECO_BUILD)/patch/check.log; exit $$status
 
 # Floorplan, scan and spares of a metal-only ECO layout, with the stage's
 # list of used spares. The bad cases leave the first used spare off a copy

@@ -1,0 +1,2 @@
+# No change of function: the engine's own case, on the spare cells alone
+ECO_MODE = metal
