@@ -304,43 +304,61 @@ eco-patch-check: eco-patch
 	  status=$$?; cat $(ECO_BUILD)/patch/check.log; exit $$status
 
 # Floorplan, scan and spares of a metal-only ECO layout, with the stage's
-# list of used spares. The bad cases leave the first used spare off a copy
-# of the list, which the check must see in the spare's cluster, and put the
-# read mux back on the old revision tie's stub net.
+# list of used spares. Each bad case must fail the check on the items that
+# it breaks. A copy of the list that names a free inverter spare as the tie
+# of revision bit 0 must fail on that spare, which is still free, and on the
+# revision. A copy short of the first used spare must fail on that spare,
+# and a copy of the DEF with the read mux back on the old revision tie's
+# stub net must fail on the revision. The last two need a change that took
+# spares, so a change that took none is judged by the first case alone.
 ECO_USED = $(ECO_BUILD)/final/spares_used.csv
-ECO_BAD_USED = $(ECO_BUILD)/floorplan/spares_used_short.csv
+ECO_USED_ANY = $(shell sed -n 2p $(ECO_USED))
+ECO_FLOORPLAN_CASES = $(ECO_BUILD)/floorplan
+ECO_CLAIMED_TIE = u_csr.u_revision.g_bit[0].g_one.u_tie
 
 .PHONY: eco-check-floorplan eco-check-floorplan-case
 
+# $(call eco_floorplan,DEF,USED)
+eco_floorplan = python3 scripts/check_floorplan.py --def $(1) --config flow/config.mk --outline $(OUTLINE) \
+  --pins $(PIN_TABLE_FILE) --tree --used-spares $(2)
+
+# $(call eco_floorplan_case,NAME,DEF,USED,WHAT): the check must fail on the
+# case, with every pattern of NAME.expect among its lines
+define eco_floorplan_case
+@log=$(ECO_FLOORPLAN_CASES)/$(1).log; \
+if $(call eco_floorplan,$(2),$(3)) > $$log 2>&1; then echo "floorplan check passed $(4)"; exit 1; fi; \
+tail -n 1 $$log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
+  || { echo "floorplan check stopped on $(4), see $$log"; exit 1; }; \
+while read -r pattern; do \
+  grep -Eq -e "$$pattern" $$log || { echo "floorplan check fails $(4), but not on $$pattern"; grep '^FAIL' $$log; exit 1; }; \
+done < $(ECO_FLOORPLAN_CASES)/$(1).expect; \
+echo "floorplan check rejects $(4):"; grep '^FAIL' $$log | cut -c1-200
+endef
+
+define eco_floorplan_taken
+@sed 2d $(ECO_USED) > $(ECO_FLOORPLAN_CASES)/short.csv
+@spare=$$(sed -n '2s/,.*//p' $(ECO_USED)); cluster=$$(sed -n '2p' $(ECO_USED) | cut -d, -f2); \
+echo "^FAIL spares/$$cluster: .*$$spare .*not on the list of used spares" > $(ECO_FLOORPLAN_CASES)/short.expect
+$(call eco_floorplan_case,short,$(ECO_BUILD)/final/$(OUTLINE).def,$(ECO_FLOORPLAN_CASES)/short.csv,the list without its first spare)
+@python3 scripts/eco_revision_case.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out $(ECO_FLOORPLAN_CASES)/old_tie.def
+@echo '^FAIL revision tie cells: bit [0-7]: the old tie .* still reaches ' > $(ECO_FLOORPLAN_CASES)/old_tie.expect
+$(call eco_floorplan_case,old_tie,$(ECO_FLOORPLAN_CASES)/old_tie.def,$(ECO_USED),the old revision tie on the read mux)
+endef
+
 eco-check-floorplan: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
-	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
-	  --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_USED)
+	$(call eco_floorplan,$(ECO_BUILD)/final/$(OUTLINE).def,$(ECO_USED))
 
 eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
-	@mkdir -p $(dir $(ECO_BAD_USED))
-	@sed 2d $(ECO_USED) > $(ECO_BAD_USED)
-	@spare=$$(sed -n '2s/,.*//p' $(ECO_USED)); cluster=$$(sed -n '2p' $(ECO_USED) | cut -d, -f2); \
-	if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/final/$(OUTLINE).def --config flow/config.mk \
-	    --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_BAD_USED) \
-	    > $(ECO_BUILD)/floorplan/spares_used_short.log 2>&1; then \
-	  echo "floorplan check passed a list of used spares without $$spare"; exit 1; \
-	fi; \
-	tail -1 $(ECO_BUILD)/floorplan/spares_used_short.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
-	  || { echo "floorplan check stopped on the short list, see $(ECO_BUILD)/floorplan/spares_used_short.log"; exit 1; }; \
-	grep -q "^FAIL spares/$$cluster: .*$$spare .*not on the list of used spares" $(ECO_BUILD)/floorplan/spares_used_short.log \
-	  || { echo "floorplan check fails the short list, but not on $$spare"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log; exit 1; }; \
-	echo "floorplan check rejects the list of used spares without $$spare:"; grep '^FAIL' $(ECO_BUILD)/floorplan/spares_used_short.log | cut -c1-200
-	@python3 scripts/eco_revision_case.py --def $(ECO_BUILD)/final/$(OUTLINE).def --out $(ECO_BUILD)/floorplan/old_tie.def
-	@if python3 scripts/check_floorplan.py --def $(ECO_BUILD)/floorplan/old_tie.def --config flow/config.mk \
-	    --outline $(OUTLINE) --pins $(PIN_TABLE_FILE) --tree --used-spares $(ECO_USED) \
-	    > $(ECO_BUILD)/floorplan/old_tie.log 2>&1; then \
-	  echo "floorplan check passed a layout whose old revision tie reaches the read mux"; exit 1; \
-	fi; \
-	tail -1 $(ECO_BUILD)/floorplan/old_tie.log | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' \
-	  || { echo "floorplan check stopped on the old tie case, see $(ECO_BUILD)/floorplan/old_tie.log"; exit 1; }; \
-	grep -q '^FAIL revision tie cells: bit [0-7]: the old tie .* still reaches ' $(ECO_BUILD)/floorplan/old_tie.log \
-	  || { echo "floorplan check fails the old tie case, but not on the revision"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log; exit 1; }; \
-	echo "floorplan check rejects the old revision tie on the read mux:"; grep '^FAIL' $(ECO_BUILD)/floorplan/old_tie.log | cut -c1-200
+	@mkdir -p $(ECO_FLOORPLAN_CASES)
+	@awk -F, -v OFS=, -v tie='$(ECO_CLAIMED_TIE)' 'FNR == NR { print; used[$$1] = 1; next } \
+	  FNR > 2 && $$3 ~ /^INVx/ && !($$1 in used) { print $$1, $$2, $$3, tie; exit }' $(ECO_USED) $(SPARE_TABLE_FILE) \
+	  > $(ECO_FLOORPLAN_CASES)/claim.csv
+	@claim=$$(tail -n 1 $(ECO_FLOORPLAN_CASES)/claim.csv); spare=$${claim%%,*}; cluster=$$(echo $$claim | cut -d, -f2); \
+	test "$${claim##*,}" = '$(ECO_CLAIMED_TIE)' || { echo "floorplan case claim: no free inverter spare"; exit 1; }; \
+	printf '%s\n' "^FAIL spares/$$cluster: .*$$spare is on the list of used spares for .*, but it is still free" \
+	  "^FAIL revision tie cells: bit 0: $$spare for the one tie does not drive " > $(ECO_FLOORPLAN_CASES)/claim.expect
+	$(call eco_floorplan_case,claim,$(ECO_BUILD)/final/$(OUTLINE).def,$(ECO_FLOORPLAN_CASES)/claim.csv,a list that claims a free spare for revision bit 0)
+	$(if $(ECO_USED_ANY),$(eco_floorplan_taken),@echo "floorplan cases short and old_tie: the change took no spare")
 
 # The change's need by spare master against the free spares near the record
 # FIFO's write-data pins, and the timing from a spare flop of the nearest
