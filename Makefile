@@ -360,6 +360,26 @@ eco-check-floorplan-case: eco-name $(ECO_BUILD)/final/$(OUTLINE).def $(ECO_USED)
 	$(call eco_floorplan_case,claim,$(ECO_BUILD)/final/$(OUTLINE).def,$(ECO_FLOORPLAN_CASES)/claim.csv,a list that claims a free spare for revision bit 0)
 	$(if $(ECO_USED_ANY),$(eco_floorplan_taken),@echo "floorplan cases short and old_tie: the change took no spare")
 
+# The engine's own checks on the current layout of pqi, with the empty
+# change eco/identity, whose report must find an empty edit list and the
+# layout as it started. Every step runs, even after an earlier one failed.
+ECO_ENGINE_CHANGE ?= identity
+ECO_ENGINE_STEPS = eco-patch-check eco-layout eco-selftest eco-check-floorplan eco-check-floorplan-case
+ECO_ENGINE_REPORT = build/pqi_$(ECO_ENGINE_CHANGE)/final/pqi_eco.rpt
+
+.PHONY: eco-engine-check
+
+eco-engine-check:
+	@test "$(OUTLINE)" = pqi || { echo "eco engine check: the bad edit lists are for pqi, not $(OUTLINE)"; exit 1; }
+	@failed=""; \
+	for step in $(ECO_ENGINE_STEPS); do \
+	  $(MAKE) --no-print-directory $$step ECO_NAME=$(ECO_ENGINE_CHANGE) || failed="$$failed $$step"; \
+	done; \
+	grep -qx 'Edit list: empty, so the layout must stay as the start' $(ECO_ENGINE_REPORT) \
+	  || { echo "eco engine check: $(ECO_ENGINE_REPORT) finds no empty edit list"; failed="$$failed empty"; }; \
+	if [ -n "$$failed" ]; then echo "eco engine check: failed:$$failed"; exit 1; fi; \
+	echo "eco engine check: every step passed on $(ECO_ENGINE_CHANGE)"
+
 # The change's need by spare master against the free spares near the record
 # FIFO's write-data pins, and the timing from a spare flop of the nearest
 # south-band clusters straight to one of those pins, on wires estimated from
