@@ -193,6 +193,7 @@ signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_f
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || failed="$$failed floorplan-final"; \
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
+	if [ $(OUTLINE) = pqi ]; then $(MAKE) --no-print-directory eco-engine-check || failed="$$failed eco-engine"; fi; \
 	scripts/signoff_slot.sh acquire $(SIGNOFF_SLOT); \
 	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)-full \
 	  || failed="$$failed signoff"; \
