@@ -473,7 +473,7 @@ without macros.
      - n/a
      - 0
      - 10,672
-   * - :doc:`037-eco-engine-identity`
+   * - :doc:`038-eco-engine-identity`
      - c327b9d
      - ECO engine on the empty change ``identity`` of ``pqi``: empty edit
        list, layout frozen, every self-test and floorplan case caught
