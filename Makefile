@@ -122,6 +122,25 @@ eco-name:
 	@test -d eco/$(ECO_NAME) || { echo "eco: no change folder eco/$(ECO_NAME)"; exit 1; }
 	@case "$(ECO_MODE)" in all|metal) ;; *) echo "eco: ECO_MODE is $(ECO_MODE), not all or metal"; exit 1;; esac
 
+# make signoff builds and signs off every level, one after the other, then
+# compares the nine-tap timing models for clock insertion. OUTLINE=NAME on
+# the command line signs off that level alone.
+SIGNOFF_LEVELS := pqi pqi_rev2 pqi7
+.PHONY: signoff-level
+
+ifneq ($(filter command line environment,$(origin OUTLINE)),)
+signoff: signoff-level
+else
+signoff:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level OUTLINE=$$level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory views-insertion views-insertion-selftest || failed="$$failed views-insertion"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level passed"
+endif
+
 # Levels. Both nine-tap outlines are laid out from one netlist of pqi; the
 # derivative pqi7 is built from the same RTL at seven taps.
 OUTLINE ?= pqi

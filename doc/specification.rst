@@ -1033,7 +1033,12 @@ block's three clusters hold 12 flip-flops of each clock, 12 XOR2 or XNOR2
 for an 8-bit compare and 36 two-input gates for a 16-input OR (15 needed).
 In both layouts they lie within 30 um of the register block's median cell
 place, and two south clusters with 16 ``clk`` flip-flops within 30 um of
-the blob extractor's.
+the blob extractor's. In ``pqi7`` the band above the small macros is 77 um
+tall, more than twice that reach, and the blob extractor gathers near the
+macros' pins, so the south row stands 15 um above the run lists rather
+than at mid-height. At mid-height the second-nearest south cluster stood
+31.0 um from the blob extractor's median cell place, and 8 flip-flops were
+within reach.
 
 .. list-table::
    :header-rows: 1

@@ -78,12 +78,21 @@ lappend clusters [list csr_west csr [expr {$centre_x - $offset}] $middle_y]
 lappend clusters [list csr_east csr [expr {$centre_x + $offset}] $middle_y]
 lappend clusters [list csr_north csr $centre_x [expr {$middle_y + round(20.0 * $dbu)}]]
 
+# The south row stands halfway between the small macros and the columns.
+# Over a band more than twice the 30 um reach of a spare, the blob
+# extractor gathers near the macros' pins rather than at mid-height, so the
+# row stands half a reach above the macros.
+set reach [expr {round(30.0 * $dbu)}]
+if {$band_top - $small_top > 2 * $reach} {
+  set south_y [expr {$small_top + $reach / 2}]
+} else {
+  set south_y [expr {($small_top + $band_top) / 2}]
+}
 set width [expr {$usable_ux - [$core xMin]}]
 set count [expr {round($width / (30.0 * $dbu))}]
 set mixes [dict create]
 for {set index 0} {$index < $count} {incr index} {
-  lappend clusters [list south_$index south [expr {[$core xMin] + round($width * ($index + 0.5) / $count)}] \
-    [expr {($small_top + $band_top) / 2}]]
+  lappend clusters [list south_$index south [expr {[$core xMin] + round($width * ($index + 0.5) / $count)}] $south_y]
   if {$index >= $count - $fifo_clusters} {
     dict set mixes south_$index $fifo_logic
   }
