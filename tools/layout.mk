@@ -181,14 +181,15 @@ power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 	python3 scripts/power_sources.py --def $< --out signoff/$(OUTLINE).power.toml --check
 
-# The whole sign-off run, recorded in runs/signoff.csv, beside the project's
-# own checks, which then time the layout on the run's extracted parasitics.
+# The whole sign-off run of one level, recorded in runs/signoff.csv, beside
+# the project's own checks, which then time the layout on the run's
+# extracted parasitics, and the views with their read-back.
 # Every step runs even after one has failed, and the target fails if any
 # did. The run takes over 20 minutes and up to 36 GB, so only one goes at a
 # time.
 SIGNOFF_JOBS ?= 8
 
-signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png macro-libs
+signoff-level: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png macro-libs
 	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final || failed="$$failed floorplan-final"; \
@@ -200,6 +201,7 @@ signoff: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_f
 	scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) --no-print-directory views views-selftest || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(OUTLINE): every step passed"
 
