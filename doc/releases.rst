@@ -40,9 +40,165 @@ cover. Figures are at SS, 0.63 V, 100 C unless stated.
    * - 2.1
      - e0ea1a5
      - the record sequence number and loss flag (revision 3), as a
-       metal-only ECO on spare cells of release 2.0's layouts; its figures
-       are in the README
+       metal-only ECO on spare cells of release 2.0's layouts
      - "Release 2.1, pqi", "Release 2.1, pqi_rev2"
+
+Release 2.1
+-----------
+
+Release 2.1 is commit e0ea1a5. It puts the record sequence number and the
+loss flag (revision 3, ID 0x5051_4903) into the release 2.0 layouts of both
+outlines in metal alone, on spare cells, with no cell added, removed, moved
+or resized. The levels ``pqi_eco`` and ``pqi_rev2_eco`` held base layers,
+pins and outline to the release 2.0 layouts that make rebuilt from the same
+commit. In a clean checkout of e0ea1a5 with an empty build folder, ``make
+signoff`` of each outline ended with every step passed: the whole runs of
+``pqi`` and ``pqi_rev2`` (SIGNOFF PASS, 28 passed, figures equal to release
+2.0's) and of ``pqi_eco`` and ``pqi_rev2_eco`` (SIGNOFF PASS, 29 passed),
+with every own check and its self-test, the views of both ECO layouts, the
+insertion comparison of both ECO models and the release runs of both ECO
+levels (SIGNOFF PASS, 30 passed), run records "Release 2.1, pqi" and
+"Release 2.1, pqi_rev2". The figures below are from that checkout: the
+whole runs of ``pqi_eco`` and ``pqi_rev2_eco`` and the own checks, ECO
+reports, views and ``make eco-paths`` of the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``pqi_eco``
+     - ``pqi_rev2_eco``
+     - run
+   * - core clock, setup
+     - 0.926 ns, 30 ps uncertainty, 5% OCV
+     - +37.1 ps worst slack (TT +180.5, FF +236.3); release 2.0 +52.6
+     - +42.9 ps (TT +164.9, FF +225.0); release 2.0 +43.1
+     - whole sign-off, slack
+   * - hold
+     - 8 ps uncertainty, at FF
+     - +11.1 ps
+     - +12.2 ps (scan shift; +13.3 ps in mission mode)
+     - whole sign-off, slack
+   * - paths through the used spares
+     - as any path
+     - setup +37.1 ps, hold +17.7 ps
+     - setup +177.4 ps, hold +20.8 ps
+     - ``make eco-paths``
+   * - frozen base layers
+     - no cell added, removed, moved or resized; pins and outline of release 2.0
+     - 0, 0, 0, 0; 93 nets rerouted
+     - 0, 0, 0, 0; 93 nets rerouted
+     - whole sign-off, frozen
+   * - spare cells used
+     - spares only; hold buffers from spares
+     - 66 (8 flip-flops) in 8 clusters, 0 hold buffers
+     - 66 (8 flip-flops) in 8 clusters, 0 hold buffers
+     - ECO report
+   * - input hold, ideal drivers
+     - at FF, every timed input
+     - +19.4 ps (``ref_data[19]``)
+     - +19.8 ps (``scan_in[5]``)
+     - ``make input-hold``
+   * - port budgets
+     - 330, 460 and 1,020 ps from the mean arrival
+     - met; tightest model margin 52.4 ps (``rec_tready``)
+     - met; 20.3 ps (``rec_tready``)
+     - whole sign-off (sdc, slack, clocks), views
+   * - clock insertion, mean
+     - 460 ps at SS and 275 ps at FF, within 15 ps, both clocks and outlines
+     - ``clk`` 453.2 and 276.2 ps, ``axil_clk`` 467.6 and 283.8 ps (SS and FF)
+     - ``clk`` 456.4 and 277.2 ps, ``axil_clk`` 462.1 and 279.9 ps
+     - whole sign-off, goals; ``make views-insertion``
+   * - clock-path slew
+     - 60 ps at every corner and mode
+     - 47.7 / 41.6 / 38.7 ps at SS / TT / FF, both modes
+     - 48.4 / 39.2 / 36.2 ps, both modes
+     - ``make clock-slew``
+   * - scan-enable tree
+     - 320 ps slew
+     - 138.9 / 99.9 / 82.4 ps at SS / TT / FF
+     - 151.5 / 106.5 / 91.7 ps
+     - ``make scan-enable``
+   * - scan
+     - 16 chains of release 2.0
+     - 13,107 flip-flops with the used spares, 975 shift cycles
+     - the same
+     - ``make scan-shift``
+   * - SLVT share
+     - at most 32% of the functional cells
+     - 12.52%
+     - 14.36%
+     - ``make vt-share``
+   * - static IR drop
+     - 3% per rail; the block 1.5%
+     - VDD 0.78%, VSS 0.74% (estimate)
+     - VDD 0.84%, VSS 0.58% (estimate)
+     - whole sign-off, ir and goals
+   * - power
+     - 
+     - 61.6 mW, workload run at TT (estimate)
+     - 61.7 mW (estimate)
+     - whole sign-off, power
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - clean on the drawn windows; LVS clean (metal traced)
+     - clean; clean
+     - whole sign-off, drc and lvs
+   * - outline and pins
+     - release 1.1's
+     - LEF pins and size equal release 1.1's
+     - the same
+     - ``make views``
+   * - equivalence
+     - every point proved
+     - equiv: every point; rtl: 807 of 40,354 on random cycles
+     - equiv: every point; rtl: 799 of 40,342
+     - whole sign-off, equiv and rtl
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% and 98.3% (design's bench)
+     - the same
+     - whole sign-off, coverage
+   * - mutants
+     - 85% of all, 70% in control
+     - 93.3% and 95.0% (design's bench); 96.7% and 95.0% with every run
+     - the same
+     - whole sign-off, mutants
+
+What the sign-off of the release 2.1 layouts does not cover:
+
+* The SRAM macros have typical-only timing views and a power figure from the
+  specification with no activity behind it, so slack through them, the
+  power and the IR drop are estimates.
+* The DRC deck ran on the windows that the sign-off command draws. The kit
+  has no LVS deck, so the GDS's metal and vias were traced to the cells'
+  pins and no device was extracted.
+* Sign-off's RTL comparison leaves to random cycles the registers whose
+  proofs run out of time: 807 of 40,354 compare points in ``pqi_eco``
+  and 799 of 40,342 in ``pqi_rev2_eco``, nearly all bits of the filters' and the
+  score's multipliers, at sixteen times the usual budgets (1,510 at the
+  usual ones). Sign-off's equiv check proves every point of each ECO
+  netlist against the change's synthesis. The open points
+  are covered by other proofs: the equivalence tool proves both final
+  netlists of release 2.0 equal to the RTL, and the change's synthesis
+  equal to its patched RTL, which sign-off's equiv proves equal to each
+  ECO netlist. A direct proof of an ECO netlist against the patched RTL
+  ended with no answer (run record "Equivalence proved in full"). All are
+  proved with ``scan_en`` low and the scan outputs not compared. The chains
+  are checked by the own scan shift simulation.
+* At a release only the design's own bench counts. In the ECO levels the
+  change's ``sequence`` run takes the place of the second random seed, which
+  moves to the extra bench, since the bench holds twelve runs. Three mutants
+  survive the design's bench (two of the 30, one of the 20 in control
+  logic), as in release 2.0 (design review, section Mutant survivors).
+* The IR drop assumes the chip's M8 straps of the integration notes
+  (section Power).
+* Scan patterns must be generated again for the changed logic; the chains,
+  their lengths and the 975 shift cycles are those of release 2.0.
+* The metal-only trial of release 2.0 (record "The frame mark, a metal-only
+  trial") is rebuilt from 080703f, the last commit that holds its change and
+  level.
 
 Release 2.0
 -----------

@@ -473,6 +473,26 @@ without macros.
      - n/a
      - 0
      - 10,672
+   * - :doc:`036-pqi7-first-synthesis`
+     - e0399e0
+     - synthesis of ``pqi7`` at seven taps (50,105 cells, 17 macros) and
+       its outline by the nine-tap rule: die 184.896 x 651.510 um
+     - met by 4 ps (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,425
+   * - :doc:`037-pqi7-floorplan-and-placement`
+     - c6a8e47
+     - floorplan of ``pqi7`` judged at placement and global route, then
+       routed (router's figures)
+     - +0.033
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - n/a
    * - :doc:`038-eco-engine-identity`
      - c327b9d
      - ECO engine on the empty change ``identity`` of ``pqi``: empty edit
