@@ -480,3 +480,86 @@ pqi" and "Release 2.1, pqi_rev2").
      - The trial is rebuilt from 080703f.
      - The level ``pqi_trial`` and eco/frame_mark/ left main in 2569bfe, and
        the README and the release history name 080703f for the trial.
+
+Release 3.0 plan
+----------------
+
+The plan for release 3.0 (the seven-tap derivative ``pqi7`` in an outline of
+its own, and new base layers of both nine-tap outlines with revision 3 in
+the RTL) was reviewed once, with the requirements, the whole plan with that
+section under review, and the design as released. The covers below ran in
+the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The nine-tap chain map cannot stay release 2.0's: the fold turns
+       spare flip-flops of release 2.1 into synthesized ones, and the
+       stitch stops on the count after global placement.
+     - high
+     - The chains keep their scan pins, indexes and domains, and their
+       lengths are cut again from the folded netlist. The plan counted
+       12,706 ``clk`` flip-flops (one chain of 848, fourteen of 847). The
+       folded synthesis drops 16 bits that nothing reads any more
+       (``push_record[127:120]`` in the feature table and
+       ``high_word_q[63:56]`` in the record output, whose place SEQUENCE
+       and LOSS take on the way into the FIFO) while it adds the 8 of
+       ``sequence_q`` and ``loss_q``, so the domain holds 12,690 with the
+       spares: fifteen chains of 846, and 974 shift cycles.
+     - ``scripts/pin_table.py --base`` on the floorplan of ``pqi`` (commit
+       f803ecd), the floorplan check's chain items on both nine-tap
+       layouts (each chain as in the pin table), and the own scan shift
+       check (16 chains, 13,099 flip-flops, 974 cycles). The integration
+       notes give the change for the chip's scan patterns.
+   * - The derivative's south band is too narrow for its five small macros
+       in one row west of the east strip.
+     - high
+     - Where one row leaves too little room west of the run lists, the
+       macro script stands them over the feature-table halves, 5.4 um
+       above them, with the record FIFO at the east end nearest the
+       record pins. In that taller band the south spare row stands 15 um
+       above the small macros, so that the blob extractor keeps 16 spare
+       ``clk`` flip-flops within 30 um.
+     - The floorplan log of ``pqi7`` ("run lists over the feature table,
+       64.266 um free west of it (one row would leave 11.042 um)"), run
+       record "The floorplan of pqi7, judged at placement and global
+       route", and the floorplan check on ``pqi7`` (small macros in the
+       south band, record FIFO nearest the record pins, spares near
+       ``u_blob``: 16 of 16 after 8 at mid-height), 76 of 76 items.
+   * - A seven-tap bench of its own with a thirteenth run fails the design
+       check of ``pqi7``.
+     - medium
+     - ``pqi7`` runs the design's twelve runs, built at seven taps, against
+       the model's seven-tap cases in tests/cases7/, and the
+       kernel-length cases lie inside them.
+     - Sign-off's design check of ``pqi7`` (12 runs, at most 12) and its
+       bench, coverage and mutant checks in CI; the verification plan,
+       section Kernel length, names the run that fails a copy of the RTL
+       with each kernel-length rule broken, at both lengths.
+   * - The new locked limits file breaks the lock check of every older
+       release's rebuild.
+     - medium
+     - The rebuild first copies main's signoff/*.limits.toml into the old
+       checkout, which adds only signoff/pqi7.limits.toml, and the README's
+       rebuild steps say so.
+     - A clean checkout of e0ea1a5: ``signoff run signoff/pqi.toml --only
+       lock`` fails on "1 of 3 locked files are missing or changed:
+       signoff/pqi7.limits.toml", and passes (2 of 2) after the copy,
+       which leaves ``git status`` with that one new file.
+   * - CI with two levels in series runs over its aim.
+     - low
+     - ``pqi`` and ``pqi7`` run side by side in CI, each with four threads
+       and a log of its own.
+     - Run record "CI with two levels side by side": 485 s on a clean clone
+       of 5d6b9c0.
+
+Also noted for the designers: the coefficient addresses keep a spacing of
+five registers per channel at seven taps. The ``commit`` and ``resets``
+runs write and read the *c4* addresses at both lengths, and a copy of the
+RTL with a spacing of four failed the seven-tap bench (the register block
+answered a write to 0x070 with SLVERR).

@@ -1246,10 +1246,26 @@ differs. On this RTL the design's bench covered 99.7% of lines and 98.2%
 of branches, and the mutant check caught 28 of 30 mutants and 19 of 20 in
 control logic (release run of release 1.2, run record "Release 1.2, pqi").
 
-One change has followed the second freeze. Commit 7be88ed takes the ID's
-low byte from kept tie cells behind a wrapper (section Revision). The
-reason is a finding of the design review of the release 2.0 plan: a
-revision folded into the read mux as a constant has no metal path.
+One change followed the second freeze. Commit 7be88ed takes the ID's low
+byte from kept tie cells behind a wrapper (section Revision). The reason
+was a finding of the design review of the release 2.0 plan: a revision
+folded into the read mux as a constant has no metal path.
+
+The third freeze is commit 8c9f149. Its reason is the record sequence
+change of release 2.1 (SEQUENCE and LOSS, section Record sequence), which
+was signed off at commit e0ea1a5 in metal alone on release 2.0's layouts.
+The next tape-out takes new base layers for the nine-tap unit, so release
+3.0 lays it out afresh and the change goes into the RTL as revision 4 (ID
+0x5051_4904). At this freeze rtl/, tb/, model/ and tests/cases/ hold the
+sources that release 2.1 signed off, with the ID raised (commit 0fc8a81),
+and the same files serve the seven-tap derivative through the defines
+``PQI_KERNEL_TAPS`` and ``PQI7``, with its cases in tests/cases7/ (commits
+c81dd66 to c159bc4). Without the defines the nine-tap synthesis is byte
+for byte that of the fold alone. On this RTL the design's bench covered
+99.7% of lines and 98.3% of branches at both kernel lengths, and the
+mutant check caught 28 of 30 mutants and 19 of 20 in control logic at
+both lengths (CI on a clean clone of 5d6b9c0, run record "CI with two
+levels side by side").
 
 A later change to rtl/ needs a reason from a timing or sign-off report, a
 review finding or a failing test, and is recorded with that reason in its
