@@ -183,7 +183,8 @@ check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 
 # The whole sign-off run of one level, recorded in runs/signoff.csv, beside
 # the project's own checks, which then time the layout on the run's
-# extracted parasitics, and the views with their read-back.
+# extracted parasitics, the equivalence check of the final netlist with the
+# RTL, and the views with their read-back.
 # Every step runs even after one has failed, and the target fails if any
 # did. The run takes over 20 minutes and up to 36 GB, so only one goes at a
 # time.
@@ -201,6 +202,7 @@ signoff-level: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTL
 	scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_BUILD)/final/$(OUTLINE).v || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory views views-selftest || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff $(OUTLINE): failed:$$failed"; exit 1; fi; \
 	echo "signoff $(OUTLINE): every step passed"

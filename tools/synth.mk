@@ -33,10 +33,11 @@ $(SYNTH_OUTPUTS) &: $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_OUTPUTS)
 
-# Equivalence of NETLIST with the RTL; a placed netlist goes by its path
+# Equivalence of NETLIST with the RTL, in a folder named after the
+# netlist's own (build/pqi_rev2/final/pqi_rev2.v in build/pqi/equiv/pqi_rev2_final)
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 EQUIV_BUDGET ?= 3600
-EQUIV_DIR = build/$(DESIGN_TOP)/equiv/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))
+EQUIV_DIR = build/$(DESIGN_TOP)/equiv/$(subst /,_,$(patsubst build/%/,%,$(dir $(NETLIST))))
 
 EQUIV_INPUTS = $(NETLIST) $(RTL) $(SYNTH_DIR)/libraries.txt tools/equiv.sh tools/eqcheck.job tools/synth.mk
 EQUIV_SETTINGS = $(EQUIV_BUDGET) $(DESIGN_TOP) $(RTL_DEFINES) $(shell $(GATESYN) --version) $(shell $(EQCHECK) --version)
