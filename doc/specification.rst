@@ -1047,10 +1047,14 @@ within reach.
      - cells each
      - width of the cells
      - area each
-   * - 9 with 8 flip-flops
+   * - 6 with 8 flip-flops (``csr_*``, ``south_0`` to ``south_2``)
      - 37
      - 21.222 um
      - 5.730 um2
+   * - ``south_3`` to ``south_5``
+     - 45
+     - 25.542 um
+     - 6.896 um2
    * - 10 in the centre channel
      - 33
      - 15.822 um
@@ -1060,11 +1064,22 @@ within reach.
      - 13.122 um
      - 3.543 um2
    * - all 31
-     - 1,035, 136 of them flip-flops
+     - 1,059, 136 of them flip-flops
      -
-     - 136.8 um2
+     - 140.3 um2
 
-The 136.8 um2 are 1.65% of the 8,278 um2 of synthesized cells.
+The 140.3 um2 are 1.69% of the 8,291 um2 of synthesized cells of revision
+4. ``pqi7`` has 23 clusters (3 register, 5 south, 7 centre, 8 channel) with
+799 cells, 108 of them flip-flops, in 107.6 um2.
+
+The register block is held by a placement fence in the centre channel
+around its three clusters, from the middle less half its cell area at 50%
+density and 10 um, to 20 um above that. Left free, its median cell place
+moved between 14 and 60 um above the middle in layouts of one netlist of
+``pqi_rev2`` whose spare tables differed in a few clusters, and in the
+first whole run of release 3.0 only 4 of its 8 ``axil_clk`` spare
+flip-flops were within reach. With the fence it lies within 11 um of the
+middle in all three levels (final layouts of the working build).
 
 Each spare is named ``spare_<cluster>_<index>`` and is fixed. Gate inputs
 and flip-flop D pins are on the cluster's own tie-low net
@@ -1148,8 +1163,8 @@ the sixteen chains by its flip-flop count, and the chains of a domain are
 balanced to within one flip-flop. Chains are stitched by location after
 the first global placement, and the index, domain and length of each chain
 come from the pin table, so both outlines have the base outline's map
-(``axil_clk`` on chain 7). ``scan_en`` reaches the 13,107 scan flip-flops
-of ``pqi``, 136 of them spares, through a two-level tree of buffers (BUFx4
+(``axil_clk`` on chain 7). ``scan_en`` reaches the 13,099 scan flip-flops
+of ``pqi`` (11,787 in ``pqi7``), 136 of them spares (108), through a two-level tree of buffers (BUFx4
 leaves for 24 flip-flops each, BUFx8 above them). The second global placement moves the flip-flops, so the
 tree is drawn again from their final places before repair, and repair may
 buffer any of its nets.

@@ -320,3 +320,27 @@ foreach cluster $clusters {
   lassign $cluster name kind x y
   puts [format "spares: %-12s %-8s at %8.3f %8.3f" $name $kind [micron $x] [micron $y]]
 }
+
+# The register block stays around its spare clusters. Left free, its median
+# cell place moved from 14 to 60 um above the middle of the centre channel
+# between layouts of one netlist, past the reach of its spares.
+set csr_area 0
+foreach inst [$block getInsts] {
+  if {[string match u_csr.* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr csr_area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+set fence_half [expr {round(double($csr_area) / ($b1_lx - $a2_ux) / 0.5 / 2 + 10.0 * $dbu)}]
+set region [odb::dbRegion_create $block csr_fence]
+odb::dbBox_create $region $a2_ux [expr {$middle_y - $fence_half}] $b1_lx [expr {$middle_y + $fence_half + round(20.0 * $dbu)}]
+$region setRegionType [expr {"INCLUSIVE"}]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match u_csr.* [$inst getName]] && ![$inst isFixed]} {
+    $region addInst $inst
+    incr fenced
+  }
+}
+puts [format "spares: register block of %d cells held in %.3f to %.3f um" $fenced \
+  [micron [expr {$middle_y - $fence_half}]] [micron [expr {$middle_y + $fence_half + round(20.0 * $dbu)}]]]
