@@ -15,16 +15,19 @@ empty build folder, ``make signoff`` signs off one level after the other.
 For each level it runs the floorplan checks, the whole sign-off run, the
 project's own checks on that run's layout and parasitics, the equivalence
 check of the final netlist with the RTL, and ``make views`` with its
-self-test. The figures of ``pqi`` come from
-that checkout, where its whole run ended in SIGNOFF PASS (28 passed) and
-every step of its sign-off passed. Those tables name them "the release
-candidate 740a5eb". The figures of ``pqi7`` come from the working build of
-the same RTL, constraints and layout scripts (the layout of commit e571e7f,
-which differs from 740a5eb only in documents and in the sign-off's make
-rules): its whole run ended in SIGNOFF PASS (28 passed), and the project's
-own checks followed on the same layout. Those tables name them "the
-working build". Setup figures are at SS (0.63 V, 100 C) and hold
-figures at FF. Each table names the run that made its figures.
+self-test. The figures of ``pqi`` and ``pqi_rev2`` come from that checkout,
+and those tables name them "the release candidate 740a5eb". The whole runs
+of both ended in SIGNOFF PASS (28 passed). Every step of the sign-off of
+``pqi`` passed. That of ``pqi_rev2`` failed on one item of its floorplan
+check, the spare flip-flops near the register block (section Outlines),
+while its whole run and its own checks passed. The figures of ``pqi7`` come
+from the working build of the same RTL, constraints and layout scripts (the
+layout of commit e571e7f, which differs from 740a5eb only in documents and
+in the sign-off's make rules). Its whole run ended in SIGNOFF PASS (28
+passed), and the project's own checks followed on the same layout. Those
+tables name them "the working build". Setup figures are at SS
+(0.63 V, 100 C) and hold figures at FF. Each table names the run that made
+its figures.
 
 Changes in release 3.0
 ----------------------
@@ -53,63 +56,88 @@ the following into account.
   clusters (140.3 um2), 136 of them flip-flops, at the same places in both
   outlines.
 
-The outlines, the pins, the ports and their budgets, the register map and
-the clock insertion contract stay as in release 2.0. The LEF abstract of
-each outline has the pins and the size of release 1.1's. Since the layouts
-are new, the figures below moved against release 2.1:
+The outlines, the pins, the ports and their budgets, the register map (but
+for the ID's value) and the clock insertion contract stay as in release 2.0.
+The LEF abstract of ``pqi`` has the pins and the size of release 1.1's
+(section Views). Since the layouts are new, the figures below moved against
+release 2.1:
 
-.. list-table:: ``pqi``, release 2.1 against release 3.0
+.. list-table:: Release 2.1 against release 3.0
    :header-rows: 1
 
    * - figure
-     - release 2.1
-     - release 3.0
+     - ``pqi``, 2.1
+     - ``pqi``, 3.0
+     - ``pqi_rev2``, 2.1
+     - ``pqi_rev2``, 3.0
    * - ID
+     - 0x5051_4903
+     - 0x5051_4904
      - 0x5051_4903
      - 0x5051_4904
    * - setup slack, SS
      - +37.1 ps
      - +41.4 ps
+     - +42.9 ps
+     - +42.6 ps
    * - hold slack, FF
      - +11.1 ps
      - +13.9 ps
+     - +12.2 ps
+     - +13.0 ps
    * - mean insertion, ``clk``, SS and FF
      - 453.2, 276.2 ps
      - 455.4, 274.5 ps
+     - 456.4, 277.2 ps
+     - 458.7, 274.0 ps
    * - mean insertion, ``axil_clk``, SS and FF
      - 467.6, 283.8 ps
      - 456.2, 274.3 ps
-   * - tightest port margin, SS model
-     - 52.4 ps (``rec_tready``)
-     - 15.9 ps (``rec_tready``)
+     - 462.1, 279.9 ps
+     - 460.3, 277.0 ps
    * - input hold with ideal drivers, FF
      - +19.4 ps (``ref_data[19]``)
      - +18.1 ps (``axil_wdata[16]``)
+     - +19.8 ps (``scan_in[5]``)
+     - +22.6 ps (``cam_data[4]``)
    * - IR drop, VDD and VSS
      - 0.78%, 0.74%
      - 1.37%, 0.85%
+     - 0.84%, 0.58%
+     - 1.22%, 0.70%
    * - power, workload at TT
      - 61.6 mW
      - 61.5 mW
+     - 61.7 mW
+     - 60.8 mW
    * - placed cells
      - 71,637
      - 71,587
+     - 71,527
+     - 71,143
    * - spare cells (flip-flops)
+     - 1,035 (136)
+     - 1,059 (136)
      - 1,035 (136)
      - 1,059 (136)
    * - flip-flops on the scan chains, shift cycles
      - 13,107, 975
      - 13,099, 974
+     - 13,107, 975
+     - 13,099, 974
 
-The column of release 2.1 is from its release checkout of e0ea1a5 (release
+The columns of release 2.1 are from its release checkout of e0ea1a5 (release
 history, section Release 2.1), where the metal change kept release 2.0's
-cells. That of release 3.0 is from the whole run of the release candidate
-740a5eb, its own checks (input hold, scan shift) and its views (port
-margin). The largest move is the VDD drop, which rose by 0.59 points to
-1.37%, at a leaf buffer of the ``clk`` tree in channel A at mid-height. It
-stays within the block's 1.5% (section Power). The mean insertion of
-``axil_clk`` moved most, 11.4 ps earlier at SS and 9.5 ps earlier at FF,
-which brings it nearer the contract.
+cells. Those of release 3.0 are from the whole runs of the release candidate
+740a5eb, their own checks (input hold, scan shift) and the views of ``pqi``
+(port margin in the text below). The largest moves are in the IR drop and
+the port margin. The VDD drop rose by 0.59 points to 1.37% in ``pqi`` and by
+0.38 points to 1.22% in ``pqi_rev2``, in both at a leaf buffer of the
+``clk`` tree in channel A, and stays within the block's 1.5% (section
+Power). The tightest port margin of the SS model of ``pqi`` fell from 52.4
+to 15.9 ps, at ``rec_tready`` as before (section Port timing). The mean
+insertion of ``axil_clk`` in ``pqi`` moved most, 11.4 ps earlier at SS and
+9.5 ps earlier at FF, which brings it nearer the contract.
 
 Release 2.1 put revision 3 into the release 2.0 layouts in metal alone. Its
 hand-off, with the timing arcs that the metal change moved and the spare
@@ -165,34 +193,42 @@ Outlines
 
    * - item
      - ``pqi``
+     - ``pqi_rev2``
      - ``pqi7``
    * - die (um)
      - 209.196 x 738.990
+     - 187.920 x 738.990
      - 184.896 x 651.510
    * - core (um)
      - 203.796 x 733.590, from (2.700, 2.700)
+     - 182.520 x 733.590, from (2.700, 2.700)
      - 179.496 x 646.110, from (2.700, 2.700)
    * - starting utilization
      - 42.99%
+     - 48.00%
      - 42.99%
    * - SRAM macros
      - 21 (16 line-buffer macros of 2048x39 in four columns of four, 5
        small ones)
+     - 21, at the same places as in ``pqi``
      - 17 (12 line-buffer macros in four columns of three, the same 5
        small ones)
    * - spare cells
      - 1,059 in 31 clusters, 136 of them flip-flops (140.3 um2)
+     - 1,059, at the same places as in ``pqi``
      - 799 in 23 clusters, 108 of them flip-flops (107.6 um2)
    * - placed cells (logic, buffers, clock tree, spares)
      - 71,587
+     - 71,143
      - 62,777
    * - cell name in the views
      - ``pqi``
+     - ``pqi``
      - ``pqi7``
 
-The figures of ``pqi`` are from the release candidate 740a5eb and those of
-``pqi7`` from the working build. The starting utilization is that of the
-floorplan check over the synthesized netlist.
+The figures of ``pqi`` and ``pqi_rev2`` are from the release candidate
+740a5eb and those of ``pqi7`` from the working build. The starting
+utilization is that of the floorplan check over the synthesized netlist.
 
 The second nine-tap outline is the first with its east edge 21.276 um (394
 sites) further west along the full height. Nothing else moves. The macros,
@@ -219,9 +255,16 @@ south clusters nearest the record FIFO (``south_2`` to ``south_4``) hold the
 corrected mix, and the south row stands 15 um above the small macros in the
 tall south band, so that 16 spare ``clk`` flip-flops lie within 30 um of the
 blob extractor's median place. No spare lies in the east strip of any
-outline. The spare flip-flops hang on ungated leaves of their clock's tree
-and sit on the scan chains, so their clock load is inside the insertion and
-power figures below.
+outline. In ``pqi_rev2`` of the release candidate the register block's cells
+gather further north than in ``pqi``, with their median place at
+(97.6, 436.1) um against (99.5, 416.9) um. Only 4 of the 8 ``axil_clk``
+spare flip-flops that the floorplan check wants within 30 um of it lie there
+(8 ``clk`` ones do), so that item of the check fails in the placed and in
+the final layout of ``pqi_rev2``. It concerns the reach of a later metal
+change in the register block of that outline, and no figure of this note
+depends on it. The spare flip-flops hang on ungated leaves of their clock's
+tree and sit on the scan chains, so their clock load is inside the insertion
+and power figures below.
 
 Pins
 ----
@@ -230,12 +273,12 @@ The pin positions are the chip's contract. The nine-tap outlines' pins are
 frozen in flow/pins.csv, a table generated from the placement of the base
 outline that passed sign-off, and those of ``pqi7`` in flow/pins_pqi7.csv,
 derived from it for the derivative's outline. Every layout places its pins
-from its table, so a rebuild cannot move a pin. The floorplan check compares the placed pins with the
-table, and it found all 290 in place in ``pqi`` of the release candidate
-740a5eb and in ``pqi7`` of the working build, in the placed and in the final
-layout. Positions below are pin centres in um from the die's lower left
-corner. West and east pins are 0.070 x 0.032 um on M6,
-north and south pins 0.024 x 0.084 um on M5.
+from its table, so a rebuild cannot move a pin. The floorplan check compares
+the placed pins with the table, and it found all 290 in place in ``pqi`` and
+``pqi_rev2`` of the release candidate 740a5eb and in ``pqi7`` of the working
+build, in the placed and in the final layout. Positions below are pin
+centres in um from the die's lower left corner. West and east pins are
+0.070 x 0.032 um on M6, north and south pins 0.024 x 0.084 um on M5.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +350,7 @@ at FF, each within 15 ps. The reference point is the clock pin driven by a
 BUFx2_ASAP7_75t_R, as the constraints and the sign-off time it, and the
 figure is the mean arrival at the registers' clock pins. The sign-off judges
 it as goals of both nine-tap outlines (``clock_arrival_CLOCK_func_SS_ns``
-and ``_FF_ns``). All eight passed in the whole run of ``pqi`` of the
+and ``_FF_ns``). All eight passed in the whole runs of both outlines of the
 release candidate 740a5eb. Each tree is padded after its root buffer to
 reach it, so a chip can take either nine-tap outline with the same tree.
 
@@ -317,7 +360,7 @@ carried by its timing models, and the chip builds the branch that feeds a
 Its sign-off holds only the spread of the port registers around the mean,
 to 5% of the period (46.3 ps) at SS, as in the nine-tap outlines.
 
-.. list-table:: Clock arrival at the block's registers behind the BUFx2 driver (ps), ``make clock-skew`` on the whole runs, ``pqi`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Clock arrival at the block's registers behind the BUFx2 driver (ps), ``make clock-skew`` on the whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
    :header-rows: 1
 
    * - outline
@@ -383,6 +426,60 @@ to 5% of the period (46.3 ps) at SS, as in the nine-tap outlines.
      - 279.1
      - 9.8
      - 4.8
+   * - ``pqi_rev2``
+     - ``clk``
+     - SS
+     - 12,692
+     - 442.4
+     - 458.7
+     - 477.9
+     - 35.4
+     - 19.1
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - SS
+     - 411
+     - 450.7
+     - 460.3
+     - 471.6
+     - 20.9
+     - 9.6
+   * - ``pqi_rev2``
+     - ``clk``
+     - TT
+     - 12,692
+     - 328.3
+     - 341.1
+     - 353.2
+     - 24.9
+     - 12.1
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - TT
+     - 411
+     - 337.4
+     - 343.7
+     - 351.5
+     - 14.1
+     - 6.2
+   * - ``pqi_rev2``
+     - ``clk``
+     - FF
+     - 12,692
+     - 260.3
+     - 274.0
+     - 282.7
+     - 22.4
+     - 8.4
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - FF
+     - 411
+     - 272.3
+     - 277.0
+     - 283.3
+     - 11.0
+     - 4.7
    * - ``pqi7``
      - ``clk``
      - SS
@@ -438,13 +535,13 @@ to 5% of the period (46.3 ps) at SS, as in the nine-tap outlines.
      - 9.6
      - 2.5
 
-The means of ``pqi`` lie within 5 ps of the contract, the furthest being
-``clk`` at SS, 4.6 ps early. The port registers of each clock lie within
-the spread above of their mean, against the budget of 46.3 ps at SS. The
-register counts include the two reset synchronizer flip-flops of each
-domain. The macros' clock pins hang on the ``clk`` tree near the registers'
-mean. At SS they lie at 443.2 to 466.9 ps in ``pqi`` and 437.2 to 469.6 ps
-in ``pqi7``.
+The means of both nine-tap outlines lie within 5 ps of the contract, the
+furthest being ``clk`` of ``pqi`` at SS, 4.6 ps early. The port registers of
+each clock lie within the spread above of their mean, against the budget of
+46.3 ps at SS. The register counts include the two reset synchronizer
+flip-flops of each domain. The macros' clock pins hang on the ``clk`` tree
+near the registers' mean. At SS they lie at 443.2 to 466.9 ps in ``pqi``,
+449.8 to 466.8 ps in ``pqi_rev2`` and 437.2 to 469.6 ps in ``pqi7``.
 
 The insertion of ``pqi7`` is 463.7 ps (``clk``) and 468.5 ps
 (``axil_clk``) at SS, and 279.1 and 283.5 ps at FF. These means happen to
@@ -461,11 +558,12 @@ earliest and latest register arrival from the pin.
 
 The block times every crossing between the clocks with these arrivals, from
 one edge at both pins. At FF the worst ``clk`` to ``axil_clk`` hold slack is
-58.2 ps in ``pqi`` and 65.1 ps in ``pqi7``, and the worst ``axil_clk`` to
-``clk`` hold slack 25.7 and 22.1 ps (``make clock-skew``, runs as in the
-table above). A chip that skews the pins against each other moves the
-crossing paths' margins and must time them against the models. In scan
-shift both pins carry the same 100 MHz scan clock.
+58.2 ps in ``pqi``, 57.7 ps in ``pqi_rev2`` and 65.1 ps in ``pqi7``, and the
+worst ``axil_clk`` to ``clk`` hold slack 25.7, 18.9 and 22.1 ps (``make
+clock-skew``, runs as in the table above). A chip that skews the pins
+against each other moves the crossing paths' margins and must time them
+against the models. In scan shift both pins carry the same 100 MHz scan
+clock.
 
 Resets
 ------
@@ -568,7 +666,7 @@ times the inputs behind the BUFx2 of the constraints. ``make input-hold``
 times every input at FF in mission mode with ideal drivers on the whole
 run's parasitics, and fails if any input misses hold.
 
-.. list-table:: Input hold at FF with ideal drivers, ``make input-hold`` on the whole runs, ``pqi`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Input hold at FF with ideal drivers, ``make input-hold`` on the whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
    :header-rows: 1
 
    * - outline
@@ -582,6 +680,12 @@ run's parasitics, and fails if any input misses hold.
      - +18.1 ps (``axil_wdata[16]``)
      - ``axil_wdata[0]`` 18.3, ``axil_wstrb[0]`` 18.4, ``scan_in[10]`` 18.4,
        ``axil_wdata[3]`` 18.8 ps
+   * - ``pqi_rev2``
+     - 147
+     - none
+     - +22.6 ps (``cam_data[4]``)
+     - ``cam_data[31]`` 22.8, ``scan_in[1]`` 22.8, ``cam_data[25]`` 22.9,
+       ``cam_data[17]`` 23.4 ps
    * - ``pqi7``
      - 147
      - none
@@ -603,7 +707,7 @@ Test
 gate. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain:
 
-.. list-table:: Flip-flops per chain, floorplan check and ``make scan-shift``, ``pqi`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Flip-flops per chain, floorplan check and ``make scan-shift``, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
    :header-rows: 1
 
    * - chains
@@ -645,9 +749,10 @@ index, domain and length with the table.
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
 inverted output only, so each stage inverts the shifted bit. A pattern
-shifts through all sixteen chains in 974 cycles in ``pqi`` and in 889 in
-``pqi7``, in the gate-level shift check (``make scan-shift``). The reset
-synchronizers are on no chain. Scan ports have a 3 ns budget in shift.
+shifts through all sixteen chains in 974 cycles in both nine-tap outlines
+and in 889 in ``pqi7``, in the gate-level shift check (``make scan-shift``).
+The reset synchronizers are on no chain. Scan ports have a 3 ns budget in
+shift.
 
 Power
 -----
@@ -675,16 +780,16 @@ horizontal M8 straps over its full height in this pattern, fed from M9:
    * - connection
      - vias to every M7 strap of the same net that they cross
 
-The pattern treats both rails alike. Their straps lie 4 um apart, so
-neither rail is fed further from the south band, where the small macros
-sit. The IR-drop analysis feeds the block at the centre of every such
-crossing (the power sources of each outline's sign-off configuration,
-generated from its final DEF and checked against it by
-``make check-power-sources``), so its figures hold for the chip's grid only
-if that grid provides these straps. The drop in the chip's grid adds to the
-block's, and the block keeps to half of the 3% limit on each rail.
+The pattern treats both rails alike. Their straps lie 4 um apart, so neither
+rail is fed further from the south band, where the small macros sit. The
+IR-drop analysis feeds the block at the centre of every such crossing (the
+power sources of each outline's sign-off configuration, generated from its
+final DEF and checked against it by ``make check-power-sources``), so its
+figures hold for the chip's grid only if that grid provides these straps.
+The drop in the chip's grid adds to the block's, and the block keeps to half
+of the 3% limit on each rail.
 
-.. list-table:: Static IR drop on the workload run, whole runs, ``pqi`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Static IR drop on the workload run, whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
    :header-rows: 1
 
    * - outline
@@ -705,6 +810,18 @@ block's, and the block keeps to half of the 3% limit on each rail.
      - ``clkbuf_leaf_104_clk`` at (112.8, 22.1) um
      - 28%
      - 2.15%
+   * - ``pqi_rev2``
+     - VDD
+     - 1.22% (8.50 mV)
+     - ``clkbuf_leaf_322_clk`` at (40.4, 240.0) um
+     - 41%
+     - 1.78%
+   * - ``pqi_rev2``
+     - VSS
+     - 0.70% (4.92 mV)
+     - ``u_blob.u_runs.written_q[1][5]$_SDFFE_PP0P_`` at (60.2, 44.3) um
+     - 23%
+     - 2.30%
    * - ``pqi7``
      - VDD
      - 1.12% (7.83 mV)
@@ -718,23 +835,25 @@ block's, and the block keeps to half of the 3% limit on each rail.
      - 33%
      - 2.00%
 
-The analysis feeds ``pqi`` at 684 crossings and ``pqi7`` at 528. The worst
-points of ``pqi7`` on both rails lie at the west end of channel A at
-mid-height, where the clock enters, and that of ``pqi`` on VDD in channel A
-just above mid-height.
+The analysis feeds ``pqi`` at 684 crossings, ``pqi_rev2`` at 612 and
+``pqi7`` at 528. The worst VDD points of both nine-tap outlines lie in
+channel A and their worst VSS points in the south band. Those of ``pqi7``
+lie at the west end of channel A at mid-height on both rails, where the
+clock enters.
 
-Power on the workload run at TT is 61.5 mW in ``pqi`` (release candidate
-740a5eb), of which the clock network takes 8.7 mW, and 51.1 mW in ``pqi7``
-(working build), of which the clock network takes 7.7 mW. The spare
-flip-flops' clock pins are inside these figures. The sign-off counts the
-specification's 1.5 mW for each line-buffer macro and 0.5 mW for each other
-one, plus the switching power of the nets that the macros drive: 27.1 mW in
-``pqi`` (26.5 mW and 0.60 mW) and 20.9 mW in ``pqi7`` (20.5 mW and
-0.38 mW). The sign-off reads the macros' timing from the kit's Liberty
-but their power from the specification alone, since the kit's files carry
-internal power and leakage of their own (about 3.0 mW a macro) which would
-count it twice. The macros' figures have no activity behind them, so the
-power and the drop are estimates.
+Power on the workload run at TT is 61.5 mW in ``pqi`` and 60.8 mW in
+``pqi_rev2`` (release candidate 740a5eb), of which the clock network takes
+8.7 and 8.5 mW, and 51.1 mW in ``pqi7`` (working build), of which the clock
+network takes 7.7 mW. The spare flip-flops' clock pins are inside these
+figures. The sign-off counts the specification's 1.5 mW for each line-buffer
+macro and 0.5 mW for each other one, plus the switching power of the nets
+that the macros drive: 27.1 mW in ``pqi`` (26.5 mW and 0.60 mW) and in
+``pqi_rev2`` (26.5 mW and 0.62 mW), and 20.9 mW in ``pqi7`` (20.5 mW and
+0.38 mW). It reads the macros' timing from the kit's Liberty but their power
+from the specification alone, since the kit's files carry internal power and
+leakage of their own (about 3.0 mW a macro) which would count it twice. The
+macros' figures have no activity behind them, so the power and the drop are
+estimates.
 
 Views
 -----
@@ -828,54 +947,75 @@ and fails if the outlines' earliest or latest arrivals differ by more than
 Outlines compared
 -----------------
 
-.. list-table:: Whole runs and own checks, ``pqi`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Whole runs and own checks, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
    :header-rows: 1
 
    * - figure
      - ``pqi``
+     - ``pqi_rev2``
      - ``pqi7``
    * - die area
      - 154,594 um2
+     - 138,871 um2
      - 120,462 um2
    * - starting and placed utilization
      - 42.99%, 45.0%
+     - 48.00%, 50.1%
      - 42.99%, 45.2%
    * - placed cells, cell area
      - 71,587, 10,657 um2
+     - 71,143, 10,570 um2
      - 62,777, 9,438 um2
    * - setup slack, SS
      - +41.4 ps
+     - +42.6 ps
      - +32.0 ps
    * - hold slack, FF
      - +13.9 ps
+     - +13.0 ps
      - +13.6 ps
    * - worst max slew, SS
      - 227.3 ps of 320
+     - 271.4 ps of 320
      - 274.1 ps of 320
    * - clock-path slew, own check, SS
      - 45.7 ps of 60
+     - 46.6 ps of 60
      - 48.8 ps of 60
    * - scan-enable slew, own check, SS
      - 164.0 ps of 320
+     - 162.2 ps of 320
      - 142.9 ps of 320
    * - mean insertion at SS, ``clk`` and ``axil_clk``
      - 455.4 ps, 456.2 ps
+     - 458.7 ps, 460.3 ps
      - 463.7 ps, 468.5 ps
    * - input hold with ideal drivers, FF
      - +18.1 ps (``axil_wdata[16]``)
+     - +22.6 ps (``cam_data[4]``)
      - +23.3 ps (``cam_data[31]``)
    * - IR drop, VDD and VSS
      - 1.37%, 0.85%
+     - 1.22%, 0.70%
      - 1.12%, 1.00%
    * - power, workload at TT
      - 61.5 mW
+     - 60.8 mW
      - 51.1 mW
    * - wire length
      - 547,829 um
+     - 545,384 um
      - 447,811 um
    * - SLVT share of the logic cells
      - 14.12%
+     - 8.24%
      - 14.83%
+
+The narrower nine-tap outline packs the same logic into 10% less core. In
+the release candidate it has 444 fewer placed cells than the base, 0.4%
+less wire and 1.2 ps more setup margin, and its worst setup path lies in
+the horizontal filter's multipliers instead of at ``rec_tready``. Its VDD
+drop is 0.15 points lower and its power 0.6 mW lower.
 
 The derivative has 22% less die than ``pqi``, 8,810 fewer placed cells and
 18% less wire. Its power is 10.4 mW lower, 6.2 mW of it in the macros,
