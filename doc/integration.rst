@@ -19,15 +19,14 @@ self-test. The figures of ``pqi`` and ``pqi_rev2`` come from that checkout,
 and those tables name them "the release candidate 740a5eb". The whole runs
 of both ended in SIGNOFF PASS (28 passed). Every step of the sign-off of
 ``pqi`` passed. That of ``pqi_rev2`` failed on one item of its floorplan
-check, the spare flip-flops near the register block (section Outlines),
-while its whole run and its own checks passed. The figures of ``pqi7`` come
-from the working build of the same RTL, constraints and layout scripts (the
-layout of commit e571e7f, which differs from 740a5eb only in documents and
-in the sign-off's make rules). Its whole run ended in SIGNOFF PASS (28
-passed), and the project's own checks followed on the same layout. Those
-tables name them "the working build". Setup figures are at SS
-(0.63 V, 100 C) and hold figures at FF. Each table names the run that made
-its figures.
+check, the spare flip-flops near the register block (section Outlines), and
+every other step passed. The figures of ``pqi7`` come from the working build
+of the same RTL, constraints and layout scripts (the layout of commit
+e571e7f, which differs from 740a5eb only in documents and in the sign-off's
+make rules). Its whole run ended in SIGNOFF PASS (28 passed), and the
+project's own checks followed on the same layout. Those tables name them
+"the working build". Setup figures are at SS (0.63 V, 100 C) and hold
+figures at FF. Each table names the run that made its figures.
 
 Changes in release 3.0
 ----------------------
@@ -58,9 +57,9 @@ the following into account.
 
 The outlines, the pins, the ports and their budgets, the register map (but
 for the ID's value) and the clock insertion contract stay as in release 2.0.
-The LEF abstract of ``pqi`` has the pins and the size of release 1.1's
-(section Views). Since the layouts are new, the figures below moved against
-release 2.1:
+The LEF abstract of each nine-tap outline has the pins and the size of
+release 1.1's (section Views). Since the layouts are new, the figures below
+moved against release 2.1:
 
 .. list-table:: Release 2.1 against release 3.0
    :header-rows: 1
@@ -95,6 +94,11 @@ release 2.1:
      - 456.2, 274.3 ps
      - 462.1, 279.9 ps
      - 460.3, 277.0 ps
+   * - tightest port margin, SS model
+     - 52.4 ps (``rec_tready``)
+     - 15.9 ps (``rec_tready``)
+     - 20.3 ps (``rec_tready``)
+     - 21.6 ps (``rec_tready``)
    * - input hold with ideal drivers, FF
      - +19.4 ps (``ref_data[19]``)
      - +18.1 ps (``axil_wdata[16]``)
@@ -129,15 +133,16 @@ release 2.1:
 The columns of release 2.1 are from its release checkout of e0ea1a5 (release
 history, section Release 2.1), where the metal change kept release 2.0's
 cells. Those of release 3.0 are from the whole runs of the release candidate
-740a5eb, their own checks (input hold, scan shift) and the views of ``pqi``
-(port margin in the text below). The largest moves are in the IR drop and
-the port margin. The VDD drop rose by 0.59 points to 1.37% in ``pqi`` and by
-0.38 points to 1.22% in ``pqi_rev2``, in both at a leaf buffer of the
-``clk`` tree in channel A, and stays within the block's 1.5% (section
-Power). The tightest port margin of the SS model of ``pqi`` fell from 52.4
-to 15.9 ps, at ``rec_tready`` as before (section Port timing). The mean
-insertion of ``axil_clk`` in ``pqi`` moved most, 11.4 ps earlier at SS and
-9.5 ps earlier at FF, which brings it nearer the contract.
+740a5eb, their own checks (input hold, scan shift) and their views (port
+margin). The largest moves are in the IR drop and the port margin. The VDD
+drop rose by 0.59 points to 1.37% in ``pqi`` and by 0.38 points to 1.22% in
+``pqi_rev2``, in both at a leaf buffer of the ``clk`` tree in channel A, and
+both stay within the block's 1.5% (section Power). The tightest port margin
+of the SS model of ``pqi`` fell from 52.4 to 15.9 ps, while that of
+``pqi_rev2`` rose from 20.3 to 21.6 ps, at ``rec_tready`` in all four
+(section Port timing). The mean insertion of ``axil_clk`` in ``pqi`` moved
+most, 11.4 ps earlier at SS and 9.5 ps earlier at FF, which brings it nearer
+the contract.
 
 Release 2.1 put revision 3 into the release 2.0 layouts in metal alone. Its
 hand-off, with the timing arcs that the metal change moved and the spare
@@ -244,27 +249,27 @@ starting utilization over 7,425.3 um2 of cells and 42,429.4 um2 of macros,
 buffer stands in four columns of three under the north edge, and its south
 band, which holds the five small macros with the record FIFO nearest the
 record pins, is 146.1 um tall. The 18.7 um of core east of x = 163.5 um
-hold no macro, no fixed cell and no north or south pin, so a narrower
-second outline of the derivative could move its east edge as ``pqi_rev2``
-does and keep every other pin. Taps and end caps are the only fixed cells
-there.
+hold no macro, no pin of the north or south edge and no fixed cell but taps
+and end caps, so a narrower second outline of the derivative could move its
+east edge as ``pqi_rev2`` does and keep every other pin.
 
 The spare cells are placed in the floorplan and fixed, for changes made in
-metal alone (specification, section Spare cells). In ``pqi7`` the three
-south clusters nearest the record FIFO (``south_2`` to ``south_4``) hold the
-corrected mix, and the south row stands 15 um above the small macros in the
-tall south band, so that 16 spare ``clk`` flip-flops lie within 30 um of the
-blob extractor's median place. No spare lies in the east strip of any
-outline. In ``pqi_rev2`` of the release candidate the register block's cells
-gather further north than in ``pqi``, with their median place at
-(97.6, 436.1) um against (99.5, 416.9) um. Only 4 of the 8 ``axil_clk``
-spare flip-flops that the floorplan check wants within 30 um of it lie there
-(8 ``clk`` ones do), so that item of the check fails in the placed and in
-the final layout of ``pqi_rev2``. It concerns the reach of a later metal
-change in the register block of that outline, and no figure of this note
-depends on it. The spare flip-flops hang on ungated leaves of their clock's
-tree and sit on the scan chains, so their clock load is inside the insertion
-and power figures below.
+metal alone (specification, section Spare cells). The spare flip-flops hang
+on ungated leaves of their clock's tree and sit on the scan chains, so their
+clock load is inside the insertion and power figures below. No spare lies
+in the east strip of any outline. In ``pqi7`` the three south clusters
+nearest the record FIFO (``south_2`` to ``south_4``) hold the corrected mix,
+and the south row stands 15 um above the small macros in the tall south
+band, so that 16 spare ``clk`` flip-flops lie within 30 um of the blob
+extractor's median place.
+
+The floorplan check of ``pqi_rev2`` in the release candidate fails on one
+item, in the placed and in the final layout. Its register block's cells
+gather further north than in ``pqi`` (median place at (97.6, 436.1) um
+against (99.5, 416.9) um), and only 4 ``axil_clk`` spare flip-flops lie
+within 30 um of that place, where the check wants 8. Of ``clk`` it finds
+the 8 that it wants. This limits a later metal change in the register block
+of that outline, and no figure of this note depends on it.
 
 Pins
 ----
@@ -595,58 +600,77 @@ the budgets' terms:
      - budget
      - ``pqi``, tightest port
      - margin
+     - ``pqi_rev2``, tightest port
+     - margin
    * - camera stream in
      - 330
      - ``cam_sol``
      - 182.0
+     - ``cam_data[16]``
+     - 201.8
    * - reference stream in
      - 330
      - ``ref_data[33]``
      - 166.7
+     - ``ref_data[28]``
+     - 149.4
    * - ``ref_ready`` out
      - 330
      - ``ref_ready``
      - 210.7
+     - ``ref_ready``
+     - 194.1
    * - ``rec_tready`` in
      - 460
      - ``rec_tready``
      - 15.9
+     - ``rec_tready``
+     - 21.6
    * - record stream out
      - 460
      - ``rec_tvalid``
      - 119.2
+     - ``rec_tvalid``
+     - 123.5
    * - AXI4-Lite in
      - 1,020 (``axil_clk``)
      - ``axil_wdata[9]``
      - 458.8
+     - ``axil_wdata[5]``
+     - 433.7
    * - AXI4-Lite out
      - 1,020 (``axil_clk``)
      - ``axil_rdata[11]``
      - 482.3
+     - ``axil_rdata[2]``
+     - 540.0
    * - scan in
      - 330
      - ``scan_in[0]``
      - 156.5
+     - ``scan_in[3]``
+     - 150.4
    * - scan out
      - 330
      - ``scan_out[10]``
      - 201.3
-
+     - ``scan_out[10]``
+     - 213.0
 
 The margin is the period less 30 ps of uncertainty, less the budget, the
 BUFx2 driver and the model's setup or clock-to-output (times 1.05), with the
 mean arrival taken into account. Against the block's own timing under its
-constraints, the margins of ``pqi`` are off by -6.7 to +46.8 ps.
-They are mostly pessimistic, because the driver here sees the pin's whole
-capacitance, but up to 6.7 ps optimistic. The tightest, ``rec_tready``,
-fans out to the output register of the record stream. It has 36.9 ps
-under the block's own constraints, and the whole run's worst
-setup path (+41.4 ps in ``pqi``) runs from it to ``rec_tdata[52]``. This
-port is the one that the chip's timing of the record stream must watch. No
-port path starts or ends at a macro, so none of these rests on the macros'
-typical-only views. In shift mode every port fits its 3 ns budget with
-over 3.2 ns to spare (3,273.9 ps in ``pqi``, from ``rst_n`` to
-``ref_ready``).
+constraints, the margins are off by -6.7 to +46.8 ps in ``pqi`` and -4.7
+to +46.7 ps in ``pqi_rev2``. They are mostly pessimistic, because the driver
+here sees the pin's whole capacitance, but up to 6.7 ps optimistic. The
+tightest, ``rec_tready``, fans out to the output register of the record
+stream. It has 36.9 ps under the block's own constraints (41.9 ps in
+``pqi_rev2``), and the whole run's worst setup path (+41.4 ps in ``pqi``)
+runs from it to ``rec_tdata[52]``. The chip's timing of the record stream
+should watch this port most closely. No port path starts or ends at a
+macro, so none of these rests on the macros' typical-only views. In shift
+mode every port fits its 3 ns budget with over 3.1 ns to spare (3,273.9 ps
+in ``pqi`` and 3,171.2 ps in ``pqi_rev2``, from ``rst_n`` to ``ref_ready``).
 
 For ``pqi7`` the whole run of the working build times the same budgets in
 both modes at every corner. Its tightest port paths are those of the record
@@ -914,35 +938,42 @@ What is read back in the release candidate 740a5eb:
    * - view
      - check
      - ``pqi``
+     - ``pqi_rev2``
    * - GDS
      - top cell and outline, in KLayout
      - ``pqi``, 209.196 x 738.99 um
+     - ``pqi``, 187.92 x 738.99 um
    * - LEF
      - compared with the DEF pin by pin, and with release 1.1's pins and
        size (flow/views/lef_pins_OUTLINE.txt)
      - 290 signal pins, 292 pins and the size equal, 38 M7 straps a rail
+     - the same, 34 M7 straps a rail
    * - LEF in an empty top
      - the 290 nets routed, the M8 grid joined to both supplies
      - no net without a wire, 2,584 vias a rail
+     - no net without a wire, 2,312 vias a rail
    * - netlists
      - linked, instance count against the DEF
      - both agree with the DEF's 378,538 components (71,608 without taps,
        fill and decaps)
+     - 326,346 (71,164)
    * - SDC
      - with the netlist and SPEF, nothing read from outside
+     - stand alone
      - stand alone
    * - models
      - every port's slack in a top with the LEF, against the block's own, in
        both modes at every corner (limit 2 ps)
      - within 0.80 ps
+     - within 0.99 ps
 
-The SPEF is not compared with the sign-off extraction, and the views' GDS
-is not checked for DRC or LVS again. ``make views-selftest`` showed each
-read-back check failing on a bad view. Once both nine-tap
-outlines' views are written, ``make views-insertion`` reads the clock-tree
-arcs of both models at SS and FF, at the slew of a BUFx2 on each clock pin,
-and fails if the outlines' earliest or latest arrivals differ by more than
-15 ps.
+The SPEF is not compared with the sign-off extraction, and the views' GDS is
+not checked for DRC or LVS again. ``make views-selftest`` showed each
+read-back check failing on a bad view in both nine-tap outlines. Once both
+nine-tap outlines' views are written, ``make views-insertion`` reads the
+clock-tree arcs of both models at SS and FF, at the slew of a BUFx2 on each
+clock pin, and fails if the outlines' earliest or latest arrivals differ by
+more than 15 ps.
 
 Outlines compared
 -----------------
