@@ -1050,8 +1050,8 @@ drop is 0.15 points lower and its power 0.6 mW lower.
 
 The derivative has 22% less die than ``pqi``, 8,810 fewer placed cells and
 18% less wire. Its power is 10.4 mW lower, 6.2 mW of it in the macros,
-since it has four line-buffer macros fewer. In both the worst setup path
-runs from ``rec_tready`` into the record output, with 9.4 ps less margin in
-``pqi7``. The derivative's worst slew at SS is 46.8 ps higher, at the test
+since it has four line-buffer macros fewer. In ``pqi`` and ``pqi7`` the
+worst setup path runs from ``rec_tready`` into the record output, with
+9.4 ps less margin in ``pqi7``. The derivative's worst slew at SS is 46.8 ps higher, at the test
 enable of a clock gate in the register block (``u_csr.u_stage_weights``),
 and stays within the limit.
