@@ -269,7 +269,12 @@ gather further north than in ``pqi`` (median place at (97.6, 436.1) um
 against (99.5, 416.9) um), and only 4 ``axil_clk`` spare flip-flops lie
 within 30 um of that place, where the check wants 8. Of ``clk`` it finds
 the 8 that it wants. This limits a later metal change in the register block
-of that outline, and no figure of this note depends on it.
+of that outline, and no figure of this note depends on it. Commit 7c47b26
+holds the register block in a placement fence around its spare clusters
+(specification, section Spare cells), and in the working build the check
+then passes in every level at the placed and the final stage. The release
+is built from a commit that holds the fence, and its figures replace those
+of the candidate in this note.
 
 Pins
 ----
