@@ -503,3 +503,61 @@ without macros.
      - n/a
      - 0
      - n/a
+   * - :doc:`039-ci-two-levels`
+     - 5d6b9c0
+     - CI with ``pqi`` and ``pqi7`` side by side on a clean clone: 6 of 6
+       steps, 485 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`040-pqi7-closure`
+     - e571e7f
+     - ``make signoff OUTLINE=pqi7`` in the working build: SIGNOFF PASS,
+       every own check, equivalence proof, views
+     - +0.032
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 9,438
+   * - :doc:`041-release-2.1-rebuild-lock`
+     - e0ea1a5
+     - lock, design and bench of the release 2.1 rebuild with main's
+       limits copied in
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`042-release-3.0-candidate`, ``pqi``
+     - 740a5eb
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, every step
+     - +0.041
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 10,657
+   * - :doc:`042-release-3.0-candidate`, ``pqi_rev2``
+     - 740a5eb
+     - SIGNOFF PASS; floorplan check failed on the spares near the register
+       block
+     - +0.043
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,570
+   * - :doc:`042-release-3.0-candidate`, ``pqi7``
+     - 740a5eb
+     - SIGNOFF PASS
+     - +0.032
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 9,438

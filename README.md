@@ -38,17 +38,74 @@ Main holds release 3.0 on its way, which is not signed off yet:
 - `pqi7` (ID 0x5051_3701) has its own outline (die 184.896 x 651.510 um at
   43% over its first synthesis), pin table, spare table and bench (the same
   twelve runs on its own cases), run records "First synthesis of pqi7 and
-  its outline" and "The floorplan of pqi7, judged at placement and global
-  route".
-
-The figures of the release 3.0 levels come with their whole sign-off runs.
+  its outline", "The floorplan of pqi7, judged at placement and global
+  route" and "Closing pqi7".
+- The release candidate 740a5eb, in a clean checkout with an empty build
+  folder, gave SIGNOFF PASS (28 passed) in the whole runs of all three
+  levels, with every own check, the equivalence proof of each final netlist
+  and the views. One step failed: the floorplan check of `pqi_rev2` found 4
+  of the 8 `axil_clk` spare flip-flops that it wants within 30 um of the
+  register block (run record "Release 3.0 candidate"). Commit 7c47b26 holds
+  the register block in a placement fence around its spare clusters, and
+  the check then passes in every level of the working build. Release 3.0 is
+  to be built from a commit that holds the fence, with its release runs.
 
 ## Targets
 
-The targets of every level are the specification's (signoff/*.limits.toml
-and the goals of each level's configuration). The table of figures against
-them follows the whole sign-off runs of release 3.0; until then the figures
-of the signed-off release are those of release history, section Release 2.1.
+Figures are from the release candidate, a clean checkout of 740a5eb with
+an empty build folder, where `make signoff` ran each level's whole sign-off
+run and its own checks, equivalence proof and views (run record "Release
+3.0 candidate"). They are not yet the release's: the fence of 7c47b26
+changes the placement of every level. Figures are at SS, 0.63 V, 100 C
+unless stated. The release runs (`--release`) of release 3.0 are not run
+yet.
+
+| target | limit | `pqi` | `pqi_rev2` | `pqi7` | run |
+| --- | --- | --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | whole sign-off |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +41.4 ps (TT +157.1, FF +220.0) | +42.6 ps (TT +162.3, FF +225.0) | +32.0 ps (TT +153.6, FF +218.7) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +13.9 ps | +13.0 ps | +13.6 ps | whole sign-off, slack |
+| input hold, ideal drivers | at FF, every timed input | +18.1 ps (`axil_wdata[16]`) | +22.6 ps (`cam_data[4]`) | +23.3 ps (`cam_data[31]`) | `make input-hold` |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 15.9 ps (`rec_tready`) | met | met; 7.9 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), views |
+| clock insertion, mean at SS and FF | nine taps: 460 and 275 ps within 15 ps; `pqi7`: its own | `clk` 455.4 and 274.5 ps, `axil_clk` 456.2 and 274.3 ps | `clk` 458.7 and 274.0 ps, `axil_clk` 460.3 and 277.0 ps | `clk` 463.7 and 279.1 ps, `axil_clk` 468.5 and 283.5 ps | whole sign-off, goals and figures |
+| port register spread | 46.3 ps (5% of the period) | 12.6 ps `clk`, 2.7 ps `axil_clk` at SS | 19.1 and 9.6 ps | 8.8 and 2.5 ps | `make clock-skew` |
+| clock-path slew | 60 ps at every corner and mode | 45.7 / 39.4 / 36.5 ps at SS / TT / FF | 46.6 / 36.4 / 32.2 ps | 48.8 / 42.7 / 39.8 ps | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 164.0 / 124.6 / 107.5 ps | 162.2 / 140.8 / 132.8 ps | 142.9 / 109.8 / 99.1 ps | `make scan-enable` |
+| scan | 16 chains, balanced within each domain | 13,099 flip-flops (15 of 846 on `clk`, 409 on `axil_clk`), 974 shift cycles | the same | 11,787 (14 of 761 and one of 760, 373), 889 cycles | `make scan-shift`, floorplan check |
+| SLVT share | at most 32% of the functional cells | 14.12% | 8.24% | 14.83% | `make vt-share` |
+| static IR drop | 3% per rail; the block 1.5% | VDD 1.37%, VSS 0.85% (estimate) | VDD 1.22%, VSS 0.70% (estimate) | VDD 1.12%, VSS 1.00% (estimate) | whole sign-off, ir and goals |
+| power | | 61.5 mW, workload run at TT (estimate) | 60.8 mW (estimate) | 51.1 mW (estimate) | whole sign-off, power |
+| cells | at most 104,000 (`pqi7` 100,000) | 55,876 synthesized, 71,587 placed | 55,876, 71,143 | 50,105, 62,777 | whole sign-off, size |
+| die area | 154,600 um2 (`pqi_rev2` 138,900, `pqi7` 121,500) | 154,594 um2, 209.196 x 738.990 um | 138,871 um2, 187.920 x 738.990 um | 120,462 um2, 184.896 x 651.510 um | whole sign-off, goals |
+| DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | the same | the same | whole sign-off, drc and lvs |
+| outline and pins | nine taps: release 1.1's; `pqi7`: its pin table | LEF pins and size equal release 1.1's | the same | LEF pins equal its first layout's | `make views` |
+| equivalence | every point proved | final netlist equal to the RTL (equivalence tool); rtl check: 785 of 40,324 points on random cycles | equal; 790 of 40,331 | equal; 636 of 36,217 | `make equiv`, whole sign-off, rtl |
+| coverage | 90% of lines and branches | 99.7% and 98.3% (design's bench) | the same | the same | whole sign-off, coverage |
+| mutants | 85% of all, 70% in control | 93.3% and 95.0% (design's bench); 96.7% and 95.0% with every run | the same | the same | whole sign-off, mutants |
+
+The rtl check's points on random cycles are, in every level, bits of the
+product registers of the filters' and the score's multipliers, which
+synthesis builds in another form than the RTL, and a few bits of the
+filters' adder trees (`group_sum`, 5 in `pqi`, 6 in `pqi_rev2`, 3 in
+`pqi7`). The equivalence tool proves each final netlist equal to its RTL,
+with `scan_en` low and the scan outputs not compared; the chains are
+checked by the own scan shift simulation.
+
+What the sign-off does not cover:
+
+- The SRAM macros have typical-only timing views and a power figure from the
+  specification with no activity behind it, so slack through them, the
+  power and the IR drop are estimates.
+- The DRC deck ran on the windows that the sign-off command draws. The kit
+  has no LVS deck, so the GDS's metal and vias were traced to the cells'
+  pins and no device was extracted.
+- The IR drop assumes the chip's M8 straps of the integration notes
+  (section Power).
+- Scan patterns must be generated again for both nine-tap outlines, whose
+  chains are cut again (974 shift cycles instead of 975), and for `pqi7`.
+- Three mutants survive the design's bench at both kernel lengths (two of
+  the 30, one of the 20 in control logic), as in release 2.0 (design
+  review, section Mutant survivors).
 
 ## Build
 
