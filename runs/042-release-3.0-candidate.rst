@@ -106,3 +106,11 @@ The whole runs' figures of ``pqi`` equal those of the working build's run at
 those of ``pqi7`` equal the working build's ``make signoff OUTLINE=pqi7``
 (run record "Closing pqi7") in every figure of the table. The candidate's
 final DEF of ``pqi`` is byte for byte the working build's before the fence.
+
+A whole run of ``pqi_rev2`` with the fence, in the working build of 7c47b26
+without ``--record`` (``signoff run signoff/pqi_rev2.toml -j 8 --out
+build/signoff/pqi_rev2-fence``, 19:47 to 20:14 UTC), passed 28 checks with
+setup +41.3 ps and hold +10.8 ps (61.8 mW), and failed the record check
+alone, on the wire length that the fence moves (562,150 um against the
+candidate's recorded 545,380 um, 3.1%). The release's whole runs record
+their figures afresh.
