@@ -265,7 +265,8 @@ and its ECO levels and chain table stay in that commit.
      - high
      - Two copies rotated at every frame start, *current* reloaded only at a
        new epoch, *current* for the newest frame's blobs and *previous* for
-       the rest; the specification gives the shortest frame (two rows).
+       the rest; the specification gives the shortest frame (two scored
+       rows).
      - the patched bench's ``frames`` (frames 253 to 19 across the wrap,
        the commit at frame 1, two-row and one-row frames back to back),
        ``blobs`` and ``resets``, in the ECO levels' ``bench``

@@ -230,7 +230,8 @@ write once it holds both. It then holds ``axil_bvalid`` until ``axil_bready``.
 A read address is accepted when no read is outstanding, and ``axil_rvalid``
 is held until ``axil_rready``. Address bits 1:0 are ignored. ``axil_wstrb``
 selects the bytes written in read-write registers; write-only command
-registers act on the bytes that are strobed.
+registers and the write-1-to-clear of STATUS act on the bytes that are
+strobed.
 
 Responses are OKAY (``00``) or SLVERR (``10``):
 
@@ -249,7 +250,8 @@ Register map
 
 All registers are 32 bits. Staging registers (S) take effect only through a
 commit. Reset values are those after ``axil_rst_n`` for staging registers and
-after ``rst_n`` for the others.
+after ``rst_n`` for the others. Bits outside a register's fields read 0, and
+a coefficient reads back its 12 bits as written, without sign extension.
 
 .. list-table::
    :header-rows: 1
@@ -278,15 +280,18 @@ after ``rst_n`` for the others.
      - RO, W1C
      - 0 PENDING, 1 APPLIED
      - 0
-     - PENDING: a commit is requested and not yet complete. APPLIED: set
-       when a commit completes; writing 1 clears it
+     - PENDING: a commit is requested and not yet complete. PENDING reads
+       1 from the write response of the commit until the commit completes.
+       APPLIED: set when a commit completes; writing 1 clears it
    * - 0x00C
      - ACTIVE_WIDTH
      - S
      - 12:0
      - 4096
-     - pixels per line, even, 16 to 4,096; other values are stored as
-       written and give undefined line-length counts
+     - pixels per line, even, 16 to 4,096. Odd values and values below 16
+       are stored as written and give undefined line-length counts. Values
+       above 4,096 are not supported, and the block's output is then
+       undefined
    * - 0x010
      - THRESH_LOW
      - S
@@ -310,8 +315,7 @@ after ``rst_n`` for the others.
      - S
      - 7:0
      - 0
-     - a strong blob whose area is below this is not reported; bits 31:8
-       read 0
+     - a strong blob whose area is below this is not reported
    * - 0x040 + 4 (5 ch + k)
      - KERNEL[ch][k]
      - S
@@ -463,10 +467,10 @@ Where requests meet
      - the write is performed once both are held; the order is free
    * - a commit request while one is pending
      - ignored, with OKAY; the pending commit completes once
-   * - a commit request in the same cycle as an accepted ``cam_sof``
-     - the request takes effect at the following frame start (the request
-       reaches the ``clk`` domain one to two ``clk`` cycles after its
-       ``axil_clk`` edge)
+   * - a commit request close to an accepted ``cam_sof``
+     - a frame start takes the commit if its ``cam_sof`` is at the pins at
+       least 5 ``clk`` edges after the later of the commit write's address
+       and data handshakes. Otherwise the next frame start takes it.
    * - a staging write while STATUS.PENDING is set
      - ignored, SLVERR; the committed set is unchanged
    * - a write of a *c4* register (0x050, 0x064, 0x078) in ``pqi`` or

@@ -197,7 +197,9 @@ Frame indices are compared modulo 4: a difference of 1 means ahead, 3
 means behind and 2 is taken as behind. In every cycle, with or without a
 camera pixel, a FIFO head at or behind the position of the last camera pixel
 is popped and dropped, so a reference that fell behind catches up during the
-camera's idle cycles. Pixels beyond the active width are not compared and
+camera's idle cycles. At most one pixel leaves the FIFO in a cycle, and a
+camera pixel beyond the active width counts as a cycle without one.
+Pixels beyond the active width are not compared and
 never count as missing. A camera pixel with no reference
 counts once in REF_MISSING and is scored as a zero difference. A reference
 pixel that arrives late is therefore dropped, and the reference catches up
@@ -319,9 +321,10 @@ Horizontal filter (``u_hfilter``)
 
 The horizontal window holds the last nine vertical outputs of each channel,
 in stream order, with their row. Its centre is the fifth. A tap is used only
-if it lies in the same row as the centre; otherwise it reads as zero. So the
-columns beyond both ends of a row read as zero, and the last four columns of
-a row leave the window as the next row's first four pixels arrive. In
+if it lies in the same row of the same frame as the centre; otherwise it
+reads as zero. So the columns beyond both ends of a row read as zero, and
+the last four columns of a row leave the window as the next row's first four
+pixels arrive. In
 ``pqi7`` the window holds the last seven outputs with the fourth as its
 centre, and the last three columns of a row leave as the next row's first
 three pixels arrive.
@@ -583,8 +586,8 @@ pixel of frame *f+2* reaches the blob unit. The last blobs of frame *f* become
 close candidates when the first row of frame *f+1* has passed labelling,
 and under the load limits above (section Blobs) their folds and closes fit
 into the free table slots of the next row. The shortest frame for which the
-rule holds is therefore two rows, each meeting those load limits. A frame of
-one row is shorter than that. A blob of frame *f* that is still open when
+rule holds is therefore two scored rows, each meeting those load limits. A
+frame of one row is shorter than that. A blob of frame *f* that is still open when
 the first pixel of frame *f+2* arrives is then judged with the MIN_AREA of
 frame *f+1*. No blob is lost or reported twice in that case.
 

@@ -32,9 +32,9 @@ frame's own MIN_AREA into *current* and makes that frame the newest, and a
 closing blob of the newest frame takes *current* while any other takes
 *previous*. The rotation comes before the closes of the same row, so the
 blobs of a one-row frame are judged with the value of the frame after it,
-as the specification says for frames below two rows. A case can also mark
-the record FIFO as full, after which the model counts every blob that is to
-be reported in FIFO_OVERFLOW and writes no record for it.
+as the specification says for frames below two scored rows. A case can
+also mark the record FIFO as full, after which the model counts every blob
+that is to be reported in FIFO_OVERFLOW and writes no record for it.
 
 Testbench runs
 --------------
@@ -218,7 +218,7 @@ and the failing runs for the other changes are listed below.
      - ``frames``, ``blobs``, ``resets``
    * - *previous* moved only when the value changes
      - ``frames``
-   * - a blob judged with its own frame's value, also below two rows
+   * - a blob judged with its own frame's value, also below two scored rows
      - ``frames``
    * - the compare on the low byte of the area
      - ``blobs``, ``area``
