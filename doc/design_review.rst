@@ -348,11 +348,11 @@ records.
        its exclusion by name.
      - The chain map counts the 136 spare flip-flops (flow/pins.csv), the
        floorplan check's chain items pass in both outlines, and ``make
-       scan-shift`` shifts through all sixteen chains (13,107 flip-flops, 975
-       cycles). No check leaves spares out by name. A copy of the placed DEF
-       of ``pqi`` with ``spare_csr_west_0`` taken off its chain failed
-       "every scan flop on a chain" and chain 2's length (846 flip-flops for
-       the table's 847).
+       scan-shift`` shifts through all sixteen chains (13,107 flip-flops, the
+       longest chain 847). No check leaves spares out by name. A copy of the
+       placed DEF of ``pqi`` with ``spare_csr_west_0`` taken off its chain
+       failed "every scan flop on a chain" and chain 2's length (846
+       flip-flops for the table's 847).
    * - The ECO engine adds cells into free sites, replaces fill, buffers
        touched nets and resizes listed cells, and none of its steps maps
        logic onto spare cells, so a late change made with it changes the
@@ -511,12 +511,13 @@ the working build.
        ``high_word_q[63:56]`` in the record output, whose place SEQUENCE
        and LOSS take on the way into the FIFO) while it adds the 8 of
        ``sequence_q`` and ``loss_q``, so the domain holds 12,690 with the
-       spares: fifteen chains of 846, and 974 shift cycles.
+       spares in fifteen chains of 846, and a pattern loads in 846 shift
+       cycles.
      - ``scripts/pin_table.py --base`` on the floorplan of ``pqi`` (commit
        f803ecd), the floorplan check's chain items on both nine-tap
        layouts (each chain as in the pin table), and the own scan shift
-       check (16 chains, 13,099 flip-flops, 974 cycles). The integration
-       notes give the change for the chip's scan patterns.
+       check (16 chains, 13,099 flip-flops, the longest chain 846). The
+       integration notes give the change for the chip's scan patterns.
    * - The derivative's south band is too narrow for its five small macros
        in one row west of the east strip.
      - high

@@ -46,9 +46,9 @@ the following into account.
   nothing reads any more (``push_record[127:120]`` in the feature table and
   ``high_word_q[63:56]`` in the record output). The ``clk`` chains therefore
   hold 846 flip-flops each, and chain 7 (``axil_clk``) holds 409, 13,099 in
-  all. A pattern shifts in 974 cycles instead of the 975 of releases 2.0
-  and 2.1, so the chip's scan patterns must be generated again (section
-  Test).
+  all. A pattern is loaded in 846 shift cycles instead of the 847 of
+  releases 2.0 and 2.1, so the chip's scan patterns must be generated again
+  (section Test).
 * The spare table takes the specification's correction (section Spare
   cells). ``south_3`` to ``south_5`` each hold 4 AOI21x1, 4 OAI21x1, 4
   XOR2x1 and 4 XNOR2x1 instead of 2, which gives 1,059 spare cells in 31
@@ -124,11 +124,11 @@ moved against release 2.1:
      - 1,059 (136)
      - 1,035 (136)
      - 1,059 (136)
-   * - flip-flops on the scan chains, shift cycles
-     - 13,107, 975
-     - 13,099, 974
-     - 13,107, 975
-     - 13,099, 974
+   * - flip-flops on the scan chains, shift cycles of a load
+     - 13,107, 847
+     - 13,099, 846
+     - 13,107, 847
+     - 13,099, 846
 
 The columns of release 2.1 are from its release checkout of e0ea1a5 (release
 history, section Release 2.1), where the metal change kept release 2.0's
@@ -760,10 +760,10 @@ clock domain:
      -
      - 13,099, 136 of them spares
      - 11,787, 108 of them spares
-   * - shift cycles for one pattern
+   * - shift cycles to load one pattern
      -
-     - 974
-     - 889
+     - 846
+     - 761
 
 A spare flip-flop has its D pin on a tie-low net (specification, section
 Spare cells), so it captures 0 until a metal change uses it. The chip's
@@ -777,9 +777,12 @@ index, domain and length with the table.
 
 Shift with ``test_mode`` and ``scan_en`` high and capture with ``scan_en``
 low, both at up to 100 MHz on both clock pins. Every scan flip-flop has an
-inverted output only, so each stage inverts the shifted bit. A pattern
-shifts through all sixteen chains in 974 cycles in both nine-tap outlines
-and in 889 in ``pqi7``, in the gate-level shift check (``make scan-shift``).
+inverted output only, so each stage inverts the shifted bit. A pattern is
+loaded into all sixteen chains at once, in as many shift cycles as the
+longest chain holds flip-flops (table above). The gate-level shift check
+(``make scan-shift``) shifts a random pattern 128 cycles beyond the longest
+chain and checks that each chain returns it after exactly as many cycles as
+it holds flip-flops.
 The reset synchronizers are on no chain. Scan ports have a 3 ns budget in
 shift.
 

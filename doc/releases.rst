@@ -122,7 +122,7 @@ reports, views and ``make eco-paths`` of the same build.
      - ``make scan-enable``
    * - scan
      - 16 chains of release 2.0
-     - 13,107 flip-flops with the used spares, 975 shift cycles
+     - 13,107 flip-flops with the used spares, 847 shift cycles to load a pattern
      - the same
      - ``make scan-shift``
    * - SLVT share
@@ -195,7 +195,7 @@ What the sign-off of the release 2.1 layouts does not cover:
 * The IR drop assumes the chip's M8 straps of the integration notes
   (section Power).
 * Scan patterns must be generated again for the changed logic; the chains,
-  their lengths and the 975 shift cycles are those of release 2.0.
+  their lengths and the 847 shift cycles of a load are those of release 2.0.
 * The metal-only trial of release 2.0 (record "The frame mark, a metal-only
   trial") is rebuilt from 080703f, the last commit that holds its change and
   level.
@@ -324,7 +324,7 @@ build. Figures are at SS, 0.63 V, 100 C unless stated.
      - whole sign-off, drc and lvs
    * - scan
      - 16 chains, balanced per domain, one map for both outlines
-     - 8 x 847 and 7 x 846 (``clk``), 1 x 409 (``axil_clk``, chain 7), spares included; 975 shift cycles
+     - 8 x 847 and 7 x 846 (``clk``), 1 x 409 (``axil_clk``, chain 7), spares included; 847 shift cycles to load a pattern
      - the same
      - floorplan check, ``make scan-shift``
    * - coverage
@@ -613,7 +613,7 @@ clean checkout (records "Release 1.2, pqi" and "Release 1.2, pqi_rev2").
      - whole sign-off, drc and lvs
    * - scan
      - 16 chains, balanced per domain, one map for both outlines
-     - 4 x 839 and 11 x 838 (``clk``), 1 x 397 (``axil_clk``, chain 7); 967 shift cycles
+     - 4 x 839 and 11 x 838 (``clk``), 1 x 397 (``axil_clk``, chain 7); 839 shift cycles to load a pattern
      - the same
      - floorplan check with the ECO chain table, ``make scan-shift``
    * - coverage
@@ -937,7 +937,7 @@ checkout (records "Release 1.1, pqi" and "Release 1.1, pqi_rev2").
      - whole sign-off, drc and lvs
    * - scan
      - 16 chains, balanced per domain, one map for both outlines
-     - 15 x 836 (``clk``), 1 x 389 (``axil_clk``, chain 7); 964 shift cycles
+     - 15 x 836 (``clk``), 1 x 389 (``axil_clk``, chain 7); 836 shift cycles to load a pattern
      - the same
      - floorplan check, ``make scan-shift``
    * - coverage

@@ -105,8 +105,8 @@ cycles, with ``scan_en`` at 0 and the scan outputs not compared.
      - 71,637, 10,704 um2
      - 70,802
    * - scan
-     - 16 chains, 13,107 flip-flops, 975 shift cycles
-     - 12,971 flip-flops, 967 cycles
+     - 16 chains, 13,107 flip-flops, the longest 847
+     - 12,971 flip-flops, the longest 839
 
 The MIN_AREA paths were read by ``make eco-paths`` with the cells
 ``u_blob.min_area_*`` and ``u_blob.newest_frame*`` on this run's

@@ -34,7 +34,7 @@ Main holds release 3.0 on its way, which is not signed off yet:
   layout (run record "The ECO engine on an empty change").
 - `pqi` and `pqi_rev2` get new base layers with the corrected spare table
   and the chains cut again from the folded netlist (fifteen `clk` chains of
-  846 and `axil_clk` 409, 974 shift cycles).
+  846 and `axil_clk` 409, 846 shift cycles to load a pattern).
 - `pqi7` (ID 0x5051_3701) has its own outline (die 184.896 x 651.510 um at
   43% over its first synthesis), pin table, spare table and bench (the same
   twelve runs on its own cases), run records "First synthesis of pqi7 and
@@ -71,7 +71,7 @@ yet.
 | port register spread | 46.3 ps (5% of the period) | 12.6 ps `clk`, 2.7 ps `axil_clk` at SS | 19.1 and 9.6 ps | 8.8 and 2.5 ps | `make clock-skew` |
 | clock-path slew | 60 ps at every corner and mode | 45.7 / 39.4 / 36.5 ps at SS / TT / FF | 46.6 / 36.4 / 32.2 ps | 48.8 / 42.7 / 39.8 ps | `make clock-slew` |
 | scan-enable tree | 320 ps slew | 164.0 / 124.6 / 107.5 ps | 162.2 / 140.8 / 132.8 ps | 142.9 / 109.8 / 99.1 ps | `make scan-enable` |
-| scan | 16 chains, balanced within each domain | 13,099 flip-flops (15 of 846 on `clk`, 409 on `axil_clk`), 974 shift cycles | the same | 11,787 (14 of 761 and one of 760, 373), 889 cycles | `make scan-shift`, floorplan check |
+| scan | 16 chains, balanced within each domain | 13,099 flip-flops (15 of 846 on `clk`, 409 on `axil_clk`), 846 shift cycles to load a pattern | the same | 11,787 (14 of 761 and one of 760, 373), 761 shift cycles | `make scan-shift`, floorplan check |
 | SLVT share | at most 32% of the functional cells | 14.12% | 8.24% | 14.83% | `make vt-share` |
 | static IR drop | 3% per rail; the block 1.5% | VDD 1.37%, VSS 0.85% (estimate) | VDD 1.22%, VSS 0.70% (estimate) | VDD 1.12%, VSS 1.00% (estimate) | whole sign-off, ir and goals |
 | power | | 61.5 mW, workload run at TT (estimate) | 60.8 mW (estimate) | 51.1 mW (estimate) | whole sign-off, power |
@@ -102,7 +102,8 @@ What the sign-off does not cover:
 - The IR drop assumes the chip's M8 straps of the integration notes
   (section Power).
 - Scan patterns must be generated again for both nine-tap outlines, whose
-  chains are cut again (974 shift cycles instead of 975), and for `pqi7`.
+  chains are cut again (846 shift cycles to load a pattern instead of 847),
+  and for `pqi7`.
 - Three mutants survive the design's bench at both kernel lengths (two of
   the 30, one of the 20 in control logic), as in release 2.0 (design
   review, section Mutant survivors).
