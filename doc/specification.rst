@@ -483,7 +483,11 @@ Implementation. Each open blob has a label (0 to 127) and an entry in the
 feature table, two 128 x 64 macros side by side read and written as one
 128-bit word. Each row's runs are written to a run list (256 x 32: start,
 end, label, strong) that is read back, in column order, while the next row
-arrives. The two run lists alternate by row.
+arrives. The two run lists alternate by row. A run's label comes back from
+the labeller four cycles after the run ends. After a row of one or two
+pixels the next row may by then be using the same run list. Every run
+therefore carries a tag that counts the scored rows modulo 8, and a label is
+matched to its run by tag and index.
 
 1. Labelling runs in the pixel stream. While a run is being built, the
    previous row's runs are read from the run list ahead of the pixels. The

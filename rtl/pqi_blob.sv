@@ -35,7 +35,7 @@ module pqi_blob
   logic                 ev_valid;
   logic                 ev_join;
   logic                 ev_join_pending;
-  logic                 ev_join_bank;
+  logic [ROW_TAG_W-1:0] ev_join_tag;
   logic [1:0]           ev_join_index;
   logic [LABEL_W-1:0]   ev_join_label;
   logic                 ev_end;
@@ -46,12 +46,12 @@ module pqi_blob
   logic                 ev_strong;
   logic [ROW_W-1:0]     ev_row;
   logic [FRAME_W-1:0]   ev_frame;
-  logic                 ev_bank;
+  logic [ROW_TAG_W-1:0] ev_tag;
   logic [7:0]           ev_index;
 
   // Labelled runs
   logic                 done_valid;
-  logic                 done_bank;
+  logic [ROW_TAG_W-1:0] done_tag;
   logic [7:0]           done_index;
   logic [LABEL_W-1:0]   done_label;
   logic                 done_drop;
@@ -114,7 +114,7 @@ module pqi_blob
     .sc_weak         (sc_weak),
     .sc_strong       (sc_strong),
     .done_valid      (done_valid),
-    .done_bank       (done_bank),
+    .done_tag        (done_tag),
     .done_index      (done_index),
     .done_label      (done_label),
     .done_drop       (done_drop),
@@ -124,7 +124,7 @@ module pqi_blob
     .ev_valid        (ev_valid),
     .ev_join         (ev_join),
     .ev_join_pending (ev_join_pending),
-    .ev_join_bank    (ev_join_bank),
+    .ev_join_tag     (ev_join_tag),
     .ev_join_index   (ev_join_index),
     .ev_join_label   (ev_join_label),
     .ev_end          (ev_end),
@@ -135,7 +135,7 @@ module pqi_blob
     .ev_strong       (ev_strong),
     .ev_row          (ev_row),
     .ev_frame        (ev_frame),
-    .ev_bank         (ev_bank),
+    .ev_tag          (ev_tag),
     .ev_index        (ev_index),
     .ev_run_overflow (ev_run_overflow)
   );
@@ -146,7 +146,7 @@ module pqi_blob
     .ev_valid         (ev_valid),
     .ev_join          (ev_join),
     .ev_join_pending  (ev_join_pending),
-    .ev_join_bank     (ev_join_bank),
+    .ev_join_tag      (ev_join_tag),
     .ev_join_index    (ev_join_index),
     .ev_join_label    (ev_join_label),
     .ev_end           (ev_end),
@@ -157,10 +157,10 @@ module pqi_blob
     .ev_strong        (ev_strong),
     .ev_row           (ev_row),
     .ev_frame         (ev_frame),
-    .ev_bank          (ev_bank),
+    .ev_tag           (ev_tag),
     .ev_index         (ev_index),
     .done_valid       (done_valid),
-    .done_bank        (done_bank),
+    .done_tag         (done_tag),
     .done_index       (done_index),
     .done_label       (done_label),
     .done_drop        (done_drop),

@@ -16,7 +16,7 @@ module pqi_blob_labels
   input  logic                 ev_valid,
   input  logic                 ev_join,
   input  logic                 ev_join_pending,
-  input  logic                 ev_join_bank,
+  input  logic [ROW_TAG_W-1:0] ev_join_tag,
   input  logic [1:0]           ev_join_index,
   input  logic [LABEL_W-1:0]   ev_join_label,
   input  logic                 ev_end,
@@ -27,11 +27,11 @@ module pqi_blob_labels
   input  logic                 ev_strong,
   input  logic [ROW_W-1:0]     ev_row,
   input  logic [FRAME_W-1:0]   ev_frame,
-  input  logic                 ev_bank,
+  input  logic [ROW_TAG_W-1:0] ev_tag,
   input  logic [7:0]           ev_index,
 
   output logic                 done_valid,
-  output logic                 done_bank,
+  output logic [ROW_TAG_W-1:0] done_tag,
   output logic [7:0]           done_index,
   output logic [LABEL_W-1:0]   done_label,
   output logic                 done_drop,
@@ -90,7 +90,7 @@ module pqi_blob_labels
   logic                 st_strong_q;
   logic [ROW_W-1:0]     st_row_q;
   logic [FRAME_W-1:0]   st_frame_q;
-  logic                 st_bank_q;
+  logic [ROW_TAG_W-1:0] st_tag_q;
   logic [7:0]           st_index_q;
 
   // Current run and the last merge and allocation
@@ -158,7 +158,7 @@ module pqi_blob_labels
 
   // A label still unknown at the join belongs to the run ending in the
   // second stage now, or to the one in the output register.
-  assign now_match = st_valid_q & st_end_q & (st_bank_q == ev_join_bank)
+  assign now_match = st_valid_q & st_end_q & (st_tag_q == ev_join_tag)
                    & (st_index_q == {6'd0, ev_join_index});
   assign root_d = ev_join_pending ? (now_match ? run_label : done_label) : lookup;
   assign ref_drop_d = ev_join_pending & (now_match ? run_drop : done_drop);
@@ -198,7 +198,7 @@ module pqi_blob_labels
     st_strong_q <= ev_strong;
     st_row_q <= ev_row;
     st_frame_q <= ev_frame;
-    st_bank_q <= ev_bank;
+    st_tag_q <= ev_tag;
     st_index_q <= ev_index;
   end
 
@@ -308,7 +308,7 @@ module pqi_blob_labels
   end
 
   always_ff @(posedge clk) begin
-    done_bank <= st_bank_q;
+    done_tag <= st_tag_q;
     done_index <= st_index_q;
     done_label <= run_label;
     done_drop <= run_drop;
@@ -380,7 +380,7 @@ module pqi_blob_labels
   // A pending label is settled by one of the two runs named above
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ev_valid && ev_join && ev_join_pending && !now_match)
-    || (done_valid && done_bank == ev_join_bank && done_index == {6'd0, ev_join_index}));
+    || (done_valid && done_tag == ev_join_tag && done_index == {6'd0, ev_join_index}));
 
   // A merge always absorbs an open root
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !merge || open_q[root]);

@@ -23,7 +23,7 @@ module pqi_blob_runs
   input  logic                 sc_strong,
 
   input  logic                 done_valid,
-  input  logic                 done_bank,
+  input  logic [ROW_TAG_W-1:0] done_tag,
   input  logic [7:0]           done_index,
   input  logic [LABEL_W-1:0]   done_label,
   input  logic                 done_drop,
@@ -34,7 +34,7 @@ module pqi_blob_runs
   output logic                 ev_valid,
   output logic                 ev_join,
   output logic                 ev_join_pending,
-  output logic                 ev_join_bank,
+  output logic [ROW_TAG_W-1:0] ev_join_tag,
   output logic [1:0]           ev_join_index,
   output logic [LABEL_W-1:0]   ev_join_label,
   output logic                 ev_end,
@@ -45,7 +45,7 @@ module pqi_blob_runs
   output logic                 ev_strong,
   output logic [ROW_W-1:0]     ev_row,
   output logic [FRAME_W-1:0]   ev_frame,
-  output logic                 ev_bank,
+  output logic [ROW_TAG_W-1:0] ev_tag,
   output logic [7:0]           ev_index,
 
   output logic                 ev_run_overflow
@@ -57,11 +57,15 @@ module pqi_blob_runs
   // A dropped run leaves an entry whose first column lies past its last
   localparam logic [31:0] HOLE = {8'd0, 12'd0, 12'hfff};
 
-  // Row tracking
+  // Row tracking. The row tag counts rows modulo 8 and its low bit is the
+  // run-list bank. A labelled run comes back four cycles after its end, and
+  // up to four rows of one pixel can start in that time, so results are
+  // matched by tag and index rather than by bank.
   logic                 row_seen_q;
   logic [ROW_W-1:0]     row_q;
   logic [FRAME_W-1:0]   frame_q;
-  logic                 bank_q;
+  logic [ROW_TAG_W-1:0] row_tag_q;
+  logic [ROW_TAG_W-1:0] prev_tag_q;
 
   // Run being built
   logic                 run_open_q;
@@ -96,7 +100,8 @@ module pqi_blob_runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_seen_q <= 1'b0;
-      bank_q <= 1'b0;
+      row_tag_q <= '0;
+      prev_tag_q <= '1;
       run_open_q <= 1'b0;
       run_drop_q <= 1'b0;
       run_count_q <= '0;
@@ -104,7 +109,8 @@ module pqi_blob_runs
     end else begin
       if (row_start) begin
         row_seen_q <= 1'b1;
-        bank_q <= ~bank_q;
+        row_tag_q <= row_tag_q + 1'b1;
+        prev_tag_q <= row_tag_q;
       end
       if (run_stops) begin
         run_open_q <= 1'b0;
@@ -151,7 +157,7 @@ module pqi_blob_runs
   logic                 stop_strong_q;
   logic [ROW_W-1:0]     stop_row_q;
   logic [FRAME_W-1:0]   stop_frame_q;
-  logic                 stop_bank_q;
+  logic [ROW_TAG_W-1:0] stop_tag_q;
   logic [7:0]           stop_index_q;
 
   always_ff @(posedge clk) begin
@@ -175,10 +181,17 @@ module pqi_blob_runs
       stop_strong_q <= run_strong_q;
       stop_row_q <= row_q;
       stop_frame_q <= frame_q;
-      stop_bank_q <= bank_q;
+      stop_tag_q <= row_tag_q;
       stop_index_q <= run_index_q;
     end
   end
+
+  // Labelled runs of the current and the previous row
+  logic                 done_current;
+  logic                 done_previous;
+
+  assign done_current = done_valid & (done_tag == row_tag_q);
+  assign done_previous = done_valid & (done_tag == prev_tag_q);
 
   // First runs of the current row, handed to the queue when the row ends
   logic [QUEUE-1:0]     next_valid_q;
@@ -199,8 +212,7 @@ module pqi_blob_runs
     for (int k = 0; k < QUEUE; k++) begin
       logic hit;
 
-      hit = done_valid & next_valid_q[k] & ~next_known_q[k] & (done_bank == bank_q)
-          & (done_index == 8'(k));
+      hit = done_current & next_valid_q[k] & ~next_known_q[k] & (done_index == 8'(k));
       next_valid_d[k] = next_valid_q[k];
       next_known_d[k] = next_known_q[k] | hit;
       next_drop_d[k] = hit ? done_drop : next_drop_q[k];
@@ -256,7 +268,7 @@ module pqi_blob_runs
       logic hit;
 
       queue_valid[k] = queue_count_q > 3'(k);
-      hit = done_valid & queue_valid[k] & ~queue_known_q[k] & (done_bank == ~bank_q)
+      hit = done_previous & queue_valid[k] & ~queue_known_q[k]
           & (done_index == {6'd0, queue_slot_q[k]});
       queue_known[k] = queue_known_q[k] | hit;
       queue_drop[k] = hit ? done_drop : queue_drop_q[k];
@@ -308,7 +320,7 @@ module pqi_blob_runs
   logic                 hold_valid_q;
   logic                 hold_known_q;
   logic                 hold_drop_q;
-  logic                 hold_bank_q;
+  logic [ROW_TAG_W-1:0] hold_tag_q;
   logic [1:0]           hold_slot_q;
   logic [LABEL_W-1:0]   hold_label_q;
 
@@ -318,7 +330,7 @@ module pqi_blob_runs
   logic [LABEL_W-1:0]   hold_label;
   logic                 hold_live;
 
-  assign hold_hit = done_valid & hold_valid_q & ~hold_known_q & (done_bank == hold_bank_q)
+  assign hold_hit = done_valid & hold_valid_q & ~hold_known_q & (done_tag == hold_tag_q)
                   & (done_index == {6'd0, hold_slot_q});
   assign hold_known = hold_known_q | hold_hit;
   assign hold_drop = hold_hit ? done_drop : hold_drop_q;
@@ -358,7 +370,7 @@ module pqi_blob_runs
 
   always_ff @(posedge clk) begin
     ev_join <= send_new | send_hold;
-    ev_join_bank <= send_new ? ~bank_q : hold_bank_q;
+    ev_join_tag <= send_new ? prev_tag_q : hold_tag_q;
     ev_join_index <= send_new ? queue_slot_q[send_at] : hold_slot_q;
     ev_join_label <= send_new ? queue_label[send_at] : hold_label;
     ev_join_pending <= send_new ? ~queue_known[send_at] : ~hold_known;
@@ -370,14 +382,14 @@ module pqi_blob_runs
     ev_strong <= stop_strong_q;
     ev_row <= stop_row_q;
     ev_frame <= stop_frame_q;
-    ev_bank <= stop_bank_q;
+    ev_tag <= stop_tag_q;
     ev_index <= stop_index_q;
 
     if (take_new) begin
       hold_known_q <= queue_known[take_at];
       hold_drop_q <= queue_drop[take_at];
       hold_label_q <= queue_label[take_at];
-      hold_bank_q <= ~bank_q;
+      hold_tag_q <= prev_tag_q;
       hold_slot_q <= queue_slot_q[take_at];
     end else begin
       hold_known_q <= hold_known;
@@ -393,6 +405,7 @@ module pqi_blob_runs
   logic                 read_wait_q;
   logic                 read_go;
   logic                 prev_bank;
+  logic                 listed;
   logic [31:0]          read_data [2];
   // The strong bit of a listed run is not needed to find connections
   /* verilator lint_off UNUSEDSIGNAL */
@@ -400,12 +413,18 @@ module pqi_blob_runs
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 read_hole;
 
-  assign prev_bank = ~bank_q;
+  assign prev_bank = prev_tag_q[0];
+
+  // A run is listed while its row is the current one or the previous one that
+  // is still read. At a row start the previous row's bank passes to the new
+  // row, so its count restarts.
+  assign listed = done_current | (done_previous & ~row_start);
+
   assign read_go = ~row_start
                  & (read_index_q < list_count_q)
                  & (read_index_q < written_q[prev_bank])
                  & ({1'b0, queue_count_q} + {3'd0, read_wait_q} < 4'd4)
-                 & ~(done_valid & (done_bank == prev_bank));
+                 & ~(done_valid & (done_tag[0] == prev_bank));
   assign read_word = read_data[prev_bank];
   assign read_hole = read_word[23:0] == HOLE[23:0];
 
@@ -421,11 +440,12 @@ module pqi_blob_runs
       if (row_start) begin
         read_index_q <= COUNT_W'(QUEUE);
         list_count_q <= adjacent ? run_count_q : '0;
+        written_q[prev_bank] <= '0;
       end else if (read_go) begin
         read_index_q <= read_index_q + 1'b1;
       end
-      if (done_valid) begin
-        written_q[done_bank] <= {1'b0, done_index} + 1'b1;
+      if (listed) begin
+        written_q[done_tag[0]] <= {1'b0, done_index} + 1'b1;
       end
     end
   end
@@ -528,12 +548,16 @@ module pqi_blob_runs
   end
 
   // Run lists, one per row parity; the labeller's result is written as it
-  // leaves its output register.
+  // leaves its output register. A result that is not listed still takes the
+  // address, which keeps the tag compare off the address path, and read_go
+  // leaves that bank alone in that cycle.
   for (genvar bank = 0; bank < 2; bank++) begin : g_list
+    logic done_here;
     logic write_here;
     logic read_here;
 
-    assign write_here = done_valid & (done_bank == 1'(bank));
+    assign done_here = done_valid & (done_tag[0] == 1'(bank));
+    assign write_here = listed & (done_tag[0] == 1'(bank));
     assign read_here = read_go & (prev_bank == 1'(bank));
 
     pqi_sram_256x32 u_list (
@@ -541,7 +565,7 @@ module pqi_blob_runs
       .rst_n      (rst_n),
       .read_en    (read_here),
       .write_en   (write_here),
-      .addr       (write_here ? done_index : read_index_q[7:0]),
+      .addr       (done_here ? done_index : read_index_q[7:0]),
       .write_data (done_drop ? HOLE : {done_strong, done_label, done_last, done_first}),
       .read_data  (read_data[bank])
     );

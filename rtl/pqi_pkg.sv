@@ -22,6 +22,7 @@ package pqi_pkg;
   parameter int SCORE_W = 16;
   parameter int WIDTH_W = 13;
   parameter int LABEL_W = 7;
+  parameter int ROW_TAG_W = 3;
   parameter int COUNTERS = 7;
 
   // Counter event order, as in the register map
