@@ -944,9 +944,40 @@ def shortline(taps):
     # A short last line ends at the next frame start; a one-pixel line
     c.frame(10, short_lines={9: 5, 5: 1}, defects=rect([2], 2, 5))
     c.frame(8, defects=rect([1], 26, 29))
-    c.finish()
-    c.expect_records_min = 5
+    lines_after_run(c)
+    c.finish(idle=40)
+    c.expect_records_min = 14
     return c
+
+
+def lines_after_run(c):
+    """One- and two-pixel lines right after a blob whose last run ends in the last column.
+
+    Blob A's last run is reported when the short line's row starts. That row
+    has one or two scored pixels, and the next scored row, row 10, follows at
+    once, so A's label comes back from the labeller while row 10's first runs
+    are built in the same run-list bank. Blob B stands in column 0 or 1 of
+    rows 10 and 11, and in the last variant a run in row 10 takes a label
+    that A's close has freed.
+    """
+    width = 18
+    c.ctl_waits_for_cam()
+    c.commit(blob_settings(width, low=150, high=3000, weights=(255, 0, 0)))
+    c.applied()
+    weak = (100, 100, 100)
+    strong = (600, 600, 600)
+    # Line 9 scores the row after A's last one
+    short = 9
+    last = short - c.half - 1
+    for length, col, other in ((1, 0, None), (1, 1, None), (2, 0, None), (1, 0, (13, 14))):
+        defects = merge_rows(
+            {0: [span(12, 14, weak), span(16, 17, weak)]},
+            {1: [span(11, 14, strong), span(16, 17, strong)]},
+            rect(range(2, last + 1), 10, 17, strong),
+            rect([10], col, col, strong), rect([11], col, col, weak),
+            rect([10], *other, strong) if other else {},
+        )
+        c.frame(14, width=width, defects=defects, short_lines={short: length}, noise=0, idle=40)
 
 
 def scoresum(taps):
