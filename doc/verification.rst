@@ -83,7 +83,8 @@ through both resets.
        reference frames shorter and longer than the camera's
    * - ``shortline``
      - a short first line after the buffer held strong differences, short and
-       long lines mid-frame, a one-pixel line
+       long lines mid-frame, a one-pixel line, one- and two-pixel lines right
+       after a blob whose last run ends in the last column
    * - ``random`` (seeds 1 and 2)
      - random images, kernels, weights and thresholds, gaps and stalls
    * - ``scoresum``
