@@ -18,6 +18,7 @@ SLVERR = 2
 
 # Camera program
 CAM_END, CAM_LINE, CAM_IDLE, CAM_MARK, CAM_WAIT, CAM_PRELOAD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05
+CAM_RESET = 0x06
 # Reference program
 REF_END, REF_LINE, REF_IDLE, REF_WAIT = 0x00, 0x11, 0x12, 0x14
 # Control program
@@ -117,19 +118,28 @@ class Case:
         self.line_id += 1
         return cl
 
-    def clean_lines(self, row, count, length, idle=20):
-        """Lines of one length with no defect, noise or reference, one program step."""
+    def clean_lines(self, row, count, length, idle=20, ref=False):
+        """Lines of one length with no defect or noise, one program step.
+
+        With `ref`, the reference lines go alike as one step of the reference program.
+        """
         for i in range(0, count, 0x10000):
             n = min(count - i, 0x10000)
             first = None
+            ref_lines = []
             for k in range(n):
                 cl = CamLine(line_id=self.line_id, frame_seq=self.frame_seq, row=row + i + k, col0=0,
                              length=length, idle_after=idle)
                 self.cam_events.append(cl)
                 self.cycles += cl.cycles()
+                if ref:
+                    ref_lines.append(RefLine(frame_seq=self.frame_seq, row=cl.row, col0=0,
+                                             length=length, cam_line=self.line_id))
                 self.line_id += 1
                 first = first or cl
             self.cam_ops.append(("line", first, len(self.defects), n - 1))
+            if ref:
+                self.ref_ops.append(("lines", ref_lines))
 
     def area_preload(self, area):
         self.cam_ops.append(("preload", area))
@@ -206,6 +216,14 @@ class Case:
         self.cam_marker += 1
         self.cam_ops.append(("mark", self.cam_marker))
         self.ctl_ops.append(dict(op=CTL_WAITCAM, marker=self.cam_marker))
+
+    def ref_waits_for_cam(self, delay=0):
+        """The reference goes on `delay` cycles after the camera reaches this point."""
+        self.cam_marker += 1
+        self.cam_ops.append(("mark", self.cam_marker))
+        self.ref_ops.append(("wait", self.cam_marker))
+        if delay:
+            self.ref_idle(delay)
 
     # Register access
 
@@ -314,6 +332,19 @@ class Case:
         self.commit_state = None
         self.width = 4096
 
+    def camera_reset(self, length=6, sof_edge=0):
+        """rst_n alone, asserted by the camera program at this point of its stream.
+
+        The camera's next frame start must reach the pins at rising edge
+        `sof_edge`, counted from 0 at the first edge with rst_n low, which the
+        testbench checks. The pipeline takes frame starts from edge
+        `length` + 2 on, the third edge with rst_n high.
+        """
+        self.cam_ops.append(("reset", length, sof_edge))
+        self.cam_events.append(CoreReset(sof_lost=sof_edge < length + 2))
+        self.commit_state = None
+        self.width = 4096
+
     def axil_reset(self, length=12):
         self.ctl_ops.append(dict(op=CTL_RESET, core_len=0, axil_len=length, core_delay=0,
                                  axil_delay=0))
@@ -321,10 +352,33 @@ class Case:
         self.staging = pm.staging_reset_values(self.taps)
 
     def arm_reset(self, core_len=0, axil_len=0, core_delay=0, axil_delay=0):
+        """Both resets, each after its delay in clk cycles; returns whether they meet."""
         self.ctl_ops.append(dict(op=CTL_RESET, core_len=core_len, axil_len=axil_len,
                                  core_delay=core_delay, axil_delay=axil_delay))
         if axil_len:
             self.staging = pm.staging_reset_values(self.taps)
+        return self.resets_meet(core_len, axil_len, core_delay, axil_delay)
+
+    @staticmethod
+    def resets_meet(core_len, axil_len, core_delay, axil_delay):
+        """Whether the synchronized resets are low together at a clk edge.
+
+        Edges count from the first edge after the request. The core reset is
+        low at edges core_delay + 2 to core_delay + core_len + 1. The AXI4-Lite
+        reset waits for an axil_clk edge, so it is low from axil_delay + 3 or
+        + 4 to axil_delay + axil_len + 2 or + 3, by the phase of axil_clk. A
+        case must not depend on that phase.
+        """
+        if not core_len or not axil_len:
+            return False
+        core = (core_delay + 2, core_delay + core_len + 1)
+        surely = (axil_delay + 4, axil_delay + axil_len + 2)
+        maybe = (axil_delay + 3, axil_delay + axil_len + 3)
+        meet = lambda a, b: max(a[0], b[0]) <= min(a[1], b[1])
+        if meet(core, surely) != meet(core, maybe):
+            raise ValueError(f"resets of {core_len} and {axil_len} cycles after {core_delay} and "
+                             f"{axil_delay} meet only at one phase of axil_clk")
+        return meet(core, surely)
 
     def wait_resets(self):
         self.ctl_ops.append(dict(op=CTL_WAITRST))
@@ -345,9 +399,9 @@ class Case:
 
     # End of case
 
-    def finish(self, rows=8, width=None, idle_wait=600, idle=20):
+    def finish(self, rows=8, width=None, idle_wait=600, idle=20, noise=2):
         """A clean frame pushes the last rows and blobs out; then the counters are read."""
-        self.frame(rows, width=width, idle=idle)
+        self.frame(rows, width=width, idle=idle, noise=noise)
         self.idle(200)
         self.ctl_waits_for_cam()
         self.ctl_ops.append(dict(op=CTL_WAITIDLE, cycles=idle_wait))
@@ -364,9 +418,18 @@ class Case:
         choices = ["new", "old"] if self.amb_count else ["new"]
         for choice in choices:
             model = pm.Model(self.ref_seed, amb_choice=choice, taps=self.taps)
-            model.run(self.cam_events, [op[1] for op in self.ref_ops if op[0] == "line"])
+            model.run(self.cam_events, self.reference_lines())
             results[choice] = model.results()
         return results
+
+    def reference_lines(self):
+        lines = []
+        for op in self.ref_ops:
+            if op[0] == "line":
+                lines.append(op[1])
+            elif op[0] == "lines":
+                lines.extend(op[1])
+        return lines
 
     def expected(self):
         results = self.run_model()
@@ -460,16 +523,19 @@ class Case:
                 cam.append(pack((CAM_WAIT, 120, 8), (op[1], 0, 16)))
             elif kind == "preload":
                 cam.append(pack((CAM_PRELOAD, 120, 8), (op[1], 0, 24)))
+            elif kind == "reset":
+                cam.append(pack((CAM_RESET, 120, 8), (op[1], 0, 16), (op[2], 16, 16)))
         cam.append(0)
         ref = []
         for op in self.ref_ops:
             kind = op[0]
-            if kind == "line":
-                rl = op[1]
+            if kind in ("line", "lines"):
+                rl = op[1] if kind == "line" else op[1][0]
+                repeat = 0 if kind == "line" else len(op[1]) - 1
                 ref.append(pack((REF_LINE, 120, 8), (rl.frame_seq, 112, 8), (rl.row, 96, 16),
                                 (rl.col0, 83, 13), (rl.length, 70, 13), (int(rl.sof), 69, 1),
                                 (int(rl.sol), 68, 1), (rl.idle_after, 48, 14),
-                                (rl.cam_line & 0xFFFF, 32, 16)))
+                                (rl.cam_line & 0xFFFF, 32, 16), (repeat, 8, 16)))
                 ref.append(pack((rl.skip_col, 115, 13), (rl.skip_len, 102, 13),
                                 (rl.hold_col, 89, 13), (int(rl.hold), 88, 1),
                                 (rl.hold_cam_col, 75, 13), (rl.hold_delay, 67, 8),

@@ -494,9 +494,9 @@ def resets(taps):
         c.line(r, width, sof=(r == 0))
         if r == 4:
             c.ctl_waits_for_cam()
-            c.arm_reset(core_len=6, axil_len=12, core_delay=0, axil_delay=3)
+            full = c.arm_reset(core_len=6, axil_len=12, core_delay=0, axil_delay=3)
             c.wait_resets()
-            c.cam_events.append(pm.CoreReset())
+            c.cam_events.append(pm.CoreReset(full=full))
             c.commit_state = None
     c.read(pm.REG_ID, c.id_value())
     c.read_all_registers()
@@ -507,9 +507,9 @@ def resets(taps):
         c.line(r, width, sof=(r == 0), defects=rect([1, 2], 5, 6, BRIGHT).get(r, ()))
         if r == 5:
             c.ctl_waits_for_cam()
-            c.arm_reset(core_len=8, axil_len=12, core_delay=5, axil_delay=0)
+            full = c.arm_reset(core_len=8, axil_len=12, core_delay=5, axil_delay=0)
             c.wait_resets()
-            c.cam_events.append(pm.CoreReset())
+            c.cam_events.append(pm.CoreReset(full=full))
             c.commit_state = None
     c.read(pm.REG_STATUS, 0)
     c.read_all_registers()
@@ -605,9 +605,9 @@ def resets(taps):
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_AXIL_PULSE))
     c.read(pm.REG_ID, c.id_value())
     c.ctl_ops.append(dict(op=CTL_TESTMODE, step=TEST_LEAVE))
-    c.arm_reset(core_len=6, axil_len=12)
+    full = c.arm_reset(core_len=6, axil_len=12)
     c.wait_resets()
-    c.cam_events.append(pm.CoreReset())
+    c.cam_events.append(pm.CoreReset(full=full))
     c.read_all_registers()
     c.commit(settings)
     c.applied()
@@ -661,9 +661,9 @@ def min_area_resets(c, width):
         c.line(r, width, sof=(r == 0))
         if r == 5:
             c.ctl_waits_for_cam()
-            c.arm_reset(core_len=6, axil_len=12, core_delay=2, axil_delay=0)
+            full = c.arm_reset(core_len=6, axil_len=12, core_delay=2, axil_delay=0)
             c.wait_resets()
-            c.cam_events.append(pm.CoreReset())
+            c.cam_events.append(pm.CoreReset(full=full))
             c.commit_state = None
     c.read(pm.REG_MIN_AREA, 0)
     c.commit(blob_settings(width, min_area=4))
@@ -916,6 +916,159 @@ def refalign(taps):
             idle=lambda r: 200 if r == 0 else 20)
     c.finish()
     c.expect_records_min = 4
+    return c
+
+
+# Stream alignment through rst_n alone. The camera equals the reference at
+# every position and every frame has its own image, so once the thresholds
+# are 1, any record comes from a camera pixel paired with another frame's
+# reference.
+
+def align_settings(width=16, low=0xFFFF, high=0xFFFF):
+    return Settings(width=width, thresh_low=low, thresh_high=high, weights=(255, 0, 0),
+                    kernel=IDENTITY)
+
+
+def align_checked(c, tall):
+    c.ctl_waits_for_cam()
+    c.commit(align_settings(low=1, high=1))
+    c.applied()
+    for _ in range(3):
+        c.frame(tall, width=16, noise=0)
+    c.finish(rows=tall, width=16, noise=0)
+
+
+def align_start(name, taps):
+    """The case's settings and one frame, and then the camera waits until they are applied."""
+    c = Case(name, taps=taps)
+    c.commit(align_settings())
+    c.applied()
+    tall = 7 if taps == 9 else 6
+    c.frame(tall, width=16, noise=0)
+    c.cam_waits_for_ctl()
+    return c, tall
+
+
+def held_reset(c, sof_edge):
+    """rst_n for 6 edges, with the reference holding the next frame start from edge 2 on."""
+    c.ref_waits_for_cam(delay=2)
+    c.camera_reset(length=6, sof_edge=sof_edge)
+    c.idle(sof_edge)
+
+
+def align_release(taps):
+    c, tall = align_start("align_release", taps)
+    # The camera's frame start comes at the first edge with rst_n high and is
+    # lost to the pipeline. The trackers count it, so the next frame is
+    # paired with its own reference.
+    held_reset(c, sof_edge=6)
+    c.frame(3, width=16, noise=0)
+    c.frame(tall, width=16, noise=0)
+    c.ctl_waits_for_cam()
+    c.commit(align_settings(low=1, high=1))
+    c.applied()
+    for _ in range(3):
+        c.frame(tall, width=16, noise=0)
+    c.ctl_waits_for_cam()
+    c.read(pm.counter_address("REF_MISSING"), 0)
+
+    # Both resets together clear the alignment, and then the frame start at
+    # the second edge with rst_n high
+    c.start_frame()
+    for r in range(tall):
+        c.line(r, 16, sof=(r == 0), noise=0)
+        if r == 2:
+            c.ctl_waits_for_cam()
+            full = c.arm_reset(core_len=6, axil_len=12)
+            c.wait_resets()
+            c.cam_events.append(pm.CoreReset(full=full))
+            c.commit_state = None
+            c.width = 4096
+    c.commit(align_settings())
+    c.applied()
+    c.frame(tall, width=16, noise=0)
+    c.cam_waits_for_ctl()
+    held_reset(c, sof_edge=7)
+    c.frame(3, width=16, noise=0)
+    c.frame(tall, width=16, noise=0)
+    align_checked(c, tall)
+    return c
+
+
+def align_inside(taps):
+    c, tall = align_start("align_inside", taps)
+    # The camera's frame start comes at the fourth edge of the reset
+    held_reset(c, sof_edge=3)
+    c.frame(3, width=16, noise=0)
+    c.frame(tall, width=16, noise=0)
+    align_checked(c, tall)
+    return c
+
+
+def align_ahead(taps):
+    c, tall = align_start("align_ahead", taps)
+    # The reference pushes the next frame start and the pixels after it into
+    # the FIFO in the idle time after a two-line frame, where rst_n comes
+    c.start_frame()
+    c.line(0, 16, sof=True, noise=0)
+    c.line(1, 16, noise=0, idle=28)
+    c.camera_reset(length=6, sof_edge=31)
+    c.idle(31)
+    c.frame(tall, width=16, noise=0)
+    align_checked(c, tall)
+    return c
+
+
+def align_third(taps):
+    c, tall = align_start("align_third", taps)
+    # A frame start at the third edge with rst_n high is taken, and the
+    # reference held at the pins is taken with it
+    held_reset(c, sof_edge=8)
+    c.frame(tall, width=16, noise=0)
+    align_checked(c, tall)
+    return c
+
+
+def rowwrap(taps):
+    c = Case("rowwrap", taps=taps)
+    width = 16
+    c.commit(align_settings(low=150, high=3000))
+    c.applied()
+    # The reference runs ahead through a frame of 65,596 rows. One-pixel lines
+    # take the rows near the top quickly, and full lines with 3 idle cycles
+    # follow from row 65,520 on. Past row 65,535 every record carries row
+    # 65,535, and a dot every six rows is reported.
+    c.start_frame()
+    c.line(0, 1, sof=True, noise=0, idle=1)
+    first_full = 65520
+    c.clean_lines(1, first_full - 1, 1, idle=1, ref=True)
+    dots = {65539 + 6 * k: 5 * k % width for k in range(10)}
+    for r in range(first_full, 65596):
+        defects = [span(dots[r], dots[r], STRONG)] if r in dots else ()
+        c.line(min(r, 65535), width, defects=defects, noise=0, idle=3)
+    c.finish(rows=8, width=width, noise=0)
+    c.expect_records_min = len(dots)
+    return c
+
+
+def refstall(taps):
+    c = Case("refstall", taps=taps)
+    rng = rng_for("refstall", 1)
+    c.commit(align_settings(low=1, high=1))
+    c.applied()
+    # The reference stops for 3 to 7 frames of camera time and goes on in
+    # order. It gains 4 pixels a line, so it stays behind for many frames.
+    # The model does not see the stop, so REF_MISSING is only checked to have
+    # counted.
+    frame_cycles = 50
+    for stall in (4, 3, 7, 5, 6, 4):
+        for _ in range(40):
+            c.frame(rng.choice([2, 3]), width=16, noise=0, idle=4)
+        c.ref_idle(stall * frame_cycles)
+    for _ in range(40):
+        c.frame(rng.choice([2, 3]), width=16, noise=0, idle=4)
+    c.finish(rows=3, width=16, noise=0, idle=4)
+    c.counter_modes["REF_MISSING"] = READ_NONZERO
     return c
 
 
@@ -1218,6 +1371,12 @@ RUNS = {
     "overflow": overflow,
     "frames": frames,
     "refalign": refalign,
+    "align_release": align_release,
+    "align_inside": align_inside,
+    "align_ahead": align_ahead,
+    "align_third": align_third,
+    "rowwrap": rowwrap,
+    "refstall": refstall,
     "shortline": shortline,
     "scoresum": scoresum,
     "rowcount": rowcount,

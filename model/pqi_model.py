@@ -18,7 +18,14 @@ OPPONENT = np.array(
      [-115, 74, -20],
      [22, -151, 128]], dtype=np.int64)
 
+NO_DIFFERENCE = np.zeros(3, dtype=np.int64)
+NO_DIFFERENCE.setflags(write=False)
+
 ROW_MAX = 65535
+# The input stage's position trackers wrap their frames and rows and compare
+# them as signed differences
+TRACK_FRAMES = 256
+TRACK_ROWS = 65536
 LABELS = 128
 RUNS_PER_ROW = 256
 SCORE_MAX = 65535
@@ -312,12 +319,43 @@ class RefLine:
     idle_after: int = 0
 
 
-@dataclass
+class ImageLine:
+    """The image of one line segment, made when a pixel of it is first needed."""
+    __slots__ = ("seed", "frame_seq", "row", "col0", "length", "pixels")
+
+    def __init__(self, seed, frame_seq, row, col0, length):
+        self.seed = seed
+        self.frame_seq = frame_seq
+        self.row = row
+        self.col0 = col0
+        self.length = length
+        self.pixels = None
+
+    def reference(self):
+        if self.pixels is None:
+            cols = np.arange(self.col0, self.col0 + self.length)
+            self.pixels = reference_pixels(self.seed, self.frame_seq, self.row, cols)
+        return self.pixels
+
+
 class RefPixel:
-    sof: bool
-    sol: bool
-    data: np.ndarray
-    hold: tuple = None
+    __slots__ = ("sof", "sol", "image", "offset", "hold")
+
+    def __init__(self, sof, sol, image, offset, hold=None):
+        self.sof = sof
+        self.sol = sol
+        self.image = image
+        self.offset = offset
+        self.hold = hold
+
+    @property
+    def data(self):
+        return self.image.reference()[self.offset]
+
+    def shows(self, frame_seq, row, col):
+        """Whether this pixel is the reference image's pixel at that place."""
+        image = self.image
+        return image.frame_seq == frame_seq and image.row == row and image.col0 + self.offset == col
 
 
 def expand_reference(ref_lines, seed):
@@ -325,16 +363,14 @@ def expand_reference(ref_lines, seed):
     for rl in ref_lines:
         if not isinstance(rl, RefLine):
             continue
-        cols = np.arange(rl.col0, rl.col0 + rl.length)
-        data = reference_pixels(seed, rl.frame_seq, rl.row, cols)
+        image = ImageLine(seed, rl.frame_seq, rl.row, rl.col0, rl.length)
         for i in range(rl.length):
             if rl.skip_len and rl.skip_col <= i < rl.skip_col + rl.skip_len:
                 continue
             hold = None
             if rl.hold and i == rl.hold_col:
                 hold = (rl.cam_line, rl.hold_cam_col)
-            pixels.append(RefPixel(sof=rl.sof and i == 0, sol=rl.sol and i == 0,
-                                   data=data[i], hold=hold))
+            pixels.append(RefPixel(rl.sof and i == 0, rl.sol and i == 0, image, i, hold))
     return pixels
 
 
@@ -348,7 +384,14 @@ class Commit:
 
 @dataclass
 class CoreReset:
-    pass
+    """rst_n. With `full`, axil_rst_n is low with it and the stream alignment is cleared.
+
+    With `sof_lost`, the camera's next frame start comes before the pipeline
+    takes frames again: the trackers count it, and the pipeline waits for the
+    one after it.
+    """
+    full: bool = False
+    sof_lost: bool = False
 
 
 @dataclass
@@ -626,6 +669,7 @@ class Model:
         self.all_scores = []
         self.fifo_full = False
         self._reset_core_state()
+        self._reset_alignment()
 
     # Bookkeeping
 
@@ -652,18 +696,23 @@ class Model:
         self.tracking = False
         self.frame = None
         self.row = 0
-        self.col = -1
         self.line = None
         self.active = reset_settings(self.taps)
         self.pending = None
         self.frame_settings = self.active
         self.frame_key = None
+        self.h_prev = None
+        self.sof_lost = False
+
+    def _reset_alignment(self):
+        self.track_frame = None
+        self.track_row = 0
+        self.col = -1
         self.ref_tracking = False
         self.ref_frame = None
         self.ref_pos = None
         self.ref_head_index = None
         self.last_cam_pos = None
-        self.h_prev = None
 
     def core_reset(self, line_id):
         self.linebuf.reset()
@@ -682,13 +731,13 @@ class Model:
     def _ref_entry_position(self, i):
         px = self.refs[i]
         if px.sof:
-            self.ref_frame = 0 if self.ref_frame is None else (self.ref_frame + 1) & 0xFF
+            self.ref_frame = 0 if self.ref_frame is None else (self.ref_frame + 1) % TRACK_FRAMES
             self.ref_pos = (self.ref_frame, 0, 0)
             self.ref_tracking = True
         elif not self.ref_tracking:
             return None
         elif px.sol:
-            self.ref_pos = (self.ref_frame, min(self.ref_pos[1] + 1, ROW_MAX), 0)
+            self.ref_pos = (self.ref_frame, (self.ref_pos[1] + 1) % TRACK_ROWS, 0)
         else:
             self.ref_pos = (self.ref_frame, self.ref_pos[1], self.ref_pos[2] + 1)
         return self.ref_pos
@@ -715,14 +764,13 @@ class Model:
 
     @staticmethod
     def _compare(head, cam):
-        d = (head[0] - cam[0]) & 3
-        if d == 1:
-            return "ahead"
-        if d != 0:
-            return "behind"
-        if head[1:] == cam[1:]:
+        for index, span in ((0, TRACK_FRAMES), (1, TRACK_ROWS)):
+            d = (head[index] - cam[index]) % span
+            if d:
+                return "behind" if d >= span // 2 else "ahead"
+        if head[2] == cam[2]:
             return "equal"
-        return "behind" if head[1:] < cam[1:] else "ahead"
+        return "behind" if head[2] < cam[2] else "ahead"
 
     def _idle(self, cycles):
         """Camera idle cycles: the FIFO drops heads that no camera pixel can use."""
@@ -796,21 +844,41 @@ class Model:
         self.tracking = True
 
     def _camera_line(self, cl):
-        cols = np.arange(cl.col0, cl.col0 + cl.length)
-        cam = camera_pixels(self.seed, cl.frame_seq, cl.row, cols, cl.mode, cl.noise_bits,
-                            cl.defects)
+        # A line without noise or defects equals the reference image, so its
+        # pixels are made only where they meet another image
+        plain = cl.mode == 0 and cl.noise_bits == 0 and not cl.defects
+        cam = None
         gaps = cl.gaps()
         gaps[-1] += cl.idle_after
         for i in range(cl.length):
             first = i == 0
             sof = cl.sof and first
             sol = cl.sol and first
-            tracked = True
+            # The trackers follow every pixel from the first frame start on
+            aligned = True
             if sof:
+                self.track_frame = 0 if self.track_frame is None else (self.track_frame + 1) % TRACK_FRAMES
+                self.track_row = 0
+                self.col = 0
+            elif self.track_frame is None:
+                aligned = False
+            elif sol:
+                self.track_row = (self.track_row + 1) % TRACK_ROWS
+                self.col = 0
+            else:
+                self.col += 1
+
+            # The pipeline takes pixels from its own first frame start on
+            tracked = aligned
+            if not aligned:
+                pass
+            elif sof and self.sof_lost:
+                self.sof_lost = False
+                tracked = False
+            elif sof:
                 self._end_line()
                 self._frame_start(cl)
                 self.row = 0
-                self.col = 0
                 self._start_line(cl)
                 if cl.amb:
                     self.amb_frames[cl.amb] = self.frame_key
@@ -819,16 +887,22 @@ class Model:
             elif sol:
                 self._end_line()
                 self.row = min(self.row + 1, ROW_MAX)
-                self.col = 0
                 self._start_line(cl)
-            else:
-                self.col += 1
-                if self.line is None:
-                    self._start_line(cl)
+            elif self.line is None:
+                self._start_line(cl)
             if tracked:
                 self.line.length += 1
                 if self.col < self.frame_settings.width:
-                    self._pair_pixel(cam[i])
+                    if not plain or not self._head_shows(cl, i):
+                        if cam is None:
+                            cam = camera_pixels(self.seed, cl.frame_seq, cl.row,
+                                                np.arange(cl.col0, cl.col0 + cl.length), cl.mode,
+                                                cl.noise_bits, cl.defects)
+                        self._pair_pixel(cam[i])
+                    else:
+                        self._pair_pixel(None)
+            elif aligned:
+                self._pass_pixel()
             self._release_holds(cl.line_id, i)
             if i < cl.length - 1 and gaps[i]:
                 self._idle(int(gaps[i]))
@@ -836,15 +910,31 @@ class Model:
         if self.line is not None:
             self.line.cycles += cl.cycles()
 
+    def _pass_pixel(self):
+        """A camera pixel that the trackers follow and the pipeline does not take."""
+        pos = (self.track_frame, self.track_row, self.col)
+        head = self._ref_head()
+        if head is not None and self._compare(head, pos) != "ahead":
+            self._ref_pop()
+        self.last_cam_pos = pos
+
+    def _head_shows(self, cl, i):
+        return (self.ref_index < len(self.refs)
+                and self.refs[self.ref_index].shows(cl.frame_seq, cl.row, cl.col0 + i))
+
     def _pair_pixel(self, cam):
-        pos = (self.frame, self.row, self.col)
+        """Pairs a camera pixel with the FIFO head; `cam` None is a pixel equal to the head's image."""
+        pos = (self.track_frame, self.track_row, self.col)
         head = self._ref_head()
         rel = None if head is None else self._compare(head, pos)
         if rel == "equal":
-            d = cam - self.refs[self.ref_index].data
+            if cam is None:
+                d = NO_DIFFERENCE
+            else:
+                d = cam - self.refs[self.ref_index].data
             self._ref_pop()
         else:
-            d = np.zeros(3, dtype=np.int64)
+            d = NO_DIFFERENCE
             if rel == "behind":
                 self._ref_pop()
             self.count("REF_MISSING")
@@ -888,8 +978,9 @@ class Model:
             elif isinstance(ev, Commit):
                 self.pending = ev
             elif isinstance(ev, CoreReset):
-                self._core_reset_at(last_line + 1)
-                gap = None
+                self._core_reset_at(last_line + 1, ev)
+                if ev.full:
+                    gap = None
             elif isinstance(ev, AreaPreload):
                 self._area_preload(ev.area)
             elif isinstance(ev, RecordFifoFull):
@@ -916,12 +1007,14 @@ class Model:
         for blob in self.blobs.blobs.values():
             blob.area = area
 
-    def _core_reset_at(self, line_id):
+    def _core_reset_at(self, line_id, reset):
         self.core_reset(line_id)
-        # The FIFO is cleared and the reference is discarded up to its next frame start
-        self.ref_head_index = None
-        self.ref_tracking = False
-        self.ref_frame = None
+        self.sof_lost = reset.sof_lost
+        if not reset.full:
+            return
+        # Both resets clear the FIFO and the trackers, and the reference is
+        # discarded up to its next frame start
+        self._reset_alignment()
         while self.ref_index < len(self.refs) and not self.refs[self.ref_index].sof:
             self.ref_index += 1
 
