@@ -73,6 +73,12 @@ module pqi
     .rst_n_out (rst_axil_n)
   );
 
+  // The stream alignment is cleared only while both resets are low. The
+  // axil_clk reset is read in the clk domain over a timed path.
+  logic rst_align_n;
+
+  assign rst_align_n = rst_core_n | rst_axil_n;
+
   // Active settings
   logic [WIDTH_W-1:0]      cfg_active_width;
   logic [KERNEL_BITS-1:0]  cfg_kernel;
@@ -102,6 +108,7 @@ module pqi
   pqi_input u_input (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_align_n      (rst_align_n),
     .cam_valid        (cam_valid),
     .cam_sof          (cam_sof),
     .cam_sol          (cam_sol),

@@ -2,13 +2,16 @@
 // and tracked by frame, row and column, and the reference pixels wait in an
 // eight-entry FIFO. Each camera pixel inside a frame and inside the active
 // width is paired with the FIFO head when their positions match, otherwise
-// it counts as missing and gets a zero difference. The difference goes
-// through the fixed opponent-colour transform in three stages.
+// it counts as missing and gets a zero difference. The trackers and the FIFO
+// keep their alignment through rst_n and are cleared only by rst_align_n,
+// which is low while both resets are. The difference goes through the fixed
+// opponent-colour transform in three stages.
 module pqi_input
   import pqi_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_align_n,
   input  logic                cam_valid,
   input  logic                cam_sof,
   input  logic                cam_sol,
@@ -43,7 +46,11 @@ module pqi_input
   localparam int LENGTH_W = POS_COL_W + 1;
   localparam int FIFO_DEPTH = 8;
   localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
-  localparam int ENTRY_W = 36 + 2 + ROW_W + POS_COL_W;
+  // Frames and rows of the trackers wrap and are compared as signed
+  // differences, so a head up to 127 frames or 32,767 rows behind reads as
+  // behind
+  localparam int TRACK_FRAME_W = 8;
+  localparam int ENTRY_W = 36 + TRACK_FRAME_W + ROW_W + POS_COL_W;
   localparam int PRODUCT_W = 22;
   localparam int SHIFTED_W = PRODUCT_W - 8;
 
@@ -69,22 +76,68 @@ module pqi_input
   end
 
   // The port registers have no reset. A pixel caught at the last reset edge
-  // is dropped through port_live, and ref_ready_p tells whether ref_ready
-  // was high at the edge that caught the reference pixel.
+  // is dropped through port_live for the pipeline and through track_live for
+  // the trackers. ref_ready_p is the ready pin at the edge that caught the
+  // reference pixel.
   logic port_live;
+  logic track_live;
   logic ref_ready_p;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_live <= 1'b0;
-      ref_ready_p <= 1'b0;
     end else begin
       port_live <= 1'b1;
-      ref_ready_p <= ref_ready_q;
     end
   end
 
-  // Camera position tracking
+  always_ff @(posedge clk) begin
+    if (!rst_align_n) begin
+      track_live <= 1'b0;
+    end else begin
+      track_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_ready_p <= ref_ready_q & rst_n;
+  end
+
+  // Camera position tracking, at every edge and through rst_n
+  logic                     cam_seen;
+  logic                     cam_aligned;
+  logic [TRACK_FRAME_W-1:0] cam_frame_count;
+  logic [ROW_W-1:0]         cam_row;
+  logic                     cam_row_top;
+  logic [POS_COL_W-1:0]     cam_col;
+
+  assign cam_seen = cam_valid_p && track_live && (cam_aligned || cam_sof_p);
+
+  always_ff @(posedge clk) begin
+    if (!rst_align_n) begin
+      cam_aligned <= 1'b0;
+      cam_frame_count <= '0;
+      cam_row <= '0;
+      cam_row_top <= 1'b0;
+      cam_col <= '0;
+    end else if (cam_seen) begin
+      cam_aligned <= 1'b1;
+      if (cam_sof_p) begin
+        cam_frame_count <= cam_aligned ? cam_frame_count + 1'b1 : '0;
+        cam_row <= '0;
+        cam_row_top <= 1'b0;
+        cam_col <= '0;
+      end else if (cam_sol_p) begin
+        cam_row <= cam_row + 1'b1;
+        cam_row_top <= cam_row_top || (&cam_row);
+        cam_col <= '0;
+      end else begin
+        cam_col <= (&cam_col) ? cam_col : cam_col + 1'b1;
+      end
+    end
+  end
+
+  // Camera pipeline, from the first frame start after rst_n
   logic                 cam_pixel;
   logic                 cam_start;
   logic                 cam_tracked;
@@ -92,8 +145,7 @@ module pqi_input
   logic                 cam_synced;
   logic                 line_open;
   logic [FRAME_W-1:0]   cam_frame;
-  logic [ROW_W-1:0]     cam_row;
-  logic [POS_COL_W-1:0] cam_col;
+  logic [ROW_W-1:0]     cam_record_row;
   logic                 cam_epoch;
   logic                 pixel_2;
   logic                 line_end_2;
@@ -112,8 +164,6 @@ module pqi_input
       cam_synced <= 1'b0;
       line_open <= 1'b0;
       cam_frame <= '0;
-      cam_row <= '0;
-      cam_col <= '0;
       cam_epoch <= 1'b0;
       pixel_2 <= 1'b0;
       line_end_2 <= 1'b0;
@@ -133,18 +183,13 @@ module pqi_input
 
       if (cam_tracked) begin
         line_open <= 1'b1;
-        if (cam_sof_p) begin
-          cam_row <= '0;
-          cam_col <= '0;
-        end else if (cam_sol_p) begin
-          cam_row <= (&cam_row) ? cam_row : cam_row + 1'b1;
-          cam_col <= '0;
-        end else begin
-          cam_col <= (&cam_col) ? cam_col : cam_col + 1'b1;
-        end
       end
     end
   end
+
+  // A pipeline frame starts with the tracker's frame, so the tracker's row
+  // and column serve both. The record's row stays at 65,535.
+  assign cam_record_row = cam_row | {ROW_W{cam_row_top}};
 
   always_ff @(posedge clk) begin
     sof_2 <= cam_sof_p;
@@ -153,16 +198,16 @@ module pqi_input
     ended_length_2 <= LENGTH_W'(cam_col) + 1'b1;
   end
 
-  // Reference position tracking
-  logic                 ref_take;
-  logic                 ref_push;
-  logic                 ref_synced;
-  logic [1:0]           ref_frame;
-  logic [ROW_W-1:0]     ref_row;
-  logic [POS_COL_W-1:0] ref_col;
-  logic [1:0]           ref_frame_next;
-  logic [ROW_W-1:0]     ref_row_next;
-  logic [POS_COL_W-1:0] ref_col_next;
+  // Reference position tracking, through rst_n
+  logic                     ref_take;
+  logic                     ref_push;
+  logic                     ref_synced;
+  logic [TRACK_FRAME_W-1:0] ref_frame;
+  logic [ROW_W-1:0]         ref_row;
+  logic [POS_COL_W-1:0]     ref_col;
+  logic [TRACK_FRAME_W-1:0] ref_frame_next;
+  logic [ROW_W-1:0]         ref_row_next;
+  logic [POS_COL_W-1:0]     ref_col_next;
 
   assign ref_take = ref_valid_p && ref_ready_p;
   assign ref_push = ref_take && (ref_synced || ref_sof_p);
@@ -176,13 +221,13 @@ module pqi_input
       ref_row_next = '0;
       ref_col_next = '0;
     end else if (ref_sol_p) begin
-      ref_row_next = (&ref_row) ? ref_row : ref_row + 1'b1;
+      ref_row_next = ref_row + 1'b1;
       ref_col_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_align_n) begin
       ref_synced <= 1'b0;
       ref_frame <= '0;
       ref_row <= '0;
@@ -196,20 +241,20 @@ module pqi_input
   end
 
   // Reference FIFO
-  logic [ENTRY_W-1:0]   head;
-  logic [COUNT_W-1:0]   count;
-  logic                 pop;
-  logic [35:0]          head_data;
-  logic [1:0]           head_frame;
-  logic [ROW_W-1:0]     head_row;
-  logic [POS_COL_W-1:0] head_col;
+  logic [ENTRY_W-1:0]       head;
+  logic [COUNT_W-1:0]       count;
+  logic                     pop;
+  logic [35:0]              head_data;
+  logic [TRACK_FRAME_W-1:0] head_frame;
+  logic [ROW_W-1:0]         head_row;
+  logic [POS_COL_W-1:0]     head_col;
 
   pqi_ref_fifo #(
     .WIDTH (ENTRY_W),
     .DEPTH (FIFO_DEPTH)
   ) u_ref_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_align_n),
     .push       (ref_push),
     .push_entry ({ref_data_p, ref_frame_next, ref_row_next, ref_col_next}),
     .pop        (pop),
@@ -221,9 +266,10 @@ module pqi_input
 
   // Ready is cleared while the pixel in the port register and one more
   // taken at this edge could still fill the FIFO. Pops are left out to keep
-  // the compare off this path.
+  // the compare off this path. The register runs through rst_n, so the pin
+  // rises with the synchronized reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_align_n) begin
       ref_ready_q <= 1'b0;
     end else begin
       ref_ready_q <= (COUNT_W'(count) + COUNT_W'(ref_push) + COUNT_W'(ref_ready_q))
@@ -231,20 +277,26 @@ module pqi_input
     end
   end
 
-  // Alignment. Frame indices are compared modulo 4. A head at or behind the
-  // last camera position is dropped in any cycle, which lets the reference
-  // catch up while the camera is idle.
-  logic [1:0] frame_delta;
-  logic       head_equal;
-  logic       head_behind;
-  logic       compare_pixel;
-  logic       use_reference;
+  // Alignment. A head at or behind the last camera position is dropped in
+  // any cycle, also in reset, which lets the reference catch up while the
+  // camera is idle.
+  logic [TRACK_FRAME_W-1:0] frame_delta;
+  logic [ROW_W-1:0]         row_delta;
+  logic                     frame_same;
+  logic                     row_same;
+  logic                     head_equal;
+  logic                     head_behind;
+  logic                     compare_pixel;
+  logic                     use_reference;
 
-  assign frame_delta = head_frame - cam_frame[1:0];
-  assign head_equal = frame_delta == 2'd0 && head_row == cam_row && head_col == cam_col;
-  assign head_behind = frame_delta[1]
-                    || (frame_delta == 2'd0 && {head_row, head_col} < {cam_row, cam_col});
-  assign pop = count != '0 && cam_synced && (head_equal || head_behind);
+  assign frame_delta = head_frame - cam_frame_count;
+  assign row_delta = head_row - cam_row;
+  assign frame_same = head_frame == cam_frame_count;
+  assign row_same = head_row == cam_row;
+  assign head_equal = frame_same && row_same && head_col == cam_col;
+  assign head_behind = frame_delta[TRACK_FRAME_W-1]
+                    || (frame_same && (row_delta[ROW_W-1] || (row_same && head_col < cam_col)));
+  assign pop = count != '0 && cam_aligned && (head_equal || head_behind);
   assign compare_pixel = pixel_2 && cam_col < POS_COL_W'(cfg_active_width);
   assign use_reference = compare_pixel && count != '0 && head_equal;
 
@@ -280,7 +332,7 @@ module pqi_input
     sof_3 <= sof_2;
     sol_3 <= sol_2;
     col_3 <= cam_col[COL_W-1:0];
-    row_3 <= cam_row;
+    row_3 <= cam_record_row;
     frame_3 <= cam_frame;
     epoch_3 <= cam_epoch;
     for (int component = 0; component < 3; component++) begin
