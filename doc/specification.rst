@@ -130,7 +130,8 @@ into its enable, so the gated registers see the reset edge.
      - 6 ``clk`` cycles (3 ``axil_clk`` cycles)
      - pixel pipeline, line-buffer row flags, blob tables, record FIFO,
        counters, commit request and status, active settings (to their reset
-       values), frame and epoch counters, SEQUENCE and LOSS
+       values), frame and epoch counters, SEQUENCE and LOSS, but not the
+       stream alignment
      - AXI4-Lite stays responsive. Counters read 0, STATUS reads 0. Staging
        registers keep their values.
    * - ``axil_rst_n`` alone
@@ -142,13 +143,37 @@ into its enable, so the gated registers see the reset edge.
 
 The minimum lengths cover the two synchronizer stages, one edge that resets
 the logic and the slower clock of the pair, with margin. Both resets may be
-asserted together, in any order and at any time; each then behaves as above.
+asserted together, in any order and at any time; each then behaves as above,
+and the stream alignment is cleared as well (see below).
 
-While ``rst_n`` is low, ``ref_ready`` is low and camera pixels are dropped
-without being counted. After ``rst_n`` is released, both input streams are
-ignored until their next frame start (``cam_sof``, ``ref_sof``), so a reset in
-mid-frame never pairs a camera pixel with the wrong reference pixel.
-Reference pixels before the first ``ref_sof`` are accepted and discarded.
+The stream alignment is what the input stage needs to pair the two streams:
+the position trackers of the camera and the reference, the reference FIFO and
+the register behind ``ref_ready`` (section Input stage). It runs on through
+``rst_n`` alone. While ``rst_n`` is low, ``ref_ready`` is low and camera
+pixels are not processed or counted, but the camera tracker follows every
+pixel and frame start, and FIFO heads behind the camera are dropped as usual.
+After the release the reference goes on from the position where it stopped,
+and the camera tracker has counted every frame start in the meantime, so no
+camera pixel is paired with another frame's reference. A camera pixel whose
+reference was lost to the reset counts in REF_MISSING and is scored as a zero
+difference.
+
+Counting from the first rising ``clk`` edge at which the ``rst_n`` pin is
+high again, the pipeline takes the first ``cam_sof`` that is at the pins at
+the third edge or later. The rest of a frame that starts earlier is dropped
+without being counted. ``ref_ready`` rises with the synchronized reset, so a
+reference pixel can also be taken from the third edge on, and a frame whose
+``cam_sof`` comes at that edge is paired from its first pixel.
+
+Only both resets together clear the stream alignment, when the synchronized
+``rst_n`` and ``axil_rst_n`` are low at the same ``clk`` edge, as at
+power-up. The ``clk`` domain reads the ``axil_clk`` reset over a timed path.
+After such a reset each stream is ignored until its next frame start
+(``cam_sof``, ``ref_sof``), and both frame counts start again at 0.
+Reference pixels before the first ``ref_sof`` are accepted and discarded. A
+frame start that one stream loses to both resets while the other keeps it
+leaves the streams a frame apart, so both resets together are meant for
+power-up or for a restart with both streams stopped at a frame boundary.
 
 Pixel positions
 ---------------
@@ -163,7 +188,10 @@ The camera stream is tracked by a frame index, a row and a column:
 * Any other pixel is the next column of the current row.
 
 Rows count up to 65,535 and then stay there. The frame index is 8 bits and
-wraps. The reference stream is tracked alike from ``ref_sof`` and ``ref_sol``.
+wraps. These are the positions that the records carry. The reference stream
+is tracked alike from ``ref_sof`` and ``ref_sol``. For pairing, the input
+stage keeps positions of its own, whose frames count from the last time both
+resets were low and whose rows wrap (section Input stage).
 
 A line is expected to hold exactly the active width of pixels (register
 ACTIVE_WIDTH, even, 16 to 4,096). When a line ends (at the next ``cam_sol``)
@@ -193,11 +221,18 @@ FIFO head is compared with the camera pixel's position:
 * ahead, or the FIFO is empty: nothing is popped, and the camera pixel has no
   reference.
 
-Frame indices are compared modulo 4: a difference of 1 means ahead, 3
-means behind and 2 is taken as behind. In every cycle, with or without a
-camera pixel, a FIFO head at or behind the position of the last camera pixel
-is popped and dropped, so a reference that fell behind catches up during the
-camera's idle cycles. Pixels beyond the active width are not compared and
+Each stream's tracker counts frames in 8 bits and rows in 16 bits, both
+wrapping, and columns up to one past the widest line. The head and the
+camera pixel are compared by frame first, then by row and then by column, and
+frames and rows as signed differences. A reference on time is therefore
+paired at every row of any frame, and a head up to 127 frames behind, or up
+to 32,767 rows behind in the same frame, is taken as behind. Any decompressor
+falls back by far less than that. A head further behind would be taken as
+ahead. In every cycle, with or without a camera pixel, a FIFO head at or
+behind the position of the last camera pixel is popped and dropped, so a
+reference that fell behind catches up during the camera's idle cycles. The
+trackers, the FIFO and ``ref_ready`` run on through ``rst_n`` alone (section
+Resets). Pixels beyond the active width are not compared and
 never count as missing. A camera pixel with no reference
 counts once in REF_MISSING and is scored as a zero difference. A reference
 pixel that arrives late is therefore dropped, and the reference catches up

@@ -11,7 +11,7 @@ Model and cases
 
 model/pqi_model.py follows the specification from position tracking and
 reference alignment to the blob records and counters, at the kernel length
-it is given. model/make_cases.py builds seventeen cases (camera, reference
+it is given. model/make_cases.py builds twenty-three cases (camera, reference
 and register programs) and writes each one, with its expected records and
 counters, as a memory file that the testbench reads: the nine-tap cases to
 tests/cases/ and the seven-tap cases of ``pqi7`` to tests/cases7/. ``python3
@@ -98,12 +98,25 @@ through both resets.
    * - ``area``
      - blob areas past :math:`2^{24}-1` after a preload, by run updates and by
        a fold, and a blob that starts after the preload (simulator only)
+   * - ``align_release``, ``align_inside``, ``align_ahead``, ``align_third``
+     - ``rst_n`` alone, asserted by the camera program, with the camera's
+       frame start at the first or second edge after the release, inside the
+       reset, 25 cycles after it with the reference's next frame start
+       already in the FIFO, and at the third edge. The camera equals the
+       reference, so any record once the thresholds are 1 comes from a pixel
+       paired with another frame.
+   * - ``rowwrap``
+     - a frame of 65,596 rows with the reference on time, one-pixel lines up
+       to row 65,519, and a dot every six rows past row 65,535
+   * - ``refstall``
+     - the reference stopped for 3 to 7 frames of camera time and resumed in
+       order, frames of two and three lines, thresholds of 1
 
 The sign-off bench holds twelve runs at most, so ``scoresum``, ``rowcount``
 and ``clears`` are listed in the sign-off configurations as a second bench of
 the same testbench. That bench counts for coverage and mutants, but the bench
 check does not run it and a release does not count it. ``make sim`` runs all
-sixteen. Run one after another from sign-off's build of the bench, the
+twenty-three. Run one after another from sign-off's build of the bench, the
 twelve runs of the design's bench took 4.6 s together on the RTL of
 release 1.2.
 
@@ -337,7 +350,7 @@ One testbench and one set of case descriptions serve both lengths. For
 ``PQI7``, and every run reads its case from tests/cases7/
 (``+cases=tests/cases7``). designs/pqi7.json lists the same twelve runs as
 design.json, and signoff/pqi7.toml the same four runs of the second bench.
-``make sim LEVEL=pqi7`` runs all seventeen.
+``make sim LEVEL=pqi7`` runs all twenty-three.
 
 At seven taps the generator cuts every kernel to *c0* to *c3*, leaves *c4*
 out of the register programs and expects the ID 0x5051_3701. Four parts of
