@@ -27,7 +27,7 @@ SIM_FLAGS = -v $(SIM_CELLS) --timescale 1ns/1ps --top pqi_tb --cache $(SIM_DIR)/
 # preload module and is left out of the sign-off bench; random_N stands for
 # +test=random +seed=N
 SIM_RUNS := workload gaps blobs close128 commit resets overflow frames refalign shortline random_1 sequence \
-  scoresum rowcount clears random_2 area align_release align_inside align_ahead align_third rowwrap refstall
+  scoresum rowcount clears random_2 rowwrap align_release align_inside align_ahead align_third refstall area
 RUN ?= $(SIM_RUNS)
 FOURSTATE_RUN ?= gaps
 sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=0.926
