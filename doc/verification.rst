@@ -113,9 +113,10 @@ through both resets.
      - the reference stopped for 3 to 7 frames of camera time and resumed in
        order, frames of two and three lines, thresholds of 1
 
-The sign-off bench holds twelve runs at most, so ``scoresum``, ``rowcount``
-and ``clears`` are listed in the sign-off configurations as a second bench of
-the same testbench. That bench counts for coverage and mutants, but the bench
+The sign-off bench holds twelve runs at most, so ``scoresum``, ``rowcount``,
+``clears``, the second random seed, ``rowwrap``, the four ``align_*`` runs
+and ``refstall`` are listed in the sign-off configurations as a second bench
+of the same testbench. That bench counts for coverage and mutants, but the bench
 check does not run it and a release does not count it. ``make sim`` runs all
 twenty-three. Run one after another from sign-off's build of the bench, the
 twelve runs of the design's bench took 4.6 s together on the RTL of

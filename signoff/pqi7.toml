@@ -81,7 +81,9 @@ registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
 reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"
 
 # Runs past the twelve of the design's bench, on the seven-tap cases:
-# saturation, command pulses and the second random seed. The area run
+# saturation, command pulses, the second random seed, the rows past 65,535
+# in one frame, the stream alignment through resets and the stalled
+# reference. The area run
 # needs a preload that reaches inside the design, so it stays in the
 # simulator's run list only.
 [[extra_bench]]
@@ -89,4 +91,4 @@ top = "pqi_tb"
 files = ["tb/axil_checker.sv", "tb/axis_checker.sv", "tb/ref_checker.sv", "tb/pqi_tb.sv"]
 defines = ["PQI_KERNEL_TAPS=7", "PQI7"]
 timescale = "1ns/1ps"
-plusargs = ["+test=scoresum +cases=tests/cases7", "+test=rowcount +cases=tests/cases7", "+test=clears +cases=tests/cases7", "+test=random +seed=2 +cases=tests/cases7"]
+plusargs = ["+test=scoresum +cases=tests/cases7", "+test=rowcount +cases=tests/cases7", "+test=clears +cases=tests/cases7", "+test=random +seed=2 +cases=tests/cases7", "+test=rowwrap +cases=tests/cases7", "+test=align_release +cases=tests/cases7", "+test=align_inside +cases=tests/cases7", "+test=align_ahead +cases=tests/cases7", "+test=align_third +cases=tests/cases7", "+test=refstall +cases=tests/cases7"]

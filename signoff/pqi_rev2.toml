@@ -81,14 +81,16 @@ registers = ["u_linebuf.mask_2", "u_linebuf.lb_taps"]
 reason = "synthesis builds the tap masks from frame and flag registers that equal each other from reset on, so their next states match the RTL only from reset; the equivalence check of the synthesized and the placed netlist proves them equal to the RTL from reset"
 
 # Runs past the twelve of the design's bench: saturation, command pulses,
-# and the second random seed, whose place the sequence run takes.
+# the second random seed, whose place the sequence run takes, the rows past
+# 65,535 in one frame, the stream alignment through resets and the stalled
+# reference.
 # The area run needs a preload that reaches inside the design, so it stays
 # in the simulator's run list only.
 [[extra_bench]]
 top = "pqi_tb"
 files = ["tb/axil_checker.sv", "tb/axis_checker.sv", "tb/ref_checker.sv", "tb/pqi_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears", "+test=random +seed=2"]
+plusargs = ["+test=scoresum", "+test=rowcount", "+test=clears", "+test=random +seed=2", "+test=rowwrap", "+test=align_release", "+test=align_inside", "+test=align_ahead", "+test=align_third", "+test=refstall"]
 
 # Mean clock insertion at the registers, behind the ports' BUFx2 drivers:
 # one figure a corner for both clocks and both outlines, 460 ps at SS and
