@@ -768,7 +768,9 @@ class ScanChains:
 
     def port_route(self, net, port, depth=0):
         """Repeaters from a net to a port, or None if the port is out of reach."""
-        if net is None or depth > 8:
+        # Repair strings up to a dozen inverters from a chain's last flop to a
+        # far scan_out pin
+        if net is None or depth > 24:
             return None
         for instance, pin in self.design.nets.get(net, []):
             if instance == "PIN" and pin == port:
