@@ -87,9 +87,10 @@ Clocks
 ``axil_clk`` rises with every other rising edge of ``clk``. The constraints
 define it as a clock generated from ``clk`` with a division of two, so every
 path between the two domains is a synchronous, timed path and no
-synchronizer is used. The chip balances the two pins; the allowed skew is in
-the integration notes. In the ``shift`` mode both pins carry the 100 MHz
-scan clock.
+synchronizer is used. The chip balances the two pins to within 15 ps of
+each other, either way, and the constraints time every crossing at both
+ends of that range (integration notes, section Clocks). In the ``shift``
+mode both pins carry the 100 MHz scan clock.
 
 A signal that crosses from ``axil_clk`` to ``clk`` is held for two ``clk``
 cycles. Every such pulse (a counter clear, a commit request, a status clear)
@@ -230,14 +231,13 @@ to 32,767 rows behind in the same frame, is taken as behind. Any decompressor
 falls back by far less than that. A head further behind would be taken as
 ahead. In every cycle, with or without a camera pixel, a FIFO head at or
 behind the position of the last camera pixel is popped and dropped, so a
-reference that fell behind catches up during the camera's idle cycles. At most one pixel leaves the FIFO in a cycle, and a
-camera pixel beyond the active width counts as a cycle without one. The
-trackers, the FIFO and ``ref_ready`` run on through ``rst_n`` alone (section
-Resets). Pixels beyond the active width are not compared and
-never count as missing. A camera pixel with no reference
-counts once in REF_MISSING and is scored as a zero difference. A reference
-pixel that arrives late is therefore dropped, and the reference catches up
-during the camera's idle cycles.
+reference that fell behind catches up during the camera's idle cycles. At
+most one pixel leaves the FIFO in a cycle, and a camera pixel beyond the
+active width counts as a cycle without one. The trackers, the FIFO and
+``ref_ready`` run on through ``rst_n`` alone (section Resets). Pixels beyond
+the active width are not compared and never count as missing. A camera
+pixel with no reference counts once in REF_MISSING and is scored as a zero
+difference, so a reference pixel that arrives late is dropped.
 
 The differences are formed per component, each 13-bit signed:
 :math:`dX = X_{cam} - X_{ref}`, and likewise for Y and Z, with X in bits 35:24,
