@@ -1323,6 +1323,16 @@ mutant check caught 28 of 30 mutants and 19 of 20 in control logic at
 both lengths (CI on a clean clone of 5d6b9c0, run record "CI with two
 levels side by side").
 
+Two changes followed the third freeze, each for tests that fail without
+it. Commit 2481324 keeps the stream alignment through ``rst_n`` alone and
+makes the position compare wrap (runs ``align_release``, ``align_inside``,
+``align_ahead``, ``align_third``, ``rowwrap`` and ``refstall``), and commit
+9c78296 matches labelled runs to their row by a row tag (run
+``shortline``). On this RTL the design's bench covered 99.7% of lines and
+98.8% of branches at both kernel lengths, and the mutant check caught 28 of
+30 mutants and 19 of 20 in control logic at both lengths (run record
+"Stream alignment, run labels and pin skew").
+
 A later change to rtl/ needs a reason from a timing or sign-off report, a
 review finding or a failing test, and is recorded with that reason in its
 commit message.
