@@ -587,6 +587,12 @@ flags). The first seven-tap run also left ``frame_q`` loading in every
 cycle alive, which the change to ``blobs`` above now catches (mutant 98 of
 fn7, by ``blobs``).
 
+On the RTL of commit 2f75ac2, with the stream alignment and the row tags,
+the same checks with the second bench of ten runs passed at both lengths:
+99.7% of lines and 98.8% of branches by the design's bench, 28 of 30
+mutants and 19 of 20 in control logic, and the same two survivors (run
+record "Stream alignment, run labels and pin skew").
+
 The mutant check finds the top module by its literal name in the RTL and
 renames it, so that the mutated copy stands in its place. While
 rtl/pqi.sv took its module name from a define, the unmutated RTL stayed in
