@@ -190,9 +190,10 @@ check-power-sources: $(LAYOUT_BUILD)/final/$(OUTLINE).def
 # time.
 SIGNOFF_JOBS ?= 8
 
-# SIGNOFF_RELEASE=1 makes the whole run the release run as well (--release:
-# the release bars, with nothing open), so a release build needs no second
-# whole run of each level.
+# SIGNOFF_RELEASE=1 follows each level's recorded whole run with its release
+# run (--release: the release bars, with nothing open, against the record
+# just written). The command takes --record and --release only in separate
+# runs.
 SIGNOFF_RELEASE ?=
 
 signoff-level: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTLINE)_final.png macro-libs
@@ -202,9 +203,10 @@ signoff-level: $(LAYOUT_BUILD)/final/$(OUTLINE).gds $(LAYOUT_BUILD)/final/$(OUTL
 	$(MAKE) --no-print-directory check-power-sources || failed="$$failed power-sources"; \
 	if [ $(OUTLINE) = pqi ]; then $(MAKE) --no-print-directory eco-engine-check || failed="$$failed eco-engine"; fi; \
 	scripts/signoff_slot.sh acquire $(SIGNOFF_SLOT); \
-	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record $(if $(SIGNOFF_RELEASE),--release) \
-	  --out build/signoff/$(OUTLINE)-full \
+	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(OUTLINE)-full \
 	  || failed="$$failed signoff"; \
+	$(if $(SIGNOFF_RELEASE),signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --release \
+	  --out build/signoff/$(OUTLINE)-release || failed="$$failed release";) \
 	scripts/signoff_slot.sh release $(SIGNOFF_SLOT); \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-selftest || failed="$$failed checks-selftest"; \
