@@ -565,3 +565,68 @@ five registers per channel at seven taps. The ``commit`` and ``resets``
 runs write and read the *c4* addresses at both lengths, and a copy of the
 RTL with a spacing of four failed the seven-tap bench (the register block
 answered a write to 0x070 with SLVERR).
+
+Found at the ports
+------------------
+
+Driving the RTL of release 3.0's first freeze at its ports, at both kernel
+lengths, against the specification and the interface found the faults
+below. Each mend changed the reset rules or the clocking contract as well as
+the RTL, so each was worked through the cases of the finding before the
+layout. The covers ran in the working build and in the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``rst_n`` alone for 6 edges, with the reference holding its frame
+       start and the camera's frame start inside the reset or at the first
+       two edges after it, or with the reference's next frame start
+       already in the FIFO: every later frame is paired with the reference
+       of the frame before or after it until the next reset.
+     - high
+     - The trackers, the reference FIFO and the register behind
+       ``ref_ready`` run on through ``rst_n`` alone, so the camera's frame
+       starts in the reset are counted and the FIFO keeps what it holds.
+       Only both resets low at one edge clear them. ``ref_ready`` rises
+       with the synchronized reset, so a frame start at the third edge is
+       paired from its first pixel.
+     - ``align_release``, ``align_inside``, ``align_ahead`` and
+       ``align_third`` at both kernel lengths; ``resets`` for the full
+       reset
+   * - Both resets together in mid-traffic, where one stream loses a frame
+       start and the other keeps it, still leave the streams a frame
+       apart. No rule at the ports can tell a reference one frame late from
+       one that lost its frame start to an emptied FIFO.
+     - medium
+     - None in the RTL. Both resets together are for power-up or a restart
+       with both streams stopped at a frame boundary (specification,
+       section Resets).
+     - The specification's section Resets; no run
+   * - A frame of more than 65,536 rows: past row 65,535 the saturated rows
+       compare the next line's references behind the camera, so they are
+       dropped. A reference four frames behind compares as current.
+     - high
+     - The trackers keep an 8-bit frame count and a 16-bit wrapping row,
+       compared as signed differences. The record's row still saturates.
+     - ``rowwrap`` and ``refstall`` at both kernel lengths
+   * - A line of one or two pixels right after a blob whose last run ends
+       in the last column: the next blob's first run takes the label of
+       the blob two rows above, and is reported split.
+     - high
+     - Each run carries a 3-bit row tag, and every match of a labeller
+       result, queue entry, held join or run-list write compares it.
+     - ``shortline`` at both kernel lengths
+   * - A chip that delivers ``clk`` 19 ps after ``axil_clk`` breaks hold on
+       crossings of ``pqi_rev2``, and nothing says how far apart the pins
+       may be.
+     - high
+     - The pins may be 15 ps apart either way. Every path between the two
+       clocks carries 15 ps more setup and hold uncertainty in both
+       directions, in the layout's repair and in sign-off.
+     - The sign-off's slack check in every whole run; ``make clock-skew``
+       gives the crossing slacks (integration notes, section Clocks)
