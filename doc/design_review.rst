@@ -569,7 +569,7 @@ answered a write to 0x070 with SLVERR).
 Found at the ports
 ------------------
 
-Driving the RTL of release 3.0's first freeze at its ports, at both kernel
+Driving the RTL of the third freeze at its ports, at both kernel
 lengths, against the specification and the interface found the faults
 below. Each mend changed the reset rules or the clocking contract as well as
 the RTL, so each was worked through the cases of the finding before the
