@@ -4,6 +4,7 @@ import re
 
 PORTS = re.compile(r"\[get_ports \{([^}]*)\}\]")
 CLOCK = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
+CLOCK_NAME = re.compile(r"\[get_clocks \{([^}]*)\}\]")
 
 
 class ConstraintError(Exception):
@@ -35,6 +36,7 @@ class Constraints:
         self.loads = {}
         self.cases = {}
         self.drivers = {}
+        self.between = {}
         generated = []
         for number, line in commands(path):
             words = line.split()
@@ -53,6 +55,16 @@ class Constraints:
                 side = "setup" if "-setup" in words else "hold" if "-hold" in words else None
                 if side is None:
                     raise ConstraintError(f"{path}:{number}: uncertainty without -setup or -hold")
+                starts = [word for word in words if word in ("-from", "-rise_from", "-fall_from")]
+                ends = [word for word in words if word in ("-to", "-rise_to", "-fall_to")]
+                if starts or ends:
+                    # Between two clocks: the pin skew on the crossings, which
+                    # no port path of one clock takes
+                    clocks = CLOCK_NAME.findall(line)
+                    if len(starts) != 1 or len(ends) != 1 or len(clocks) != 2 or clocks[0] == clocks[1]:
+                        raise ConstraintError(f"{path}:{number}: an uncertainty between clocks this check cannot read: {line}")
+                    self.between[(clocks[0], clocks[1], side)] = float(words[-1])
+                    continue
                 self.uncertainty[(words[-1], side)] = float(words[2])
             elif name == "set_timing_derate" and len(words) == 3:
                 self.derate[words[1].lstrip("-")] = float(words[2])
@@ -88,6 +100,10 @@ class Constraints:
         if not self.delays:
             raise ConstraintError(f"{path}: no port delay")
 
+
+    def setup_uncertainty(self, launch, capture):
+        """Setup uncertainty of a path between two clocks, where one between them stands in for the capture clock's own."""
+        return self.between.get((launch, capture, "setup"), self.uncertainty.get((capture, "setup"), 0.0))
     def clock_of_port(self, port):
         for name, entry in self.clocks.items():
             if entry["port"] == port:

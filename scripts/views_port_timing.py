@@ -176,7 +176,9 @@ def main():
                         tree = -float(arrival[budget["clock"]]["mean_early_ps"])
                         period = constraints.separation(related, budget["clock"])
                         capture = budget["clock"]
-                uncertainty = constraints.uncertainty.get((capture, "setup"), 0.0)
+                launch = given["clock"] if arc["type"] == "combinational" else \
+                    budget["clock"] if direction == "input" else related
+                uncertainty = constraints.setup_uncertainty(launch, capture)
                 margin = period - uncertainty - (budget["max"] + upstream + driver + value + tree)
                 unbudgeted = min(unbudgeted, period - uncertainty - bare)
                 rows.append([port, direction, budget["clock"], f"{budget['max']:.0f}", source,
@@ -202,7 +204,7 @@ def main():
                     delay = worst(arc, ["cell_rise", "cell_fall"], input_net_transition=0.0,
                                   total_output_net_capacitance=target_load) * constraints.derate["late"]
                     unbudgeted = min(unbudgeted, constraints.separation(budget["clock"], target["clock"])
-                                     - constraints.uncertainty.get((target["clock"], "setup"), 0.0) - delay)
+                                     - constraints.setup_uncertainty(budget["clock"], target["clock"]) - delay)
 
             # The timer, reading the same model with every port delay at 0,
             # must find the same worst arc
