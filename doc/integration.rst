@@ -31,8 +31,8 @@ figures at FF. Each table names the run that made its figures.
 Changes in release 3.0
 ----------------------
 
-Release 3.0 gives both nine-tap outlines new base layers. The chip must take
-the following into account.
+Release 3.0 gives both nine-tap outlines new base layers and adds the
+seven-tap outline. The chip must take the following into account.
 
 * The record sequence number of revision 3 (SEQUENCE in bits 62:56 and LOSS
   in bit 63 of beat 1), which release 2.1 made in metal on spare cells, is
@@ -40,15 +40,29 @@ the following into account.
   that of revision 3 (interface, section Register map, and specification,
   section Revision), so software that handles revision 3 handles revision 4
   in the same way.
+* The stream alignment of the input stage (its position trackers, the
+  reference FIFO and the register behind ``ref_ready``) runs on through
+  ``rst_n`` alone, so a core reset in mid-traffic no longer pairs a camera
+  frame with another frame's reference. Only both resets low together clear
+  it, and the chip should assert both only at power-up or with both streams
+  stopped at a frame boundary. ``ref_ready`` rises with the synchronized
+  reset, and the pipeline takes a ``cam_sof`` from the third ``clk`` edge
+  after the release (specification, section Resets).
+* A reference up to 127 frames behind, or up to 32,767 rows behind in the
+  same frame, is now dropped as late, and frames of more than 65,536 rows
+  pair at every row (specification, section Input stage). A blob after a
+  line of one or two pixels is now reported whole.
+* The ``clk`` and ``axil_clk`` pins may be up to 15 ps apart either way
+  (section Clocks).
 * The scan chains keep their scan pins, indexes and domains, but their
-  lengths are cut again from the folded netlist. The folded synthesis adds
+  lengths are cut again from the new netlist. The folded synthesis adds
   the 8 flip-flops of ``sequence_q`` and ``loss_q`` and drops 16 bits that
   nothing reads any more (``push_record[127:120]`` in the feature table and
-  ``high_word_q[63:56]`` in the record output). The ``clk`` chains therefore
-  hold 846 flip-flops each, and chain 7 (``axil_clk``) holds 409, 13,099 in
-  all. A pattern is loaded in 846 shift cycles instead of the 847 of
-  releases 2.0 and 2.1, so the chip's scan patterns must be generated again
-  (section Test).
+  ``high_word_q[63:56]`` in the record output), and the input stage and the
+  blob unit add 82. The ``clk`` chains therefore hold 852 or 851 flip-flops,
+  and chain 7 (``axil_clk``) holds 409, 13,181 in all. A pattern is loaded
+  in 852 shift cycles instead of the 847 of releases 2.0 and 2.1, so the
+  chip's scan patterns must be generated again (section Test).
 * The spare table takes the specification's correction (section Spare
   cells). ``south_3`` to ``south_5`` each hold 4 AOI21x1, 4 OAI21x1, 4
   XOR2x1 and 4 XNOR2x1 instead of 2, which gives 1,059 spare cells in 31
