@@ -143,6 +143,8 @@ proc macro_chain_remove {pin cells} {
 # guess (a leaf at 484 ps, two stages), since no early net reached that
 # corner within the guessed cost.
 set late_limit 10.0
+set macro_choices [dict create]
+set macro_chains [dict create]
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry pin root
@@ -162,7 +164,8 @@ foreach entry $::macro_clock_pins {
       }
     }
   }
-  set choices [lrange [lsort -real -index 0 [dict values $best_of_net]] 0 7]
+  set choices [lrange [lsort -real -index 0 [dict values $best_of_net]] 0 15]
+  dict set macro_choices $index $choices
 
   set tried {}
   set kept ""
@@ -181,8 +184,9 @@ foreach entry $::macro_clock_pins {
   if {$kept eq ""} {
     set kept [lindex [lsort -real -index 1 $tried] 0]
     lassign [lindex $kept 0] cost net place distance arrival stages
-    macro_chain $pin $net $place $stages $index $x $y
+    set cells [macro_chain $pin $net $place $stages $index $x $y]
   }
+  dict set macro_chains $index [list [lindex $kept 0] $cells]
   lassign $kept choice reached
   lassign $choice cost net place distance arrival stages
   puts [format "post cts: %s from %s over %d buffers and %.1f um, driver at %.1f ps, %.1f ps for %.1f ps%s" \
@@ -192,6 +196,60 @@ foreach entry $::macro_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The chains are judged above before they are legalized: their buffers lie
+# on the line from the tree net's load to the macro, and the detailed placer
+# moves any that land on another macro or a taken site. In a build of
+# commit 1eb5d39 from a clean checkout, one line-buffer macro of pqi
+# reached this point 62 ps late (566.3 ps for 504.2 ps), which the trim
+# below cannot mend, and its timing model's clock insertion at FF came
+# 16 ps over pqi_rev2's. So each
+# chain is judged again once placed, and a macro more than 10 ps late gets
+# the next candidates in turn, each legalized before it is judged, until one
+# serves. If none does, the least late one stays.
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry pin root
+  lassign [centre_of [$pin getBBox]] x y
+  set target [dict get $targets $root]
+  set name "[[$pin getInst] getName]/clk"
+  set placed [get_property [get_pins $name] arrival_max_rise]
+  if {$placed > $target + $late_limit} {
+    lassign [dict get $macro_chains $index] current cells
+    set results [list [list $current $placed]]
+    set kept ""
+    foreach choice [dict get $macro_choices $index] {
+      if {$choice eq $current} {
+        continue
+      }
+      macro_chain_remove $pin $cells
+      lassign $choice cost net place distance arrival stages
+      set cells [macro_chain $pin $net $place $stages $index $x $y]
+      detailed_placement
+      estimate_parasitics -placement
+      set reached [get_property [get_pins $name] arrival_max_rise]
+      lappend results [list $choice $reached]
+      if {$reached <= $target + $late_limit} {
+        set kept [list $choice $reached]
+        break
+      }
+    }
+    if {$kept eq ""} {
+      set kept [lindex [lsort -real -index 1 $results] 0]
+      macro_chain_remove $pin $cells
+      lassign [lindex $kept 0] cost net place distance arrival stages
+      set cells [macro_chain $pin $net $place $stages $index $x $y]
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    lassign $kept choice reached
+    lassign $choice cost net place distance arrival stages
+    puts [format "post cts: %s placed %.1f ps for %.1f ps, chain from %s over %d buffers now %.1f ps after %d tries" \
+      [[$pin getInst] getName] $placed $target [$net getName] $stages \
+      [get_property [get_pins $name] arrival_max_rise] [expr {[llength $results] - 1}]]
+  }
+  incr index
+}
 
 # The stage delay above is a guess, and a long chain from an early tree net
 # came out 115 ps ahead of the registers (one line-buffer macro of
