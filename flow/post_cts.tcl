@@ -99,14 +99,24 @@ foreach root $roots {
 # Each macro gets buffers of its own, fed from a tree net whose arrival
 # brings the macro near the registers' mean. The first buffer sits at that
 # net's load nearest the macro, so the tree net carries no long branch, and
-# one more is added for every 40 um of the way to the pin. The leaves near
+# one more is added for every 50 um of the way to the pin, the longest wire
+# that the tree builder leaves between two of its cells. The leaves near
 # a line-buffer macro are mostly behind read gates, and the nearest free
 # leaf can lie 150 um away.
+# A chain is guessed to take 15 ps and 33 ps a buffer. Chains with a buffer
+# every 40 um took 15 ps and 31 ps a buffer at the tree step of pqi in a
+# build of commit 064d3b3, where a guess of 50 ps a buffer and no fixed
+# part ranked late nets first, and the north-east line-buffer macro found
+# no chain among 31 that brought it within 10 ps (550.6 ps for 504.2 ps).
+# Since the trim below can only delay a macro, a guessed lateness costs
+# three times a guessed earliness.
 set dbu [$block getDbUnitsPerMicron]
 set ::buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set stage_delay 50.0
-set stage_length 40.0
+set chain_delay 15.0
+set stage_delay 33.0
+set stage_length 50.0
 set cost_per_um 0.1
+set late_weight 3.0
 
 proc macro_chain {pin net place stages index x y} {
   set block [ord::get_db_block]
@@ -157,7 +167,8 @@ foreach entry $::macro_clock_pins {
     foreach place $places {
       set distance [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $dbu}]
       set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
-      set cost [expr {abs($arrival + $stages * $stage_delay - $target) + $cost_per_um * $distance}]
+      set error [expr {$arrival + $chain_delay + $stages * $stage_delay - $target}]
+      set cost [expr {($error > 0 ? $late_weight * $error : -$error) + $cost_per_um * $distance}]
       set key [$net getName]
       if {![dict exists $best_of_net $key] || $cost < [lindex [dict get $best_of_net $key] 0]} {
         dict set best_of_net $key [list $cost $net $place $distance $arrival $stages]
