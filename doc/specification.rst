@@ -1120,7 +1120,11 @@ moved between 14 and 60 um above the middle in layouts of one netlist of
 ``pqi_rev2`` whose spare tables differed in a few clusters, and in the
 first whole run of release 3.0 only 4 of its 8 ``axil_clk`` spare
 flip-flops were within reach. With the fence it lies within 11 um of the
-middle in all three levels (final layouts of the working build).
+middle in all three levels (final layouts of the working build). The fence
+holds only while the block is placed and is lifted before the clock tree,
+whose buffers join no placement group. Left in place, it kept them at its
+edges, 20 to 70 um from the clock gates and buffers that drive them, with up
+to 97 ps of clock slew at SS.
 
 Each spare is named ``spare_<cluster>_<index>`` and is fixed. Gate inputs
 and flip-flop D pins are on the cluster's own tie-low net
