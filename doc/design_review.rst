@@ -518,6 +518,10 @@ the working build.
        layouts (each chain as in the pin table), and the own scan shift
        check (16 chains, 13,099 flip-flops, the longest chain 846). The
        integration notes give the change for the chip's scan patterns.
+       The mends of section Found at the ports add 82 ``clk`` flip-flops,
+       and the chains were cut again: seven of 852 and eight of 851, with
+       chain 7 (``axil_clk``) of 409, 13,181 in all, and a pattern loads
+       in 852 shift cycles (``pqi7``: 767 and 766, 373, 11,869, 767).
    * - The derivative's south band is too narrow for its five small macros
        in one row west of the east strip.
      - high

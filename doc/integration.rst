@@ -10,6 +10,20 @@ outline of its own (specification, section Seven-tap derivative). This note
 is the hand-off of release 3.0 for all three. It lists what the chip gets,
 what it must provide, and the figures behind both.
 
+Release 3.0 is commit 8289bc6. In a clean checkout of it with an empty
+build folder, every level passed its recorded whole sign-off run, its
+release run, every own check, the equivalence proof of its final netlist
+and its views, and the two nine-tap models' clock insertion lay within
+5.0 ps of each other at SS and FF (run record "Release 3.0 builds", third
+build). The README's table of targets gives that build's figures. The
+figure tables of this note have not been redrawn from that build yet: they
+give the release candidate 740a5eb and the working build, each as its
+caption says, and where they differ from the README, the README holds for
+release 3.0. In that build the tightest port margin of ``pqi`` is 3.0 ps at
+``rec_tready`` in the SS model, and its ``clk`` and ``axil_clk`` crossings
+keep at least +162.3 ps of setup at SS and +22.5 ps of hold at FF with the
+15 ps pin skew in every level.
+
 The release candidate is commit 740a5eb. In a clean checkout of it with an
 empty build folder, ``make signoff`` signs off one level after the other.
 For each level it runs the floorplan checks, the whole sign-off run, the

@@ -3,7 +3,8 @@ Print-defect scoring unit: release history
 
 The print-defect scoring unit (``pqi``) is hardened as one flat ASAP7 block
 at 1.08 GHz with 21 SRAM macros, in two outlines, ``pqi`` and ``pqi_rev2``.
-Each release below covers both outlines. It was built from a clean
+Each release below covers both outlines, and release 3.0 the seven-tap
+derivative ``pqi7`` as well. It was built from a clean
 checkout of its commit with an empty build folder and signed off there by
 whole runs and release runs of the sign-off command, one sign-off run at a
 time. For each release this document keeps its commit, what it changed,
@@ -42,6 +43,35 @@ cover. Figures are at SS, 0.63 V, 100 C unless stated.
      - the record sequence number and loss flag (revision 3), as a
        metal-only ECO on spare cells of release 2.0's layouts
      - "Release 2.1, pqi", "Release 2.1, pqi_rev2"
+   * - 3.0
+     - 8289bc6
+     - revision 4 in the RTL with the mends of the third freeze, new base
+       layers of both nine-tap outlines, and the seven-tap derivative
+       ``pqi7`` in an outline of its own
+     - "Release 3.0 builds"
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 8289bc6. It was cloned once into an empty folder
+with an empty build folder and built there on 28 December 2026 (8:38 to
+12:08 UTC): synthesis, the three layouts, then ``make signoff
+OUTLINE=LEVEL SIGNOFF_RELEASE=1`` for ``pqi``, ``pqi_rev2`` and ``pqi7``
+and ``make views-insertion views-insertion-selftest``. Every level's
+recorded whole run gave SIGNOFF PASS (28 passed) and its release run
+SIGNOFF PASS (29 passed), and every own check, the equivalence proof of
+each final netlist and the views passed. The whole run of ``pqi`` went
+beside the release run of ``pqi_rev2``, so one sign-off run at a time did
+not hold for that pair. The figures are in the README's table of targets
+and in the run record "Release 3.0 builds" (third build), and the changes
+for the chip in the integration notes, section Changes in release 3.0.
+
+What its sign-off does not cover: the macros' timing and power are
+estimates from typical-only views and the specification's figure, the DRC
+deck ran on the drawn windows and LVS traced metal only, the IR drop
+assumes the chip's M8 straps, scan patterns must be generated again (852
+shift cycles in the nine-tap outlines, 767 in ``pqi7``), and mutants
+survive the design's bench (two of 30, one of 20 in control logic).
 
 Release 2.1
 -----------

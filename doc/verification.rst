@@ -677,16 +677,10 @@ Known weaknesses
 * Scan shift and ``test_mode`` are held low in the testbench except for the
   short test-mode reset section; scan is checked on the netlist by the
   project's own scan shift simulation.
-* ``pqi7`` has been synthesized and laid out, and its whole sign-off run
-  ended in SIGNOFF PASS in the working build and again in the release
-  candidate 740a5eb. That run holds the bench's netlist runs and the
-  equivalence checks that its ``[[retimed]]`` entry rests on, and the
-  equivalence tool proved its final netlist equal to the RTL (run records
-  "First synthesis of pqi7 and its outline", "The floorplan of pqi7, judged
-  at placement and global route", "Closing pqi7" and "Release 3.0
-  candidate"). Those runs used the layout before the register block's
-  placement fence. With the fence only the layout, its floorplan check and
-  the router's setup estimate have run, and no release run has been made.
+* Every level's recorded whole sign-off run, release run, own checks,
+  equivalence proof and views ran on the layouts of commit 8289bc6 in a
+  clean checkout, and all passed (run record "Release 3.0 builds", third
+  build).
 * The seven-tap cases take the nine-tap kernels cut to four coefficients,
   so their filters have other gains than the nine-tap ones. Random kernels
   draw five coefficients and drop the fifth, which keeps the draws of the

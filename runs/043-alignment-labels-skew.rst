@@ -117,4 +117,4 @@ broken, and now follows up to 24.
 
 The layout with the register block's fence (7c47b26) had +27.5, +37.7 and
 +14.3 ps of routed setup by the same estimate. These are the router's figures; sign-off's come from the
-release build (run record "Release 3.0").
+release builds (run record "Release 3.0 builds").

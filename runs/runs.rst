@@ -561,3 +561,48 @@ without macros.
      - 0
      - 0
      - 9,438
+   * - :doc:`043-alignment-labels-skew`, ``pqi``
+     - 2f75ac2
+     - working build, routed (router's estimate)
+     - +0.036
+     - 0
+     - +0.013
+     - 0
+     - not read
+     - not read
+   * - :doc:`044-release-3.0-builds`, second build, ``pqi``
+     - 1eb5d39
+     - SIGNOFF PASS, every step; views-insertion failed at FF (16.0 ps)
+     - +0.040
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,715
+   * - :doc:`044-release-3.0-builds`, third build, ``pqi``
+     - 8289bc6
+     - SIGNOFF PASS, release run PASS, every step
+     - +0.031
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 10,728
+   * - :doc:`044-release-3.0-builds`, third build, ``pqi_rev2``
+     - 8289bc6
+     - SIGNOFF PASS, release run PASS, every step
+     - +0.051
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 10,744
+   * - :doc:`044-release-3.0-builds`, third build, ``pqi7``
+     - 8289bc6
+     - SIGNOFF PASS, release run PASS, every step
+     - +0.051
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 9,557

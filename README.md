@@ -10,88 +10,81 @@ two outlines, `pqi` (21 SRAM macros) and `pqi_rev2`, whose east edge is
 moved 21.3 um west, and the seven-tap derivative `pqi7` (17 macros) in an
 outline of its own, built from the same RTL.
 
+<img src="doc/images/pqi_final.png" alt="routed pqi" height="250">
 <img src="doc/images/pqi7_final.png" alt="routed pqi7" height="250">
 
-`pqi7` routed (`make final-picture OUTLINE=pqi7` in the working build of
-e571e7f): the line buffer in four columns of three under the north edge,
-the filters and the register block in the centre channel, and the blob
-extractor in the tall south band, with the run lists over the feature table
-and the record FIFO at the east end beside the record pins.
+`pqi` and `pqi7` routed, as `make final-picture` draws them in the build
+of release 3.0 (commit 8289bc6; the pictures in doc/images are copies of
+that build's output, and `pqi_rev2_final.png` beside them): the line
+buffer in four columns under the north edge (four of four in `pqi`, four
+of three in `pqi7`), the filters and the register block in the centre
+channel, and the blob extractor in the south band, with the record FIFO at
+the east end beside the record pins.
 
 ## Status
 
-**Release 2.1 (e0ea1a5) is the signed-off release of both nine-tap
-outlines.** Its figures and what its sign-off does not cover are in
-"Print-defect scoring unit: release history", section Release 2.1. It is
-rebuilt from its own commit (below).
+**Release 3.0 (commit 8289bc6) is signed off at all three levels.** In a
+clean checkout of it with an empty build folder, `make signoff OUTLINE=LEVEL
+SIGNOFF_RELEASE=1` gave, for `pqi`, `pqi_rev2` and `pqi7`, SIGNOFF PASS in
+the recorded whole run (28 passed) and in the release run (29 passed), and
+every own check, the equivalence proof of each final netlist and the views
+passed; `make views-insertion` then passed at SS and FF (run record
+"Release 3.0 builds"). Release 3.0 holds:
 
-Main holds release 3.0 on its way, which is not signed off yet:
+- revision 4 (ID 0x5051_4904; `pqi7` 0x5051_3701), the record sequence
+  number in the RTL, and the third RTL freeze with its mends: the stream
+  alignment runs on through `rst_n` alone, the reference compare takes a
+  reference up to 127 frames or 32,767 rows behind as late and pairs at
+  every row of any frame, a blob after a line of one or two pixels is
+  reported whole, and the `clk` and `axil_clk` pins may be up to 15 ps apart
+  either way (specification, sections Resets, Input stage and Clocks);
+- new base layers of `pqi` and `pqi_rev2`, and the first layout of `pqi7`,
+  with chains cut again (852 shift cycles to load a pattern in the nine-tap
+  outlines, 767 in `pqi7`).
 
-- Revision 3 is folded into the RTL as revision 4 (ID 0x5051_4904), the
-  third RTL freeze (specification, section RTL freeze). The ECO levels of
-  release 2.1 and their change left main; the ECO engine keeps a change of
-  its own, eco/identity/, on which its self-tests run against main's `pqi`
-  layout (run record "The ECO engine on an empty change").
-- `pqi` and `pqi_rev2` get new base layers with the corrected spare table
-  and the chains cut again from the folded netlist (fifteen `clk` chains of
-  846 and `axil_clk` 409, 846 shift cycles to load a pattern).
-- `pqi7` (ID 0x5051_3701) has its own outline (die 184.896 x 651.510 um at
-  43% over its first synthesis), pin table, spare table and bench (the same
-  twelve runs on its own cases), run records "First synthesis of pqi7 and
-  its outline", "The floorplan of pqi7, judged at placement and global
-  route" and "Closing pqi7".
-- The release candidate 740a5eb, in a clean checkout with an empty build
-  folder, gave SIGNOFF PASS (28 passed) in the whole runs of all three
-  levels, with every own check, the equivalence proof of each final netlist
-  and the views. One step failed: the floorplan check of `pqi_rev2` found 4
-  of the 8 `axil_clk` spare flip-flops that it wants within 30 um of the
-  register block (run record "Release 3.0 candidate"). Commit 7c47b26 holds
-  the register block in a placement fence around its spare clusters, and
-  the check then passes in every level of the working build. Release 3.0 is
-  to be built from a commit that holds the fence, with its release runs.
+Release 2.1 (e0ea1a5) stays the release for chips built on release 2.x
+layers; it is rebuilt from its own commit (below).
 
 ## Targets
 
-Figures are from the release candidate, a clean checkout of 740a5eb with
-an empty build folder, where `make signoff` ran each level's whole sign-off
-run and its own checks, equivalence proof and views (run record "Release
-3.0 candidate"). They are not yet the release's: the fence of 7c47b26
-changes the placement of every level. Figures are at SS, 0.63 V, 100 C
-unless stated. The release runs (`--release`) of release 3.0 are not run
-yet.
+Figures are from the release build of commit 8289bc6 named above (run
+record "Release 3.0 builds", third build): the whole runs, the own checks of
+each level's `make signoff` and the views. Figures are at SS, 0.63 V, 100 C
+unless stated.
 
 | target | limit | `pqi` | `pqi_rev2` | `pqi7` | run |
 | --- | --- | --- | --- | --- | --- |
-| sign-off | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | whole sign-off |
-| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +41.4 ps (TT +157.1, FF +220.0) | +42.6 ps (TT +162.3, FF +225.0) | +32.0 ps (TT +153.6, FF +218.7) | whole sign-off, slack |
-| hold | 8 ps uncertainty, at FF | +13.9 ps | +13.0 ps | +13.6 ps | whole sign-off, slack |
-| input hold, ideal drivers | at FF, every timed input | +18.1 ps (`axil_wdata[16]`) | +22.6 ps (`cam_data[4]`) | +23.3 ps (`cam_data[31]`) | `make input-hold` |
-| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 15.9 ps (`rec_tready`) | met | met; 7.9 ps (`rec_tready`) | whole sign-off (sdc, slack, clocks), views |
-| clock insertion, mean at SS and FF | nine taps: 460 and 275 ps within 15 ps; `pqi7`: its own | `clk` 455.4 and 274.5 ps, `axil_clk` 456.2 and 274.3 ps | `clk` 458.7 and 274.0 ps, `axil_clk` 460.3 and 277.0 ps | `clk` 463.7 and 279.1 ps, `axil_clk` 468.5 and 283.5 ps | whole sign-off, goals and figures |
-| port register spread | 46.3 ps (5% of the period) | 12.6 ps `clk`, 2.7 ps `axil_clk` at SS | 19.1 and 9.6 ps | 8.8 and 2.5 ps | `make clock-skew` |
-| clock-path slew | 60 ps at every corner and mode | 45.7 / 39.4 / 36.5 ps at SS / TT / FF | 46.6 / 36.4 / 32.2 ps | 48.8 / 42.7 / 39.8 ps | `make clock-slew` |
-| scan-enable tree | 320 ps slew | 164.0 / 124.6 / 107.5 ps | 162.2 / 140.8 / 132.8 ps | 142.9 / 109.8 / 99.1 ps | `make scan-enable` |
-| scan | 16 chains, balanced within each domain | 13,099 flip-flops (15 of 846 on `clk`, 409 on `axil_clk`), 846 shift cycles to load a pattern | the same | 11,787 (14 of 761 and one of 760, 373), 761 shift cycles | `make scan-shift`, floorplan check |
-| SLVT share | at most 32% of the functional cells | 14.12% | 8.24% | 14.83% | `make vt-share` |
-| static IR drop | 3% per rail; the block 1.5% | VDD 1.37%, VSS 0.85% (estimate) | VDD 1.22%, VSS 0.70% (estimate) | VDD 1.12%, VSS 1.00% (estimate) | whole sign-off, ir and goals |
-| power | | 61.5 mW, workload run at TT (estimate) | 60.8 mW (estimate) | 51.1 mW (estimate) | whole sign-off, power |
-| cells | at most 104,000 (`pqi7` 100,000) | 55,876 synthesized, 71,587 placed | 55,876, 71,143 | 50,105, 62,777 | whole sign-off, size |
+| sign-off | SIGNOFF PASS | PASS, 28 passed; release run PASS, 29 | the same | the same | whole sign-off, release run |
+| core clock, setup | 0.926 ns, 30 ps uncertainty, 5% OCV | +30.6 ps (TT +152.2, FF +218.3) | +50.8 ps (TT +165.1, FF +224.4) | +51.4 ps (TT +174.0, FF +235.1) | whole sign-off, slack |
+| hold | 8 ps uncertainty, at FF | +13.4 ps | +11.0 ps | +12.6 ps | whole sign-off, slack |
+| input hold, ideal drivers | at FF, every timed input | +20.9 ps (`ref_data[29]`) | +24.4 ps (`scan_in[5]`) | +18.0 ps (`scan_in[2]`) | `make input-hold` |
+| port budgets | 330, 460 and 1,020 ps from the mean arrival | met; tightest model margin 3.0 ps (`rec_tready`) | met; 21.9 ps | met; 33.2 ps | whole sign-off (sdc, slack, clocks), views |
+| pin skew between `clk` and `axil_clk` | 15 ps either way, timed as uncertainty | crossings: setup +173.3 ps at SS, hold +42.0 ps at FF | +162.3, +27.2 ps | +163.5, +22.5 ps | `make clock-skew` |
+| clock insertion, mean at SS and FF | nine taps: 460 and 275 ps within 15 ps; `pqi7`: its own | `clk` 461.5 and 283.5 ps, `axil_clk` 474.0 and 282.2 ps | `clk` 458.5 and 279.2 ps, `axil_clk` 471.7 and 278.6 ps | `clk` 457.6 and 272.4 ps, `axil_clk` 469.5 and 279.3 ps | whole sign-off, goals and figures |
+| clock insertion of the two nine-tap models | within 15 ps | clk max 4.7 ps apart at FF, 4.5 at SS; axil_clk 5.0 and 2.2 ps | | | `make views-insertion` |
+| port register spread | 46.3 ps (5% of the period) | 14.9 ps `clk`, 3.7 ps `axil_clk` | 11.5 and 1.4 ps | 20.3 and 1.6 ps | `make clock-skew` |
+| clock-path slew | 60 ps at every corner and mode | 52.1 / 45.8 / 42.8 ps at SS / TT / FF | 51.7 / 45.6 / 42.6 ps | 53.0 / 47.0 / 44.1 ps | `make clock-slew` |
+| scan-enable tree | 320 ps slew | 170.1 / 137.4 / 125.4 ps | 203.9 / 164.1 / 148.5 ps | 141.9 / 109.2 / 98.6 ps | `make scan-enable` |
+| scan | 16 chains, balanced within each domain | 13,181 flip-flops (7 of 852 and 8 of 851 on `clk`, 409 on `axil_clk`), 852 shift cycles to load a pattern | the same | 11,869 (6 of 767 and 9 of 766, 373), 767 shift cycles | `make scan-shift`, floorplan check |
+| SLVT share | at most 32% of the functional cells | 8.81% | 14.65% | 12.63% | `make vt-share` |
+| static IR drop | 3% per rail; the block 1.5% | VDD 1.02%, VSS 0.63% (estimate) | VDD 0.94%, VSS 0.71% (estimate) | VDD 0.87%, VSS 0.73% (estimate) | whole sign-off, ir and goals |
+| power | | 61.7 mW, workload run at TT (estimate) | 62.0 mW (estimate) | 51.2 mW (estimate) | whole sign-off, power |
+| cells | at most 104,000 (`pqi7` 100,000) | 55,541 synthesized, 72,755 placed | 55,541, 72,488 | 50,236, 63,778 | whole sign-off, size |
 | die area | 154,600 um2 (`pqi_rev2` 138,900, `pqi7` 121,500) | 154,594 um2, 209.196 x 738.990 um | 138,871 um2, 187.920 x 738.990 um | 120,462 um2, 184.896 x 651.510 um | whole sign-off, goals |
 | DRC, LVS | no class beyond a stock block's | clean on the drawn windows; LVS clean (metal traced) | the same | the same | whole sign-off, drc and lvs |
 | outline and pins | nine taps: release 1.1's; `pqi7`: its pin table | LEF pins and size equal release 1.1's | the same | LEF pins equal its first layout's | `make views` |
-| equivalence | every point proved | final netlist equal to the RTL (equivalence tool); rtl check: 785 of 40,324 points on random cycles | equal; 790 of 40,331 | equal; 636 of 36,217 | `make equiv`, whole sign-off, rtl |
-| coverage | 90% of lines and branches | 99.7% and 98.3% (design's bench) | the same | the same | whole sign-off, coverage |
+| equivalence | every point proved | final netlist equal to the RTL (equivalence tool); rtl check: 810 of 40,587 points on random cycles | equal; 804 of 40,574 | equal; 643 of 36,473 | `make equiv`, whole sign-off, rtl |
+| coverage | 90% of lines and branches | 99.7% and 99.0% (design's bench) | the same | the same | whole sign-off, coverage |
 | mutants | 85% of all, 70% in control | 93.3% and 95.0% (design's bench); 96.7% and 95.0% with every run | the same | the same | whole sign-off, mutants |
 
 The rtl check's points on random cycles are, in every level, bits of the
 product registers of the filters' and the score's multipliers, which
 synthesis builds in another form than the RTL, and a few bits of the
-filters' adder trees (`group_sum`, 5 in `pqi`, 6 in `pqi_rev2`, 3 in
-`pqi7`). The equivalence tool proves each final netlist equal to its RTL,
-with `scan_en` low and the scan outputs not compared; the chains are
-checked by the own scan shift simulation.
+filters' adder trees. The equivalence tool proves each final netlist equal
+to its RTL, with `scan_en` low and the scan outputs not compared; the
+chains are checked by the own scan shift simulation.
 
-What the sign-off does not cover:
+What the sign-off does not cover, and what is thin:
 
 - The SRAM macros have typical-only timing views and a power figure from the
   specification with no activity behind it, so slack through them, the
@@ -101,12 +94,19 @@ What the sign-off does not cover:
   pins and no device was extracted.
 - The IR drop assumes the chip's M8 straps of the integration notes
   (section Power).
-- Scan patterns must be generated again for both nine-tap outlines, whose
-  chains are cut again (846 shift cycles to load a pattern instead of 847),
-  and for `pqi7`.
-- Three mutants survive the design's bench at both kernel lengths (two of
-  the 30, one of the 20 in control logic), as in release 2.0 (design
-  review, section Mutant survivors).
+- Scan patterns must be generated again for all three levels (852 shift
+  cycles to load a pattern in the nine-tap outlines instead of 847, 767 in
+  `pqi7`).
+- Mutants survive the design's bench at both kernel lengths, two of the 30
+  and one of the 20 in control logic; the runs name the reset value of bit
+  21 of `cfg_weights` and `joined_now[2]` stuck at 0 in the run builder
+  (design review, section Mutant survivors).
+- `pqi`'s tightest port margin in its SS model is 3.0 ps at `rec_tready`
+  (16.3 ps in the second build of run record "Release 3.0 builds"), and
+  its setup at SS +30.6 ps. Both are met; their cause was not looked into.
+- The integration notes' figure tables still give the release candidate
+  740a5eb and the working build; the figures of release 3.0 are those
+  above and in the run record "Release 3.0 builds".
 
 ## Build
 
