@@ -550,7 +550,7 @@ the working build.
    * - The new locked limits file breaks the lock check of every older
        release's rebuild.
      - medium
-     - The rebuild first copies main's signoff/*.limits.toml into the old
+     - The rebuild first copies main's ``signoff/*.limits.toml`` into the old
        checkout, which adds only signoff/pqi7.limits.toml, and the README's
        rebuild steps say so.
      - A clean checkout of e0ea1a5: ``signoff run signoff/pqi.toml --only
@@ -611,6 +611,19 @@ layout. The covers ran in the working build and in the release build.
        with both streams stopped at a frame boundary (specification,
        section Resets).
      - The specification's section Resets; no run
+   * - A power-up whose resets never overlap (``axil_rst_n`` alone, then
+       ``rst_n`` alone) leaves the stream alignment in the state it powered
+       up in, since ``rst_n`` alone keeps it. Camera pixels may then count
+       in REF_MISSING and ``ref_ready`` may stay low until both resets are
+       low together.
+     - high
+     - None in the RTL, which must keep the alignment through ``rst_n``
+       alone. At power-up both pins must be low together for at least 2
+       ``axil_clk`` cycles, and the pairing is undefined until they have
+       been (specification, section Resets; integration notes, section
+       Resets).
+     - The specification's section Resets, which derives the overlap from
+       the synchronizers; no run
    * - A frame of more than 65,536 rows: past row 65,535 the saturated rows
        compare the next line's references behind the camera, so they are
        dropped. A reference four frames behind compares as current.

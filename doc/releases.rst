@@ -65,6 +65,9 @@ beside the release run of ``pqi_rev2``, so one sign-off run at a time did
 not hold for that pair. The figures are in the README's table of targets
 and in the run record "Release 3.0 builds" (third build), and the changes
 for the chip in the integration notes, section Changes in release 3.0.
+A power-up must hold both reset pins low together for at least 2
+``axil_clk`` cycles, or the pairing of the two streams is undefined
+(specification, section Resets).
 
 What its sign-off does not cover: the macros' timing and power are
 estimates from typical-only views and the specification's figure, the DRC

@@ -143,9 +143,10 @@ into its enable, so the gated registers see the reset edge.
        cancelled. A commit already taken completes with the settings it took.
 
 The minimum lengths cover the two synchronizer stages, one edge that resets
-the logic and the slower clock of the pair, with margin. Both resets may be
-asserted together, in any order and at any time; each then behaves as above,
-and the stream alignment is cleared as well (see below).
+the logic and the slower clock of the pair, with margin. Either reset may be
+asserted at any time, alone or with the other, and each then behaves as
+above. The stream alignment is cleared only where the two overlap (see
+below), so a power-up must bring both low together.
 
 The stream alignment is what the input stage needs to pair the two streams:
 the position trackers of the camera and the reference, the reference FIFO and
@@ -175,6 +176,21 @@ Reference pixels before the first ``ref_sof`` are accepted and discarded. A
 frame start that one stream loses to both resets while the other keeps it
 leaves the streams a frame apart, so both resets together are meant for
 power-up or for a restart with both streams stopped at a frame boundary.
+
+At power-up both reset pins must be low together for at least 2
+``axil_clk`` cycles (4 ``clk`` cycles). Until both resets have been low
+together, the pairing of the two streams is undefined: the trackers, the
+reference FIFO and the register behind ``ref_ready`` hold the state they
+powered up in, ``rst_n`` alone does not set them, camera pixels may count in
+REF_MISSING and ``ref_ready`` may stay low. The overlap follows from the
+synchronizers. ``rst_n`` is low in the ``clk`` domain from the second
+``clk`` edge after the first edge that samples it low. ``axil_rst_n`` is
+first sampled at an ``axil_clk`` edge up to 2 ``clk`` cycles after the pin
+falls, and is low in the ``clk`` domain from the third ``clk`` edge after
+that. An overlap of more than 3 ``clk`` cycles therefore brings both
+synchronized resets low at one ``clk`` edge, whatever the phase of the pins.
+A power-up that holds both pins low for the minimum length of
+``axil_rst_n`` (6 ``axil_clk`` cycles) meets it.
 
 Pixel positions
 ---------------
