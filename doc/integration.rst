@@ -11,36 +11,18 @@ is the hand-off of release 3.0 for all three. It lists what the chip gets,
 what it must provide, and the figures behind both.
 
 Release 3.0 is commit 8289bc6. In a clean checkout of it with an empty
-build folder, every level passed its recorded whole sign-off run, its
-release run, every own check, the equivalence proof of its final netlist
-and its views, and the two nine-tap models' clock insertion lay within
-5.0 ps of each other at SS and FF (run record "Release 3.0 builds", third
-build). The README's table of targets gives that build's figures. The
-figure tables of this note have not been redrawn from that build yet: they
-give the release candidate 740a5eb and the working build, each as its
-caption says, and where they differ from the README, the README holds for
-release 3.0. In that build the tightest port margin of ``pqi`` is 3.0 ps at
-``rec_tready`` in the SS model, and its ``clk`` and ``axil_clk`` crossings
-keep at least +162.3 ps of setup at SS and +22.5 ps of hold at FF with the
-15 ps pin skew in every level.
-
-The release candidate is commit 740a5eb. In a clean checkout of it with an
-empty build folder, ``make signoff`` signs off one level after the other.
-For each level it runs the floorplan checks, the whole sign-off run, the
-project's own checks on that run's layout and parasitics, the equivalence
-check of the final netlist with the RTL, and ``make views`` with its
-self-test. The figures of ``pqi`` and ``pqi_rev2`` come from that checkout,
-and those tables name them "the release candidate 740a5eb". The whole runs
-of both ended in SIGNOFF PASS (28 passed). Every step of the sign-off of
-``pqi`` passed. That of ``pqi_rev2`` failed on one item of its floorplan
-check, the spare flip-flops near the register block (section Outlines), and
-every other step passed. The figures of ``pqi7`` come from the working build
-of the same RTL, constraints and layout scripts (the layout of commit
-e571e7f, which differs from 740a5eb only in documents and in the sign-off's
-make rules). Its whole run ended in SIGNOFF PASS (28 passed), and the
-project's own checks followed on the same layout. Those tables name them
-"the working build". Setup figures are at SS (0.63 V, 100 C) and hold
-figures at FF. Each table names the run that made its figures.
+build folder, ``make signoff`` signed off one level after the other. For
+each level it ran the floorplan checks, the recorded whole sign-off run, the
+release run, the project's own checks on the whole run's layout and
+parasitics, the equivalence proof of the final netlist with the RTL, and
+``make views`` with its self-test. ``make views-insertion`` then compared
+the clock insertion of the two nine-tap models. Every step passed in every
+level: the whole runs ended in SIGNOFF PASS (28 passed), the release runs in
+SIGNOFF PASS (29 passed), and the two nine-tap models' clock insertion lay
+within 5.0 ps of each other at SS and FF. Every figure of this note is from
+that build (run record "Release 3.0 builds", third build) unless its table
+names another. Setup figures are at SS (0.63 V, 100 C) and hold figures at
+FF.
 
 Changes in release 3.0
 ----------------------
@@ -58,10 +40,13 @@ seven-tap outline. The chip must take the following into account.
   reference FIFO and the register behind ``ref_ready``) runs on through
   ``rst_n`` alone, so a core reset in mid-traffic no longer pairs a camera
   frame with another frame's reference. Only both resets low together clear
-  it, and the chip should assert both only at power-up or with both streams
-  stopped at a frame boundary. ``ref_ready`` rises with the synchronized
-  reset, and the pipeline takes a ``cam_sof`` from the third ``clk`` edge
-  after the release (specification, section Resets).
+  it. At power-up both pins must be low together for at least 2
+  ``axil_clk`` cycles, and until they have been, the pairing of the two
+  streams is undefined (section Resets). Otherwise the chip should assert
+  both only with both streams stopped at a frame boundary. ``ref_ready``
+  rises with the synchronized reset, and the pipeline takes a ``cam_sof``
+  from the third ``clk`` edge after the release (specification, section
+  Resets).
 * A reference up to 127 frames behind, or up to 32,767 rows behind in the
   same frame, is now dropped as late, and frames of more than 65,536 rows
   pair at every row (specification, section Input stage). A blob after a
@@ -104,49 +89,49 @@ moved against release 2.1:
      - 0x5051_4904
    * - setup slack, SS
      - +37.1 ps
-     - +41.4 ps
+     - +30.6 ps
      - +42.9 ps
-     - +42.6 ps
+     - +50.8 ps
    * - hold slack, FF
      - +11.1 ps
-     - +13.9 ps
+     - +13.4 ps
      - +12.2 ps
-     - +13.0 ps
+     - +11.0 ps
    * - mean insertion, ``clk``, SS and FF
      - 453.2, 276.2 ps
-     - 455.4, 274.5 ps
+     - 461.5, 283.5 ps
      - 456.4, 277.2 ps
-     - 458.7, 274.0 ps
+     - 458.5, 279.2 ps
    * - mean insertion, ``axil_clk``, SS and FF
      - 467.6, 283.8 ps
-     - 456.2, 274.3 ps
+     - 474.0, 282.2 ps
      - 462.1, 279.9 ps
-     - 460.3, 277.0 ps
+     - 471.7, 278.6 ps
    * - tightest port margin, SS model
      - 52.4 ps (``rec_tready``)
-     - 15.9 ps (``rec_tready``)
+     - 3.0 ps (``rec_tready``)
      - 20.3 ps (``rec_tready``)
-     - 21.6 ps (``rec_tready``)
+     - 21.9 ps (``rec_tready``)
    * - input hold with ideal drivers, FF
      - +19.4 ps (``ref_data[19]``)
-     - +18.1 ps (``axil_wdata[16]``)
+     - +20.9 ps (``ref_data[29]``)
      - +19.8 ps (``scan_in[5]``)
-     - +22.6 ps (``cam_data[4]``)
+     - +24.4 ps (``scan_in[5]``)
    * - IR drop, VDD and VSS
      - 0.78%, 0.74%
-     - 1.37%, 0.85%
+     - 1.02%, 0.63%
      - 0.84%, 0.58%
-     - 1.22%, 0.70%
+     - 0.94%, 0.71%
    * - power, workload at TT
      - 61.6 mW
-     - 61.5 mW
      - 61.7 mW
-     - 60.8 mW
+     - 61.7 mW
+     - 62.0 mW
    * - placed cells
      - 71,637
-     - 71,587
+     - 72,755
      - 71,527
-     - 71,143
+     - 72,488
    * - spare cells (flip-flops)
      - 1,035 (136)
      - 1,059 (136)
@@ -154,23 +139,24 @@ moved against release 2.1:
      - 1,059 (136)
    * - flip-flops on the scan chains, shift cycles of a load
      - 13,107, 847
-     - 13,099, 846
+     - 13,181, 852
      - 13,107, 847
-     - 13,099, 846
+     - 13,181, 852
 
 The columns of release 2.1 are from its release checkout of e0ea1a5 (release
 history, section Release 2.1), where the metal change kept release 2.0's
-cells. Those of release 3.0 are from the whole runs of the release candidate
-740a5eb, their own checks (input hold, scan shift) and their views (port
-margin). The largest moves are in the IR drop and the port margin. The VDD
-drop rose by 0.59 points to 1.37% in ``pqi`` and by 0.38 points to 1.22% in
-``pqi_rev2``, in both at a leaf buffer of the ``clk`` tree in channel A, and
-both stay within the block's 1.5% (section Power). The tightest port margin
-of the SS model of ``pqi`` fell from 52.4 to 15.9 ps, while that of
-``pqi_rev2`` rose from 20.3 to 21.6 ps, at ``rec_tready`` in all four
-(section Port timing). The mean insertion of ``axil_clk`` in ``pqi`` moved
-most, 11.4 ps earlier at SS and 9.5 ps earlier at FF, which brings it nearer
-the contract.
+cells. Those of release 3.0 are from the release build's whole runs, their
+own checks (input hold, scan shift) and their views (port margin). The
+largest move is in the port margin of ``pqi``: the tightest margin of its
+SS model fell from 52.4 to 3.0 ps, while that of ``pqi_rev2`` rose from
+20.3 to 21.9 ps, at ``rec_tready`` in all four (section Port timing). Setup
+at SS fell by 6.5 ps in ``pqi`` and rose by 7.9 ps in ``pqi_rev2``. The
+mean insertion of ``axil_clk`` at SS came 6.4 ps later in ``pqi`` and
+9.6 ps later in ``pqi_rev2``, which leaves that of ``pqi`` 14.0 ps above
+the contract's 460 ps, inside its 15 ps (section Clocks). At FF both clocks
+moved by less than 8 ps. The VDD drop rose by 0.24 points in ``pqi`` and by
+0.10 points in ``pqi_rev2``, and both rails stay within the block's 1.5%
+(section Power).
 
 Release 2.1 put revision 3 into the release 2.0 layouts in metal alone. Its
 hand-off, with the timing arcs that the metal change moved and the spare
@@ -221,7 +207,7 @@ Clocks).
 Outlines
 --------
 
-.. list-table:: Outlines, from the pin tables, the floorplan checks and the whole runs
+.. list-table:: Outlines, from the pin tables, the floorplan checks and the whole runs of the release build
    :header-rows: 1
 
    * - item
@@ -237,9 +223,9 @@ Outlines
      - 182.520 x 733.590, from (2.700, 2.700)
      - 179.496 x 646.110, from (2.700, 2.700)
    * - starting utilization
-     - 42.99%
-     - 48.00%
-     - 42.99%
+     - 42.96%
+     - 47.97%
+     - 43.01%
    * - SRAM macros
      - 21 (16 line-buffer macros of 2048x39 in four columns of four, 5
        small ones)
@@ -251,17 +237,16 @@ Outlines
      - 1,059, at the same places as in ``pqi``
      - 799 in 23 clusters, 108 of them flip-flops (107.6 um2)
    * - placed cells (logic, buffers, clock tree, spares)
-     - 71,587
-     - 71,143
-     - 62,777
+     - 72,755
+     - 72,488
+     - 63,778
    * - cell name in the views
      - ``pqi``
      - ``pqi``
      - ``pqi7``
 
-The figures of ``pqi`` and ``pqi_rev2`` are from the release candidate
-740a5eb and those of ``pqi7`` from the working build. The starting
-utilization is that of the floorplan check over the synthesized netlist.
+The starting utilization is that of the floorplan check over the
+synthesized netlist.
 
 The second nine-tap outline is the first with its east edge 21.276 um (394
 sites) further west along the full height. Nothing else moves. The macros,
@@ -291,18 +276,14 @@ and the south row stands 15 um above the small macros in the tall south
 band, so that 16 spare ``clk`` flip-flops lie within 30 um of the blob
 extractor's median place.
 
-The floorplan check of ``pqi_rev2`` in the release candidate fails on one
-item, in the placed and in the final layout. Its register block's cells
-gather further north than in ``pqi`` (median place at (97.6, 436.1) um
-against (99.5, 416.9) um), and only 4 ``axil_clk`` spare flip-flops lie
-within 30 um of that place, where the check wants 8. Of ``clk`` it finds
-the 8 that it wants. This limits a later metal change in the register block
-of that outline, and no figure of this note depends on it. Commit 7c47b26
-holds the register block in a placement fence around its spare clusters
-(specification, section Spare cells), and in the working build the check
-then passes in every level at the placed and the final stage. The release
-is built from a commit that holds the fence, and its figures replace those
-of the candidate in this note.
+The floorplan check passed every item in every level, on the placed and on
+the final layout (82 items in ``pqi``, 85 in ``pqi_rev2``, 76 in
+``pqi7``). In each level it finds 12 ``clk`` and 12 ``axil_clk`` spare
+flip-flops within 30 um of the register block's median place, where it
+wants 8 of each, and the 16 ``clk`` spare flip-flops that it wants within
+30 um of the blob extractor's. The register block is held in a placement
+fence around its spare clusters while it is placed, and the fence is lifted
+before the clock tree (specification, section Spare cells).
 
 Pins
 ----
@@ -312,9 +293,8 @@ frozen in flow/pins.csv, a table generated from the placement of the base
 outline that passed sign-off, and those of ``pqi7`` in flow/pins_pqi7.csv,
 derived from it for the derivative's outline. Every layout places its pins
 from its table, so a rebuild cannot move a pin. The floorplan check compares
-the placed pins with the table, and it found all 290 in place in ``pqi`` and
-``pqi_rev2`` of the release candidate 740a5eb and in ``pqi7`` of the working
-build, in the placed and in the final layout. Positions below are pin
+the placed pins with the table, and it found all 290 in place in every
+level, in the placed and in the final layout. Positions below are pin
 centres in um from the die's lower left corner. West and east pins are
 0.070 x 0.032 um on M6, north and south pins 0.024 x 0.084 um on M5.
 
@@ -379,8 +359,14 @@ Clocks
 divide-by-two of ``clk``, rising with every other rising edge of ``clk``.
 Every path between the two domains is timed as a synchronous path with no
 synchronizer, and the port budgets count from the mean clock arrival at the
-block's registers. The chip's clock tree must therefore deliver both pins
-with the same edge. This holds for all three outlines.
+block's registers.
+
+The ``clk`` and ``axil_clk`` pins may be up to 15 ps apart, either way, at
+every corner (SS, TT and FF), in all three outlines. The constraints add
+the 15 ps to the uncertainty of every path between the two clocks, for
+setup and for hold and in both directions, so every crossing is signed off
+at both ends of the range (specification, section Clocks). In scan shift both pins carry the
+same 100 MHz scan clock.
 
 Both clocks of both nine-tap outlines reach their registers at one mean
 insertion delay, which the chip's tree is built to: 460 ps at SS and 275 ps
@@ -388,9 +374,9 @@ at FF, each within 15 ps. The reference point is the clock pin driven by a
 BUFx2_ASAP7_75t_R, as the constraints and the sign-off time it, and the
 figure is the mean arrival at the registers' clock pins. The sign-off judges
 it as goals of both nine-tap outlines (``clock_arrival_CLOCK_func_SS_ns``
-and ``_FF_ns``). All eight passed in the whole runs of both outlines of the
-release candidate 740a5eb. Each tree is padded after its root buffer to
-reach it, so a chip can take either nine-tap outline with the same tree.
+and ``_FF_ns``), and all eight passed in the whole runs of both. Each tree
+is padded after its root buffer to reach it, so a chip can take either
+nine-tap outline with the same tree.
 
 ``pqi7`` has no such goal. Its insertion is measured on its own layout and
 carried by its timing models, and the chip builds the branch that feeds a
@@ -398,7 +384,7 @@ carried by its timing models, and the chip builds the branch that feeds a
 Its sign-off holds only the spread of the port registers around the mean,
 to 5% of the period (46.3 ps) at SS, as in the nine-tap outlines.
 
-.. list-table:: Clock arrival at the block's registers behind the BUFx2 driver (ps), ``make clock-skew`` on the whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Clock arrival at the block's registers behind the BUFx2 driver (ps), ``make clock-skew`` on the whole runs
    :header-rows: 1
 
    * - outline
@@ -413,176 +399,178 @@ to 5% of the period (46.3 ps) at SS, as in the nine-tap outlines.
    * - ``pqi``
      - ``clk``
      - SS
-     - 12,692
-     - 445.5
-     - 455.4
-     - 473.4
-     - 27.9
-     - 12.6
-   * - ``pqi``
-     - ``axil_clk``
-     - SS
-     - 411
-     - 453.3
-     - 456.2
-     - 458.8
-     - 5.4
-     - 2.7
-   * - ``pqi``
-     - ``clk``
-     - TT
-     - 12,692
-     - 333.6
-     - 340.2
-     - 355.7
-     - 22.0
+     - 12,774
+     - 448.4
+     - 461.5
+     - 479.5
+     - 31.0
      - 14.9
    * - ``pqi``
      - ``axil_clk``
+     - SS
+     - 411
+     - 470.5
+     - 474.0
+     - 477.7
+     - 7.3
+     - 3.7
+   * - ``pqi``
+     - ``clk``
+     - TT
+     - 12,774
+     - 338.7
+     - 347.6
+     - 360.5
+     - 21.8
+     - 10.9
+   * - ``pqi``
+     - ``axil_clk``
      - TT
      - 411
-     - 335.8
-     - 340.0
-     - 343.8
-     - 8.1
-     - 3.9
+     - 347.2
+     - 351.6
+     - 356.2
+     - 8.9
+     - 4.6
    * - ``pqi``
      - ``clk``
      - FF
-     - 12,692
-     - 267.2
-     - 274.5
-     - 291.4
-     - 24.2
-     - 16.2
+     - 12,774
+     - 274.8
+     - 283.5
+     - 294.4
+     - 19.6
+     - 8.4
    * - ``pqi``
      - ``axil_clk``
      - FF
      - 411
-     - 269.3
-     - 274.3
-     - 279.1
-     - 9.8
-     - 4.8
-   * - ``pqi_rev2``
-     - ``clk``
-     - SS
-     - 12,692
-     - 442.4
-     - 458.7
-     - 477.9
-     - 35.4
-     - 19.1
-   * - ``pqi_rev2``
-     - ``axil_clk``
-     - SS
-     - 411
-     - 450.7
-     - 460.3
-     - 471.6
-     - 20.9
+     - 277.5
+     - 282.2
+     - 287.1
      - 9.6
+     - 4.9
+   * - ``pqi_rev2``
+     - ``clk``
+     - SS
+     - 12,774
+     - 447.0
+     - 458.5
+     - 469.3
+     - 22.3
+     - 11.5
+   * - ``pqi_rev2``
+     - ``axil_clk``
+     - SS
+     - 411
+     - 467.1
+     - 471.7
+     - 475.5
+     - 8.4
+     - 1.4
    * - ``pqi_rev2``
      - ``clk``
      - TT
-     - 12,692
-     - 328.3
-     - 341.1
-     - 353.2
-     - 24.9
-     - 12.1
+     - 12,774
+     - 334.9
+     - 344.0
+     - 352.9
+     - 18.0
+     - 7.4
    * - ``pqi_rev2``
      - ``axil_clk``
      - TT
      - 411
-     - 337.4
-     - 343.7
-     - 351.5
-     - 14.1
+     - 343.2
+     - 348.4
+     - 350.8
+     - 7.6
+     - 2.2
+   * - ``pqi_rev2``
+     - ``clk``
+     - FF
+     - 12,774
+     - 268.7
+     - 279.2
+     - 288.5
+     - 19.8
      - 6.2
    * - ``pqi_rev2``
-     - ``clk``
-     - FF
-     - 12,692
-     - 260.3
-     - 274.0
-     - 282.7
-     - 22.4
-     - 8.4
-   * - ``pqi_rev2``
      - ``axil_clk``
      - FF
      - 411
-     - 272.3
-     - 277.0
-     - 283.3
-     - 11.0
-     - 4.7
+     - 273.4
+     - 278.6
+     - 281.9
+     - 8.4
+     - 3.0
    * - ``pqi7``
      - ``clk``
      - SS
-     - 11,416
-     - 452.6
-     - 463.7
-     - 480.4
-     - 27.8
-     - 8.8
+     - 11,498
+     - 446.5
+     - 457.6
+     - 478.1
+     - 31.7
+     - 20.3
    * - ``pqi7``
      - ``axil_clk``
      - SS
      - 375
-     - 461.9
-     - 468.5
-     - 475.9
-     - 14.1
-     - 2.5
+     - 466.8
+     - 469.5
+     - 471.1
+     - 4.3
+     - 1.6
    * - ``pqi7``
      - ``clk``
      - TT
-     - 11,416
-     - 335.8
-     - 345.9
-     - 355.3
-     - 19.5
-     - 6.5
+     - 11,498
+     - 327.8
+     - 339.6
+     - 352.8
+     - 25.0
+     - 13.1
    * - ``pqi7``
      - ``axil_clk``
      - TT
      - 375
-     - 344.5
-     - 350.4
-     - 355.0
-     - 10.5
-     - 2.3
+     - 344.8
+     - 348.0
+     - 350.8
+     - 6.0
+     - 2.7
    * - ``pqi7``
      - ``clk``
      - FF
-     - 11,416
-     - 268.0
-     - 279.1
-     - 286.4
-     - 18.3
-     - 7.3
+     - 11,498
+     - 259.9
+     - 272.4
+     - 284.1
+     - 24.2
+     - 11.6
    * - ``pqi7``
      - ``axil_clk``
      - FF
      - 375
-     - 277.1
-     - 283.5
-     - 286.7
-     - 9.6
-     - 2.5
+     - 275.8
+     - 279.3
+     - 282.5
+     - 6.7
+     - 3.3
 
-The means of both nine-tap outlines lie within 5 ps of the contract, the
-furthest being ``clk`` of ``pqi`` at SS, 4.6 ps early. The port registers of
-each clock lie within the spread above of their mean, against the budget of
-46.3 ps at SS. The register counts include the two reset synchronizer
-flip-flops of each domain. The macros' clock pins hang on the ``clk`` tree
-near the registers' mean. At SS they lie at 443.2 to 466.9 ps in ``pqi``,
-449.8 to 466.8 ps in ``pqi_rev2`` and 437.2 to 469.6 ps in ``pqi7``.
+Every mean of the nine-tap outlines lies within the contract's 15 ps. The
+furthest is ``axil_clk`` of ``pqi`` at SS, 14.0 ps late (474.0 ps), then
+``axil_clk`` of ``pqi_rev2`` at SS, 11.7 ps late. At FF the furthest is
+``clk`` of ``pqi``, 8.5 ps late. The port registers of each clock lie
+within the spread above of their mean, against the budget of 46.3 ps at SS.
+The register counts include the two reset synchronizer flip-flops of each
+domain. The macros' clock pins hang on the ``clk`` tree near the registers'
+mean. At SS they lie at 438.3 to 460.0 ps in ``pqi``, 435.6 to 467.4 ps in
+``pqi_rev2`` and 447.9 to 464.9 ps in ``pqi7``.
 
-The insertion of ``pqi7`` is 463.7 ps (``clk``) and 468.5 ps
-(``axil_clk``) at SS, and 279.1 and 283.5 ps at FF. These means happen to
+The insertion of ``pqi7`` is 457.6 ps (``clk``) and 469.5 ps
+(``axil_clk``) at SS, and 272.4 and 279.3 ps at FF. These means happen to
 lie within the nine-tap contract as well, but the chip should take them
 from the derivative's own models, since no goal of its sign-off holds
 them there.
@@ -592,16 +580,46 @@ pins, so their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 count from the pin itself and leave the BUFx2's delay out. A chip that
 drives the pins through its own buffers adds their delay to the models'
 arcs. Read at the slew that the BUFx2 gives the pin, the arcs are the
-earliest and latest register arrival from the pin.
+earliest and latest register arrival from the pin. The two nine-tap models
+give the same arrivals within 5.0 ps at SS and FF (``make
+views-insertion``).
 
-The block times every crossing between the clocks with these arrivals, from
-one edge at both pins. At FF the worst ``clk`` to ``axil_clk`` hold slack is
-58.2 ps in ``pqi``, 57.7 ps in ``pqi_rev2`` and 65.1 ps in ``pqi7``, and the
-worst ``axil_clk`` to ``clk`` hold slack 25.7, 18.9 and 22.1 ps (``make
-clock-skew``, runs as in the table above). A chip that skews the pins
-against each other moves the crossing paths' margins and must time them
-against the models. In scan shift both pins carry the same 100 MHz scan
-clock.
+With the 15 ps of pin skew, the worst crossings of the release keep the
+following slacks (``make clock-skew``, runs as in the table above):
+
+.. list-table:: Worst slack of the paths between the clocks with the 15 ps pin skew (ps)
+   :header-rows: 1
+
+   * - crossing
+     - check
+     - ``pqi``
+     - ``pqi_rev2``
+     - ``pqi7``
+   * - ``clk`` to ``axil_clk``
+     - setup, SS
+     - +173.3
+     - +162.3
+     - +163.5
+   * - ``axil_clk`` to ``clk``
+     - setup, SS
+     - +190.3
+     - +266.6
+     - +241.3
+   * - ``clk`` to ``axil_clk``
+     - hold, FF
+     - +48.5
+     - +41.1
+     - +47.0
+   * - ``axil_clk`` to ``clk``
+     - hold, FF
+     - +42.0
+     - +27.2
+     - +22.5
+
+The worst setup of a crossing is therefore +173.3 ps in ``pqi``, +162.3 ps
+in ``pqi_rev2`` and +163.5 ps in ``pqi7``. The worst hold is +42.0, +27.2
+and +22.5 ps, in each level on a path from ``axil_clk`` into the active
+weights (``u_csr.cfg_weights``).
 
 Resets
 ------
@@ -610,11 +628,23 @@ Both resets are active low and asynchronous at the pins, and each is
 synchronized inside the block in assertion and release by two flip-flops.
 Hold ``rst_n`` low for at least 6 ``clk`` cycles and ``axil_rst_n`` for at
 least 6 ``axil_clk`` cycles. The specification (Resets) says what each
-reset clears and what the other domain sees. The pins have no budget, since
-the block bounds each path from a reset pin to its first register by one
-``clk`` period with the clock latency left out. ``test_mode`` bypasses both
-synchronizers and must be tied low in mission mode. All of this holds for
-``pqi7`` as well.
+reset clears and what the other domain sees.
+
+At power-up both reset pins must be low together for at least 2
+``axil_clk`` cycles (4 ``clk`` cycles), which a power-up that holds both low
+for 6 ``axil_clk`` cycles meets. Until both resets have been low together,
+the pairing of the two streams is undefined: the input stage's trackers,
+reference FIFO and the register behind ``ref_ready`` keep their power-up
+state, ``rst_n`` alone does not set them, camera pixels may count in
+REF_MISSING and ``ref_ready`` may stay low. Only both resets together clear
+the stream alignment, so after power-up the chip should assert both only
+with both streams stopped at a frame boundary (specification, section
+Resets).
+
+The reset pins have no budget, since the block bounds each path from a
+reset pin to its first register by one ``clk`` period with the clock
+latency left out. ``test_mode`` bypasses both synchronizers and must be
+tied low in mission mode. All of this holds for ``pqi7`` as well.
 
 Port timing
 -----------
@@ -626,92 +656,115 @@ checks). The timing models give each input's setup and each output's
 clock-to-output at the clock pins. Adding the mean arrival turns them into
 the budgets' terms:
 
-.. list-table:: Mission mode at SS, from the SS timing models of the release candidate 740a5eb (``make views``)
+.. list-table:: Mission mode at SS, tightest port of each interface and its margin (ps), from the SS timing models (``make views``)
    :header-rows: 1
 
    * - interface
      - budget
-     - ``pqi``, tightest port
+     - ``pqi``
      - margin
-     - ``pqi_rev2``, tightest port
+     - ``pqi_rev2``
+     - margin
+     - ``pqi7``
      - margin
    * - camera stream in
      - 330
+     - ``cam_data[31]``
+     - 194.4
      - ``cam_sol``
-     - 182.0
-     - ``cam_data[16]``
-     - 201.8
+     - 199.0
+     - ``cam_data[4]``
+     - 198.9
    * - reference stream in
      - 330
-     - ``ref_data[33]``
-     - 166.7
-     - ``ref_data[28]``
-     - 149.4
+     - ``ref_data[12]``
+     - 166.0
+     - ``ref_data[24]``
+     - 155.8
+     - ``ref_data[25]``
+     - 149.0
    * - ``ref_ready`` out
      - 330
      - ``ref_ready``
-     - 210.7
+     - 168.6
      - ``ref_ready``
-     - 194.1
+     - 147.5
+     - ``ref_ready``
+     - 157.5
    * - ``rec_tready`` in
      - 460
      - ``rec_tready``
-     - 15.9
+     - 3.0
      - ``rec_tready``
-     - 21.6
+     - 21.9
+     - ``rec_tready``
+     - 33.2
    * - record stream out
      - 460
      - ``rec_tvalid``
-     - 119.2
+     - 115.7
      - ``rec_tvalid``
-     - 123.5
+     - 105.6
+     - ``rec_tvalid``
+     - 76.3
    * - AXI4-Lite in
      - 1,020 (``axil_clk``)
-     - ``axil_wdata[9]``
-     - 458.8
-     - ``axil_wdata[5]``
-     - 433.7
+     - ``axil_awaddr[4]``
+     - 363.0
+     - ``axil_wdata[14]``
+     - 387.0
+     - ``axil_wdata[1]``
+     - 416.8
    * - AXI4-Lite out
      - 1,020 (``axil_clk``)
-     - ``axil_rdata[11]``
-     - 482.3
-     - ``axil_rdata[2]``
-     - 540.0
+     - ``axil_wready``
+     - 373.5
+     - ``axil_rdata[28]``
+     - 395.7
+     - ``axil_rdata[13]``
+     - 475.8
    * - scan in
      - 330
-     - ``scan_in[0]``
-     - 156.5
-     - ``scan_in[3]``
-     - 150.4
+     - ``scan_in[12]``
+     - 146.6
+     - ``scan_in[7]``
+     - 154.0
+     - ``scan_in[7]``
+     - 134.1
    * - scan out
      - 330
+     - ``scan_out[7]``
+     - 193.0
+     - ``scan_out[14]``
+     - 213.2
      - ``scan_out[10]``
-     - 201.3
-     - ``scan_out[10]``
-     - 213.0
+     - 194.1
 
-The margin is the period less 30 ps of uncertainty, less the budget, the
-BUFx2 driver and the model's setup or clock-to-output (times 1.05), with the
-mean arrival taken into account. Against the block's own timing under its
-constraints, the margins are off by -6.7 to +46.8 ps in ``pqi`` and -4.7
-to +46.7 ps in ``pqi_rev2``. They are mostly pessimistic, because the driver
-here sees the pin's whole capacitance, but up to 6.7 ps optimistic. The
-tightest, ``rec_tready``, fans out to the output register of the record
-stream. It has 36.9 ps under the block's own constraints (41.9 ps in
-``pqi_rev2``), and the whole run's worst setup path (+41.4 ps in ``pqi``)
-runs from it to ``rec_tdata[52]``. The chip's timing of the record stream
-should watch this port most closely. No port path starts or ends at a
-macro, so none of these rests on the macros' typical-only views. In shift
-mode every port fits its 3 ns budget with over 3.1 ns to spare (3,273.9 ps
-in ``pqi`` and 3,171.2 ps in ``pqi_rev2``, from ``rst_n`` to ``ref_ready``).
+The margin is the period less the uncertainty, less the budget, the BUFx2
+driver and the model's setup or clock-to-output (times 1.05), with the mean
+arrival taken into account (late for inputs, early for outputs). The
+uncertainty is 30 ps, and 45 ps for ``scan_in[7]`` and ``scan_out[7]``,
+whose budgets count from ``clk`` while their registers are on
+``axil_clk``, so that they carry the pin skew. Against the block's own
+timing under its constraints, the margins are off by -0.1 to +48.7 ps in
+``pqi``, -2.1 to +66.7 ps in ``pqi_rev2`` and -3.0 to +47.9 ps in
+``pqi7``. They are mostly pessimistic, because the driver here sees the
+pin's whole capacitance, but up to 3.0 ps optimistic.
 
-For ``pqi7`` the whole run of the working build times the same budgets in
-both modes at every corner. Its tightest port paths are those of the record
-stream as well. At SS, the worst setup path runs from ``rec_tready`` into
-``u_recout.next_high_q`` with +32.0 ps, ``rec_tvalid`` leaves with
-+131.8 ps, and in shift mode ``rst_n`` reaches ``ref_ready`` with
-+3,451.4 ps. These are the sign-off's slacks under the block's own
-constraints, not model margins.
+The tightest, ``rec_tready``, fans out to the output registers of the record
+stream. It has 23.7 ps under the block's own constraints in ``pqi`` (43.7 ps
+in ``pqi_rev2``, 54.9 ps in ``pqi7``), and the whole run's worst setup path
+of ``pqi`` (+30.6 ps) runs from it to ``u_recout.rec_tdata[23]``. That path
+carries five hold buffers of the layout's hold repair, 171 ps at SS, where
+the worst ``rec_tready`` paths of ``pqi_rev2`` and ``pqi7`` carry four (122
+and 128 ps), and ``rec_tready`` keeps +39.7 ps of hold at FF with an ideal
+driver (section Input hold). The chip's timing of the record stream should
+watch this port most closely. No port path starts or ends at a macro, so
+none of these rests on the macros' typical-only views.
+
+In shift mode every port fits its 3 ns budget with over 3.1 ns to spare. The
+tightest is the path from ``rst_n`` to ``ref_ready``: 3,275.3 ps in
+``pqi``, 3,165.6 ps in ``pqi_rev2`` and 3,396.5 ps in ``pqi7``.
 
 Input hold
 ----------
@@ -723,7 +776,7 @@ times the inputs behind the BUFx2 of the constraints. ``make input-hold``
 times every input at FF in mission mode with ideal drivers on the whole
 run's parasitics, and fails if any input misses hold.
 
-.. list-table:: Input hold at FF with ideal drivers, ``make input-hold`` on the whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Input hold at FF with ideal drivers, ``make input-hold`` on the whole runs
    :header-rows: 1
 
    * - outline
@@ -734,21 +787,21 @@ run's parasitics, and fails if any input misses hold.
    * - ``pqi``
      - 147
      - none
-     - +18.1 ps (``axil_wdata[16]``)
-     - ``axil_wdata[0]`` 18.3, ``axil_wstrb[0]`` 18.4, ``scan_in[10]`` 18.4,
-       ``axil_wdata[3]`` 18.8 ps
+     - +20.9 ps (``ref_data[29]``)
+     - ``ref_data[30]`` 21.1, ``ref_data[35]`` 21.4, ``cam_data[33]`` 22.0,
+       ``ref_data[9]`` 22.1 ps
    * - ``pqi_rev2``
      - 147
      - none
-     - +22.6 ps (``cam_data[4]``)
-     - ``cam_data[31]`` 22.8, ``scan_in[1]`` 22.8, ``cam_data[25]`` 22.9,
-       ``cam_data[17]`` 23.4 ps
+     - +24.4 ps (``scan_in[5]``)
+     - ``scan_in[0]`` 24.6, ``scan_in[8]`` 25.5, ``scan_in[2]`` 26.6,
+       ``scan_in[12]`` 26.7 ps
    * - ``pqi7``
      - 147
      - none
-     - +23.3 ps (``cam_data[31]``)
-     - ``ref_sol`` 23.7, ``ref_data[22]`` 24.0, ``cam_data[0]`` 24.2,
-       ``scan_in[9]`` 24.4 ps
+     - +18.0 ps (``scan_in[2]``)
+     - ``scan_in[3]`` 21.6, ``scan_in[0]`` 22.0, ``scan_in[14]`` 22.2,
+       ``scan_in[6]`` 22.7 ps
 
 The 19 inputs with no hold path in mission mode are the two clock pins,
 ``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_en``, and 13 AXI4-Lite
@@ -764,34 +817,37 @@ Test
 gate. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain:
 
-.. list-table:: Flip-flops per chain, floorplan check and ``make scan-shift``, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Flip-flops per chain, from the pin tables, checked by the floorplan check on the placed and final layouts and by ``make scan-shift``
    :header-rows: 1
 
-   * - chains
+   * - chain
      - domain
      - ``pqi``, ``pqi_rev2``
      - ``pqi7``
-   * - ``scan_in[0:6]`` to ``scan_out[0:6]``, ``scan_in[8:14]`` to
-       ``scan_out[8:14]``
+   * - 0 to 5
      - ``clk``
-     - 846
-     - 761
-   * - ``scan_in[15]`` to ``scan_out[15]``
+     - 852 each
+     - 767 each
+   * - 6
      - ``clk``
-     - 846
-     - 760
-   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 852
+     - 766
+   * - 7
      - ``axil_clk``
      - 409
      - 373
+   * - 8 to 15
+     - ``clk``
+     - 851 each
+     - 766 each
    * - all sixteen
      -
-     - 13,099, 136 of them spares
-     - 11,787, 108 of them spares
+     - 13,181, 136 of them spares
+     - 11,869, 108 of them spares
    * - shift cycles to load one pattern
      -
-     - 846
-     - 761
+     - 852
+     - 767
 
 A spare flip-flop has its D pin on a tie-low net (specification, section
 Spare cells), so it captures 0 until a metal change uses it. The chip's
@@ -810,8 +866,9 @@ loaded into all sixteen chains at once, in as many shift cycles as the
 longest chain holds flip-flops (table above). The gate-level shift check
 (``make scan-shift``) shifts a random pattern 128 cycles beyond the longest
 chain and checks that each chain returns it after exactly as many cycles as
-it holds flip-flops.
-The reset synchronizers are on no chain. Scan ports have a 3 ns budget in
+it holds flip-flops. It passed in every level: 16 chains, 13,181
+flip-flops and 980 cycles in the nine-tap outlines, 11,869 flip-flops and
+895 cycles in ``pqi7``. The reset synchronizers are on no chain. Scan ports have a 3 ns budget in
 shift.
 
 Power
@@ -849,7 +906,7 @@ figures hold for the chip's grid only if that grid provides these straps.
 The drop in the chip's grid adds to the block's, and the block keeps to half
 of the 3% limit on each rail.
 
-.. list-table:: Static IR drop on the workload run, whole runs, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Static IR drop on the workload run, whole runs
    :header-rows: 1
 
    * - outline
@@ -860,59 +917,61 @@ of the 3% limit on each rail.
      - left to the chip grid
    * - ``pqi``
      - VDD
-     - 1.37% (9.62 mV)
-     - ``clkbuf_leaf_467_clk`` at (40.4, 401.5) um
-     - 46%
-     - 1.63%
+     - 1.02% (7.16 mV)
+     - ``macro_clock_trim_buffer_12_1`` at (40.3, 734.7) um
+     - 34%
+     - 1.98%
    * - ``pqi``
      - VSS
-     - 0.85% (5.96 mV)
-     - ``clkbuf_leaf_104_clk`` at (112.8, 22.1) um
-     - 28%
-     - 2.15%
+     - 0.63% (4.40 mV)
+     - ``clkbuf_0_u_hfilter__02563_`` at (103.2, 247.9) um
+     - 21%
+     - 2.37%
    * - ``pqi_rev2``
      - VDD
-     - 1.22% (8.50 mV)
-     - ``clkbuf_leaf_322_clk`` at (40.4, 240.0) um
-     - 41%
-     - 1.78%
+     - 0.94% (6.56 mV)
+     - ``macro_clock_trim_buffer_14_0`` at (40.3, 401.0) um
+     - 31%
+     - 2.06%
    * - ``pqi_rev2``
      - VSS
-     - 0.70% (4.92 mV)
-     - ``u_blob.u_runs.written_q[1][5]$_SDFFE_PP0P_`` at (60.2, 44.3) um
-     - 23%
-     - 2.30%
+     - 0.71% (4.96 mV)
+     - ``u_blob.u_runs.next_label_q[2][5]$_DFFE_PP_`` at (75.0, 43.2) um
+     - 24%
+     - 2.29%
    * - ``pqi7``
      - VDD
-     - 1.12% (7.83 mV)
-     - ``clock_pad_buffer_clk_1`` at (27.5, 325.9) um
-     - 37%
-     - 1.88%
+     - 0.87% (6.09 mV)
+     - ``clkbuf_12_4__f_clk`` at (99.4, 477.6) um
+     - 29%
+     - 2.13%
    * - ``pqi7``
      - VSS
-     - 1.00% (7.01 mV)
-     - ``clkbuf_0_clk`` at (27.2, 325.6) um
-     - 33%
-     - 2.00%
+     - 0.73% (5.09 mV)
+     - ``clock_pad_buffer_clk_0`` at (27.5, 327.2) um
+     - 24%
+     - 2.27%
 
 The analysis feeds ``pqi`` at 684 crossings, ``pqi_rev2`` at 612 and
 ``pqi7`` at 528. The worst VDD points of both nine-tap outlines lie in
-channel A and their worst VSS points in the south band. Those of ``pqi7``
-lie at the west end of channel A at mid-height on both rails, where the
-clock enters.
+channel A, at trim buffers of the macros' clock chains, that of ``pqi`` at
+the north end. The worst VSS point of ``pqi`` lies in the centre channel and
+that of ``pqi_rev2`` in the south band. In ``pqi7`` the worst VDD point lies
+in the centre channel and the worst VSS point at the west end of channel A
+at mid-height, where the clock enters.
 
-Power on the workload run at TT is 61.5 mW in ``pqi`` and 60.8 mW in
-``pqi_rev2`` (release candidate 740a5eb), of which the clock network takes
-8.7 and 8.5 mW, and 51.1 mW in ``pqi7`` (working build), of which the clock
-network takes 7.7 mW. The spare flip-flops' clock pins are inside these
-figures. The sign-off counts the specification's 1.5 mW for each line-buffer
-macro and 0.5 mW for each other one, plus the switching power of the nets
-that the macros drive: 27.1 mW in ``pqi`` (26.5 mW and 0.60 mW) and in
-``pqi_rev2`` (26.5 mW and 0.62 mW), and 20.9 mW in ``pqi7`` (20.5 mW and
-0.38 mW). It reads the macros' timing from the kit's Liberty but their power
-from the specification alone, since the kit's files carry internal power and
-leakage of their own (about 3.0 mW a macro) which would count it twice. The
-macros' figures have no activity behind them, so the power and the drop are
+Power on the workload run at TT is 61.7 mW in ``pqi`` and 62.0 mW in
+``pqi_rev2``, of which the clock network takes 9.0 and 9.1 mW, and 51.2 mW
+in ``pqi7``, of which the clock network takes 7.7 mW. The spare
+flip-flops' clock pins are inside these figures. The sign-off counts the
+specification's 1.5 mW for each line-buffer macro and 0.5 mW for each other
+one, plus the switching power of the nets that the macros drive: 27.1 mW in
+``pqi`` (26.5 mW and 0.65 mW), 27.2 mW in ``pqi_rev2`` (26.5 mW and
+0.67 mW) and 20.9 mW in ``pqi7`` (20.5 mW and 0.39 mW). It reads the
+macros' timing from the kit's Liberty but their power from the
+specification alone, since the kit's files carry internal power and leakage
+of their own (about 3.0 mW a macro) which would count it twice. The macros'
+figures have no activity behind them, so the power and the drop are
 estimates.
 
 Views
@@ -966,55 +1025,65 @@ cell derate to each block instance (the block uses 0.95 and 1.05). Without
 it the models' clock-to-output reads shorter than the block's own timing at
 SS.
 
-What is read back in the release candidate 740a5eb:
+What is read back in the release build:
 
-.. list-table:: Read-back of ``make views``, release candidate 740a5eb
+.. list-table:: Read-back of ``make views``
    :header-rows: 1
 
    * - view
      - check
      - ``pqi``
      - ``pqi_rev2``
+     - ``pqi7``
    * - GDS
      - top cell and outline, in KLayout
      - ``pqi``, 209.196 x 738.99 um
      - ``pqi``, 187.92 x 738.99 um
+     - ``pqi7``, 184.896 x 651.51 um
    * - LEF
-     - compared with the DEF pin by pin, and with release 1.1's pins and
-       size (flow/views/lef_pins_OUTLINE.txt)
+     - compared with the DEF pin by pin, and with the frozen pins and size
+       (flow/views/lef_pins_OUTLINE.txt, those of release 1.1 in the
+       nine-tap outlines and of the first layout of ``pqi7``)
      - 290 signal pins, 292 pins and the size equal, 38 M7 straps a rail
      - the same, 34 M7 straps a rail
+     - the same, 33 M7 straps a rail
    * - LEF in an empty top
      - the 290 nets routed, the M8 grid joined to both supplies
      - no net without a wire, 2,584 vias a rail
      - no net without a wire, 2,312 vias a rail
+     - no net without a wire, 1,980 vias a rail
    * - netlists
      - linked, instance count against the DEF
-     - both agree with the DEF's 378,538 components (71,608 without taps,
+     - both agree with the DEF's 381,139 components (72,776 without taps,
        fill and decaps)
-     - 326,346 (71,164)
+     - 326,774 (72,509)
+     - 309,232 (63,795)
    * - SDC
      - with the netlist and SPEF, nothing read from outside
+     - stand alone
      - stand alone
      - stand alone
    * - models
      - every port's slack in a top with the LEF, against the block's own, in
        both modes at every corner (limit 2 ps)
-     - within 0.80 ps
-     - within 0.99 ps
+     - within 1.03 ps
+     - within 1.33 ps
+     - within 1.16 ps
 
 The SPEF is not compared with the sign-off extraction, and the views' GDS is
 not checked for DRC or LVS again. ``make views-selftest`` showed each
-read-back check failing on a bad view in both nine-tap outlines. Once both
-nine-tap outlines' views are written, ``make views-insertion`` reads the
-clock-tree arcs of both models at SS and FF, at the slew of a BUFx2 on each
-clock pin, and fails if the outlines' earliest or latest arrivals differ by
-more than 15 ps.
+read-back check failing on a bad view in every level. Once both nine-tap
+outlines' views are written, ``make views-insertion`` reads the clock-tree
+arcs of both models at SS and FF, at the slew of a BUFx2 on each clock pin,
+and fails if the outlines' earliest or latest arrivals differ by more than
+15 ps. In the release build they differed by at most 4.7 ps (``clk``) and
+5.0 ps (``axil_clk``), and its self-test failed on a bad input as it
+should.
 
 Outlines compared
 -----------------
 
-.. list-table:: Whole runs and own checks, ``pqi`` and ``pqi_rev2`` of the release candidate 740a5eb and ``pqi7`` of the working build
+.. list-table:: Whole runs and own checks
    :header-rows: 1
 
    * - figure
@@ -1026,68 +1095,70 @@ Outlines compared
      - 138,871 um2
      - 120,462 um2
    * - starting and placed utilization
-     - 42.99%, 45.0%
-     - 48.00%, 50.1%
-     - 42.99%, 45.2%
+     - 42.96%, 45.1%
+     - 47.97%, 50.3%
+     - 43.01%, 45.3%
    * - placed cells, cell area
-     - 71,587, 10,657 um2
-     - 71,143, 10,570 um2
-     - 62,777, 9,438 um2
+     - 72,755, 10,728 um2
+     - 72,488, 10,744 um2
+     - 63,778, 9,557 um2
    * - setup slack, SS
-     - +41.4 ps
-     - +42.6 ps
-     - +32.0 ps
+     - +30.6 ps
+     - +50.8 ps
+     - +51.4 ps
    * - hold slack, FF
-     - +13.9 ps
-     - +13.0 ps
-     - +13.6 ps
+     - +13.4 ps
+     - +11.0 ps
+     - +12.6 ps
    * - worst max slew, SS
-     - 227.3 ps of 320
-     - 271.4 ps of 320
-     - 274.1 ps of 320
+     - 227.4 ps of 320
+     - 254.0 ps of 320
+     - 263.2 ps of 320
    * - clock-path slew, own check, SS
-     - 45.7 ps of 60
-     - 46.6 ps of 60
-     - 48.8 ps of 60
+     - 52.1 ps of 60
+     - 51.7 ps of 60
+     - 53.0 ps of 60
    * - scan-enable slew, own check, SS
-     - 164.0 ps of 320
-     - 162.2 ps of 320
-     - 142.9 ps of 320
+     - 170.1 ps of 320
+     - 203.9 ps of 320
+     - 141.9 ps of 320
    * - mean insertion at SS, ``clk`` and ``axil_clk``
-     - 455.4 ps, 456.2 ps
-     - 458.7 ps, 460.3 ps
-     - 463.7 ps, 468.5 ps
+     - 461.5 ps, 474.0 ps
+     - 458.5 ps, 471.7 ps
+     - 457.6 ps, 469.5 ps
    * - input hold with ideal drivers, FF
-     - +18.1 ps (``axil_wdata[16]``)
-     - +22.6 ps (``cam_data[4]``)
-     - +23.3 ps (``cam_data[31]``)
+     - +20.9 ps (``ref_data[29]``)
+     - +24.4 ps (``scan_in[5]``)
+     - +18.0 ps (``scan_in[2]``)
    * - IR drop, VDD and VSS
-     - 1.37%, 0.85%
-     - 1.22%, 0.70%
-     - 1.12%, 1.00%
+     - 1.02%, 0.63%
+     - 0.94%, 0.71%
+     - 0.87%, 0.73%
    * - power, workload at TT
-     - 61.5 mW
-     - 60.8 mW
-     - 51.1 mW
+     - 61.7 mW
+     - 62.0 mW
+     - 51.2 mW
    * - wire length
-     - 547,829 um
-     - 545,384 um
-     - 447,811 um
+     - 572,829 um
+     - 558,001 um
+     - 453,255 um
    * - SLVT share of the logic cells
-     - 14.12%
-     - 8.24%
-     - 14.83%
+     - 8.81%
+     - 14.65%
+     - 12.63%
 
 The narrower nine-tap outline packs the same logic into 10% less core. In
-the release candidate it has 444 fewer placed cells than the base, 0.4%
-less wire and 1.2 ps more setup margin, and its worst setup path lies in
-the horizontal filter's multipliers instead of at ``rec_tready``. Its VDD
-drop is 0.15 points lower and its power 0.6 mW lower.
+the release build it has 267 fewer placed cells than the base, 2.6% less
+wire and 20.2 ps more setup margin. The worst setup path of ``pqi`` runs
+from ``rec_tready`` into the record output (section Port timing), while
+that of ``pqi_rev2`` lies in a multiplier of the score's weights
+(``u_score.g_channel[1].u_weight``). Its VDD drop is 0.09 points lower and
+its power 0.4 mW higher.
 
-The derivative has 22% less die than ``pqi``, 8,810 fewer placed cells and
-18% less wire. Its power is 10.4 mW lower, 6.2 mW of it in the macros,
-since it has four line-buffer macros fewer. In ``pqi`` and ``pqi7`` the
-worst setup path runs from ``rec_tready`` into the record output, with
-9.4 ps less margin in ``pqi7``. The derivative's worst slew at SS is 46.8 ps higher, at the test
-enable of a clock gate in the register block (``u_csr.u_stage_weights``),
-and stays within the limit.
+The derivative has 22% less die than ``pqi``, 8,977 fewer placed cells and
+21% less wire. Its power is 10.5 mW lower, 6.3 mW of it in the macros,
+since it has four line-buffer macros fewer. Its worst setup path lies in a
+multiplier of the horizontal filter (``u_hfilter.g_channel[1]``), with
+20.8 ps more margin than ``pqi``. Its worst slew at SS is 35.8 ps higher
+than that of ``pqi``, at a cell of the line buffer (``u_linebuf``), and
+stays within the limit.

@@ -282,5 +282,23 @@ corners (``make views-insertion``):
 
 Two figures are thin. Setup of ``pqi`` at SS fell to +30.6 ps from +39.9 ps
 in the second build, and the tightest port margin of its SS model, at
-``rec_tready``, to 3.0 ps from 16.3 ps. Both pass; their cause was not
-looked into.
+``rec_tready``, to 3.0 ps from 16.3 ps. Both pass. Their paths were read
+afterwards in the setup reports of the three whole runs at SS and in the
+input-hold tables. The worst setup path of ``pqi`` runs from
+``rec_tready`` to ``u_recout.rec_tdata[23]`` and carries five hold buffers
+of the layout's hold repair:
+
+.. code-block:: text
+
+   hold15802/Y (BUFx4_ASAP7_75t_L)   36.3 ps
+   hold8182/Y  (BUFx4_ASAP7_75t_L)   29.4 ps
+   hold8183/Y  (BUFx4_ASAP7_75t_L)   31.5 ps
+   hold16781/Y (BUFx2_ASAP7_75t_L)   50.2 ps
+   hold17291/Y (BUFx2_ASAP7_75t_L)   23.4 ps
+   slack (MET)                        30.6 ps
+
+The worst ``rec_tready`` paths of ``pqi_rev2`` (to ``rec_tdata[44]``,
++51.1 ps) and ``pqi7`` (to ``rec_tlast``, +57.1 ps) carry four, 121.9 and
+127.6 ps. With an ideal driver ``rec_tready`` keeps +39.7 ps of hold at FF
+in ``pqi`` (+44.9 and +36.2 ps in the others), so part of that buffering is
+not needed for hold at the input. Nothing was changed for release 3.0.

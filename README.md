@@ -103,10 +103,16 @@ What the sign-off does not cover, and what is thin:
   (design review, section Mutant survivors).
 - `pqi`'s tightest port margin in its SS model is 3.0 ps at `rec_tready`
   (16.3 ps in the second build of run record "Release 3.0 builds"), and
-  its setup at SS +30.6 ps. Both are met; their cause was not looked into.
-- The integration notes' figure tables still give the release candidate
-  740a5eb and the working build; the figures of release 3.0 are those
-  above and in the run record "Release 3.0 builds".
+  its setup at SS +30.6 ps, on the path from `rec_tready` to
+  `u_recout.rec_tdata[23]`. Both are met. Read from the path reports of the release build's whole
+  runs:
+  that path carries five hold buffers of the layout's hold repair (171 ps
+  at SS), where the worst `rec_tready` paths of `pqi_rev2` and `pqi7` carry
+  four (122 and 128 ps), and `rec_tready` keeps +39.7 ps of hold at FF with
+  an ideal driver. Not changed in release 3.0.
+- At power-up both reset pins must be low together for at least 2
+  `axil_clk` cycles; until they have been, the pairing of the two streams
+  is undefined (specification, section Resets). No run covers it.
 
 ## Build
 
